@@ -1,0 +1,430 @@
+Rainier-MEI interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``rainier_mei``. Number formats and the iteration loop are in ``plan.rst``.
+
+Ports
+-----
+
+Every output is driven by a register. Every input goes into a register, except
+``res_ready``, which enters the next-state logic of the result registers. No
+path runs from an input to an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``pix_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - pixel word valid
+   * - ``pix_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - the block takes a word in this cycle if ``pix_valid`` is high
+   * - ``pix_data``
+     - in
+     - 64
+     - clk_core
+     - west
+     - four 16-bit unsigned pixels, leftmost column in bits 15:0
+   * - ``pix_state``
+     - in
+     - 2
+     - clk_core
+     - west
+     - modulation state of the word
+   * - ``pix_wave``
+     - in
+     - 3
+     - clk_core
+     - west
+     - wavelength index 0 to 5
+   * - ``pix_sof``
+     - in
+     - 1
+     - clk_core
+     - west
+     - first word of a frame
+   * - ``res_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - a result is presented
+   * - ``res_ready``
+     - in
+     - 1
+     - clk_core
+     - east
+     - the result is taken in a cycle where both are high
+   * - ``res_params``
+     - out
+     - 128
+     - clk_core
+     - east
+     - eight 16-bit parameters, parameter 0 in bits 15:0
+   * - ``res_info``
+     - out
+     - 32
+     - clk_core
+     - east
+     - chi-square and status
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - south
+     - register-port clock, 25 MHz
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - south
+     - register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - south
+     - access request level
+   * - ``reg_we``
+     - in
+     - 1
+     - clk_reg
+     - south
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - clk_reg
+     - south
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - south
+     - high for one cycle when the access is complete
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - south
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable, 0 in ``func``
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - south
+     - test mode, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - south
+     - scan chain inputs, chain 0 on ``clk_reg``
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - south
+     - scan chain outputs
+
+Pixel stream
+------------
+
+The controller sends a window of ``WIN_WIDTH`` x ``WIN_HEIGHT`` pixels per frame,
+row by row, four pixels per word, and marks the first word of each frame with
+``pix_sof``. ``pix_state`` and ``pix_wave`` are taken from each word. Window pixel
+(c, r) is added to tile pixel (c + dx, r + dy) of state ``pix_state``, and is
+dropped when either coordinate lies outside 0 to 15. Words beyond the window's
+word count before the next ``pix_sof`` are taken and dropped. After
+``FRAMES_PER_WAVE`` frames the wavelength of the last frame is complete and is
+demodulated, with ``pix_ready`` low, and every frame of a wavelength adds to the
+previous ones.
+
+``pix_ready`` is low during the bank clear after a core reset, during a
+demodulation, while a complete wavelength waits for the inverter, and, with
+``SHIFT_WAIT`` set, at a ``pix_sof`` word until a shift is pending. A word is taken
+in every cycle where ``pix_valid`` and ``pix_ready`` are high, so the stream runs
+at one word per cycle while ``pix_ready`` stays high.
+
+Stabilizer shift
+~~~~~~~~~~~~~~~~
+
+A write to ``SHIFT`` sets the pending shift and its flag. The word taken with
+``pix_sof`` makes a pending shift current and clears the flag, and the whole
+frame uses the current shift. Without a pending shift the current shift stays.
+A write in the same cycle as the ``pix_sof`` word is taken applies to the next
+frame. With ``SHIFT_WAIT`` set, ``pix_ready`` is low at a ``pix_sof`` word until a
+shift is pending, so each frame uses its own shift.
+
+Result port
+-----------
+
+A result stays on ``res_params`` and ``res_info`` with ``res_valid`` high until it
+is taken in a cycle with ``res_ready`` high. The next result can be presented in
+the following cycle. Every result is presented exactly once. The sequencer only
+waits before loading a result while the previous one is still presented.
+
+Register port
+-------------
+
+The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``,
+and holds them until ``reg_ack`` is high for one ``clk_reg`` cycle. ``reg_rdata``
+is valid in that cycle, and is zero for a write. The host may then lower
+``reg_req``, or keep it high with the next access. The front end takes a new
+request only when it has seen the previous acknowledge fall, so one access takes
+about 10 ``clk_reg`` cycles. The crossing into the core uses two-flop
+synchronizers for the request and acknowledge levels; address, write flag, data
+and read data are held stable while they cross.
+
+The core accepts a request when its synchronized request level has been high for
+two cycles in a row. It then performs the access, loads the read data and
+raises its acknowledge level, and lowers the acknowledge once it sees the
+request level low.
+
+Registers
+---------
+
+Addresses are word addresses. Reads of unlisted addresses return zero, and
+writes to them are acknowledged and have no effect. Fields not listed read as
+zero. *Refused* means that a write is acknowledged, changes nothing and sets the
+sticky ``REFUSED`` status bit. Configuration registers (marked *cfg*) are
+triplicated, voted and cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Refused while
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:16] 0x4D45, [15:8] version 1, [7:0] ``LANES``
+     - 
+   * - 0x01
+     - ``CTRL``
+     - RW cfg
+     - [0] ``AUTO_RUN``, [1] ``SHIFT_WAIT``
+     - never
+   * - 0x02
+     - ``CMD``
+     - WO
+     - [0] ``RUN``, [1] ``CLEAR_FLAGS``, [2] ``CLEAR_FRAMES``; reads 0
+     - ``RUN`` while ``INV_BUSY`` (the other bits still act)
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - [0] ``INV_BUSY``, [1] ``TILE_READY``, [2] ``ACC_BUSY``, [3]
+       ``DEMOD_BUSY``, [4] ``SHIFT_PENDING``, [5] ``CLEARING``, [8] ``REFUSED``,
+       [9] ``SINGULAR``
+     - 
+   * - 0x04
+     - ``SHIFT``
+     - RW
+     - write: [7:0] dx, [15:8] dy (signed); read: current dx, current dy,
+       pending dx, pending dy from bit 0 up
+     - never
+   * - 0x05
+     - ``FRAMES``
+     - RO
+     - frames taken since reset or ``CLEAR_FRAMES``
+     - 
+   * - 0x06
+     - ``WINDOW``
+     - RW cfg
+     - [5:0] ``WIN_WIDTH`` (4 to 32, multiple of 4), [13:8] ``WIN_HEIGHT`` (1 to
+       32), [23:16] ``FRAMES_PER_WAVE`` (1 to 255)
+     - ``ACC_BUSY``
+   * - 0x07
+     - ``DEMOD_SHIFT``
+     - RW cfg
+     - [5:0] right shift of the demodulated sums
+     - ``ACC_BUSY``
+   * - 0x08-0x0F
+     - ``DEMOD_M``
+     - RW cfg
+     - register 0x08 + 2r + c holds M[r][2c] in [15:0] and M[r][2c+1] in
+       [31:16], signed Q2.14, Stokes r from state s
+     - ``ACC_BUSY``
+   * - 0x10-0x15
+     - ``WAVE_X``
+     - RW cfg
+     - [23:0] offset of wavelength 0 to 5 from line centre
+     - ``INV_BUSY``
+   * - 0x16
+     - ``LINE_KB``
+     - RW cfg
+     - [23:0] Zeeman splitting per unit of B
+     - ``INV_BUSY``
+   * - 0x17
+     - ``LINE_KV``
+     - RW cfg
+     - [23:0] Doppler shift per unit of velocity
+     - ``INV_BUSY``
+   * - 0x18
+     - ``WEIGHT_IQ``
+     - RW cfg
+     - [15:0] weight of I, [31:16] weight of Q, unsigned Q0.16
+     - ``INV_BUSY``
+   * - 0x19
+     - ``WEIGHT_UV``
+     - RW cfg
+     - [15:0] weight of U, [31:16] weight of V
+     - ``INV_BUSY``
+   * - 0x1A
+     - ``ITER_LIMIT``
+     - RW cfg
+     - [4:0] iteration limit
+     - ``INV_BUSY``
+   * - 0x1B
+     - ``DAMP_START``
+     - RW cfg
+     - starting damping, FP32
+     - ``INV_BUSY``
+   * - 0x1C
+     - ``STOP_THRESH``
+     - RW cfg
+     - [15:0] relative chi-square change that ends a pixel, Q0.16
+     - ``INV_BUSY``
+   * - 0x1D
+     - ``PIX_RANGE``
+     - RW cfg
+     - [7:0] ``PIX_FIRST``, [15:8] ``PIX_LAST``
+     - ``INV_BUSY``
+   * - 0x1E
+     - ``TABLE_PTR``
+     - RW
+     - [8:0] next table entry
+     - ``INV_BUSY``
+   * - 0x1F
+     - ``TABLE_LO``
+     - RW
+     - low half of the next entry, held
+     - ``INV_BUSY``
+   * - 0x20
+     - ``TABLE_HI``
+     - WO
+     - high half; writes {``TABLE_HI``, ``TABLE_LO``} into entry ``TABLE_PTR``
+       and increments the pointer (modulo 512); reads 0
+     - ``INV_BUSY``
+   * - 0x21-0x28
+     - ``P_INIT``
+     - RW cfg
+     - [23:0] initial value of parameter 0 to 7
+     - ``INV_BUSY``
+   * - 0x29-0x30
+     - ``P_MIN``
+     - RW cfg
+     - [23:0] lower bound of parameter 0 to 7
+     - ``INV_BUSY``
+   * - 0x31-0x38
+     - ``P_MAX``
+     - RW cfg
+     - [23:0] upper bound of parameter 0 to 7
+     - ``INV_BUSY``
+   * - 0x40
+     - ``JROW_LATENCY``
+     - RO
+     - cycles from a pass's start to its first row at the builder (plan.rst)
+     - 
+   * - 0x41
+     - ``ITER_CYCLES``
+     - RO
+     - cycles of the latest complete iteration (plan.rst)
+     - 
+   * - 0x42
+     - ``PIX_DONE``
+     - RO
+     - results loaded since the last ``RUN``
+     - 
+
+Reads of 24-bit fields return zero in bits 31:24.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to a refused register while busy
+     - acknowledged, no change, ``REFUSED`` set until ``CLEAR_FLAGS``
+   * - ``RUN`` while ``INV_BUSY``
+     - refused; the running inversion goes on
+   * - ``SHIFT`` write in the cycle that the ``pix_sof`` word is taken
+     - the frame starting there keeps the previous pending or current shift;
+       the new shift is pending for the next frame
+   * - Two ``SHIFT`` writes before a ``pix_sof``
+     - the later one is pending
+   * - ``TABLE_HI`` without a new ``TABLE_LO``
+     - the held low half is used again
+   * - Table or inverter-register write while ``INV_BUSY``
+     - refused, the table and the results of the run are unchanged
+   * - Register request during a core reset
+     - carried out after the reset's release, against the reset values
+   * - Core reset during an access
+     - an access that the core had carried out stays done; otherwise it is
+       carried out after the release; the acknowledge reaches the host once
+   * - Register-port reset during an access
+     - ``reg_ack`` stays low; the core completes the handshake alone; the access
+       may or may not have taken effect
+   * - ``res_ready`` high with ``res_valid`` low
+     - nothing happens
+   * - ``pix_valid`` with ``pix_ready`` low
+     - the word is not taken; the controller holds it
+   * - Core reset during the pixel stream
+     - the partial tile is lost; the banks are cleared after the release
+   * - ``RUN`` without a complete tile
+     - the inversion runs on whatever the Stokes banks hold
+
+Upsets
+------
+
+The configuration registers are triplicated. Each copy reloads the voted value
+every cycle, so an upset in one copy lasts one cycle. Each copy has its own
+write enable, and a request is only taken after two cycles of high request
+level, so one upset in the shared write path loads at most one copy. The
+table, the Stokes and accumulator banks, the datapath and the status registers
+are not protected. An upset in a table entry biases every fit that reads it
+until the host loads the table again.

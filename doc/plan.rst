@@ -1,0 +1,314 @@
+Rainier-MEI block plan
+======================
+
+Rainier-MEI takes image tiles from the frame-memory controller, accumulates
+and demodulates them into Stokes profiles at six wavelengths, and fits a
+Milne-Eddington atmosphere to every pixel of the tile by Levenberg-Marquardt
+iterations. It is one flat IHP SG13G2 block, ``rainier_mei``, with eight SRAM
+macros, closed at 120 MHz at the slow corner (1.08 V, 125 C). This document is
+the block's specification. The ports and registers are tabulated in
+``interface.rst``, and the review findings are in ``design_review.rst``.
+
+Data flow
+---------
+
+Pixels enter on the west edge and results leave on the east edge.
+
+#. The tile accumulator (``mei_accum``) takes one 64-bit word of four pixels per
+   cycle, applies the stabilizer shift and adds each pixel into its 32-bit
+   accumulator in one of four two-port banks (``u_acc_bank0..3``).
+#. When a wavelength is complete, the demodulator (``mei_demod``) reads the four
+   modulation states of every pixel, clears them, applies the 4x4 demodulation
+   matrix and writes Stokes I, Q, U and V into the Stokes banks
+   (``u_stokes_bank0..2``).
+#. When all six wavelengths of a tile are in the Stokes banks, the sequencer
+   (``mei_seq``) inverts the configured pixel range. For each pixel and
+   iteration the profile synthesizer (``mei_synth``) evaluates the
+   Milne-Eddington model at the trial vector, reads the observed profile and
+   emits 24 Jacobian rows, one for each wavelength and Stokes parameter.
+#. The normal-matrix builder (``mei_nmb``) weights each row and accumulates the
+   normal matrix, the gradient and chi-square.
+#. The solver (``mei_solver``) decides whether the trial is accepted, adjusts
+   the damping, solves the damped normal equations and forms the next trial
+   vector.
+#. The result port (``mei_result``) presents each pixel's fitted parameters,
+   chi-square and status.
+
+The register front end (``mei_regport``) is the only logic on ``clk_reg``. The
+configuration registers (``mei_cfg``) are triplicated and voted.
+
+.. include:: units/numerics.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - everything but the clk_reg side of the register front end
+   * - ``clk_reg``
+     - 40 ns (25 MHz)
+     - register front end, asynchronous to ``clk_core``
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer (``mei_reset_sync``) in their own domain.
+
+A core reset alone clears the datapath, the sequencer and the configuration
+registers, holds ``pix_ready`` and ``res_valid`` low, and leaves the SRAM
+contents as they were. After its release the accumulator writes zero into all
+256 entries of the four accumulator banks, which takes 256 cycles with
+``pix_ready`` low. The core starts no register access while in reset, so a
+request that arrives during the reset is carried out and acknowledged after the
+release, against the reset configuration.
+
+A register front-end reset alone drops the request level without an
+acknowledge. The core finishes the four-phase handshake on its own. After the
+release the front end accepts no request until its acknowledge synchronizer
+has shown the acknowledge low for three cycles. An access that the core
+completed but did not acknowledge may have taken effect, so the host writes the
+table pointer again after a front-end reset.
+
+The handshake registers of one side are never cleared by the other side. The
+core's acknowledge level and read data change only after the core has seen the
+request level low. The front end's request level, address, write flag and data
+hold until its acknowledge synchronizer shows the acknowledge low.
+
+The block has two modes. In ``func`` both clocks run at their own rates. In
+``shift``, ``scan_mode`` and ``scan_en`` are 1, both clock ports run at 20 MHz
+from the tester, every clock gate is forced on through its test enable, both
+reset synchronizers are bypassed so that the reset ports act directly, and the
+SRAM enables are held low.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk_core`` with the synchronized active-low reset
+``rst_n`` and takes ``scan_en`` for its clock gate. Pulses are one cycle wide.
+All handshakes use valid and ready, and a transfer happens in a cycle where
+both are high. The record ``cfg_t`` and all widths are in ``rtl/mei_pkg.sv``.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``mei_sram_1p512x64`` and ``mei_sram_2p256x32`` tie the delay pins to 1, the
+BIST pins and bit masks to their inactive values, and hold every memory enable
+low while ``scan_en`` is 1. Read data goes into a register inside the wrapper,
+so data requested in cycle *t* is on the wrapper's read-data output during cycle
+*t+2*. The register loads only in the cycle after a read.
+
+.. list-table:: ``mei_sram_1p512x64``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``scan_en``
+     - in
+     - clock, scan enable
+   * - ``men``, ``wen``, ``ren``
+     - in
+     - memory, write and read enable (active high)
+   * - ``addr[8:0]``, ``din[63:0]``
+     - in
+     - address and write data
+   * - ``dout[63:0]``
+     - out
+     - registered read data
+
+``mei_sram_2p256x32`` has ``clk``, ``scan_en``, a read port ``rd_en``,
+``rd_addr[7:0]``, ``rd_data[31:0]`` on macro port A and a write port ``wr_en``,
+``wr_addr[7:0]``, ``wr_data[31:0]`` on macro port B. A read and a write of the
+same address in the same cycle are not allowed, and the accumulator never
+issues them.
+
+Accumulator and demodulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mei_accum`` owns the pixel port, the stabilizer shift, the frames-taken
+counter and the four accumulator banks, and gives the demodulator access to the
+banks. ``mei_demod`` owns the three Stokes banks and lets the synthesizer read
+them through ``st_rd_en``, ``st_rd_wave[2:0]`` and ``st_rd_pix[7:0]``; the
+64-bit word appears on ``st_rd_data`` two cycles after the request. The
+synthesizer reads only while the inverter is busy, and the demodulator writes
+only while it is idle, so the two never meet. Both units are specified in
+``units/accum_demod.rst``.
+
+Toward the rest of the block the pair has these signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``shift_we``, ``shift_wdata[15:0]``
+     - in
+     - write of the pending shift (dy in [15:8], dx in [7:0])
+   * - ``shift_rdata[31:0]``
+     - out
+     - pending dy, pending dx, current dy, current dx, from bit 31 down
+   * - ``shift_pending``
+     - out
+     - a shift waits for the next ``pix_sof``
+   * - ``clear_frames``, ``frames_taken[31:0]``
+     - in, out
+     - clear pulse and count of frames taken
+   * - ``acc_busy``, ``demod_busy``, ``clearing``
+     - out
+     - status bits of the same names
+   * - ``inv_busy``
+     - in
+     - the inverter is running; demodulation waits while it is high
+   * - ``tile_done``
+     - out
+     - pulse when the demodulation of wavelength 5 has finished
+
+Profile synthesizer
+~~~~~~~~~~~~~~~~~~~
+
+``mei_synth`` starts a pass on ``start`` with the trial vector ``params`` and
+the pixel index ``pixel``, both stable until the pass ends, and delivers 24
+rows. It owns ``u_vf_table`` and takes the table writes from ``mei_cfg``
+(``tbl_we``, ``tbl_waddr[8:0]``, ``tbl_wdata[63:0]``); they only occur while the
+inverter is idle. Its rows go to the normal-matrix builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``row_valid``, ``row_ready``
+     - out, in
+     - row handshake
+   * - ``row_stokes[1:0]``
+     - out
+     - 0 to 3 for I, Q, U, V, selects the weight
+   * - ``row_last``
+     - out
+     - the 24th row of the pass
+   * - ``row_res[23:0]``
+     - out
+     - residual, observed minus model
+   * - ``row_jac[7:0][23:0]``
+     - out
+     - Jacobian entries in parameter order
+   * - ``busy``
+     - out
+     - high from ``start`` until the last row is taken
+
+The synthesizer is specified in ``units/synth.rst``.
+
+Normal-matrix builder
+~~~~~~~~~~~~~~~~~~~~~
+
+``mei_nmb`` has the parameter ``LANES`` (1 to 3). ``pass_start`` clears its
+sums. It takes rows, pulses ``first_row`` in the cycle that it takes the first
+row of a pass, and pulses ``pass_done`` once the last row's products are in all
+sums. The sums then stay until the next ``pass_start``. Sum *n* (see the
+numerics section for the order) sits in lane ``n % LANES`` at chain position
+``n / LANES``. ``sum_head[LANES-1:0][47:0]`` shows the chain heads; each
+``sum_shift`` pulse advances every chain by one position, so after *k* pulses
+lane *l* shows sum ``k*LANES + l``. ``chi[47:0]`` holds chi-square. It is
+specified in ``units/nmb.rst``.
+
+Solver
+~~~~~~
+
+``mei_solver`` (parameter ``LANES``) keeps the damping, the accepted vector, the
+accepted chi-square and the accepted matrix of the current pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``init``
+     - in
+     - pulse at a pixel's start: trial vector = clamped ``p_init``, damping =
+       ``damp_start``, no accepted vector
+   * - ``update``, ``upd_done``
+     - in, out
+     - after ``pass_done``: read the sums with ``sum_shift``, accept or reject
+       the trial, adjust the damping; ``upd_done`` pulses with
+       ``upd_accepted`` and ``upd_converged`` valid
+   * - ``solve``, ``solve_done``
+     - in, out
+     - solve the damped accepted system and form the next trial;
+       ``solve_done`` pulses with ``solve_singular`` valid
+   * - ``p_cur[7:0][23:0]``
+     - out
+     - trial vector for the next pass
+   * - ``p_acc[7:0][23:0]``, ``chi_acc[47:0]``
+     - out
+     - accepted vector and its chi-square
+
+It is specified in ``units/solver.rst``, with its cycle schedule.
+
+Sequencer, configuration and result port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mei_seq`` runs the iteration loop below and measures the two status figures.
+``mei_cfg`` decodes accesses, holds the triplicated configuration, builds read
+data and refuses writes. ``mei_regport`` carries accesses across the clock
+domains. ``mei_result`` holds the result register. They are specified in
+``units/control.rst``.
+
+Iteration loop
+--------------
+
+An inversion starts on the command ``RUN``, or with ``AUTO_RUN`` set when the
+demodulation of wavelength 5 finishes, and covers pixels ``PIX_FIRST`` to
+``PIX_LAST`` (only ``PIX_FIRST`` when ``PIX_LAST`` is smaller). For each pixel
+the sequencer does:
+
+#. ``init`` to the solver, ``iterations`` = 0.
+#. A pass: ``start`` to the synthesizer with ``p_cur``, ``pass_start`` to the
+   builder, and wait for ``pass_done``. ``iterations`` += 1.
+#. ``update``. If the update reports convergence, or ``iterations`` has reached
+   the limit, the pixel ends.
+#. ``solve``. A singular solve counts as an iteration; if that reaches the limit
+   the pixel ends, otherwise ``solve`` is issued again. A regular solve leads to
+   the next pass (step 2).
+#. At the end, the sequencer waits until the result register is free and loads
+   the accepted vector, chi-square and status.
+
+The solver's update decision is:
+
+* the trial is accepted when there is no accepted vector yet or its chi-square
+  is strictly below the accepted one. An accepted trial replaces the accepted
+  vector, chi-square and matrix. The damping is divided by 10 (multiplied by the
+  FP32 constant 0x3DCCCCCD) except at the pixel's first pass.
+* a rejected trial leaves the accepted state and multiplies the damping by 10.
+* the update reports convergence when the trial was accepted, an accepted
+  vector existed before, and ``(chi_old - chi_new) * 2^16 < STOP_THRESH *
+  chi_old`` in exact integer arithmetic.
+
+A singular solve (a pivot at or below zero after flush-to-zero) multiplies the
+damping by 10, leaves ``p_cur`` equal to the accepted vector and sets the
+pixel's singular flag and the sticky ``SINGULAR`` status bit.
+
+The iteration limit is ``ITER_LIMIT``, read as 1 when it is 0 and as 20 above
+20.
+
+Latency and iteration figures
+-----------------------------
+
+``JROW_LATENCY`` is the number of cycles from the cycle in which the sequencer
+pulses ``start`` to the cycle of ``first_row``, for the last pass that has
+started. ``ITER_CYCLES`` is the number of cycles between two consecutive
+``start`` pulses of one pixel, for the latest such pair. The model gives both
+exactly for every pass, and the bench compares them.
+
+.. include:: units/synth.rst
+.. include:: units/nmb.rst
+.. include:: units/solver.rst
+.. include:: units/accum_demod.rst
+.. include:: units/control.rst
+.. include:: units/floorplan.rst
