@@ -23,7 +23,7 @@ package mei_pkg;
   // Finite-difference step of each parameter is 2**FD_SHIFT LSBs.
   // A Jacobian column is given per step, so the solver scales its
   // correction back by the same power of two.
-  localparam int FD_SHIFT [NPAR] = '{12, 12, 12, 12, 12, 12, 12, 12};
+  localparam int FD_SHIFT [NPAR] = '{12, 14, 14, 12, 11, 12, 12, 12};
 
   // REGISTER MAP (word addresses)
   localparam logic [7:0] A_ID          = 8'h00;

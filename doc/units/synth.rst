@@ -1,0 +1,480 @@
+Profile synthesizer design
+--------------------------
+
+The synthesizer evaluates the Milne-Eddington profile of one pixel at a trial
+vector and at six stepped copies of it, and turns the differences into the 24
+Jacobian rows of a pass. We run the seven evaluations as six SIMD lanes, one
+per variant, with the azimuth and S1 columns formed analytically in lane 0. All
+lanes execute the same step program: a prologue with the iteration terms, then
+one body per wavelength. A shared front end reads the Voigt and Faraday-Voigt
+table for the lanes whose reduced wavelengths differ, and a row emitter forms
+the rows from the lanes' Stokes registers.
+
+.. list-table:: Lanes
+   :header-rows: 1
+
+   * - Lane
+     - Variant
+     - Table reads
+   * - 0
+     - base vector, plus the S1 and azimuth columns
+     - own
+   * - 1
+     - B stepped
+     - own
+   * - 2
+     - inclination stepped
+     - lane 0's
+   * - 3
+     - line-of-sight velocity stepped
+     - own
+   * - 4
+     - Doppler width stepped
+     - own
+   * - 5
+     - line strength stepped
+     - lane 0's
+
+The step program, its schedule and the register allocation live in
+``model/synth.py``. ``python3 -m model.synth`` writes the RTL step table
+(``rtl/mei_synth_prog.sv``) from it, so the model and the RTL execute the same
+operations in the same order.
+
+Parameters and line registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Angles are binary angles, so that the stepped and doubled azimuth wrap
+naturally. A stepped parameter is ``p + 2**FD_SHIFT[k]`` in 24-bit two's
+complement, so the non-angle parameters must stay below their maximum by one
+step.
+
+.. list-table:: Parameter vector
+   :header-rows: 1
+
+   * - k
+     - Parameter
+     - LSB
+     - Range
+     - Step (FD_SHIFT)
+   * - 0
+     - B
+     - 2^-8 G
+     - 0 to 32,768 G
+     - 16 G (12)
+   * - 1
+     - inclination
+     - 2^-24 turn
+     - any
+     - 0.35 deg (14)
+   * - 2
+     - azimuth
+     - 2^-24 turn
+     - any
+     - 0.35 deg (14)
+   * - 3
+     - line-of-sight velocity, positive to the red
+     - 2^-16 km/s
+     - +-128 km/s
+     - 62.5 m/s (12)
+   * - 4
+     - Doppler width
+     - 2^-12 mA
+     - above 0
+     - 0.5 mA (11)
+   * - 5
+     - line strength eta0
+     - 2^-16
+     - 0 to 32
+     - 1/16 (12)
+   * - 6
+     - S0
+     - 2^-20 of the continuum
+     - +-8
+     - 2^-8 (12)
+   * - 7
+     - S1
+     - 2^-20 of the continuum
+     - +-8
+     - 2^-8 (12)
+
+The steps keep about ten significant bits in the differences over the example
+ranges below. They differ from the package's uniform 12, so ``FD_SHIFT`` in
+``mei_pkg`` must read {12, 14, 14, 12, 11, 12, 12, 12} for the solver to scale
+its corrections correctly.
+
+.. list-table:: Line registers
+   :header-rows: 1
+
+   * - Register
+     - Format
+     - Meaning
+   * - ``WAVE_X`` (6)
+     - signed, 2^-12 mA
+     - offset of the wavelength from line centre
+   * - ``LINE_KB``
+     - signed and positive, 2^-24 mA per gauss
+     - shift of each sigma component per gauss
+   * - ``LINE_KV``
+     - signed, 2^-16 mA per km/s
+     - Doppler shift per km/s
+
+Table
+~~~~~
+
+The table holds H(a, v) and F(a, v) for the fixed damping *a* at
+v = -16 + i/16 Doppler widths, i = 0 to 511, with
+
+* H(a, v) = (a/pi) Int exp(-y^2) / ((v-y)^2 + a^2) dy, so H(0, 0) = 1,
+* F(a, v) = (1/pi) Int (v-y) exp(-y^2) / ((v-y)^2 + a^2) dy,
+
+which are the real and imaginary parts of the Faddeeva function w(v + ia).
+``model.vftable.make_table(damping)`` evaluates w by Weideman's rational series
+(64 terms) and writes each field rounded to Q1.14:
+
+.. list-table:: Table word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - H(v_i)
+   * - 31:16
+     - H(v_i+1) - H(v_i) of the rounded fields, 0 at i = 511
+   * - 47:32
+     - F(v_i)
+   * - 63:48
+     - F(v_i+1) - F(v_i), 0 at i = 511
+
+A reduced wavelength *v* in Q4.19 reads entry ``{~v[23], v[22:15]}`` with the
+12-bit fraction ``f = v[14:3]`` and interpolates linearly, giving
+``rne(H * 2**12 + dH * f, 5)`` in Q2.21 and the same for F. The format covers
+exactly the table's range. A component sum that leaves it saturates at the
+range end, so every component must stay within +-16 Doppler widths:
+\|WAVE_X - v_los K_v\| + B K_B below 16 Doppler widths.
+
+Iteration terms
+~~~~~~~~~~~~~~~
+
+The prologue forms, per lane and for its own vector:
+
+* the reciprocal of the Doppler width as a Q1.22 mantissa *y_d* with its
+  leading-one position *e_d*,
+* the Doppler shift ``dv = rne(v_los * LINE_KV, 20)`` and the Zeeman splitting
+  ``db = rne(B * LINE_KB, 20)``, both in 2^-12 mA, and from them
+  ``vz = rne(db * y_d, 3 + e_d)`` in Q4.19,
+* ``xw = WAVE_X[w] - dv`` for the first wavelength (each body forms the next),
+* cos(gamma), sin^2(gamma) = 1 - cos^2(gamma), cos(2 chi) and sin(2 chi) in
+  Q1.22,
+* K1 = (eta0/2) sin^2(gamma) and Kv = (eta0/2) cos(gamma) in Q5.18.
+
+Sines come from a quarter-wave fold of the binary angle (a special op) and
+u (C1 + C3 u^2 + C5 u^4 + C7 u^6), which is within 7e-7 of sin(pi u / 2). The
+coefficients are 6588375, -2709071, 333172 and -18174 in Q1.22.
+
+Reciprocals use a seed op, which takes the leading-one position *e* of a
+positive operand and returns ``ROM[i] * 2**12`` (Q1.22), where *i* is the six
+bits below the leading one and ROM[i] is 2^10 / (1 + (i + 0.5)/64) rounded. One
+cubic Newton step follows: e1 = 1 - x y0 (rounded by *e*), e2 = e1 + e1^2,
+y = y0 + y0 e2. A non-positive operand reads as 1.
+
+Wavelength body
+~~~~~~~~~~~~~~~
+
+For wavelength *w* each lane computes the line-centre reduced wavelength
+``vc = rne(xw * y_d, 3 + e_d)``. The front end reads pi at vc, sigma blue at
+vc + vz and sigma red at vc - vz and writes into the lane
+
+* hs = H_b + H_r, hd = (2 H_p - hs) >> 1, hv = H_r - H_b,
+* fd = (2 F_p - F_b - F_r) >> 1, fv = F_r - F_b,
+
+with an arithmetic shift. The absorption terms follow from the product
+structure of the normal Zeeman triplet:
+
+* eta_I = 1 + hd K1 + hs eta0/2,
+* eta_Q, eta_U = eta_L (cos 2 chi, sin 2 chi) with eta_L = hd K1, and
+  eta_V = hv Kv,
+* rho_Q, rho_U = rho_L (cos 2 chi, sin 2 chi) with rho_L = fd K1, and
+  rho_V = fv Kv.
+
+Because eta_U rho_Q = eta_Q rho_U, the determinant is
+Delta = (eta_I^2 - eta_L^2 - eta_V^2) M + w^2 with M = eta_I^2 + rho_L^2 +
+rho_V^2 and w = eta_V rho_L - eta_L rho_V. Both terms are positive, so no
+cancellation between large terms occurs.
+
+The determinant spans from about 1 in the wings to 10^6 at eta0 = 32, so a
+normalizing shift is taken before any square is formed. The unnormalized M
+(Q12.11) gives k = floor(log2(M) / 2), and the five first-order terms are
+rescaled by 2^-k into Q2.21, so that M' = M 4^-k lies in [1, 4) and every
+normalized term stays below 2 in magnitude. The second-order terms a = eta_I'^2,
+G, M', w, Pi = eta_L' rho_L' + eta_V' rho_V' and Delta' = G M' + w^2 are Q4.19
+and stay below 16. The reciprocal of Delta' carries its own leading-one
+position *l*, and the Stokes stage applies the shift k + l:
+
+* I = S0 + rne(g_I y_s, k + l) with g_I = eta_I' M',
+* Q = -rne(q y_s, k + l) with q = cos(2 chi) P + sin(2 chi) W,
+* U = -rne(u y_s, k + l) with u = sin(2 chi) P - cos(2 chi) W,
+* V = -rne(n_V y_s, k + l) with n_V = a eta_V' + rho_V' Pi,
+
+where P = a eta_L' + rho_L' Pi, W = eta_I' w, and y_s is the reciprocal scaled
+by S1 within the Newton step (y_s = S1 y0 + S1 y0 e2). Stokes values are Q3.20.
+
+Rows
+~~~~
+
+The observed word of wavelength *w* is read at address 256 (w mod 2) + pixel
+of bank w / 2 through ``st_rd_*``, and each 16-bit field is shifted left by 6,
+so an observed value of 2^14 is the continuum. For Stokes *s* with lane values
+X_0 to X_5:
+
+.. list-table:: Row fields
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``row_res``
+     - sat(obs_s * 2^6 - X_0)
+   * - ``row_jac[0]``, ``[1]``, ``[3]``, ``[4]``, ``[5]``
+     - sat(X_k - X_0) of the lane stepping that parameter
+   * - ``row_jac[2]`` (azimuth)
+     - -rne(dq y_s, k + l) for Q and -rne(du y_s, k + l) for U, 0 for I and V
+   * - ``row_jac[6]`` (S0)
+     - 2^FD_SHIFT[6] for I, 0 otherwise
+   * - ``row_jac[7]`` (S1)
+     - rne(n_s y, k + l + 22 - FD_SHIFT[7]) with the sign of the Stokes value
+
+The azimuth column uses dq = CH q - SH u and du = CH u + SH q, where
+CH = cos(2h) - 1 (-80851 at 2^-30) and SH = sin(2h) (6588232 at 2^-29) for
+the step h. This is the change of cos(2 chi) P + sin(2 chi) W over one step.
+S0 and S1 enter linearly, so their columns are the forward differences of the
+model before rounding.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+Every multiply-add of the program is
+
+``r = sat(C +- sat(rne(A * B, sh + d), 26), 24)``
+
+with a step constant *sh* and a data shift *d* of 0, e_d, k, l or k + l,
+capped at 47 in total. Besides it a lane has two special ops, the seed and the
+quarter-wave fold, which pass through the same pipeline with C = 0. A lane
+holds 29 registers of 24 bits (35 in lane 0). The allocator assigns them from
+the schedule. Each operand port reads only the registers and sources that the
+program uses on it, and ``model.synth.program`` checks this.
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A step issues two cycles after it is fetched, so step 0 issues in cycle 2
+after ``start``. An op reads A and B when it issues, reads C three cycles
+later and writes at the end of that cycle. Stage 4 bypasses its result to the
+operand registers, so a result is usable as A or B three cycles after issue
+and as C in the next cycle, and accumulation chains issue back to back. A
+captured shift is usable three cycles after issue. The front end reads the
+registers without the bypass: it reads lane *j*'s vc and vz in the cycles
+f + 3j and f + 3j + 1 of its start *f*, four cycles after they were issued at
+the earliest, and writes the lane at the end of cycle f + 3j + 7.
+
+Program A (prologue and wavelength 0) has 93 steps and program B (one
+wavelength) has 81 steps, repeated for wavelengths 1 to 5. Row *s* of a
+wavelength is marked ready by a step once its registers are written, and
+``row_valid`` rises two cycles later. With ``row_ready`` held high the rows are
+valid in these cycles after ``start``, for *w* = 0 to 5:
+
+.. list-table:: Row cycles
+   :header-rows: 1
+
+   * - I
+     - Q
+     - U
+     - V
+   * - 79 + 81 *w*
+     - 86 + 81 *w*
+     - 90 + 81 *w*
+     - 96 + 81 *w*
+
+The first-row latency is therefore 79 cycles (``model.synth.FIRST_ROW_LATENCY``).
+At 22 cycles a row, the builder wants row *n* at 79 + 22 *n*. Every row arrives
+earlier, with at most four rows waiting in its buffer, so the lanes never wait
+within a pass.
+
+.. list-table:: Path to the first row (cycles after ``start``)
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - Doppler-width reciprocal, reduced wavelengths
+     - 0 to 18
+   * - Twelve table reads and interpolation
+     - 18 to 35
+   * - Absorption terms and normalizing shift
+     - 35 to 49
+   * - Determinant
+     - 49 to 61
+   * - Reciprocal
+     - 61 to 74
+   * - Stokes values, row registers, emitter
+     - 74 to 79
+
+The locked 60-cycle goal is not met. The path holds about 15 dependent
+multiplies at three cycles each besides the 17 cycles of table reads. Without
+the bypass it was 90 cycles and 2,900 cells smaller. A single Newton step,
+which needs a 12-bit reciprocal seed in every lane, would give 73 cycles.
+Reaching 60 would need a multiply-add of two cycles or fewer from operand to
+operand, which the clock does not allow.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The rows of a wavelength wait in the lanes' output registers. The first output
+op of the next wavelength holds the sequencer until the emitter has loaded all
+four rows of the previous one, so the datapath never stalls and only the step
+counter waits. With ``row_ready`` high the hold never acts. ``busy`` rises in
+the cycle after ``start`` and falls after the last row is taken. A ``start``
+while ``busy`` restarts the pass.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Timing
+   * - ``tbl_men``, ``tbl_wen``, ``tbl_ren``, ``tbl_addr``, ``tbl_din``
+     - registered; a ``tbl_we`` reaches the table one cycle later, and a front-end
+       read presented in cycle *t* is taken from ``tbl_dout`` in cycle *t* + 2
+   * - ``st_rd_en``, ``st_rd_wave``, ``st_rd_pix``
+     - registered one-cycle request in the first step of each wavelength;
+       ``st_rd_data`` is taken two cycles later
+   * - ``row_*``
+     - registered; a row is loaded when the previous one is taken or none is valid
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+Register names carry their stage, so the per-stage slack can be read from the
+routed database by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Logic in front of them
+   * - fetch
+     - ``pc``, ``st00_uop``
+     - step table
+   * - st01
+     - ``st01_*``
+     - operand multiplexers, parameters, bypass from stage 4
+   * - st02
+     - ``st02_*``
+     - three 24x8 partial products, seed and fold, shift amount
+   * - st03
+     - ``st03_*``
+     - product sum, rounding shift, 26-bit saturation
+   * - st04
+     - ``st04_reg``
+     - addend, adder, 24-bit saturation, table sums from fe05
+   * - fe01
+     - ``tbl_addr``, ``fe01_*``
+     - component wavelength, table address
+   * - fe02, fe03
+     - ``fe02_*``, ``fe03_*``
+     - none (table read)
+   * - fe04
+     - ``fe04_*``
+     - step times fraction
+   * - fe05
+     - ``fe05_*``
+     - interpolation
+   * - rows
+     - ``row_*``
+     - differences, residual, saturation
+
+Accuracy
+~~~~~~~~
+
+We compared the model with ``model.synth.reference``, the same profile in
+double precision with the Faddeeva function in place of the table, over 60
+random vectors per line strength within the example ranges below, with the
+Voigt damping 0.05. The arithmetic error is the model against the reference
+fed with the same linearly interpolated table.
+
+.. list-table:: Model error in units of the continuum
+   :header-rows: 1
+
+   * - eta0
+     - Total I, Q, U, V
+     - Arithmetic only
+   * - 1
+     - 2.4e-4, 1.7e-4, 1.2e-4, 2.4e-4
+     - 7.3e-6, 3.6e-6, 2.0e-6, 4.6e-6
+   * - 20
+     - 6.5e-4, 4.2e-4, 4.3e-4, 6.6e-4
+     - 1.2e-5, 6.0e-6, 4.1e-6, 7.6e-6
+
+The table interpolation at 1/16 Doppler width dominates. The normalized
+determinant keeps the arithmetic error near the Q3.20 LSB at both line
+strengths. The median Jacobian error against the reference differences, taken
+relative to each column's largest entry, is 0.1% to 4%, again mostly from the
+piecewise-linear table.
+
+Example registers
+~~~~~~~~~~~~~~~~~
+
+``model.synth.example_config()`` and ``example_params()`` give a Fe I 630.25 nm
+setup with g_eff = 2.5 and damping 0.05, and ``EXAMPLE_RANGES`` gives the
+parameter ranges that keep every component within the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``WAVE_X``
+     - -150, -90, -30, 30, 90, 150 mA (-614400 to 614400)
+   * - ``LINE_KB``
+     - 0.04636 mA/G (777806)
+   * - ``LINE_KV``
+     - 21.023 mA per km/s (1377754)
+   * - example vector
+     - 1000 G, 60 deg, 30 deg, 0.5 km/s, 30 mA, eta0 10, S0 0.2, S1 0.8
+   * - ranges
+     - B 0 to 3000 G, any angles, +-3 km/s, 25 to 60 mA, eta0 0.5 to 25,
+       S0 0 to 0.5, S1 0.3 to 1.2
+
+Size and timing estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the unit alone at the slow corner (1.08 V, 125 C), with the
+table outside, gives 61,056 cells of which 7,059 are registers. Each lane takes
+8,600 to 8,800 cells (9,150 in lane 0). By our reading of the report, about
+3,400 of them are the register file with its write selection and three read
+multiplexers, 2,000 the multiplier, 1,000 rounding, saturation and the adder,
+and 950 registers. The shared part (front end, emitter, parameter copy,
+sequencer) takes 7,370 and the step table 1,000. Synthesized against 7.333 ns
+the unit meets the layout estimate with 0.19 ns to spare, so it holds 8.333 ns
+with about 1.2 ns of margin. At 8.333 ns the worst path is a lane's 24x8
+partial product from ``st01_b`` to ``st02_p2``, and at 7.333 ns the front end's
+step times fraction from ``fe03_frac`` to ``fe04_dh``.
+
+This is more than three times the 14,000 to 18,000 cells planned for the unit.
+Six lanes of 24x24 multiplies alone take about 13,000 cells, and the remainder
+is the lanes' registers and multiplexers, which the schedule needs for the
+intermediate values of six evaluations. The throughput leaves no room to share
+multipliers between variants, since a wavelength needs about 330 multiplies in
+its 88 cycles.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/synth/run.sh`` writes 16 passes from the model (line strengths 1,
+10 and 20, the range ends of the angles, field, velocity and Doppler width, and
+random vectors), loads the table through ``tbl_we``, and checks every row
+bit-exactly and the first-row cycle in the simulator and in Verilator. Passes
+with ``row_ready`` held high also check every row's cycle, and others apply
+random or sparse back-pressure, so the hold acts. ``model.synth.timed_check``
+runs the step table cycle by cycle on the lane registers and must agree with
+the model.

@@ -1,0 +1,849 @@
+"""Bit-exact model of the profile synthesizer, with its step program and schedule."""
+
+from collections import namedtuple
+
+import numpy as np
+
+from model.fixed import rne, sat, to_signed
+from model import vftable
+
+# SIZES AND FORMATS
+LANES = 6
+NWAVE = 6
+FD_SHIFT = [12, 14, 14, 12, 11, 12, 12, 12]
+LANE_PARAM = [None, 0, 1, 3, 4, 5]      # parameter stepped in each lane
+TABLE_LANES = [0, 1, 3, 4]              # lanes with their own table reads
+OBS_SHIFT = 6                           # observed word LSB is 2**-14 of the continuum
+STOKES_FRAC = 20
+
+P_B, P_INCL, P_AZI, P_VLOS, P_DOPW, P_ETA0, P_S0, P_S1 = range(8)
+
+# Timing of the lane pipeline and the table front end (cycles after issue)
+LAT_AB = 3          # result readable as operand A or B (stage 4 bypass)
+LAT_C = 1           # result readable as addend C (read three cycles after issue)
+LAT_SHIFT = 3       # captured shift usable by a later op
+LAT_FE = 4          # result readable by the front end (no bypass)
+FE_READ_SPAN = 12   # the front end reads vc and vz during cycles f .. f+11
+FE_WRITE = 7        # variant j is written at the end of cycle f + FE_WRITE + 3j
+OBS_LAT = 4         # observed word latched by the end of cycle o + 3
+DONE_LAT = 3        # outputs written by the end of cycle t + 3
+ISSUE_OFFSET = 2    # step 0 of a pass issues two cycles after start
+ROW_OFFSET = 2      # first row of a wavelength is valid two cycles after done
+
+# Polynomial for sin(pi*u/2) on [-1, 1], Q1.22 coefficients
+TRIG_C1 = 6588375
+TRIG_C3 = -2709071
+TRIG_C5 = 333172
+TRIG_C7 = -18174
+
+# Reciprocal seed: 1/(1 + (i + 0.5)/64) to ten bits, Q1.22 after a 12-bit shift
+SEED_ROM = [int(round(2 ** 10 / (1.0 + (i + 0.5) / 64.0))) for i in range(64)]
+
+CONSTANTS = {
+    'ZERO': 0,
+    'ONE17': 1 << 17,
+    'ONE22': 1 << 22,
+    'P20': 1 << 20,
+    'TC1': TRIG_C1,
+    'TC3': TRIG_C3,
+    'TC5': TRIG_C5,
+    'TC7': TRIG_C7,
+    'CH': int(round((np.cos(2 * np.pi * 2 ** (FD_SHIFT[P_AZI] - 23)) - 1) * 2 ** 30)),
+    'SH': int(round(np.sin(2 * np.pi * 2 ** (FD_SHIFT[P_AZI] - 23)) * 2 ** 29)),
+}
+
+PARAM_SOURCES = {
+    'PAR_B': P_B, 'PAR_INCL': P_INCL, 'PAR_AZI': P_AZI, 'PAR_VLOS': P_VLOS,
+    'PAR_DOPW': P_DOPW, 'PAR_ETA0': P_ETA0, 'PAR_S0': P_S0, 'PAR_S1': P_S1,
+}
+
+# OPS
+# kind: mac r = sat24(C -/+ sat26(rne(A*B, sh + shift))), seed, fold
+# dsh: shift added to sh (None, 'ed', 'k', 'ld', 'kld' = k + ld)
+# cap: shift register loaded by this op (None, 'k', 'ed', 'ld')
+Op = namedtuple('Op', 'dst kind a b c neg sh dsh cap')
+
+
+def mac(dst, a, b, c='ZERO', sh=0, neg=False, dsh=None, cap=None):
+    return Op(dst, 'mac', a, b, c, neg, sh, dsh, cap)
+
+
+def special(dst, kind, a, mode=0, cap=None):
+    return Op(dst, kind, a, 'ZERO', 'ZERO', False, mode, None, cap)
+
+
+FOLD_COS = 1
+FOLD_DOUBLE = 2
+
+
+def _trig(name, angle, mode):
+    return [
+        special(name + '_u', 'fold', angle, mode),
+        mac(name + '_z', name + '_u', name + '_u', sh=22),
+        mac(name + '_p1', name + '_z', 'TC7', 'TC5', sh=22),
+        mac(name + '_p2', name + '_z', name + '_p1', 'TC3', sh=22),
+        mac(name + '_p3', name + '_z', name + '_p2', 'TC1', sh=22),
+        mac(name, name + '_u', name + '_p3', sh=22),
+    ]
+
+
+PROLOGUE = [
+    special('y0d', 'seed', 'PAR_DOPW', cap='ed'),
+    mac('ed1', 'PAR_DOPW', 'y0d', 'ONE22', neg=True, dsh='ed'),
+    mac('ed2', 'ed1', 'ed1', 'ed1', sh=22),
+    mac('yd', 'y0d', 'ed2', 'y0d', sh=22),
+    mac('dv', 'PAR_VLOS', 'KV', sh=20),
+    mac('xw', 'dv', 'P20', 'WX', sh=20, neg=True),
+    mac('db', 'PAR_B', 'KB', sh=20),
+    mac('vz', 'db', 'yd', sh=3, dsh='ed'),
+] + _trig('cg', 'PAR_INCL', FOLD_COS) + [
+    mac('sg2', 'cg', 'cg', 'ONE22', sh=22, neg=True),
+    mac('k1', 'PAR_ETA0', 'sg2', sh=21),
+    mac('kv', 'PAR_ETA0', 'cg', sh=21),
+] + _trig('s2', 'PAR_AZI', FOLD_DOUBLE) + _trig('c2', 'PAR_AZI', FOLD_DOUBLE | FOLD_COS)
+
+BODY = [
+    mac('vc', 'xw', 'yd', sh=3, dsh='ed'),
+    ('fe', 'vc', 'vz'),
+    mac('xw', 'dv', 'P20', 'WXN', sh=20, neg=True),
+    ('obs',),
+    mac('rl', 'FD', 'k1', sh=22),
+    mac('rv', 'FV', 'kv', sh=22),
+    mac('ei1', 'HD', 'k1', 'ONE17', sh=22),
+    mac('ei', 'HS', 'PAR_ETA0', 'ei1', sh=21),
+    mac('mu1', 'rl', 'rl', sh=23),
+    mac('mu2', 'rv', 'rv', 'mu1', sh=23),
+    mac('mu', 'ei', 'ei', 'mu2', sh=23, cap='k'),
+    mac('ein', 'ei', 'P20', sh=16, dsh='k'),
+    mac('rln', 'rl', 'P20', sh=16, dsh='k'),
+    mac('rvn', 'rv', 'P20', sh=16, dsh='k'),
+    mac('eln', 'HD', 'k1', sh=18, dsh='k'),
+    mac('evn', 'HV', 'kv', sh=18, dsh='k'),
+    mac('a', 'ein', 'ein', sh=23),
+    mac('g1', 'eln', 'eln', 'a', sh=23, neg=True),
+    mac('g', 'evn', 'evn', 'g1', sh=23, neg=True),
+    mac('mn1', 'rln', 'rln', 'a', sh=23),
+    mac('mn', 'rvn', 'rvn', 'mn1', sh=23),
+    mac('w1a', 'evn', 'rln', sh=23),
+    mac('w1', 'eln', 'rvn', 'w1a', sh=23, neg=True),
+    mac('pi1', 'eln', 'rln', sh=23),
+    mac('pi', 'evn', 'rvn', 'pi1', sh=23),
+    mac('wsq', 'w1', 'w1', sh=19),
+    mac('det', 'g', 'mn', 'wsq', sh=19),
+    special('y0', 'seed', 'det', cap='ld'),
+    mac('e1', 'det', 'y0', 'ONE22', neg=True, dsh='ld'),
+    mac('e2', 'e1', 'e1', 'e1', sh=22),
+    mac('s1y0', 'PAR_S1', 'y0', sh=22),
+    mac('y', 'y0', 'e2', 'y0', sh=22),
+    mac('ys', 's1y0', 'e2', 's1y0', sh=22),
+    mac('gi', 'ein', 'mn', sh=21),
+    mac('p1', 'eln', 'a', sh=21),
+    mac('p', 'rln', 'pi', 'p1', sh=21),
+    mac('wn', 'ein', 'w1', sh=21),
+    mac('v1', 'evn', 'a', sh=21),
+    mac('vn', 'rvn', 'pi', 'v1', sh=21),
+    mac('q1', 'p', 'c2', sh=22),
+    mac('qn', 'wn', 's2', 'q1', sh=22),
+    mac('u1', 'p', 's2', sh=22),
+    mac('un', 'wn', 'c2', 'u1', sh=22, neg=True),
+    mac('dq1', 'qn', 'CH', sh=30),
+    mac('dqn', 'un', 'SH', 'dq1', sh=29, neg=True),
+    mac('du1', 'un', 'CH', sh=30),
+    mac('dun', 'qn', 'SH', 'du1', sh=29),
+    mac('XI', 'gi', 'ys', 'PAR_S0', dsh='kld'),
+    mac('JI', 'gi', 'y', sh=22 - FD_SHIFT[P_S1], dsh='kld'),
+    mac('XQ', 'qn', 'ys', neg=True, dsh='kld'),
+    mac('JQ', 'qn', 'y', neg=True, sh=22 - FD_SHIFT[P_S1], dsh='kld'),
+    mac('CQ', 'dqn', 'ys', neg=True, dsh='kld'),
+    mac('XU', 'un', 'ys', neg=True, dsh='kld'),
+    mac('JU', 'un', 'y', neg=True, sh=22 - FD_SHIFT[P_S1], dsh='kld'),
+    mac('CU', 'dun', 'ys', neg=True, dsh='kld'),
+    mac('XV', 'vn', 'ys', neg=True, dsh='kld'),
+    mac('JV', 'vn', 'y', neg=True, sh=22 - FD_SHIFT[P_S1], dsh='kld'),
+]
+
+ROW_OPS = [['XI', 'JI'], ['XQ', 'JQ', 'CQ'], ['XU', 'JU', 'CU'], ['XV', 'JV']]
+
+FE_TARGETS = ['HD', 'HS', 'HV', 'FD', 'FV']
+OUTPUTS = ['XI', 'XQ', 'XU', 'XV']
+LANE0_OUTPUTS = ['JI', 'JQ', 'JU', 'JV', 'CQ', 'CU']
+SPECIAL_SOURCES = set(CONSTANTS) | set(PARAM_SOURCES) | {'WX', 'WXN', 'KB', 'KV'}
+
+
+# ARITHMETIC OF ONE LANE
+def lead(x):
+    return x.bit_length() - 1
+
+
+def op_norm(x):
+    """Mantissa in [1, 2) as Q1.22 and the position of the leading one."""
+    if x <= 0:
+        return 1 << 22, 0
+    pos = lead(x)
+    return x << (22 - pos), pos
+
+
+def op_seed(x):
+    mant, _ = op_norm(x)
+    return SEED_ROM[(mant >> 16) & 63] << 12
+
+
+def op_fold(angle, mode):
+    """Signed quarter-wave argument u (Q1.22) with sin(angle) = S(u)."""
+    a = angle & 0xFFFFFF
+    if mode & FOLD_DOUBLE:
+        a = (a << 1) & 0xFFFFFF
+    if mode & FOLD_COS:
+        a = (a + (1 << 22)) & 0xFFFFFF
+    quad = a >> 22
+    frac = a & ((1 << 22) - 1)
+    u = (1 << 22) - frac if quad & 1 else frac
+    return -u if quad & 2 else u
+
+
+def op_mac(a, b, c, sh, neg):
+    sh = min(sh, 47)
+    p = sat(rne(a * b, sh), 26)
+    return sat(c - p if neg else c + p, 24)
+
+
+def shift_k(m):
+    """Normalizing shift from the magnitude term (Q12.11): M * 4**-k in [1, 4)."""
+    if m <= 0:
+        return 0
+    return max(lead(m) - 11, 0) >> 1
+
+
+# FRONT END
+def table_lookup(table, v):
+    """Interpolated H and F (Q2.21) at reduced wavelength v (Q4.19)."""
+    index = ((v >> 15) + 256) & 511
+    frac = (v >> 3) & 0xFFF
+    word = table[index]
+    h = to_signed(word, 16)
+    dh = to_signed(word >> 16, 16)
+    f = to_signed(word >> 32, 16)
+    df = to_signed(word >> 48, 16)
+    hv = rne((h << 12) + dh * frac, 5)
+    fv = rne((f << 12) + df * frac, 5)
+    return hv, fv
+
+
+def front_end(table, vc, vz):
+    hp, fp = table_lookup(table, vc)
+    hb, fb = table_lookup(table, sat(vc + vz, 24))
+    hr, fr = table_lookup(table, sat(vc - vz, 24))
+    hs = hb + hr
+    fs = fb + fr
+    return {
+        'HD': (2 * hp - hs) >> 1,
+        'HS': hs,
+        'HV': hr - hb,
+        'FD': (2 * fp - fs) >> 1,
+        'FV': fr - fb,
+    }
+
+
+# EVALUATION
+def lane_params(params, lane):
+    p = list(params)
+    k = LANE_PARAM[lane]
+    if k is not None:
+        p[k] = to_signed(p[k] + (1 << FD_SHIFT[k]), 24)
+    return p
+
+
+def source_value(name, regs, params, cfg, wave):
+    if name in CONSTANTS:
+        return CONSTANTS[name]
+    if name in PARAM_SOURCES:
+        return params[PARAM_SOURCES[name]]
+    if name == 'WX':
+        return to_signed(cfg['wave_x'][wave], 24)
+    if name == 'WXN':
+        return to_signed(cfg['wave_x'][wave + 1], 24) if wave + 1 < NWAVE else 0
+    if name == 'KB':
+        return to_signed(cfg['line_kb'], 24)
+    if name == 'KV':
+        return to_signed(cfg['line_kv'], 24)
+    return regs[name]
+
+
+def run_op(op, regs, shifts, params, cfg, wave):
+    val = lambda n: source_value(n, regs, params, cfg, wave)
+    a = val(op.a)
+    if op.kind == 'mac':
+        if op.dsh == 'kld':
+            extra = shifts['k'] + shifts['ld']
+        else:
+            extra = shifts[op.dsh] if op.dsh else 0
+        result = op_mac(a, val(op.b), val(op.c), op.sh + extra, op.neg)
+    elif op.kind == 'seed':
+        result = op_seed(a)
+        shifts[op.cap] = op_norm(a)[1]
+    else:
+        result = op_fold(a, op.sh)
+    if op.cap == 'k':
+        shifts['k'] = shift_k(result)
+    regs[op.dst] = result
+
+
+def evaluate(cfg, table, params):
+    """Lane registers after each wavelength: list of 6 lists of 6 dicts."""
+    lanes = []
+    for lane in range(LANES):
+        regs = {}
+        shifts = {'ed': 0, 'k': 0, 'ld': 0}
+        lanes.append((regs, shifts, lane_params(params, lane)))
+    for op in PROLOGUE:
+        for regs, shifts, p in lanes:
+            run_op(op, regs, shifts, p, cfg, 0)
+    result = []
+    for wave in range(NWAVE):
+        for op in BODY:
+            if op[0] == 'fe':
+                base = None
+                for lane in TABLE_LANES:
+                    regs = lanes[lane][0]
+                    values = front_end(table, regs['vc'], regs['vz'])
+                    regs.update(values)
+                    if lane == 0:
+                        base = values
+                lanes[2][0].update(base)
+                lanes[5][0].update(base)
+                continue
+            if op[0] == 'obs':
+                continue
+            for regs, shifts, p in lanes:
+                run_op(op, regs, shifts, p, cfg, wave)
+        result.append([dict(regs) for regs, _, _ in lanes])
+    return result
+
+
+def obs_fields(word):
+    return [to_signed(word >> (16 * s), 16) for s in range(4)]
+
+
+def synth_pass(cfg, table, obs, params):
+    """The 24 rows (stokes, residual, jacobian) of one pass, in emission order."""
+    params = [to_signed(p, 24) for p in params]
+    waves = evaluate(cfg, table, params)
+    rows = []
+    for wave in range(NWAVE):
+        lanes = waves[wave]
+        observed = obs_fields(obs[wave])
+        for s, name in enumerate(OUTPUTS):
+            base = lanes[0][name]
+            res = sat((observed[s] << OBS_SHIFT) - base, 24)
+            jac = [0] * 8
+            jac[P_B] = sat(lanes[1][name] - base, 24)
+            jac[P_INCL] = sat(lanes[2][name] - base, 24)
+            jac[P_AZI] = lanes[0]['CQ'] if s == 1 else lanes[0]['CU'] if s == 2 else 0
+            jac[P_VLOS] = sat(lanes[3][name] - base, 24)
+            jac[P_DOPW] = sat(lanes[4][name] - base, 24)
+            jac[P_ETA0] = sat(lanes[5][name] - base, 24)
+            jac[P_S0] = (1 << FD_SHIFT[P_S0]) if s == 0 else 0
+            jac[P_S1] = lanes[0][['JI', 'JQ', 'JU', 'JV'][s]]
+            rows.append((s, res, jac))
+    return rows
+
+
+def forward(cfg, table, params):
+    """Model Stokes I, Q, U, V (Q3.20) of the base vector, per wavelength."""
+    params = [to_signed(p, 24) for p in params]
+    waves = evaluate(cfg, table, params)
+    return [[waves[w][0][name] for name in OUTPUTS] for w in range(NWAVE)]
+
+
+def observe(stokes):
+    """Pack model Stokes values into observed 64-bit words."""
+    words = []
+    for values in stokes:
+        word = 0
+        for s, x in enumerate(values):
+            word |= (sat(rne(x, OBS_SHIFT), 16) & 0xFFFF) << (16 * s)
+        words.append(word)
+    return words
+
+
+# SCHEDULE
+def _reads(op):
+    if op[0] == 'fe':
+        return [(op[1], 'fe'), (op[2], 'fe1')]
+    if op[0] == 'obs':
+        return []
+    reads = [(op.a, 'ab'), (op.b, 'ab'), (op.c, 'c')]
+    return [(n, kind) for n, kind in reads if n not in SPECIAL_SOURCES]
+
+
+class Schedule:
+    """Static placement of one program: prologue and wavelength 0, or one wavelength."""
+
+    def __init__(self, ops, persistent_ready):
+        self.ops = ops
+        self.issue = {}          # op index -> cycle
+        self.fe_cycle = None
+        self.obs_cycle = None
+        self._place(persistent_ready)
+
+    def _deps(self, persistent_ready):
+        ops = self.ops
+        producer = {}
+        shift_producer = {}
+        readers = {}
+        fe_ab = FE_WRITE + 3 * (len(TABLE_LANES) - 1) + 1
+        fe_c = fe_ab - 3
+        lat_of = {'ab': LAT_AB, 'fe': LAT_FE, 'fe1': LAT_FE - 1, 'c': LAT_C}
+        deps = []
+        for i, op in enumerate(ops):
+            out = []
+            for name, kind in _reads(op):
+                if name in producer:
+                    j = producer[name]
+                    if ops[j][0] == 'fe':
+                        out.append((j, fe_ab if kind == 'ab' else fe_c))
+                    else:
+                        out.append((j, lat_of[kind]))
+                elif name not in persistent_ready:
+                    raise ValueError('unknown value ' + name)
+                readers.setdefault(name, []).append(i)
+            if op[0] not in ('fe', 'obs') and op.dsh:
+                for cap in (['k', 'ld'] if op.dsh == 'kld' else [op.dsh]):
+                    if cap in shift_producer:
+                        out.append((shift_producer[cap], LAT_SHIFT))
+                    elif cap not in persistent_ready:
+                        raise ValueError('unknown shift ' + cap)
+            # a value written again waits for the readers of the old one
+            written = FE_TARGETS if op[0] == 'fe' else [] if op[0] == 'obs' else [op.dst]
+            for name in written:
+                for r in readers.pop(name, []):
+                    out.append((r, 0))
+                producer[name] = i
+            if op[0] not in ('fe', 'obs') and op.cap:
+                shift_producer[op.cap] = i
+            deps.append(out)
+        return deps
+
+    def _place(self, persistent_ready):
+        ops = self.ops
+        self.deps = self._deps(persistent_ready)
+        succ = [[] for _ in ops]
+        for i, d in enumerate(self.deps):
+            for j, lat in d:
+                succ[j].append((i, lat))
+        row_of = {n: r for r, names in enumerate(ROW_OPS) for n in names}
+        prio = [0] * len(ops)
+        for i in reversed(range(len(ops))):
+            sink = DONE_LAT
+            if ops[i][0] not in ('fe', 'obs') and ops[i].dst in row_of:
+                sink += 12 * (len(ROW_OPS) - 1 - row_of[ops[i].dst])
+            prio[i] = max([lat + prio[k] for k, lat in succ[i]] or [sink])
+        pending = set(range(len(ops)))
+        cycle = 0
+        while pending:
+            ready = [i for i in pending
+                     if all(j in self.issue and self.issue[j] + lat <= cycle for j, lat in self.deps[i])]
+            for i in ready:
+                if ops[i][0] == 'fe':
+                    self.fe_cycle = self.issue[i] = cycle
+                    pending.discard(i)
+                elif ops[i][0] == 'obs':
+                    self.obs_cycle = self.issue[i] = cycle
+                    pending.discard(i)
+            lane_ops = [i for i in ready if ops[i][0] not in ('fe', 'obs')]
+            if lane_ops:
+                best = max(lane_ops, key=lambda i: (prio[i], -i))
+                self.issue[best] = cycle
+                pending.discard(best)
+            cycle += 1
+        index = {op.dst: i for i, op in enumerate(ops) if op[0] not in ('fe', 'obs')}
+        self.rowrdy = []
+        for names in ROW_OPS:
+            r = max(self.issue[index[n]] + DONE_LAT for n in names)
+            if self.rowrdy:
+                r = max(r, self.rowrdy[-1] + 1)
+            self.rowrdy.append(r)
+        self.rowrdy[0] = max(self.rowrdy[0], self.obs_cycle + OBS_LAT)
+        for s in range(1, 4):
+            self.rowrdy[s] = max(self.rowrdy[s], self.rowrdy[s - 1] + 1)
+        self.hold = min(self.issue[index[n]] for names in ROW_OPS for n in names)
+        self.length = self.rowrdy[-1] + 1
+
+    def steps(self):
+        table = [None] * self.length
+        for i, op in enumerate(self.ops):
+            if op[0] in ('fe', 'obs'):
+                continue
+            table[self.issue[i]] = op
+        return table
+
+
+PROGRAM_A_OPS = PROLOGUE + BODY
+PERSISTENT = ['yd', 'dv', 'xw', 'vz', 'k1', 'kv', 'c2', 's2']
+
+
+def schedules():
+    a = Schedule(PROGRAM_A_OPS, set())
+    b = Schedule(BODY, set(PERSISTENT) | {'ed'})
+    return a, b
+
+
+# REGISTER ALLOCATION
+def allocate(sched_a, sched_b):
+    """Physical lane registers for every value; lane-0-only ones come last."""
+    fixed = FE_TARGETS + OUTPUTS + ['vc'] + PERSISTENT
+    names = {n: i for i, n in enumerate(fixed)}
+    first_temp = len(fixed)
+    temp_maps = []
+    count = first_temp
+    for sched in (sched_a, sched_b):
+        ops = sched.ops
+        define = {}
+        last = {}
+        for i, op in enumerate(ops):
+            t = sched.issue[i]
+            if op[0] == 'obs':
+                continue
+            for name, kind in _reads(op):
+                # a read through the stage-4 bypass must not meet a new write of the register
+                if kind == 'ab':
+                    r = t + 1
+                elif kind == 'c':
+                    r = t + 3
+                else:
+                    r = t + FE_READ_SPAN - 1
+                last[name] = max(last.get(name, -1), r)
+            if op[0] != 'fe':
+                define[op.dst] = t + 3
+        temps = [n for n in define if n not in names and n not in LANE0_OUTPUTS]
+        temps.sort(key=lambda n: define[n])
+        free_at = {}
+        mapping = {}
+        for n in temps:
+            for r in range(first_temp, first_temp + 64):
+                if free_at.get(r, -1) <= define[n]:
+                    mapping[n] = r
+                    free_at[r] = last.get(n, define[n])
+                    break
+        temp_maps.append(mapping)
+        count = max(count, max(mapping.values()) + 1)
+    lane0 = LANE0_OUTPUTS
+    for i, n in enumerate(lane0):
+        names[n] = count + i
+    common = count
+    total = count + len(lane0)
+    return names, temp_maps, common, total
+
+
+def row_cycles():
+    """Cycle of each row's valid, counted from the start cycle, with row_ready high."""
+    a, b = schedules()
+    cycles = []
+    for wave in range(NWAVE):
+        if wave == 0:
+            base, sched = ISSUE_OFFSET, a
+        else:
+            base, sched = ISSUE_OFFSET + a.length + (wave - 1) * b.length, b
+        for s in range(4):
+            c = base + sched.rowrdy[s] + ROW_OFFSET
+            if cycles:
+                c = max(c, cycles[-1] + 1)
+            cycles.append(c)
+    return cycles
+
+
+FIRST_ROW_LATENCY = row_cycles()[0]
+
+
+# REFERENCE (double precision, direct Voigt)
+def _me_stokes(params, cfg, damping):
+    b, incl, azi, vlos, dopw, eta0, s0, s1 = params
+    b = b / 256.0
+    gamma = incl * 2 * np.pi / 2 ** 24
+    chi = azi * 2 * np.pi / 2 ** 24
+    vlos = vlos / 2.0 ** 16
+    dopw = dopw / 2.0 ** 12
+    eta0 = eta0 / 2.0 ** 16
+    s0 = s0 / 2.0 ** 20
+    s1 = s1 / 2.0 ** 20
+    kb = cfg['line_kb'] / 2.0 ** 24
+    kv = cfg['line_kv'] / 2.0 ** 16
+    out = []
+    for w in range(NWAVE):
+        x = cfg['wave_x'][w] / 2.0 ** 12
+        vc = (x - vlos * kv) / dopw
+        vz = b * kb / dopw
+        hp, fp = vftable.voigt_faraday(damping, vc)
+        hb, fb = vftable.voigt_faraday(damping, vc + vz)
+        hr, fr = vftable.voigt_faraday(damping, vc - vz)
+        h = eta0 / 2.0
+        s2g, c2x, s2x, cg = np.sin(gamma) ** 2, np.cos(2 * chi), np.sin(2 * chi), np.cos(gamma)
+        ei = 1 + h * (hp * s2g + (hb + hr) / 2 * (1 + cg * cg))
+        eq = h * (hp - (hb + hr) / 2) * s2g * c2x
+        eu = h * (hp - (hb + hr) / 2) * s2g * s2x
+        ev = h * (hr - hb) * cg
+        rq = h * (fp - (fb + fr) / 2) * s2g * c2x
+        ru = h * (fp - (fb + fr) / 2) * s2g * s2x
+        rv = h * (fr - fb) * cg
+        pi = eq * rq + eu * ru + ev * rv
+        det = ei * ei * (ei * ei - eq * eq - eu * eu - ev * ev + rq * rq + ru * ru + rv * rv) - pi * pi
+        si = s0 + s1 * ei * (ei * ei + rq * rq + ru * ru + rv * rv) / det
+        sq = -s1 / det * (ei * ei * eq + ei * (ev * ru - eu * rv) + rq * pi)
+        su = -s1 / det * (ei * ei * eu + ei * (eq * rv - ev * rq) + ru * pi)
+        sv = -s1 / det * (ei * ei * ev + ei * (eu * rq - eq * ru) + rv * pi)
+        out.append([si, sq, su, sv])
+    return np.array(out)
+
+
+def reference(cfg, table_damping, obs, params):
+    """Rows in double precision, in the row units (Stokes Q3.20 LSBs)."""
+    params = [to_signed(p, 24) for p in params]
+    base = _me_stokes(params, cfg, table_damping) * 2.0 ** STOKES_FRAC
+    variants = []
+    for k in range(8):
+        p = list(params)
+        p[k] += 1 << FD_SHIFT[k]
+        variants.append(_me_stokes(p, cfg, table_damping) * 2.0 ** STOKES_FRAC)
+    rows = []
+    for w in range(NWAVE):
+        observed = obs_fields(obs[w])
+        for s in range(4):
+            res = observed[s] * 2.0 ** OBS_SHIFT - base[w][s]
+            jac = [variants[k][w][s] - base[w][s] for k in range(8)]
+            rows.append((s, res, jac))
+    return rows
+
+
+# EXAMPLE REGISTER VALUES (Fe I 630.25 nm, g_eff = 2.5)
+LAMBDA_A = 6302.4936
+G_EFF = 2.5
+EXAMPLE_DAMPING = 0.05
+
+
+def example_config():
+    kb = 4.6686e-13 * LAMBDA_A ** 2 * G_EFF * 1e3      # mA per gauss
+    kv = LAMBDA_A / 299792.458 * 1e3                    # mA per km/s
+    waves = [-150.0, -90.0, -30.0, 30.0, 90.0, 150.0]  # mA from line centre
+    return {
+        'wave_x': [int(round(x * 2 ** 12)) for x in waves],
+        'line_kb': int(round(kb * 2 ** 24)),
+        'line_kv': int(round(kv * 2 ** 16)),
+    }
+
+
+def example_params(b=1000.0, incl=60.0, azi=30.0, vlos=0.5, dopw=30.0, eta0=10.0, s0=0.2, s1=0.8):
+    """Parameter vector from physical values (G, deg, deg, km/s, mA, -, -, -)."""
+    return [
+        int(round(b * 256)),
+        to_signed(int(round(incl / 360.0 * 2 ** 24)), 24),
+        to_signed(int(round(azi / 360.0 * 2 ** 24)), 24),
+        int(round(vlos * 2 ** 16)),
+        int(round(dopw * 2 ** 12)),
+        int(round(eta0 * 2 ** 16)),
+        int(round(s0 * 2 ** 20)),
+        int(round(s1 * 2 ** 20)),
+    ]
+
+
+EXAMPLE_RANGES = {
+    'b': (0.0, 3000.0), 'incl': (0.0, 180.0), 'azi': (-180.0, 180.0), 'vlos': (-3.0, 3.0),
+    'dopw': (25.0, 60.0), 'eta0': (0.5, 25.0), 's0': (0.0, 0.5), 's1': (0.3, 1.2),
+}
+
+
+# STEP TABLE
+SOURCE_CODES = {
+    'ZERO': 40, 'ONE17': 41, 'ONE22': 42, 'P20': 43, 'TC1': 44, 'TC3': 45, 'TC5': 46,
+    'TC7': 47, 'CH': 48, 'SH': 49, 'WX': 50, 'WXN': 51, 'KB': 52, 'KV': 53,
+}
+for _name, _index in PARAM_SOURCES.items():
+    SOURCE_CODES[_name] = 56 + _index
+KIND_CODES = {'mac': 0, 'seed': 1, 'fold': 2}
+DSH_CODES = {None: 0, 'ed': 1, 'k': 2, 'ld': 3, 'kld': 4}
+CAP_CODES = {None: 0, 'k': 1, 'ed': 2, 'ld': 3}
+
+
+# Registers and sources each operand port can select (the lane multiplexers)
+TEMP_REGS = set(range(18, 29))
+PORT_SOURCES = {
+    'a': {0, 1, 2, 3, 4, 11, 12} | TEMP_REGS | {56, 57, 58, 59, 60, 61, 63},
+    'b': {10, 14, 15, 16, 17} | TEMP_REGS | {40, 43, 47, 48, 49, 52, 53, 61},
+    'c': TEMP_REGS | {40, 41, 42, 44, 45, 46, 50, 51, 62},
+}
+
+
+def program():
+    """Step records of program A (start to wavelength 0) and B (one wavelength)."""
+    a, b = schedules()
+    names, temp_maps, common, total = allocate(a, b)
+    for temps in temp_maps:
+        assert set(temps.values()) <= TEMP_REGS
+    programs = []
+    for sched, temps in ((a, temp_maps[0]), (b, temp_maps[1])):
+        regmap = dict(names)
+        regmap.update(temps)
+        steps = []
+        ops = sched.steps()
+        for t in range(sched.length):
+            op = ops[t]
+            step = {
+                'valid': op is not None, 'kind': 0, 'dst': 0, 'a': 40, 'b': 40, 'c': 40,
+                'neg': 0, 'sh': 0, 'dsh': 0, 'cap': 0,
+                'fe': int(t == sched.fe_cycle), 'obs': int(t == sched.obs_cycle),
+                'hold': int(t == sched.hold), 'rowrdy': int(t in sched.rowrdy),
+                'last': int(t == sched.length - 1), 'op': op,
+            }
+            if op is not None:
+                code = lambda n: SOURCE_CODES[n] if n in SOURCE_CODES else regmap[n]
+                step.update(kind=KIND_CODES[op.kind], dst=regmap[op.dst], a=code(op.a),
+                            b=code(op.b), c=code(op.c), neg=int(op.neg), sh=op.sh,
+                            dsh=DSH_CODES[op.dsh], cap=CAP_CODES[op.cap])
+                for port in 'abc':
+                    assert step[port] in PORT_SOURCES[port], (op, port)
+            steps.append(step)
+        programs.append(steps)
+    return programs, names, common, total
+
+
+def timed_check(cfg, table, params):
+    """Run the step tables cycle by cycle on physical registers, as the lanes do,
+    and return the output registers after each wavelength."""
+    params = [to_signed(p, 24) for p in params]
+    (prog_a, prog_b), names, common, total = program()
+    code_name = {v: k for k, v in SOURCE_CODES.items()}
+    fe_lanes = TABLE_LANES
+    lanes = []
+    for lane in range(LANES):
+        lanes.append({'regs': [None] * total, 'ed': 0, 'k': 0, 'ld': 0,
+                      'p': lane_params(params, lane), 'pipe': []})
+    results = []
+    trace = [(prog_a, 0)] + [(prog_b, w) for w in range(1, NWAVE)]
+    cycle = 0
+    fe_events = []
+    fe_reads = []
+    for steps, wave in trace:
+        for step in steps:
+            # front end writes due at the end of this cycle come after reads
+            if step['fe']:
+                for j, lane in enumerate(fe_lanes):
+                    fe_reads.append((cycle + 3 * j, cycle + 3 * j + 1, cycle + FE_WRITE + 3 * j, lane, {}))
+            for item in fe_reads:
+                t_vc, t_vz, t_w, lane, got = item
+                regs = lanes[lane]['regs']
+                if cycle == t_vc:
+                    got['vc'] = regs[names['vc']]
+                if cycle == t_vz:
+                    got['vz'] = regs[names['vz']]
+                    values = front_end(table, got['vc'], got['vz'])
+                    targets = [lane] + ([2, 5] if lane == 0 else [])
+                    fe_events.append((t_w, targets, values))
+            fe_reads = [e for e in fe_reads if e[1] > cycle]
+            # ops in stage 4 read C now and write at the end of the cycle
+            for lane_index, ln in enumerate(lanes):
+                regs = ln['regs']
+                keep = []
+                ln['writes'] = []
+                for t, pstep, a, b, wave_of in ln['pipe']:
+                    if t + 1 == cycle:
+                        dsh = [0, ln['ed'], ln['k'], ln['ld'], ln['k'] + ln['ld']][pstep['dsh']]
+                        ln.setdefault('dshq', {})[t] = dsh
+                    if t + 3 == cycle:
+                        code = pstep['c']
+                        if code < 40:
+                            c = regs[code] if (code < common or lane_index == 0) else 0
+                        else:
+                            c = source_value(code_name[code], {}, ln['p'], cfg, wave_of)
+                        kind = pstep['kind']
+                        shift = ln['dshq'].pop(t)
+                        if kind == 0:
+                            r = op_mac(a, b, c, pstep['sh'] + shift, pstep['neg'])
+                        elif kind == 1:
+                            r = op_seed(a)
+                        else:
+                            r = op_fold(a, pstep['sh'])
+                        ln['writes'].append((pstep, r, a))
+                    else:
+                        keep.append((t, pstep, a, b, wave_of))
+                ln['pipe'] = keep
+            # issue: A and B from the registers or from the stage-4 result
+            for lane_index, ln in enumerate(lanes):
+                regs = ln['regs']
+
+                def val(code, regs=regs, ln=ln, wave=wave, lane_index=lane_index):
+                    for step_w, r, _ in ln['writes']:
+                        if step_w['dst'] == code:
+                            return r
+                    if code < 40:
+                        v = regs[code] if code < total else 0
+                        if code >= common and lane_index != 0:
+                            v = 0
+                        assert v is not None, ('read before write', code, cycle)
+                        return v
+                    return source_value(code_name[code], {}, ln['p'], cfg, wave)
+                if step['valid']:
+                    ln['pipe'].append((cycle, step, val(step['a']), val(step['b']), wave))
+            for lane_index, ln in enumerate(lanes):
+                regs = ln['regs']
+                for step_w, r, a in ln['writes']:
+                    if step_w['dst'] < common or lane_index == 0:
+                        regs[step_w['dst']] = r
+                    if step_w['cap'] == 1:
+                        ln['k'] = shift_k(r)
+                    elif step_w['cap'] == 2:
+                        ln['ed'] = op_norm(a)[1]
+                    elif step_w['cap'] == 3:
+                        ln['ld'] = op_norm(a)[1]
+            due = [e for e in fe_events if e[0] == cycle]
+            fe_events = [e for e in fe_events if e[0] != cycle]
+            for _, targets, values in due:
+                for lane in targets:
+                    for name, v in values.items():
+                        lanes[lane]['regs'][names[name]] = v
+            cycle += 1
+        outs = []
+        for lane_index, ln in enumerate(lanes):
+            outs.append({n: ln['regs'][names[n]] for n in OUTPUTS + (LANE0_OUTPUTS if lane_index == 0 else [])})
+        results.append(outs)
+    return results
+
+
+def write_step_table(path):
+    """Write the RTL step table (rtl/mei_synth_prog.sv) from the step program."""
+    (prog_a, prog_b), names, common, total = program()
+    assert names['HD'] == 0 and names['XI'] == 5 and names['vc'] == 9 and names['vz'] == 13
+    assert names['JI'] == 29 and common == 29 and total == 35
+    lines = [
+        '// Step table of the profile synthesizer, generated by model/synth.py (python3 -m model.synth).',
+        'module mei_synth_prog (',
+        '  input  logic [7:0] pc,',
+        '  output mei_synth_pkg::uop_t uop,',
+        '  output logic [7:0] loop_pc',
+        ');',
+        '',
+        "  assign loop_pc = 8'd%d;" % len(prog_a),
+        '',
+        '  always_comb begin',
+        "    uop = '0;",
+        '    case (pc)',
+    ]
+    fields = ['valid', 'kind', 'dst', 'a', 'b', 'c', 'neg', 'sh', 'dsh', 'cap',
+              'fe', 'obs', 'hold', 'rowrdy', 'last']
+    widths = {'valid': 1, 'kind': 2, 'dst': 6, 'a': 6, 'b': 6, 'c': 6, 'neg': 1, 'sh': 6,
+              'dsh': 3, 'cap': 2, 'fe': 1, 'obs': 1, 'hold': 1, 'rowrdy': 1, 'last': 1}
+    for pc, step in enumerate(prog_a + prog_b):
+        parts = ', '.join('%s: %d\'d%d' % (f, widths[f], int(step[f])) for f in fields)
+        label = step['op'].dst if step['op'] is not None else 'idle'
+        lines.append("      8'd%d: uop = '{%s};  // %s" % (pc, parts, label))
+    lines += [
+        "      default: uop = '0;",
+        '    endcase',
+        '  end',
+        '',
+        'endmodule',
+    ]
+    with open(path, 'w') as f:
+        f.write('\n'.join(lines) + '\n')
+
+
+if __name__ == '__main__':
+    write_step_table('rtl/mei_synth_prog.sv')

@@ -1,0 +1,397 @@
+// One variant lane of the profile synthesizer: registers, multiplier, rounding and adder.
+module mei_synth_lane #(
+  parameter int LANE = 0,                   // 0 base; 1 to 5 step B, inclination, velocity, Doppler width, line strength
+  parameter int NR = 29                     // register count, 35 in lane 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic start,
+  input  logic [7:0][23:0] params,
+  input  logic [7:0][23:0] par,
+  input  logic [23:0] wave_x,
+  input  logic [23:0] wave_next,
+  input  logic [23:0] line_kb,
+  input  logic [23:0] line_kv,
+  input  logic issue,
+  input  mei_synth_pkg::uop_t uop,
+  input  logic fe_we,
+  input  logic [4:0][23:0] fe_data,
+  output logic [23:0] vc,
+  output logic [23:0] vz,
+  output logic [3:0][23:0] stokes,
+  output logic [5:0][23:0] extra
+);
+
+  import mei_synth_pkg::*;
+  import mei_pkg::FD_SHIFT;
+
+  localparam int PERT = (LANE == 1) ? 0 : (LANE == 2) ? 1 : (LANE == 3) ? 3 : (LANE == 4) ? 4 : (LANE == 5) ? 5 : 8;
+
+  logic [23:0] st04_reg [NR];             // register file, written by stage 4
+  logic [23:0] pert_value;
+  logic [4:0] shift_ed;
+  logic [4:0] shift_ld;
+  logic [12:0] k_source;                    // sign and bits 22:11 of the magnitude term
+  logic [2:0] shift_k;
+
+  // PERTURBED PARAMETER
+  generate
+    if (PERT < 8) begin : g_pert
+      always_ff @(posedge clk) begin
+        if (start) begin
+          pert_value <= params[PERT] + (24'd1 << FD_SHIFT[PERT]);
+        end
+      end
+    end else begin : g_base
+      assign pert_value = '0;
+    end
+  endgenerate
+
+  function automatic logic [23:0] param_value(input int index);
+    if (index == PERT) begin
+      return pert_value;
+    end
+    return par[index];
+  endfunction
+
+  // OPERAND MULTIPLEXERS
+  // Each port selects only the registers and sources that the step table uses on it.
+  logic [23:0] source_a;
+  logic [23:0] source_b;
+  logic [23:0] source_c;
+  logic st03_valid;
+  logic [5:0] st03_c;
+  logic [5:0] st03_dst;
+
+  always_comb begin
+    case (uop.a)
+      6'd0: source_a = st04_reg[R_HD];
+      6'd1: source_a = st04_reg[R_HS];
+      6'd2: source_a = st04_reg[R_HV];
+      6'd3: source_a = st04_reg[R_FD];
+      6'd4: source_a = st04_reg[R_FV];
+      6'd11: source_a = st04_reg[11];
+      6'd12: source_a = st04_reg[12];
+      6'd18: source_a = st04_reg[18];
+      6'd19: source_a = st04_reg[19];
+      6'd20: source_a = st04_reg[20];
+      6'd21: source_a = st04_reg[21];
+      6'd22: source_a = st04_reg[22];
+      6'd23: source_a = st04_reg[23];
+      6'd24: source_a = st04_reg[24];
+      6'd25: source_a = st04_reg[25];
+      6'd26: source_a = st04_reg[26];
+      6'd27: source_a = st04_reg[27];
+      6'd28: source_a = st04_reg[28];
+      6'd56: source_a = param_value(0);
+      6'd57: source_a = param_value(1);
+      6'd58: source_a = param_value(2);
+      6'd59: source_a = param_value(3);
+      6'd60: source_a = param_value(4);
+      6'd61: source_a = param_value(5);
+      6'd63: source_a = param_value(7);
+      default: source_a = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (uop.b)
+      6'd10: source_b = st04_reg[10];
+      6'd14: source_b = st04_reg[14];
+      6'd15: source_b = st04_reg[15];
+      6'd16: source_b = st04_reg[16];
+      6'd17: source_b = st04_reg[17];
+      6'd18: source_b = st04_reg[18];
+      6'd19: source_b = st04_reg[19];
+      6'd20: source_b = st04_reg[20];
+      6'd21: source_b = st04_reg[21];
+      6'd22: source_b = st04_reg[22];
+      6'd23: source_b = st04_reg[23];
+      6'd24: source_b = st04_reg[24];
+      6'd25: source_b = st04_reg[25];
+      6'd26: source_b = st04_reg[26];
+      6'd27: source_b = st04_reg[27];
+      6'd28: source_b = st04_reg[28];
+      S_P20: source_b = 24'd1 << 20;
+      S_TC7: source_b = TRIG_C7;
+      S_CH: source_b = AZI_CH;
+      S_SH: source_b = AZI_SH;
+      S_KB: source_b = line_kb;
+      S_KV: source_b = line_kv;
+      6'd61: source_b = param_value(5);
+      default: source_b = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (st03_c)
+      6'd18: source_c = st04_reg[18];
+      6'd19: source_c = st04_reg[19];
+      6'd20: source_c = st04_reg[20];
+      6'd21: source_c = st04_reg[21];
+      6'd22: source_c = st04_reg[22];
+      6'd23: source_c = st04_reg[23];
+      6'd24: source_c = st04_reg[24];
+      6'd25: source_c = st04_reg[25];
+      6'd26: source_c = st04_reg[26];
+      6'd27: source_c = st04_reg[27];
+      6'd28: source_c = st04_reg[28];
+      S_ONE17: source_c = 24'd1 << 17;
+      S_ONE22: source_c = 24'd1 << 22;
+      S_TC1: source_c = TRIG_C1;
+      S_TC3: source_c = TRIG_C3;
+      S_TC5: source_c = TRIG_C5;
+      S_WX: source_c = wave_x;
+      S_WXN: source_c = wave_next;
+      6'd62: source_c = param_value(6);
+      default: source_c = '0;
+    endcase
+  end
+
+  // STAGE 1: OPERANDS
+  // A result is readable in the cycle it is written: stage 4 bypasses the register file.
+  logic st01_valid;
+  logic bypass_a;
+  logic bypass_b;
+  logic [23:0] result;
+  logic [23:0] st01_a;
+  logic [23:0] st01_b;
+  logic [1:0] st01_kind;
+  logic st01_neg;
+  logic [5:0] st01_sh;
+  logic [2:0] st01_dsh;
+  logic [1:0] st01_cap;
+  logic [5:0] st01_c;
+  logic [5:0] st01_dst;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st01_valid <= 1'b0;
+    end else begin
+      st01_valid <= issue;
+    end
+  end
+
+  assign bypass_a = st03_valid && (st03_dst == uop.a);
+  assign bypass_b = st03_valid && (st03_dst == uop.b);
+
+  always_ff @(posedge clk) begin
+    st01_a <= bypass_a ? result : source_a;
+    st01_b <= bypass_b ? result : source_b;
+    st01_kind <= uop.kind;
+    st01_neg <= uop.neg;
+    st01_sh <= uop.sh;
+    st01_dsh <= uop.dsh;
+    st01_cap <= uop.cap;
+    st01_c <= uop.c;
+    st01_dst <= uop.dst;
+  end
+
+  // STAGE 2: PARTIAL PRODUCTS, SPECIAL OPS, SHIFT AMOUNT
+  logic st02_valid;
+  logic signed [32:0] st02_p0;
+  logic signed [32:0] st02_p1;
+  logic signed [31:0] st02_p2;
+  logic [23:0] st02_special;
+  logic [4:0] st02_lead;
+  logic [5:0] st02_shift;
+  logic st02_mac;
+  logic st02_neg;
+  logic [1:0] st02_cap;
+  logic [5:0] st02_c;
+  logic [5:0] st02_dst;
+
+  logic [4:0] lead_pos;
+  logic [22:0] mantissa;
+  logic [9:0] seed;
+  logic [23:0] angle;
+  logic [22:0] fold_mag;
+  logic [23:0] fold_value;
+  logic [5:0] dsh_value;
+  logic [6:0] shift_sum;
+
+  // leading one of a positive operand, 0 otherwise
+  always_comb begin
+    lead_pos = '0;
+    if (!st01_a[23]) begin
+      for (int i = 0; i < 23; i++) begin
+        if (st01_a[i]) begin
+          lead_pos = 5'(i);
+        end
+      end
+    end
+  end
+
+  assign mantissa = (st01_a[23] || st01_a == '0) ? 23'h400000 : (st01_a[22:0] << (5'd22 - lead_pos));
+  assign seed = seed_rom(mantissa[21:16]);
+
+  // quarter-wave fold of a binary angle, sh[1] doubles it, sh[0] adds a quarter turn
+  always_comb begin
+    angle = st01_sh[1] ? {st01_a[22:0], 1'b0} : st01_a;
+    if (st01_sh[0]) begin
+      angle = angle + (24'd1 << 22);
+    end
+  end
+
+  assign fold_mag = angle[22] ? (23'd1 << 22) - {1'b0, angle[21:0]} : {1'b0, angle[21:0]};
+  assign fold_value = angle[23] ? -{1'b0, fold_mag} : {1'b0, fold_mag};
+
+  // shift k from the magnitude term (Q12.11): M * 4**-k in [1, 4)
+  always_comb begin
+    shift_k = '0;
+    if (!k_source[12]) begin
+      for (int i = 2; i < 12; i += 2) begin
+        if (k_source[i] || k_source[i + 1]) begin
+          shift_k = 3'(i / 2);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (st01_dsh)
+      D_ED: dsh_value = {1'b0, shift_ed};
+      D_K: dsh_value = {3'b0, shift_k};
+      D_LD: dsh_value = {1'b0, shift_ld};
+      D_KLD: dsh_value = {1'b0, shift_ld} + {3'b0, shift_k};
+      default: dsh_value = '0;
+    endcase
+  end
+
+  assign shift_sum = {1'b0, st01_sh} + {1'b0, dsh_value};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st02_valid <= 1'b0;
+    end else begin
+      st02_valid <= st01_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st02_p0 <= $signed(st01_a) * $signed({1'b0, st01_b[7:0]});
+    st02_p1 <= $signed(st01_a) * $signed({1'b0, st01_b[15:8]});
+    st02_p2 <= $signed(st01_a) * $signed(st01_b[23:16]);
+    st02_special <= (st01_kind == K_SEED) ? {2'b0, seed, 12'b0} : fold_value;
+    st02_lead <= lead_pos;
+    st02_shift <= (shift_sum > 7'd47) ? 6'd47 : shift_sum[5:0];
+    st02_mac <= (st01_kind == K_MAC);
+    st02_neg <= st01_neg;
+    st02_cap <= st01_cap;
+    st02_c <= st01_c;
+    st02_dst <= st01_dst;
+  end
+
+  // STAGE 3: PRODUCT, ROUNDING AND 26-BIT SATURATION
+  logic signed [25:0] st03_q;
+  logic st03_inc;
+  logic [4:0] st03_lead;
+  logic st03_neg;
+  logic [1:0] st03_cap;
+
+  logic signed [47:0] product;
+  logic signed [47:0] shifted;
+  logic [47:0] low_mask;
+  logic guard;
+  logic sticky;
+  logic round_up;
+  logic signed [25:0] q_next;
+  logic inc_next;
+
+  assign product = (48'(st02_p2) <<< 16) + (48'(st02_p1) <<< 8) + 48'(st02_p0);
+  assign shifted = product >>> st02_shift;
+  assign low_mask = (48'd1 << st02_shift) - 48'd1;
+  assign guard = |(product & low_mask & ~(low_mask >> 1));
+  assign sticky = |(product & (low_mask >> 1));
+  assign round_up = guard && (sticky || shifted[0]);
+
+  // saturate before the increment, which is added in stage 4
+  always_comb begin
+    if (!st02_mac) begin
+      q_next = 26'(signed'(st02_special));
+      inc_next = 1'b0;
+    end else if (shifted > 48'sd33554431) begin
+      q_next = 26'sd33554431;
+      inc_next = 1'b0;
+    end else if (shifted < -48'sd33554432) begin
+      q_next = -26'sd33554432;
+      inc_next = 1'b0;
+    end else if (shifted == 48'sd33554431) begin
+      q_next = 26'sd33554431;
+      inc_next = 1'b0;
+    end else begin
+      q_next = shifted[25:0];
+      inc_next = round_up;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st03_valid <= 1'b0;
+    end else begin
+      st03_valid <= st02_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st03_q <= q_next;
+    st03_inc <= inc_next;
+    st03_lead <= st02_lead;
+    st03_neg <= st02_neg;
+    st03_cap <= st02_cap;
+    st03_c <= st02_c;
+    st03_dst <= st02_dst;
+  end
+
+  // STAGE 4: ADDEND, SATURATION, WRITE-BACK
+  logic signed [26:0] sum;
+
+  assign sum = st03_neg ? 27'(signed'(source_c)) + ~27'(st03_q) + 27'(!st03_inc)
+                        : 27'(signed'(source_c)) + 27'(st03_q) + 27'(st03_inc);
+  assign result = (sum > 27'sd8388607) ? 24'h7FFFFF : (sum < -27'sd8388608) ? 24'h800000 : sum[23:0];
+
+  always_ff @(posedge clk) begin
+    if (st03_valid && st03_cap == C_K) begin
+      k_source <= {result[23], result[22:11]};
+    end
+    if (st03_valid && st03_cap == C_ED) begin
+      shift_ed <= st03_lead;
+    end
+    if (st03_valid && st03_cap == C_LD) begin
+      shift_ld <= st03_lead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NR; r++) begin
+      if (st03_valid && int'(st03_dst) == r) begin
+        st04_reg[r] <= result;
+      end
+    end
+    if (fe_we) begin
+      st04_reg[R_HD] <= fe_data[0];
+      st04_reg[R_HS] <= fe_data[1];
+      st04_reg[R_HV] <= fe_data[2];
+      st04_reg[R_FD] <= fe_data[3];
+      st04_reg[R_FV] <= fe_data[4];
+    end
+  end
+
+  // TAPS
+  assign vc = st04_reg[R_VC];
+  assign vz = st04_reg[R_VZ];
+
+  generate
+    for (genvar s = 0; s < 4; s++) begin : g_stokes
+      assign stokes[s] = st04_reg[R_XI + s];
+    end
+    for (genvar e = 0; e < 6; e++) begin : g_extra
+      if (R_JI + e < NR) begin : g_tap
+        assign extra[e] = st04_reg[R_JI + e];
+      end else begin : g_zero
+        assign extra[e] = '0;
+      end
+    end
+  endgenerate
+
+endmodule
