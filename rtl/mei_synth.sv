@@ -44,15 +44,6 @@ module mei_synth (
     .gclk(gclk)
   );
 
-  // PASS COPY OF THE PARAMETERS
-  logic [7:0][23:0] par;
-
-  always_ff @(posedge gclk) begin
-    if (start) begin
-      par <= params;
-    end
-  end
-
   // STEP SEQUENCER
   logic [7:0] pc;
   logic fetch_on;
@@ -109,7 +100,43 @@ module mei_synth (
     end
   end
 
-  // WAVELENGTH OPERANDS
+  // SHARED IMMEDIATES
+  // Constants, configuration and parameters reach the lanes on one bus per port, so
+  // that the lane multiplexers only select registers. The addend is selected three
+  // cycles after issue, as the lanes read it.
+  logic [23:0] imm_a;
+  logic [23:0] imm_b;
+  logic [23:0] imm_c;
+  logic [5:0] st01_c;
+  logic [5:0] st02_c;
+
+  // each port decodes only the sources that the step table uses on it
+  function automatic logic [23:0] immediate_a(input logic [5:0] code);
+    case (code)
+      S_B: return params[0];
+      S_INCL: return params[1];
+      S_AZI: return params[2];
+      S_VLOS: return params[3];
+      S_DOPW: return params[4];
+      S_ETA0: return params[5];
+      S_S1: return params[7];
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] immediate_b(input logic [5:0] code);
+    case (code)
+      S_P20: return 24'd1 << 20;
+      S_TC7: return TRIG_C7;
+      S_CH: return AZI_CH;
+      S_SH: return AZI_SH;
+      S_KB: return cfg.line_kb;
+      S_KV: return cfg.line_kv;
+      S_ETA0: return params[5];
+      default: return '0;
+    endcase
+  endfunction
+
   logic [23:0] wave_x;
   logic [23:0] wave_next;
 
@@ -126,9 +153,35 @@ module mei_synth (
     end
   end
 
+  function automatic logic [23:0] immediate_c(input logic [5:0] code);
+    case (code)
+      S_ONE17: return 24'd1 << 17;
+      S_ONE22: return 24'd1 << 22;
+      S_TC1: return TRIG_C1;
+      S_TC3: return TRIG_C3;
+      S_TC5: return TRIG_C5;
+      S_WX: return wave_x;
+      S_WXN: return wave_next;
+      S_S0: return params[6];
+      default: return '0;
+    endcase
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (advance) begin
+      imm_a <= immediate_a(rom_uop.a);
+      imm_b <= immediate_b(rom_uop.b);
+    end
+    st01_c <= st00_uop.c;
+    st02_c <= st01_c;
+    imm_c <= immediate_c(st02_c);
+  end
+
   // LANES
   logic [LANES-1:0] fe_we;
   logic [4:0][23:0] fe_data;
+  logic [LANES-1:0][17:0][23:0] lane_fixed;
+  logic [LANES-1:0][23:0] lane_fold;
   logic [LANES-1:0][23:0] lane_vc;
   logic [LANES-1:0][23:0] lane_vz;
   logic [LANES-1:0][3:0][23:0] lane_stokes;
@@ -144,15 +197,17 @@ module mei_synth (
         .rst_n(rst_n),
         .start(start),
         .params(params),
-        .par(par),
-        .wave_x(wave_x),
-        .wave_next(wave_next),
-        .line_kb(cfg.line_kb),
-        .line_kv(cfg.line_kv),
         .issue(issue),
         .uop(st00_uop),
+        .imm_a(imm_a),
+        .imm_b(imm_b),
+        .imm_c(imm_c),
         .fe_we(fe_we[l]),
         .fe_data(fe_data),
+        .base_regs(lane_fixed[0]),
+        .fixed_regs(lane_fixed[l]),
+        .base_fold(lane_fold[0]),
+        .fold_out(lane_fold[l]),
         .vc(lane_vc[l]),
         .vz(lane_vz[l]),
         .stokes(lane_stokes[l]),
@@ -345,17 +400,17 @@ module mei_synth (
   assign fe_data[3] = {f_twice[23], f_twice[23:1]};
   assign fe_data[4] = fe05_f[0] - fe05_f[1];
 
+  // lanes 2 and 5 read lane 0's table terms
   assign fe_write = fe05_valid && (fe05_tag[1:0] == 2'd2);
   assign fe_we[0] = fe_write && (fe05_tag[3:2] == 2'd0);
   assign fe_we[1] = fe_write && (fe05_tag[3:2] == 2'd1);
-  assign fe_we[2] = fe_write && (fe05_tag[3:2] == 2'd0);
+  assign fe_we[2] = 1'b0;
   assign fe_we[3] = fe_write && (fe05_tag[3:2] == 2'd2);
   assign fe_we[4] = fe_write && (fe05_tag[3:2] == 2'd3);
-  assign fe_we[5] = fe_write && (fe05_tag[3:2] == 2'd0);
+  assign fe_we[5] = 1'b0;
 
   // OBSERVED WORD
   logic [2:0] obs_d;
-  logic [63:0] obs_next;
   logic [63:0] obs_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -363,21 +418,22 @@ module mei_synth (
       st_rd_en <= 1'b0;
       obs_d <= '0;
     end else begin
-      st_rd_en <= step_on && st00_uop.obs;
-      obs_d <= {obs_d[1:0], step_on && st00_uop.obs};
+      st_rd_en <= step_on && st00_uop.hold;
+      obs_d <= {obs_d[1:0], step_on && st00_uop.hold};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_on && st00_uop.obs) begin
+    if (step_on && st00_uop.hold) begin
       st_rd_wave <= wave;
       st_rd_pix <= pixel;
     end
   end
 
+  // The read issues with the hold step, so the previous wavelength's rows have left.
   always_ff @(posedge gclk) begin
     if (obs_d[2]) begin
-      obs_next <= st_rd_data;
+      obs_out <= st_rd_data;
     end
   end
 
@@ -426,12 +482,6 @@ module mei_synth (
       if (row_valid && row_ready && row_last) begin
         busy <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rowrdy && emit_index == 3'd4) begin
-      obs_out <= obs_next;
     end
   end
 

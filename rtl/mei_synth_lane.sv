@@ -7,15 +7,17 @@ module mei_synth_lane #(
   input  logic rst_n,
   input  logic start,
   input  logic [7:0][23:0] params,
-  input  logic [7:0][23:0] par,
-  input  logic [23:0] wave_x,
-  input  logic [23:0] wave_next,
-  input  logic [23:0] line_kb,
-  input  logic [23:0] line_kv,
   input  logic issue,
   input  mei_synth_pkg::uop_t uop,
+  input  logic [23:0] imm_a,                // shared source of the step on port A
+  input  logic [23:0] imm_b,
+  input  logic [23:0] imm_c,                // shared addend, valid in stage 4
   input  logic fe_we,
   input  logic [4:0][23:0] fe_data,
+  input  logic [17:0][23:0] base_regs,      // lane 0's fixed registers
+  output logic [17:0][23:0] fixed_regs,
+  input  logic [23:0] base_fold,            // lane 0's folded angle
+  output logic [23:0] fold_out,
   output logic [23:0] vc,
   output logic [23:0] vz,
   output logic [3:0][23:0] stokes,
@@ -27,7 +29,7 @@ module mei_synth_lane #(
 
   localparam int PERT = (LANE == 1) ? 0 : (LANE == 2) ? 1 : (LANE == 3) ? 3 : (LANE == 4) ? 4 : (LANE == 5) ? 5 : 8;
 
-  logic [23:0] st04_reg [NR];             // register file, written by stage 4
+  logic [23:0] st04_reg [NR];               // register file, written by stage 4
   logic [23:0] pert_value;
   logic [4:0] shift_ed;
   logic [4:0] shift_ld;
@@ -35,6 +37,9 @@ module mei_synth_lane #(
   logic [2:0] shift_k;
 
   // PERTURBED PARAMETER
+  logic pert_a;
+  logic pert_b;
+
   generate
     if (PERT < 8) begin : g_pert
       always_ff @(posedge clk) begin
@@ -42,20 +47,18 @@ module mei_synth_lane #(
           pert_value <= params[PERT] + (24'd1 << FD_SHIFT[PERT]);
         end
       end
+      assign pert_a = (uop.a == S_PAR + 6'(PERT));
+      assign pert_b = (uop.b == S_PAR + 6'(PERT));
     end else begin : g_base
       assign pert_value = '0;
+      assign pert_a = 1'b0;
+      assign pert_b = 1'b0;
     end
   endgenerate
 
-  function automatic logic [23:0] param_value(input int index);
-    if (index == PERT) begin
-      return pert_value;
-    end
-    return par[index];
-  endfunction
-
   // OPERAND MULTIPLEXERS
-  // Each port selects only the registers and sources that the step table uses on it.
+  // Each port selects only the registers that the step table uses on it. Constants,
+  // configuration and parameters come from the shared immediates.
   logic [23:0] source_a;
   logic [23:0] source_b;
   logic [23:0] source_c;
@@ -70,8 +73,8 @@ module mei_synth_lane #(
       6'd2: source_a = st04_reg[R_HV];
       6'd3: source_a = st04_reg[R_FD];
       6'd4: source_a = st04_reg[R_FV];
-      6'd11: source_a = st04_reg[11];
-      6'd12: source_a = st04_reg[12];
+      6'd11: source_a = st04_reg[R_DV];
+      6'd12: source_a = st04_reg[R_XW];
       6'd18: source_a = st04_reg[18];
       6'd19: source_a = st04_reg[19];
       6'd20: source_a = st04_reg[20];
@@ -83,24 +86,17 @@ module mei_synth_lane #(
       6'd26: source_a = st04_reg[26];
       6'd27: source_a = st04_reg[27];
       6'd28: source_a = st04_reg[28];
-      6'd56: source_a = param_value(0);
-      6'd57: source_a = param_value(1);
-      6'd58: source_a = param_value(2);
-      6'd59: source_a = param_value(3);
-      6'd60: source_a = param_value(4);
-      6'd61: source_a = param_value(5);
-      6'd63: source_a = param_value(7);
-      default: source_a = '0;
+      default: source_a = pert_a ? pert_value : imm_a;
     endcase
   end
 
   always_comb begin
     case (uop.b)
-      6'd10: source_b = st04_reg[10];
-      6'd14: source_b = st04_reg[14];
-      6'd15: source_b = st04_reg[15];
-      6'd16: source_b = st04_reg[16];
-      6'd17: source_b = st04_reg[17];
+      6'd10: source_b = st04_reg[R_YD];
+      6'd14: source_b = st04_reg[R_K1];
+      6'd15: source_b = st04_reg[R_KV];
+      6'd16: source_b = st04_reg[R_C2];
+      6'd17: source_b = st04_reg[R_S2];
       6'd18: source_b = st04_reg[18];
       6'd19: source_b = st04_reg[19];
       6'd20: source_b = st04_reg[20];
@@ -112,14 +108,7 @@ module mei_synth_lane #(
       6'd26: source_b = st04_reg[26];
       6'd27: source_b = st04_reg[27];
       6'd28: source_b = st04_reg[28];
-      S_P20: source_b = 24'd1 << 20;
-      S_TC7: source_b = TRIG_C7;
-      S_CH: source_b = AZI_CH;
-      S_SH: source_b = AZI_SH;
-      S_KB: source_b = line_kb;
-      S_KV: source_b = line_kv;
-      6'd61: source_b = param_value(5);
-      default: source_b = '0;
+      default: source_b = pert_b ? pert_value : imm_b;
     endcase
   end
 
@@ -136,15 +125,7 @@ module mei_synth_lane #(
       6'd26: source_c = st04_reg[26];
       6'd27: source_c = st04_reg[27];
       6'd28: source_c = st04_reg[28];
-      S_ONE17: source_c = 24'd1 << 17;
-      S_ONE22: source_c = 24'd1 << 22;
-      S_TC1: source_c = TRIG_C1;
-      S_TC3: source_c = TRIG_C3;
-      S_TC5: source_c = TRIG_C5;
-      S_WX: source_c = wave_x;
-      S_WXN: source_c = wave_next;
-      6'd62: source_c = param_value(6);
-      default: source_c = '0;
+      default: source_c = imm_c;
     endcase
   end
 
@@ -187,11 +168,9 @@ module mei_synth_lane #(
     st01_dst <= uop.dst;
   end
 
-  // STAGE 2: PARTIAL PRODUCTS, SPECIAL OPS, SHIFT AMOUNT
+  // STAGE 2: PRODUCT, SPECIAL OPS, SHIFT AMOUNT
   logic st02_valid;
-  logic signed [32:0] st02_p0;
-  logic signed [32:0] st02_p1;
-  logic signed [31:0] st02_p2;
+  logic signed [47:0] st02_product;
   logic [23:0] st02_special;
   logic [4:0] st02_lead;
   logic [5:0] st02_shift;
@@ -204,8 +183,6 @@ module mei_synth_lane #(
   logic [4:0] lead_pos;
   logic [22:0] mantissa;
   logic [9:0] seed;
-  logic [23:0] angle;
-  logic [22:0] fold_mag;
   logic [23:0] fold_value;
   logic [5:0] dsh_value;
   logic [6:0] shift_sum;
@@ -226,15 +203,28 @@ module mei_synth_lane #(
   assign seed = seed_rom(mantissa[21:16]);
 
   // quarter-wave fold of a binary angle, sh[1] doubles it, sh[0] adds a quarter turn
-  always_comb begin
-    angle = st01_sh[1] ? {st01_a[22:0], 1'b0} : st01_a;
-    if (st01_sh[0]) begin
-      angle = angle + (24'd1 << 22);
-    end
-  end
+  // Only lane 2 folds an angle of its own (the stepped inclination); the other lanes
+  // take lane 0's result.
+  generate
+    if (LANE == 0 || LANE == 2) begin : g_fold
+      logic [23:0] angle;
+      logic [22:0] fold_mag;
 
-  assign fold_mag = angle[22] ? (23'd1 << 22) - {1'b0, angle[21:0]} : {1'b0, angle[21:0]};
-  assign fold_value = angle[23] ? -{1'b0, fold_mag} : {1'b0, fold_mag};
+      always_comb begin
+        angle = st01_sh[1] ? {st01_a[22:0], 1'b0} : st01_a;
+        if (st01_sh[0]) begin
+          angle = angle + (24'd1 << 22);
+        end
+      end
+
+      assign fold_mag = angle[22] ? (23'd1 << 22) - {1'b0, angle[21:0]} : {1'b0, angle[21:0]};
+      assign fold_value = angle[23] ? -{1'b0, fold_mag} : {1'b0, fold_mag};
+    end else begin : g_base_fold
+      assign fold_value = base_fold;
+    end
+  endgenerate
+
+  assign fold_out = fold_value;
 
   // shift k from the magnitude term (Q12.11): M * 4**-k in [1, 4)
   always_comb begin
@@ -269,9 +259,7 @@ module mei_synth_lane #(
   end
 
   always_ff @(posedge clk) begin
-    st02_p0 <= $signed(st01_a) * $signed({1'b0, st01_b[7:0]});
-    st02_p1 <= $signed(st01_a) * $signed({1'b0, st01_b[15:8]});
-    st02_p2 <= $signed(st01_a) * $signed(st01_b[23:16]);
+    st02_product <= $signed(st01_a) * $signed(st01_b);
     st02_special <= (st01_kind == K_SEED) ? {2'b0, seed, 12'b0} : fold_value;
     st02_lead <= lead_pos;
     st02_shift <= (shift_sum > 7'd47) ? 6'd47 : shift_sum[5:0];
@@ -282,14 +270,13 @@ module mei_synth_lane #(
     st02_dst <= st01_dst;
   end
 
-  // STAGE 3: PRODUCT, ROUNDING AND 26-BIT SATURATION
+  // STAGE 3: ROUNDING AND 26-BIT SATURATION
   logic signed [25:0] st03_q;
   logic st03_inc;
   logic [4:0] st03_lead;
   logic st03_neg;
   logic [1:0] st03_cap;
 
-  logic signed [47:0] product;
   logic signed [47:0] shifted;
   logic [47:0] low_mask;
   logic guard;
@@ -298,11 +285,10 @@ module mei_synth_lane #(
   logic signed [25:0] q_next;
   logic inc_next;
 
-  assign product = (48'(st02_p2) <<< 16) + (48'(st02_p1) <<< 8) + 48'(st02_p0);
-  assign shifted = product >>> st02_shift;
+  assign shifted = st02_product >>> st02_shift;
   assign low_mask = (48'd1 << st02_shift) - 48'd1;
-  assign guard = |(product & low_mask & ~(low_mask >> 1));
-  assign sticky = |(product & (low_mask >> 1));
+  assign guard = |(st02_product & low_mask & ~(low_mask >> 1));
+  assign sticky = |(st02_product & (low_mask >> 1));
   assign round_up = guard && (sticky || shifted[0]);
 
   // saturate before the increment, which is added in stage 4
@@ -362,20 +348,32 @@ module mei_synth_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < NR; r++) begin
-      if (st03_valid && int'(st03_dst) == r) begin
-        st04_reg[r] <= result;
+  // REGISTER FILE
+  // The table terms arrive from the front end, which takes precedence.
+  generate
+    for (genvar r = 0; r < NR; r++) begin : g_reg
+      if (!lane_owns(LANE, r)) begin : g_base
+        assign st04_reg[r] = base_regs[r];
+      end else if (r < R_XI) begin : g_table
+        always_ff @(posedge clk) begin
+          if (fe_we) begin
+            st04_reg[r] <= fe_data[r];
+          end else if (st03_valid && st03_dst == 6'(r)) begin
+            st04_reg[r] <= result;
+          end
+        end
+      end else begin : g_own
+        always_ff @(posedge clk) begin
+          if (st03_valid && st03_dst == 6'(r)) begin
+            st04_reg[r] <= result;
+          end
+        end
       end
     end
-    if (fe_we) begin
-      st04_reg[R_HD] <= fe_data[0];
-      st04_reg[R_HS] <= fe_data[1];
-      st04_reg[R_HV] <= fe_data[2];
-      st04_reg[R_FD] <= fe_data[3];
-      st04_reg[R_FV] <= fe_data[4];
+    for (genvar r = 0; r < NFIXED; r++) begin : g_fixed
+      assign fixed_regs[r] = st04_reg[r];
     end
-  end
+  endgenerate
 
   // TAPS
   assign vc = st04_reg[R_VC];

@@ -14,8 +14,7 @@ package mei_synth_pkg;
     logic [2:0] dsh;                        // D_NONE, D_ED, D_K, D_LD, D_KLD
     logic [1:0] cap;                        // C_NONE, C_K, C_ED, C_LD
     logic fe;                               // start the table front end
-    logic obs;                              // read the observed word
-    logic hold;                             // wait until the previous rows have left
+    logic hold;                             // wait until the previous rows have left, read the observed word
     logic rowrdy;                           // the next row's registers are written
     logic last;                             // last step of the program
   } uop_t;
@@ -35,18 +34,56 @@ package mei_synth_pkg;
   localparam logic [1:0] C_ED = 2'd2;
   localparam logic [1:0] C_LD = 2'd3;
 
-  // LANE REGISTERS (fixed part; the step table allocates the rest)
-  localparam int R_HD = 0;
-  localparam int R_HS = 1;
-  localparam int R_HV = 2;
-  localparam int R_FD = 3;
-  localparam int R_FV = 4;
-  localparam int R_XI = 5;                  // XI, XQ, XU, XV
-  localparam int R_VC = 9;
-  localparam int R_VZ = 13;
-  localparam int R_JI = 29;                 // lane 0 only: JI, JQ, JU, JV, CQ, CU
+  // LANE REGISTERS (fixed part; the step table allocates the temporaries)
+  localparam logic [5:0] R_HD = 6'd0;
+  localparam logic [5:0] R_HS = 6'd1;
+  localparam logic [5:0] R_HV = 6'd2;
+  localparam logic [5:0] R_FD = 6'd3;
+  localparam logic [5:0] R_FV = 6'd4;
+  localparam logic [5:0] R_XI = 6'd5;
+  localparam logic [5:0] R_XQ = 6'd6;
+  localparam logic [5:0] R_XU = 6'd7;
+  localparam logic [5:0] R_XV = 6'd8;
+  localparam logic [5:0] R_VC = 6'd9;
+  localparam logic [5:0] R_YD = 6'd10;
+  localparam logic [5:0] R_DV = 6'd11;
+  localparam logic [5:0] R_XW = 6'd12;
+  localparam logic [5:0] R_VZ = 6'd13;
+  localparam logic [5:0] R_K1 = 6'd14;
+  localparam logic [5:0] R_KV = 6'd15;
+  localparam logic [5:0] R_C2 = 6'd16;
+  localparam logic [5:0] R_S2 = 6'd17;
+  localparam logic [5:0] R_TEMP = 6'd18;               // temporaries 18 to 28
+  localparam logic [5:0] R_JI = 6'd29;                 // lane 0 only: JI, JQ, JU, JV, CQ, CU
+  localparam logic [5:0] R_JQ = 6'd30;
+  localparam logic [5:0] R_JU = 6'd31;
+  localparam logic [5:0] R_JV = 6'd32;
+  localparam logic [5:0] R_CQ = 6'd33;
+  localparam logic [5:0] R_CU = 6'd34;
+  localparam int NFIXED = 18;
   localparam int NREG = 29;
   localparam int NREG_LANE0 = 35;
+
+  // A lane keeps its own copy of a fixed register only where its stepped
+  // parameter changes the value; elsewhere it reads lane 0's register.
+  function automatic bit lane_owns(input int lane, input int index);
+    if (lane == 0 || index >= R_TEMP || (index >= R_XI && index <= R_XV)) begin
+      return 1'b1;
+    end
+    if (index < R_XI) begin
+      return lane == 1 || lane == 3 || lane == 4;
+    end
+    case (index)
+      R_VC: return lane == 3 || lane == 4;
+      R_YD: return lane == 4;
+      R_DV: return lane == 3;
+      R_XW: return lane == 3;
+      R_VZ: return lane == 1 || lane == 4;
+      R_K1: return lane == 2 || lane == 5;
+      R_KV: return lane == 2 || lane == 5;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // SOURCE CODES (below 40 a register)
   localparam logic [5:0] S_ZERO = 6'd40;
@@ -64,6 +101,14 @@ package mei_synth_pkg;
   localparam logic [5:0] S_KB = 6'd52;
   localparam logic [5:0] S_KV = 6'd53;
   localparam logic [5:0] S_PAR = 6'd56;     // 56 + parameter index
+  localparam logic [5:0] S_B = 6'd56;
+  localparam logic [5:0] S_INCL = 6'd57;
+  localparam logic [5:0] S_AZI = 6'd58;
+  localparam logic [5:0] S_VLOS = 6'd59;
+  localparam logic [5:0] S_DOPW = 6'd60;
+  localparam logic [5:0] S_ETA0 = 6'd61;
+  localparam logic [5:0] S_S0 = 6'd62;
+  localparam logic [5:0] S_S1 = 6'd63;
 
   // CONSTANTS
   localparam logic signed [23:0] TRIG_C1 = 24'sd6588375;

@@ -35,10 +35,11 @@ the rows from the lanes' Stokes registers.
      - line strength stepped
      - lane 0's
 
-The step program, its schedule and the register allocation live in
-``model/synth.py``. ``python3 -m model.synth`` writes the RTL step table
-(``rtl/mei_synth_prog.sv``) from it, so the model and the RTL execute the same
-operations in the same order.
+The step program, its schedule and the register allocation are defined in
+``model/synth.py``. The RTL step table (``rtl/mei_synth_prog.sv``) is kept by
+hand as a separate copy of the same program, one step per line. The unit bench
+compares every row and its cycle with the model, so any difference between the
+two copies fails the bench.
 
 Parameters and line registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,9 +99,8 @@ step.
      - 2^-8 (12)
 
 The steps keep about ten significant bits in the differences over the example
-ranges below. They differ from the package's uniform 12, so ``FD_SHIFT`` in
-``mei_pkg`` must read {12, 14, 14, 12, 11, 12, 12, 12} for the solver to scale
-its corrections correctly.
+ranges below. The RTL takes ``FD_SHIFT`` from ``mei_pkg``, and the model keeps
+the same values in ``model.synth.FD_SHIFT``, which the solver model imports.
 
 .. list-table:: Line registers
    :header-rows: 1
@@ -257,10 +257,50 @@ Every multiply-add of the program is
 
 with a step constant *sh* and a data shift *d* of 0, e_d, k, l or k + l,
 capped at 47 in total. Besides it a lane has two special ops, the seed and the
-quarter-wave fold, which pass through the same pipeline with C = 0. A lane
-holds 29 registers of 24 bits (35 in lane 0). The allocator assigns them from
-the schedule. Each operand port reads only the registers and sources that the
-program uses on it, and ``model.synth.program`` checks this.
+quarter-wave fold, which pass through the same pipeline with C = 0. The
+register map has 29 registers of 24 bits (35 in lane 0): 18 fixed ones, 11
+temporaries and lane 0's six extra outputs. The allocator assigns the
+temporaries from the schedule. Each operand port reads only the registers that
+the program uses on it, and ``model.synth.program`` checks this.
+
+All lanes run the same steps in the same cycles, so a value that a lane's
+stepped parameter does not change is equal to lane 0's in every cycle. A lane
+keeps its own copy of a fixed register only where its parameter changes the
+value and reads lane 0's register otherwise:
+
+.. list-table:: Fixed registers held per lane
+   :header-rows: 1
+
+   * - Registers
+     - Lanes with their own copy
+   * - HD, HS, HV, FD, FV (table terms)
+     - 0, 1, 3, 4
+   * - XI, XQ, XU, XV
+     - all
+   * - vc
+     - 0, 3, 4
+   * - yd
+     - 0, 4
+   * - dv, xw
+     - 0, 3
+   * - vz
+     - 0, 1, 4
+   * - k1, kv
+     - 0, 2, 5
+   * - c2, s2
+     - 0
+
+The bypass in a lane that reads lane 0's register still delivers the lane's own
+result, which is the same value. In the same way only lanes 0 and 2 fold an
+angle (lane 2 steps the inclination), and the other lanes take lane 0's fold.
+
+Constants, ``WAVE_X``, ``LINE_KB``, ``LINE_KV`` and the parameters reach the
+lanes as three shared immediates, one per operand port, so the lane
+multiplexers select only registers. A and B are registered with the step at
+fetch, and C is selected from the step's C field two cycles after issue and
+registered for stage 4. A lane that steps parameter *k* replaces the immediate
+by its own stepped value when the step reads parameter *k*. The parameters
+are read from ``params``, which stays stable for the whole pass.
 
 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +369,10 @@ Back-pressure
 The rows of a wavelength wait in the lanes' output registers. The first output
 op of the next wavelength holds the sequencer until the emitter has loaded all
 four rows of the previous one, so the datapath never stalls and only the step
-counter waits. With ``row_ready`` high the hold never acts. ``busy`` rises in
+counter waits. The observed word of a wavelength is requested in that hold
+step, so it goes straight into the emitter's register once the previous rows
+have left. The hold step is at least four cycles ahead of the first row step,
+so this costs no cycle. With ``row_ready`` high the hold never acts. ``busy`` rises in
 the cycle after ``start`` and falls after the last row is taken. A ``start``
 while ``busy`` restarts the pass.
 
@@ -345,7 +388,7 @@ Ports
      - registered; a ``tbl_we`` reaches the table one cycle later, and a front-end
        read presented in cycle *t* is taken from ``tbl_dout`` in cycle *t* + 2
    * - ``st_rd_en``, ``st_rd_wave``, ``st_rd_pix``
-     - registered one-cycle request in the first step of each wavelength;
+     - registered one-cycle request in the hold step of each wavelength;
        ``st_rd_data`` is taken two cycles later
    * - ``row_*``
      - registered; a row is loaded when the previous one is taken or none is valid
@@ -363,17 +406,17 @@ routed database by name.
      - Registers
      - Logic in front of them
    * - fetch
-     - ``pc``, ``st00_uop``
-     - step table
+     - ``pc``, ``st00_uop``, ``imm_a``, ``imm_b``
+     - step table, parameter and constant selection
    * - st01
      - ``st01_*``
-     - operand multiplexers, parameters, bypass from stage 4
+     - operand multiplexers, bypass from stage 4
    * - st02
-     - ``st02_*``
-     - three 24x8 partial products, seed and fold, shift amount
+     - ``st02_*``, ``imm_c``
+     - 24x24 product, seed and fold, shift amount
    * - st03
      - ``st03_*``
-     - product sum, rounding shift, 26-bit saturation
+     - rounding shift, 26-bit saturation
    * - st04
      - ``st04_reg``
      - addend, adder, 24-bit saturation, table sums from fe05
@@ -449,23 +492,53 @@ Size and timing estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the unit alone at the slow corner (1.08 V, 125 C), with the
-table outside, gives 61,056 cells of which 7,059 are registers. Each lane takes
-8,600 to 8,800 cells (9,150 in lane 0). By our reading of the report, about
-3,400 of them are the register file with its write selection and three read
-multiplexers, 2,000 the multiplier, 1,000 rounding, saturation and the adder,
-and 950 registers. The shared part (front end, emitter, parameter copy,
-sequencer) takes 7,370 and the step table 1,000. Synthesized against 7.333 ns
-the unit meets the layout estimate with 0.19 ns to spare, so it holds 8.333 ns
-with about 1.2 ns of margin. At 8.333 ns the worst path is a lane's 24x8
-partial product from ``st01_b`` to ``st02_p2``, and at 7.333 ns the front end's
-step times fraction from ``fe03_frac`` to ``fe04_dh``.
+table outside and the lanes and step table kept as modules, gives 52,586 cells
+of which 5,638 are registers. Against 8.333 ns the layout estimate is met with
+0.13 ns to spare, and against 7.333 ns with 0.16 ns, so the unit holds its
+clock with about 1.1 ns of margin. The worst path is a lane's 24x24 product
+from ``st01_a`` to ``st02_product``.
 
-This is more than three times the 14,000 to 18,000 cells planned for the unit.
-Six lanes of 24x24 multiplies alone take about 13,000 cells, and the remainder
-is the lanes' registers and multiplexers, which the schedule needs for the
-intermediate values of six evaluations. The throughput leaves no room to share
-multipliers between variants, since a wavelength needs about 330 multiplies in
-its 88 cycles.
+.. list-table:: Cells by module
+   :header-rows: 1
+
+   * - Module
+     - First synthesis
+     - Now
+   * - lane 0
+     - 9,147
+     - 8,501
+   * - lanes 1 to 5, each
+     - 8,590 to 8,800
+     - 6,990 to 7,520
+   * - shared logic
+     - 7,370
+     - 6,684
+   * - step table
+     - 1,004
+     - 978
+   * - unit
+     - 61,056
+     - 52,586
+
+The changes, each measured against the version before it:
+
+* Lanes read lane 0's copy of a fixed register that their parameter does not
+  change (44 registers of 24 bits fewer), constants, configuration and
+  parameters arrive on shared immediates, the parameter copy of the pass is
+  gone and the observed word has one register instead of two: 61,056 to
+  56,292.
+* The product is formed in stage 2 as one 24x24 multiply instead of three
+  24x8 partial products summed in stage 3: 56,292 to 54,102.
+* Lanes 1, 3, 4 and 5 take lane 0's fold (about 130 cells a lane): 54,102 to
+  53,245.
+* Each immediate decodes only the sources of its own port: 53,245 to 52,586.
+
+A lane now takes about 2,300 cells for the multiplier, 900 for the rounding
+shift and saturation, 500 for the adder, 270 for the seed, and the rest for its
+registers and their multiplexers. The six multipliers and their rounding alone
+take about 19,000 cells, and a wavelength needs about 290 multiplies in its 88
+cycles, so the multipliers cannot be shared between variants. The estimate of
+14,000 to 18,000 cells for the unit cannot be met with six evaluation lanes.
 
 Verification
 ~~~~~~~~~~~~
@@ -476,5 +549,7 @@ random vectors), loads the table through ``tbl_we``, and checks every row
 bit-exactly and the first-row cycle in the simulator and in Verilator. Passes
 with ``row_ready`` held high also check every row's cycle, and others apply
 random or sparse back-pressure, so the hold acts. ``model.synth.timed_check``
-runs the step table cycle by cycle on the lane registers and must agree with
-the model.
+runs the model's own step table cycle by cycle on the lane registers and must
+agree with the model. The RTL step table is compared only through the bench,
+so a change to the program goes into ``model/synth.py`` and
+``rtl/mei_synth_prog.sv`` together.
