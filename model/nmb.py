@@ -6,10 +6,10 @@ NPAR = 8
 NSUM = 44
 SUMW = 48
 ROWS = 24
-BUFFER_ROWS = 8
-FRONT_SLOTS = 10        # eight Jacobian entries, the residual, chi-square
-LANE_START_SLOT = 3     # front slot after which the lanes may issue a row
-LANE_DEPTH = 4          # issue to sum written, plus the pass_done register
+BUFFER_ROWS = 5
+FRONT_SLOTS = 11        # eight Jacobian entries, the residual, two chi-square halves
+LANE_START_SLOT = 2     # front slot after which the lanes may issue a row
+LANE_DEPTH = 3          # issue to sum written, plus the pass_done register
 
 
 def sum_pairs():
@@ -53,7 +53,7 @@ def accumulate(rows, weights, lanes=2, sums=None, chi=0):
 
 
 def timing(row_valid_cycles, lanes=2, rows_per_pass=ROWS):
-    """Cycle of first_row, of pass_done, and the cycle each row is taken.
+    """Cycle of first_row (the lanes start the first row), of pass_done, and the cycle each row is taken.
 
     Cycle 0 is the cycle of pass_start, with the builder idle and its buffer
     empty. Row k is offered from row_valid_cycles[k] (at least 1) and is held
@@ -98,9 +98,9 @@ def timing(row_valid_cycles, lanes=2, rows_per_pass=ROWS):
                        and front_slot < LANE_START_SLOT)
         lanes_go = lanes_free and pre_rows - pop >= 1 and not front_early
 
+        if lanes_go and first_row_cycle is None:
+            first_row_cycle = cycle
         if push:
-            if first_row_cycle is None:
-                first_row_cycle = cycle
             taken.append(cycle)
             last_flags.append(next_row == rows_per_pass - 1)
             next_row += 1

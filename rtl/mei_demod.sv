@@ -125,56 +125,62 @@ module mei_demod (
   for (genvar m = 0; m < 2; m++) begin : g_mac
     logic signed [32:0] partial_lo;
     logic signed [32:0] partial_hi;
-    logic signed [47:0] product;
     logic signed [49:0] sum;
-    logic signed [49:0] quotient;
-    logic guard;
-    logic sticky;
-    logic round_up;
-    logic signed [49:0] rounded;
+    logic [49:0] above;
     logic [49:0] below;
     logic [49:0] half;
+    logic signed [49:0] shifted;
+    logic [15:0] quotient;
+    logic negative;
+    logic in_range;
+    logic round_up;
+    logic [16:0] rounded;
     logic [15:0] result;
 
+    // The product is added into the sum as its two halves, so the
+    // accumulation and the final product addition share one adder.
     always_ff @(posedge gclk) begin
       partial_lo <= $signed({1'b0, sample[15:0]}) * $signed(coefficient[m]);
       partial_hi <= $signed({1'b0, sample[31:16]}) * $signed(coefficient[m]);
-      product <= (48'(partial_hi) <<< 16) + 48'(partial_lo);
-      if (tag[5][1:0] == 2'd0) begin
-        sum <= 50'(product);
+      if (tag[4][1:0] == 2'd0) begin
+        sum <= (50'(partial_hi) <<< 16) + 50'(partial_lo);
       end else begin
-        sum <= sum + 50'(product);
+        sum <= sum + (50'(partial_hi) <<< 16) + 50'(partial_lo);
       end
     end
 
-    // rne(sum, DEMOD_SHIFT) then saturation to 16 bits
-    assign below = ~({50{1'b1}} << cfg.demod_shift);
+    // rne(sum, DEMOD_SHIFT) then saturation to 16 bits. Only the low 16 bits
+    // of the quotient are kept, and the bits above them decide the range.
+    assign above = {50{1'b1}} << cfg.demod_shift;
+    assign below = ~above;
     assign half = below ^ (below >> 1);
+    assign shifted = sum >>> cfg.demod_shift;
 
     always_ff @(posedge gclk) begin
-      quotient <= sum >>> cfg.demod_shift;
-      guard <= |(sum & half);
-      sticky <= |(sum & (below >> 1));
+      quotient <= shifted[15:0];
+      negative <= sum[49];
+      in_range <= ~|((sum ^ {50{sum[49]}}) & (above << 15));
+      round_up <= (|(sum & half)) & ((|(sum & (below >> 1))) | shifted[0]);
     end
 
-    assign round_up = guard & (sticky | quotient[0]);
-    assign rounded = quotient + 50'(round_up);
+    assign rounded = {quotient[15], quotient} + 17'(round_up);
 
     always_comb begin
-      if (rounded > 50'sd32767) begin
+      if (~in_range) begin
+        result = negative ? 16'h8000 : 16'h7FFF;
+      end else if (rounded[16] != rounded[15]) begin
         result = 16'h7FFF;
-      end else if (rounded < -50'sd32768) begin
-        result = 16'h8000;
       end else begin
         result = rounded[15:0];
       end
     end
 
+    // Results wait one cycle here before the Stokes write.
     always_ff @(posedge gclk) begin
-      if (tag[7] == 4'b1011) begin
+      if (tag[6] == 4'b1011) begin
         result_first[m] <= result;
       end
-      if (tag[7] == 4'b1111) begin
+      if (tag[6] == 4'b1111) begin
         result_second[m] <= result;
       end
     end

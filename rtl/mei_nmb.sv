@@ -21,10 +21,11 @@ module mei_nmb #(
 );
 
   localparam int NSUM = mei_pkg::NSUM;
-  localparam int DEPTH = 8;                         // row buffer
+  localparam int DEPTH = 5;                         // row buffer
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ROW_CYCLES = (NSUM + LANES - 1) / LANES;
-  localparam int SLOTS = 10;                        // front products per row
-  localparam int LANE_START_SLOT = 3;
+  localparam int SLOTS = 11;                        // front products per row
+  localparam int LANE_START_SLOT = 2;
 
   // Row (i) and column (j) of every sum; column 8 is the residual.
   function automatic logic [NSUM*4-1:0] pair_table(input bit column);
@@ -56,7 +57,7 @@ module mei_nmb #(
   } row_t;
 
   // CONTROL
-  logic [3:0] count;
+  logic [COUNT_BITS-1:0] count;
   logic [1:0] pre_rows;                             // buffered rows the front has started
   logic front_busy;
   logic [3:0] front_slot;
@@ -66,13 +67,12 @@ module mei_nmb #(
   logic [5:0] lane_cycle;
   logic lane_bank;
   logic first_pending;
-  logic [2:0] done_pipe;
-  logic [2:0] row_end_pipe;
+  logic [1:0] done_pipe;
+  logic [1:0] row_end_pipe;
   logic fresh;                                      // first row of a pass: sums start from zero
-  logic [2:0] front_valid;
+  logic [1:0] front_valid;
   logic [LANES-1:0] lane_valid_a;
   logic [LANES-1:0] lane_valid_b;
-  logic [LANES-1:0] lane_valid_c;
 
   logic push;
   logic pop;
@@ -81,7 +81,7 @@ module mei_nmb #(
   logic lanes_free;
   logic front_early;
   logic lanes_go;
-  logic [3:0] count_next;
+  logic [COUNT_BITS-1:0] count_next;
   logic gate_enable;
   logic gclk;
 
@@ -89,14 +89,15 @@ module mei_nmb #(
 
   assign push = row_valid & row_ready;
   assign pop = lanes_busy & (lane_cycle == 6'(ROW_CYCLES - 1));
-  assign first_row = push & first_pending;
+  // The first row of a pass counts as arrived when the lanes start on it.
+  assign first_row = lanes_go & first_pending;
 
   assign front_free = ~front_busy | (front_slot == 4'(SLOTS - 1));
-  assign front_go = front_free & ({1'b0, count} + {4'd0, push} > {3'd0, pre_rows}) & ~(pre_rows == 2'd2 & ~pop);
+  assign front_go = front_free & ({1'b0, count} + (COUNT_BITS + 1)'(push) > (COUNT_BITS + 1)'(pre_rows)) & ~(pre_rows == 2'd2 & ~pop);
   assign lanes_free = ~lanes_busy | pop;
   assign front_early = front_busy & (front_src == pop) & (front_slot < 4'(LANE_START_SLOT));
   assign lanes_go = lanes_free & ((pre_rows == 2'd2) | (pre_rows == 2'd1 & ~pop)) & ~front_early;
-  assign count_next = count + {3'd0, push} - {3'd0, pop};
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,10 +119,9 @@ module mei_nmb #(
       front_valid <= '0;
       lane_valid_a <= '0;
       lane_valid_b <= '0;
-      lane_valid_c <= '0;
     end else begin
       count <= count_next;
-      row_ready <= count_next < 4'(DEPTH);
+      row_ready <= count_next < COUNT_BITS'(DEPTH);
       pre_rows <= pre_rows + {1'b0, front_go} - {1'b0, pop};
 
       if (front_go) begin
@@ -149,23 +149,22 @@ module mei_nmb #(
       end
       lanes_busy <= lanes_go | (lanes_busy & ~pop);
 
-      first_pending <= pass_start | (first_pending & ~push);
-      done_pipe <= {done_pipe[1:0], pop & buffer[0].last};
-      pass_done <= done_pipe[2];
-      row_end_pipe <= {row_end_pipe[1:0], pop};
-      fresh <= pass_start | (fresh & ~row_end_pipe[2]);
+      first_pending <= pass_start | (first_pending & ~lanes_go);
+      done_pipe <= {done_pipe[0], pop & buffer[0].last};
+      pass_done <= done_pipe[1];
+      row_end_pipe <= {row_end_pipe[0], pop};
+      fresh <= pass_start | (fresh & ~row_end_pipe[1]);
 
-      front_valid <= {front_valid[1:0], front_busy};
+      front_valid <= {front_valid[0], front_busy};
       for (int l = 0; l < LANES; l++) begin
         lane_valid_a[l] <= lanes_busy & (lane_cycle * LANES + l < NSUM);
       end
       lane_valid_b <= lane_valid_a;
-      lane_valid_c <= lane_valid_b;
     end
   end
 
   // DATAPATH CLOCK
-  assign gate_enable = row_valid | (count != 4'd0) | (|front_valid) | (|lane_valid_a) | (|lane_valid_b) | (|lane_valid_c) | pass_start;
+  assign gate_enable = row_valid | (count != '0) | (|front_valid) | (|lane_valid_a) | (|lane_valid_b) | pass_start;
 
   mei_clock_gate u_clock_gate (
     .clk(clk),
@@ -195,7 +194,7 @@ module mei_nmb #(
 
   always_ff @(posedge gclk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (push & (count - {3'd0, pop} == 4'(e))) begin
+      if (push & (count - COUNT_BITS'(pop) == COUNT_BITS'(e))) begin
         buffer[e] <= row_in;
       end else if (pop) begin
         buffer[e] <= buffer_up[e];
@@ -204,24 +203,25 @@ module mei_nmb #(
   end
 
   // FRONT MULTIPLIER
-  // Slot order J0, r, J1..J7, then u8 * r for chi-square, so that u[0] is
-  // first for the lanes and u8 is ready two slots before the chi product.
+  // Slot order J0, r, J1..J7, then u8 * r in two halves of r for
+  // chi-square. A 24x17 product covers the 16-bit weight and both halves.
   row_t front_row;
   logic [23:0] front_value;
+  logic [16:0] front_factor;
   logic [23:0] front_a;
-  logic [23:0] front_b;
+  logic [16:0] front_b;
   logic [3:0] slot_a;
   logic [3:0] slot_b;
-  logic [3:0] slot_c;
   logic bank_a;
   logic bank_b;
-  logic bank_c;
-  logic signed [36:0] front_lo;
-  logic signed [35:0] front_hi;
-  logic signed [47:0] front_product;
+  logic signed [32:0] front_lo;
+  logic signed [32:0] front_hi;
+  logic signed [40:0] front_product;
   logic [1:0][7:0][23:0] weighted;                  // u[0..7], two rows
   logic [23:0] weighted_res;                        // u8
   logic [23:0] rounded_u;
+  logic [30:0] chi_low;                             // low half of u8 * r, divided by 32
+  logic chi_round;
   logic [47:0] chi_sum;
 
   assign front_row = front_src ? buffer[1] : buffer[0];
@@ -230,58 +230,68 @@ module mei_nmb #(
     case (front_slot)
       4'd0: front_value = front_row.jac[0];
       4'd1: front_value = front_row.res;
-      4'd9: front_value = front_row.res;
+      4'd9: front_value = weighted_res;
+      4'd10: front_value = weighted_res;
       default: front_value = front_row.jac[3'(front_slot - 4'd1)];
     endcase
   end
 
+  always_comb begin
+    case (front_slot)
+      4'd9: front_factor = {5'd0, front_row.res[11:0]};
+      4'd10: front_factor = {{5{front_row.res[23]}}, front_row.res[23:12]};
+      default: front_factor = {1'b0, cfg.weight[front_row.stokes]};
+    endcase
+  end
+
   always_ff @(posedge gclk) begin
-    if (front_slot == 4'd9) begin
-      front_a <= weighted_res;
-    end else begin
-      front_a <= {8'd0, cfg.weight[front_row.stokes]};
-    end
-    front_b <= front_value;
+    front_a <= front_value;
+    front_b <= front_factor;
     slot_a <= front_slot;
     bank_a <= front_bank;
 
-    front_lo <= $signed(front_a) * $signed({1'b0, front_b[11:0]});
-    front_hi <= $signed(front_a) * $signed(front_b[23:12]);
+    front_lo <= $signed(front_a) * $signed({1'b0, front_b[7:0]});
+    front_hi <= $signed(front_a) * $signed(front_b[16:8]);
     slot_b <= slot_a;
     bank_b <= bank_a;
-
-    front_product <= (48'(front_hi) <<< 12) + 48'(front_lo);
-    slot_c <= slot_b;
-    bank_c <= bank_b;
   end
+
+  assign front_product = (41'(front_hi) <<< 8) + 41'(front_lo);
 
   // The weight is below one, so the rounded product always fits 24 bits
   // and the clamp of the numerics section never acts.
   assign rounded_u = front_product[39:16] + {23'd0, front_product[15] & ((|front_product[14:0]) | front_product[16])};
-  assign chi_sum = chi + 48'(front_product[47:5]) + {47'd0, front_product[4] & ((|front_product[3:0]) | front_product[5])};
 
   always_ff @(posedge gclk) begin
-    if (front_valid[2] & slot_c == 4'd0) begin
-      weighted[bank_c][0] <= rounded_u;
+    if (front_valid[1] & slot_b == 4'd0) begin
+      weighted[bank_b][0] <= rounded_u;
     end
-    if (front_valid[2] & slot_c == 4'd1) begin
+    if (front_valid[1] & slot_b == 4'd1) begin
       weighted_res <= rounded_u;
     end
-    if (front_valid[2] & slot_c > 4'd1 & slot_c < 4'd9) begin
-      weighted[bank_c][3'(slot_c - 4'd1)] <= rounded_u;
+    if (front_valid[1] & slot_b > 4'd1 & slot_b < 4'd9) begin
+      weighted[bank_b][3'(slot_b - 4'd1)] <= rounded_u;
+    end
+    if (slot_b == 4'd9) begin
+      chi_low <= front_product[35:5];
+      chi_round <= front_product[4] & ((|front_product[3:0]) | front_product[5]);
     end
   end
 
   // CHI-SQUARE
+  // u8 * r = high * 2^12 + low, so the rounded quotient is high * 2^7 plus
+  // the stored low quotient, and only the low half decides the rounding.
   // Every chi product is at least zero, so only the upper limit applies.
+  assign chi_sum = chi + (48'(front_hi) <<< 15) + (48'(front_lo) <<< 7) + 48'($signed(chi_low)) + {47'd0, chi_round};
+
   always_ff @(posedge gclk) begin
     if (pass_start) begin
       chi <= '0;
-    end else if (front_valid[2] & slot_c == 4'd9) begin
+    end else if (front_valid[1] & slot_b == 4'd10) begin
       if (chi_sum[47]) begin
         chi <= {1'b0, {47{1'b1}}};
       end else begin
-        chi <= chi_sum[47:0];
+        chi <= chi_sum;
       end
     end
   end
@@ -298,8 +308,6 @@ module mei_nmb #(
     logic [23:0] mac_b;
     logic signed [36:0] mac_lo;
     logic signed [35:0] mac_hi;
-    logic signed [47:0] mac_product;
-    logic signed [42:0] mac_quotient;
     logic mac_round_up;
     logic [47:0] mac_base;
     logic signed [48:0] mac_sum;
@@ -321,16 +329,11 @@ module mei_nmb #(
       mac_hi <= $signed(mac_a) * $signed(mac_b[23:12]);
     end
 
-    // product rounded by 5 bits: quotient plus a carry into the sum
-    assign mac_product = (48'(mac_hi) <<< 12) + 48'(mac_lo);
-
-    always_ff @(posedge gclk) begin
-      mac_quotient <= mac_product[47:5];
-      mac_round_up <= mac_product[4] & ((|mac_product[3:0]) | mac_product[5]);
-    end
-
+    // The product is hi * 2^12 + lo, so its quotient by 32 is hi * 2^7 plus
+    // the quotient of lo, and the rounding bits all lie in lo.
+    assign mac_round_up = mac_lo[4] & ((|mac_lo[3:0]) | mac_lo[5]);
     assign mac_base = fresh ? 48'd0 : chain[0];
-    assign mac_sum = {mac_base[47], mac_base} + 49'(mac_quotient) + {48'd0, mac_round_up};
+    assign mac_sum = {mac_base[47], mac_base} + (49'(mac_hi) <<< 7) + 49'($signed(mac_lo[36:5])) + {48'd0, mac_round_up};
 
     always_comb begin
       if (mac_sum[48] != mac_sum[47]) begin
@@ -342,7 +345,9 @@ module mei_nmb #(
 
     // The chain has a clock gate of its own, so its registers need no hold
     // multiplexer. The clock runs only for a product or a read-out shift.
-    assign chain_enable = lane_valid_c[l] | sum_shift;
+    // The tail takes the adder output in both cases, because the sums are
+    // read only once and the next pass starts from zero.
+    assign chain_enable = lane_valid_b[l] | sum_shift;
 
     mei_clock_gate u_chain_gate (
       .clk(clk),
@@ -355,7 +360,7 @@ module mei_nmb #(
       for (int p = 0; p < CHAIN - 1; p++) begin
         chain[p] <= chain[p + 1];
       end
-      chain[CHAIN-1] <= lane_valid_c[l] ? mac_result : chain[0];
+      chain[CHAIN-1] <= mac_result;
     end
 
     assign sum_head[l] = chain[0];

@@ -3,7 +3,7 @@ Normal-matrix builder
 
 The builder (``mei_nmb``) takes the 24 rows of a pass from the synthesizer,
 weights them and accumulates the 44 sums and chi-square of the numerics
-section. It has three parts: a row buffer of eight rows, one front multiplier
+section. It has three parts: a row buffer of five rows, one front multiplier
 that forms the weighted row, and ``LANES`` MAC lanes that hold the sums in
 circular register chains. The model is ``model/nmb.py``, which gives the sums
 bit for bit and the cycle of ``first_row``, of ``pass_done`` and of every row
@@ -12,34 +12,48 @@ transfer.
 Row buffer
 ~~~~~~~~~~
 
-The buffer holds eight rows of 219 bits (eight Jacobian entries, the residual,
+The buffer holds five rows of 219 bits (eight Jacobian entries, the residual,
 the Stokes index and ``row_last``). Rows move toward position 0 as the lanes
 finish them, so the lanes always read position 0 and the front multiplier
 reads position 0 or 1. A row stays in the buffer until the lanes have issued
 its last product.
 
 ``row_ready`` is a register. It is high in a cycle when the buffer holds fewer
-than eight rows at the start of that cycle, counting a row that the lanes
+than five rows at the start of that cycle, counting a row that the lanes
 release in the cycle before. A row is therefore taken in the first cycle in
 which it is valid and the buffer has room, and ``first_row`` is high in the
 cycle in which the first row after ``pass_start`` is taken.
 
+Five rows are enough for the synthesizer's row schedule at two and three
+lanes: with it, the builder never holds ``row_ready`` low when a row is
+offered. If the synthesizer delivers a wavelength sooner, the rows wait in
+its own output registers, and the lanes still never idle within a pass as
+long as a wavelength's four rows leave it before the next wavelength's rows
+are ready. At one lane the lanes are slower than the synthesizer, so rows
+wait at any buffer size.
+
 Front multiplier
 ~~~~~~~~~~~~~~~~
 
-One 24x24 multiplier forms ten products for each row, one a cycle, in this
-order: *w* x J[0], *w* x *r*, *w* x J[1] to *w* x J[7], and u[8] x *r*. The first
-nine give ``u[k] = rne(w[s] * value, 16)``. The weight is unsigned and below
-one, so these values always fit 24 bits and the clamp of the numerics section
-never acts in hardware. The tenth product is rounded by 5 bits and added into
-chi-square, which saturates at 2^47 - 1 and is never negative.
+One 24x17 multiplier forms eleven products for each row, one a cycle, in
+this order: *w* x J[0], *w* x *r*, *w* x J[1] to *w* x J[7], then u[8] x r[11:0]
+and u[8] x r[23:12]. The first nine give ``u[k] = rne(w[s] * value, 16)``. The
+weight is unsigned and below one, so these values always fit 24 bits and the
+clamp of the numerics section never acts in hardware.
+
+The last two products are the halves of u[8] x *r*, which is
+``high * 2^12 + low``. Its quotient by 32 is ``high * 2^7`` plus the quotient
+of *low*, and the rounding bits all lie in *low*, so the low half is kept as its
+quotient and a round bit, and the high half adds both into chi-square in one
+addition. Chi-square saturates at 2^47 - 1 and is never negative.
 
 u[0] to u[7] of a row go into one of two banks, which alternate from row to
 row, so the front can work on the next row while the lanes read the current
-one. The multiplier has an operand stage, two product stages and a rounding
-stage, so u[0] can be read four cycles after the front starts a row. The order
-above means that every later u[k] is written before a lane first needs it, at
-every lane count.
+one. The multiplier has an operand stage and a product stage (two 24x9 partial
+products), and their sum is rounded and written in the cycle after, so u[0]
+can be read three cycles after the front starts a row. The order above means
+that every later u[k] is written before a lane first needs it, at every lane
+count.
 
 MAC lanes
 ~~~~~~~~~
@@ -69,11 +83,12 @@ fewer sums waits in its last cycle of each row.
      - 15
      - 360
 
-A product passes an operand stage, two multiplier stages (two 24x12 partial
-products, then their sum and the rounding bits) and the accumulate stage. The
-accumulate stage adds the product, divided by 32 and rounded to nearest even,
-to the sum at the head of the chain, saturates at the signed 48-bit range and
-writes the result to the tail as the chain moves on by one. The chain is in
+A product passes an operand stage and a multiplier stage (two 24x12 partial
+products) and is then accumulated. The product is ``hi * 2^12 + lo``, so the
+accumulate stage adds ``hi * 2^7``, the quotient of *lo* by 32 and the round
+bit of *lo* to the sum at the head of the chain in one three-row addition,
+saturates at the signed 48-bit range and writes the result to the tail as the
+chain moves on by one. The chain is in
 sum order again after every row. Because a product rounded by 5 bits is at
 most 2^41 in magnitude, the 24 rows of one pass never saturate a sum. The
 saturation acts only when rows are added without ``pass_start`` in between.
@@ -88,9 +103,10 @@ Sum read-out
 
 After ``pass_done``, ``sum_head[l]`` shows sum *l*. Every ``sum_shift`` pulse moves
 every chain on by one, so after *k* pulses lane *l* shows sum ``k*LANES + l``,
-and ``chi`` holds chi-square. After ``ceil(44 / LANES)`` pulses a lane with fewer
-sums than the others is not back at its first sum. This is harmless because the
-next pass starts with ``pass_start``.
+and ``chi`` holds chi-square. The sums can be read once. A shift fills the
+tail with the adder output, not with the head, which saves the tail
+multiplexer, so the chain does not keep its sums after the read-out. This is
+harmless because the next pass starts with ``pass_start``.
 
 Cycle rules
 ~~~~~~~~~~~
@@ -100,19 +116,15 @@ cycle, when a buffered row has not yet been started by the front, and when
 fewer than two rows that it has started are still in the buffer. A row that
 the lanes release in that cycle counts as gone. The lanes start a row in
 the cycle after they release the previous one, or later, once the front has
-issued at least four of the row's products. ``pass_done`` is high four cycles
+issued at least three of the row's products. ``pass_done`` is high three cycles
 after the lanes issued the last product of the row with ``row_last``.
 
 With rows ready in the buffer the lanes never wait between rows. From the cycle
 of ``first_row`` to the cycle of ``pass_done`` a pass then takes the lane cycles of
-the table above and eight more:
-
-* one cycle to write the row into the buffer,
-* four cycles until u[0] of the first row can be read,
-* three pipeline stages after the last product is issued,
-* the ``pass_done`` register.
-
-At two lanes that is 536 cycles. Rows that arrive later add their delay, and
+the table above and six more. The front starts the first row in the cycle
+after it is taken, and the lanes issue its first product three cycles later,
+so four cycles after ``first_row``. ``pass_done`` follows the last issue by
+three cycles. At two lanes that is 534 cycles. Rows that arrive later add their delay, and
 ``model.nmb.timing`` gives the exact cycles for any arrival pattern.
 
 Clocking
