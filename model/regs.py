@@ -129,13 +129,13 @@ def guarded_by_accumulator(addr):
     return A_WINDOW <= addr <= A_DEMOD_M + 7
 
 
-def refused(addr, data, inv_busy, acc_busy):
+def refused(addr, data, inv_busy, acc_busy, demod_busy=False, clearing=False):
     """True when a write is acknowledged without effect and sets REFUSED."""
     if guarded_by_inverter(addr) and inv_busy:
         return True
-    if guarded_by_accumulator(addr) and acc_busy:
+    if guarded_by_accumulator(addr) and acc_busy and not clearing:
         return True
-    return addr == A_CMD and bool(data & CMD_RUN) and inv_busy
+    return addr == A_CMD and bool(data & CMD_RUN) and (inv_busy or demod_busy)
 
 
 def effective_limit(iter_limit):

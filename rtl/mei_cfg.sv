@@ -63,8 +63,10 @@ module mei_cfg #(
   assign write = access & access_we;
   assign inv_group = (access_addr >= A_WAVE_X) & (access_addr <= A_P_MAX + 8'd7);
   assign acc_group = (access_addr >= A_WINDOW) & (access_addr <= A_DEMOD_M + 8'd7);
-  assign refuse_reg = (inv_group & inv_busy) | (acc_group & acc_busy);
-  assign refuse_run = (access_addr == A_CMD) & access_wdata[0] & inv_busy;
+  // The bank clear after a core reset reads no configuration, so it refuses nothing.
+  assign refuse_reg = (inv_group & inv_busy) | (acc_group & acc_busy & ~clearing);
+  // A run must not read the Stokes banks while a demodulation writes them.
+  assign refuse_run = (access_addr == A_CMD) & access_wdata[0] & (inv_busy | demod_busy);
   assign refused = access_we & (refuse_reg | refuse_run);
 
   // NEW FIELD VALUE

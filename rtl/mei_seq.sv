@@ -9,6 +9,7 @@ module mei_seq (
   input  logic tile_done,
   output logic inv_busy,
   output logic tile_ready,
+  output logic stokes_hold,               // the Stokes banks hold a tile not yet inverted
   output logic singular,                  // sticky SINGULAR status bit
   output logic [15:0] jrow_latency,
   output logic [15:0] iter_cycles,
@@ -69,6 +70,7 @@ module mei_seq (
   assign at_limit = iterations >= limit;
   assign last_pixel = pixel >= cfg.pix_last;
   assign inv_busy = state != IDLE;
+  assign stokes_hold = inv_busy | tile_ready;
 
   // LOOP
   always_ff @(posedge clk or negedge rst_n) begin

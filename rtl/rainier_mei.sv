@@ -62,6 +62,7 @@ module rainier_mei #(
   logic demod_busy;
   logic inv_busy;
   logic tile_ready;
+  logic stokes_hold;
   logic singular;
   logic [15:0] jrow_latency;
   logic [15:0] iter_cycles;
@@ -309,7 +310,7 @@ module rainier_mei #(
     .dm_clr_en(dm_clr_en),
     .dm_clr_bank(dm_clr_bank),
     .dm_clr_addr(dm_clr_addr),
-    .inv_busy(inv_busy),
+    .inv_busy(stokes_hold),
     .demod_busy(demod_busy),
     .tile_done(tile_done),
     .st_rd_en(st_rd_en),
@@ -454,6 +455,7 @@ module rainier_mei #(
     .tile_done(tile_done),
     .inv_busy(inv_busy),
     .tile_ready(tile_ready),
+    .stokes_hold(stokes_hold),
     .singular(singular),
     .jrow_latency(jrow_latency),
     .iter_cycles(iter_cycles),
