@@ -11,7 +11,6 @@ module mei_sram_1p512x64 (
 );
 
   logic [63:0] macro_dout;
-  logic read_issued;
   logic men_gated;
 
   assign men_gated = men & ~scan_en;
@@ -37,14 +36,10 @@ module mei_sram_1p512x64 (
   );
 
   // READ DATA REGISTER
+  // The macro holds its output between reads, so the register loads every
+  // cycle without an enable, which keeps a multiplexer out of the read path.
   always_ff @(posedge clk) begin
-    read_issued <= men_gated & ren & ~wen;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      dout <= macro_dout;
-    end
+    dout <= macro_dout;
   end
 
 endmodule

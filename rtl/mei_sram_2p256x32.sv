@@ -12,7 +12,6 @@ module mei_sram_2p256x32 (
 
   logic [31:0] macro_dout_a;
   logic [31:0] macro_dout_b;
-  logic read_issued;
   logic rd_men;
   logic wr_men;
 
@@ -57,14 +56,10 @@ module mei_sram_2p256x32 (
   );
 
   // READ DATA REGISTER
+  // The macro holds its output between reads, so the register loads every
+  // cycle without an enable, which keeps a multiplexer out of the read path.
   always_ff @(posedge clk) begin
-    read_issued <= rd_men;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rd_data <= macro_dout_a;
-    end
+    rd_data <= macro_dout_a;
   end
 
 endmodule
