@@ -1,0 +1,21 @@
+# Commands of the tools that the Makefile runs by role.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis: tools/synth.tcl TOP_FILE NETLIST REPORT_DIR STAGE_DIR SOURCES..
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout: runs one flow/ stage script and exits with its status.
+LAYOUT = $(LAYPNR) -exit
+
+# Equivalence: the reference of the RTL and the job that proves a netlist.
+EQ_REFERENCE = $(GATESYN) ref --top rainier_mei
+EQ_PROVE = tools/eqcheck.sh
+
+# Simulation of the unit benches.
+SIMULATE = tools/sim.sh
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; $(POPPY) --version
