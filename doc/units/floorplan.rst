@@ -1,0 +1,196 @@
+Floorplan
+---------
+
+The block is one rectangle of about 1.4:1 with the eight SRAM macros in four
+stacks at its corners. Pixels enter on the west edge, results leave on the
+east edge, and the register port, scan and clocks come in on the south edge.
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis of the full RTL. Utilization is
+the area of the standard cells and macros over the core less the part of the
+keep-out that lies in the core. We count every flop at the size of its scan
+twin, because the flops are swapped before placement, so the figure holds for
+the scan netlist at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, flops as scan flops
+     - 2,561,610 um2
+   * - Macros (4 x 702.83 x 136.97, 4 x 784.48 x 191.34)
+     - 985,476 um2
+   * - Target utilization
+     - 53%
+   * - Keep-out inside the core, (180 - 10.08) x (180 - 11.34)
+     - 28,659 um2
+   * - Core, (cells + macros) / 0.53 + keep-out
+     - 3,065.76 x 2,192.40 um
+   * - Die, with a margin of 10.08 um (x) and 11.34 um (y)
+     - 3,085.92 x 2,215.08 um
+   * - Aspect ratio of the die
+     - 1.39
+   * - Utilization of the scan netlist at the floorplan
+     - 53.0%
+
+The core height is a whole number of 3.78 um rows and the width a whole number
+of 0.48 um sites, and the margins lie on both grids. The flow stops if the scan
+netlist misses 53% by more than one point.
+
+The plan estimated 1.3 mm2 of cells and a core of 4.3 mm2. The synthesized
+netlist holds 154,514 cells with 20,951 flops and 2.26 mm2 of cell area
+before the scan swap, mainly in the synthesizer and the solver, so the core
+came out at 6.7 mm2.
+
+Macros
+~~~~~~
+
+Every macro has its pins on the bottom edge in Metal2. Each stack holds two
+macros with an 80 um channel between them, and both macros face their pins
+toward the middle of the die. A north stack is in R0 and a south stack in MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Stack
+     - Orientation
+     - Position
+   * - ``u_acc_bank0``
+     - west, north edge
+     - R0
+     - against the north core edge, flush with the west edge
+   * - ``u_acc_bank1``
+     - west, north edge
+     - R0
+     - 80 um below ``u_acc_bank0``
+   * - ``u_acc_bank3``
+     - west, south edge
+     - MX
+     - against the south core edge, flush with the west edge
+   * - ``u_acc_bank2``
+     - west, south edge
+     - MX
+     - 80 um above ``u_acc_bank3``
+   * - ``u_stokes_bank0``
+     - east, north edge
+     - R0
+     - against the north core edge, 10 um west of the keep-out
+   * - ``u_stokes_bank1``
+     - east, north edge
+     - R0
+     - 80 um below ``u_stokes_bank0``
+   * - ``u_stokes_bank2``
+     - east, south edge
+     - MX
+     - against the south core edge, flush with the east edge
+   * - ``u_vf_table``
+     - east, south edge
+     - MX
+     - 80 um above ``u_stokes_bank2``, beside the synthesizer
+
+Rows are cut 10 um around every macro. The channel of each stack carries the
+pins of its outer macro, so it has a partial placement blockage of 40%. This
+keeps room for the wires and still lets the read-data registers of the
+wrappers sit close to the pins, which matters because a 512x64 read leaves
+about 1 ns of the cycle at the slow corner.
+
+Keep-out
+~~~~~~~~
+
+The 180 x 180 um square at the north-east corner of the die has a hard
+placement blockage and routing blockages on Metal1 to Metal5. Rows that reach
+it end at its west side, and every power strap ends at least 2 um short of it. No pin
+lies on its edges.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``pix_*``
+     - west
+     - between the two west stacks
+   * - ``res_*``
+     - east
+     - between the south-east stack and the keep-out
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``scan_*``
+     - south
+     - between the two south stacks
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - at the middle of the edge
+
+Pins stay 20 um clear of the stacks and of the keep-out. Vertical pins are on
+Metal2 and horizontal pins on Metal3. Signals route on Metal2 to Metal5, with
+Metal1 inside the cells, and the routing tracks use pitches of 0.48 um in x
+and 0.42 um in y, which match the site width and the row height.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+   * - Metal5
+     - straps over each macro, across its upright Metal4 supply pins
+     - 2.0 um, 20 um
+   * - TopMetal1
+     - straps over the whole core, the block's supply pins
+     - 5.0 um, 75.6 um
+
+``VDD!`` and ``VDDARRAY!`` of the macros join ``VDD`` and ``VSS!`` joins
+``VSS``. TopMetal2 stays empty for the chip's grid. Horizontal Metal5 straps
+over the cell rows were tried and left rail segments without a via to
+TopMetal1, so the rails take their supply straight from TopMetal1. The flow
+stops if any supply pin of a cell or macro is left without its net.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is swapped for its scan twin after the floorplan, with SCE on
+``scan_en``. After global placement the chains are stitched by place:
+
+* chain 0 holds every flop that ``clk_reg`` reaches, which are the register
+  side of ``mei_regport`` and its reset synchronizer,
+* chains 1 to 7 split the ``clk_core`` flops into seven bands of equal count
+  from west to east,
+* each chain climbs the west half of its band and comes back down the east
+  half, so that both ends lie near the south edge,
+* the second stage of a synchronizer always follows its first stage, so that
+  no chain ends on a first stage,
+* ``scan_in[i]`` feeds chain *i*, and a buffer drives ``scan_out[i]`` from
+  its last flop.
+
+Timing modes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off modes hold ``scan_en`` and ``scan_mode`` by case analysis
+(``constraints/func.sdc`` at 0, ``constraints/shift.sdc`` at 1). The layout
+flow reads ``constraints/func.sdc`` with both ports free and timed at the core
+rate, so that the shift paths between neighbouring flops and the reset bypass
+get repaired together with the functional paths.
+
+Checks
+~~~~~~
+
+``make check`` runs ``flow/check_floorplan.tcl`` on the scan DEF of the
+floorplan and on the placed DEF. It fails unless the utilization is within
+one point of 53%, the aspect ratio within 0.05 of 1.4, the keep-out holds no
+cell and no Metal1 to Metal5 shape and carries its blockages, every pin lies
+on its edge, every macro has its orientation and its place in its stack, the
+eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with chain 0 on
+``clk_reg`` alone and every flop on a chain, and signal routing ends at Metal5.

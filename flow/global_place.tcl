@@ -1,0 +1,86 @@
+set stage_input $::env(FLOW_BUILD)/2_3_pdn.odb
+source flow/open.tcl
+
+# The first flop that a net reaches through at most levels cells, or none.
+proc read_register {net levels} {
+  set pending [list $net]
+  for {set level 0} {$level <= $levels} {incr level} {
+    set next {}
+    foreach current $pending {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return ""
+}
+
+set_routing_layers -signal $signal_layers
+
+# READ REGISTERS AT THE MACRO PINS
+# An SRAM read leaves about 1 ns of the cycle, so the register that takes the
+# read data is held just outside the pin, in front of the macro, while the
+# rest is placed around it. Neighbouring registers go to staggered rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set row_step [$site getHeight]
+set site_step [$site getWidth]
+set core [$block getCoreArea]
+set anchored {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  set faces_south [expr {[$macro getOrient] eq "R0"}]
+  set slot 0
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [read_register [$iterm getNet] $read_register_levels]
+    if {$register eq "" || $register in $anchored} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {$x - $x % $site_step + [$core xMin] % $site_step}]
+    set depth [expr {round($macro_halo * $dbu) + $row_step * ($slot % 3)}]
+    if {$faces_south} {
+      set y [expr {[$macro_box yMin] - $depth - $row_step}]
+    } else {
+      set y [expr {[$macro_box yMax] + $depth}]
+    }
+    set y [expr {[$core yMin] + $row_step * (($y - [$core yMin]) / $row_step)}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend anchored $register
+    incr slot
+  }
+}
+puts "placement: [llength $anchored] read registers held at their macro pins"
+
+global_placement -timing_driven -density $place_density -skip_io
+foreach register $anchored {
+  $register setPlacementStatus PLACED
+}
+
+write_db $flow_dir/3_1_global_place.odb
+write_def $flow_dir/3_1_global_place.def

@@ -1,0 +1,68 @@
+set stage_input $::env(FLOW_BUILD)/3_2_scan_chains.odb
+source flow/open.tcl
+check_constraints
+set_routing_layers -signal $signal_layers
+
+# REPAIR
+# The shift enable, the resets and other wide nets get their buffer trees
+# here, then setup is repaired at the slow corner with both corners loaded.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $flow_dir/reports
+report_worst_slack -max -digits 3 > $reports/place_wns.txt
+report_tns -digits 3 >> $reports/place_wns.txt
+report_worst_slack -min -digits 3 >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 50 -format end > $reports/place_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
+report_design_area > $reports/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+# Worst setup paths grouped by the units at their two ends
+set groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.5] {
+  set ends {}
+  set units {}
+  foreach pin [list [$path startpoint] [$path endpoint]] {
+    set name [get_full_name $pin]
+    lappend ends $name
+    if {[regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+      lappend units $unit
+    } elseif {[string first / $name] < 0} {
+      lappend units port
+    } else {
+      lappend units top
+    }
+  }
+  set key [join $units " -> "]
+  set slack [sta::time_sta_ui [$path slack]]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list 0 $slack {*}$ends]
+  }
+  lassign [dict get $groups $key] count worst from to
+  if {$slack < $worst} {
+    lassign $ends from to
+    set worst $slack
+  }
+  dict set groups $key [list [incr count] $worst $from $to]
+}
+set out [open $reports/place_paths_by_unit.txt w]
+puts $out [format "%-36s %6s %9s  %s" "start unit -> end unit" paths worst "worst path"]
+set ranked [lmap key [dict keys $groups] {list [lindex [dict get $groups $key] 1] $key}]
+foreach entry [lsort -real -index 0 $ranked] {
+  set key [lindex $entry 1]
+  lassign [dict get $groups $key] count worst from to
+  puts $out [format "%-36s %6d %9.3f  %s -> %s" $key $count $worst $from $to]
+}
+close $out
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v

@@ -1,0 +1,80 @@
+# PATHS
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set flow_dir $::env(FLOW_BUILD)
+set sdc_file constraints/func.sdc
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+  $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdfbbp_1 sg13g2_dl*_1 sg13g2_ebufn_* sg13g2_einvn_*}
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# FLOORPLAN
+set site_name CoreSite
+set target_utilization 0.53
+set utilization_tolerance 0.01
+set aspect_ratio 1.4            ;# width over height
+set core_margin_x 10.08         ;# die edge to core, on the site grid
+set core_margin_y 11.34         ;# die edge to core, on the row grid
+set keepout_size 180.0          ;# north-east corner of the die
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_channel 80.0          ;# between the two macros of a stack
+set macro_halo 10.0             ;# placement halo around every macro
+set channel_density 0.4         ;# partial blockage in the stack channels
+set pin_corner_clearance 20.0
+
+# Each stack lists its macros from the die edge inwards.
+set macro_stacks {
+  west_north {u_acc_bank0 u_acc_bank1} R0
+  west_south {u_acc_bank3 u_acc_bank2} MX
+  east_north {u_stokes_bank0 u_stokes_bank1} R0
+  east_south {u_stokes_bank2 u_vf_table} MX
+}
+
+# Port name patterns by die edge; clk_core and rst_core_n sit in the middle of the south edge.
+set pin_edges {
+  west {pix_*}
+  east {res_*}
+  south {reg_* clk_reg rst_reg_n scan_*}
+  south_centre {clk_core rst_core_n}
+}
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# TRACKS AND ROUTING
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set top_strap_layer TopMetal1
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set first_stage_pattern {*stage1*}  ;# first flop of every synchronizer
+
+# PLACEMENT AND REPAIR
+set place_density 0.62
+set read_register_levels 2      ;# cells between a macro output and its read register
+set setup_margin 0.0
+set hold_margin 0.05
