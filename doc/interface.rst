@@ -178,20 +178,31 @@ word count before the next ``pix_sof`` are taken and dropped. After
 demodulated, with ``pix_ready`` low, and every frame of a wavelength adds to the
 previous ones.
 
-``pix_ready`` is low during the bank clear after a core reset, during a
-demodulation, while a complete wavelength waits for the inverter, and, with
-``SHIFT_WAIT`` set, at a ``pix_sof`` word until a shift is pending. A word is taken
-in every cycle where ``pix_valid`` and ``pix_ready`` are high, so the stream runs
-at one word per cycle while ``pix_ready`` stays high.
+A word is transferred in every cycle where ``pix_valid`` and ``pix_ready`` are
+high, so the stream runs at one word per cycle while ``pix_ready`` stays high.
+Words enter a two-word input buffer, and the accumulator takes the word at the
+head of the buffer one cycle after its transfer while the stream flows. The
+accumulator holds the head word, and ``pix_ready`` falls, during the bank clear
+after a core reset, while a complete wavelength waits for or undergoes its
+demodulation, and, with ``SHIFT_WAIT`` set, at a ``pix_sof`` word until a shift is
+pending. Because ``pix_ready`` is registered, the held word and at most one more
+are transferred before ``pix_ready`` is low, and none is lost.
+
+A complete wavelength is demodulated once the inverter is idle and the Stokes
+banks hold no tile that is still to be inverted. With ``AUTO_RUN`` clear, the
+host must therefore issue ``RUN`` for each tile before the stream of the next
+tile can pass its first wavelength.
 
 Stabilizer shift
 ~~~~~~~~~~~~~~~~
 
-A write to ``SHIFT`` sets the pending shift and its flag. The word taken with
-``pix_sof`` makes a pending shift current and clears the flag, and the whole
-frame uses the current shift. Without a pending shift the current shift stays.
-A write in the same cycle as the ``pix_sof`` word is taken applies to the next
-frame. With ``SHIFT_WAIT`` set, ``pix_ready`` is low at a ``pix_sof`` word until a
+A write to ``SHIFT`` sets the pending shift and its flag. When the accumulator
+takes a ``pix_sof`` word, a pending shift becomes current and the flag clears,
+and the whole frame uses the current shift. Without a pending shift the current
+shift stays. A write that reaches the accumulator in the cycle in which it takes
+the ``pix_sof`` word applies to the next frame. The host cannot see that cycle,
+so a shift meant for one frame is written before the frame's first word or, with
+``SHIFT_WAIT`` set, at any time before the frame is needed. With ``SHIFT_WAIT`` set, ``pix_ready`` is low at a ``pix_sof`` word until a
 shift is pending, so each frame uses its own shift.
 
 Result port
@@ -225,7 +236,8 @@ Registers
 Addresses are word addresses. Reads of unlisted addresses return zero, and
 writes to them are acknowledged and have no effect. Fields not listed read as
 zero. *Refused* means that a write is acknowledged, changes nothing and sets the
-sticky ``REFUSED`` status bit. Configuration registers (marked *cfg*) are
+sticky ``REFUSED`` status bit. ``ACC_BUSY`` refuses only while a tile is in
+progress, not during the bank clear. Configuration registers (marked *cfg*) are
 triplicated, voted and cleared by a core reset.
 
 .. list-table::
@@ -250,7 +262,7 @@ triplicated, voted and cleared by a core reset.
      - ``CMD``
      - WO
      - [0] ``RUN``, [1] ``CLEAR_FLAGS``, [2] ``CLEAR_FRAMES``; reads 0
-     - ``RUN`` while ``INV_BUSY`` (the other bits still act)
+     - ``RUN`` while ``INV_BUSY`` or ``DEMOD_BUSY`` (the other bits still act)
    * - 0x03
      - ``STATUS``
      - RO
@@ -289,17 +301,18 @@ triplicated, voted and cleared by a core reset.
    * - 0x10-0x15
      - ``WAVE_X``
      - RW cfg
-     - [23:0] offset of wavelength 0 to 5 from line centre
+     - [23:0] offset of wavelength 0 to 5 from line centre, format in
+       ``plan.rst`` (Profile synthesizer)
      - ``INV_BUSY``
    * - 0x16
      - ``LINE_KB``
      - RW cfg
-     - [23:0] Zeeman splitting per unit of B
+     - [23:0] Zeeman splitting per LSB of B, format in ``plan.rst``
      - ``INV_BUSY``
    * - 0x17
      - ``LINE_KV``
      - RW cfg
-     - [23:0] Doppler shift per unit of velocity
+     - [23:0] Doppler shift per LSB of velocity, format in ``plan.rst``
      - ``INV_BUSY``
    * - 0x18
      - ``WEIGHT_IQ``
@@ -390,8 +403,8 @@ Requests that meet
      - Outcome
    * - Write to a refused register while busy
      - acknowledged, no change, ``REFUSED`` set until ``CLEAR_FLAGS``
-   * - ``RUN`` while ``INV_BUSY``
-     - refused; the running inversion goes on
+   * - ``RUN`` while ``INV_BUSY`` or ``DEMOD_BUSY``
+     - refused; the running inversion or demodulation goes on
    * - ``SHIFT`` write in the cycle that the ``pix_sof`` word is taken
      - the frame starting there keeps the previous pending or current shift;
        the new shift is pending for the next frame
@@ -417,6 +430,9 @@ Requests that meet
      - the partial tile is lost; the banks are cleared after the release
    * - ``RUN`` without a complete tile
      - the inversion runs on whatever the Stokes banks hold
+   * - Write to ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` during the bank clear
+       after a core reset
+     - carried out; the clear reads no configuration
 
 Upsets
 ------

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was read against the requirements alone, in four independent
+readings: ordinary operation, limits and errors and mode changes, budgets, and
+a general one. Each reading worked concrete cases through the plan and
+reported only faults that it could show. The plan was fixed for each finding
+before design work started. The table keeps the result. "Bench" names a run of
+the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At two lanes 45 sums split 23/22 and leave about 185 of 800 cycles for
+       the solve, while an 8x8 Cholesky with substitution has a dependency
+       chain of 240 to 300 cycles on one multiplier.
+     - high
+     - Chi-square has its own accumulator (44 sums, 528 lane cycles). LDLT
+       with one reciprocal per pivot, the gradient as a ninth column, two
+       pipelined FP32 multiply-add units, and a cycle schedule in
+       ``units/solver.rst``.
+     - Bench ``workload`` prints ``FIGURE iteration_cycles`` and compares it
+       with the model; unit ``solver`` checks the solve's cycle count.
+   * - DR-2
+     - A first frame with dx = +1 left column 0 holding the previous
+       wavelength's sums, and after reset the banks hold X.
+     - high
+     - The demodulator clears every entry it reads, the accumulator clears all
+       banks after a core reset, and every frame adds.
+     - Bench ``shifts`` (first frame dx = +2, shifts that change between
+       frames) and ``reset_core`` (traffic right after a core reset), both
+       against the model; unit ``accum``.
+   * - DR-3
+     - Frames of a 16 x 16 window come every 533 ns, a register write takes
+       about 240 ns, and the host cannot see ``pix_sof``, so a shift lands in
+       the wrong frame.
+     - high
+     - Pending shift with a valid flag taken at ``pix_sof``, ``SHIFT_WAIT`` to
+       hold ``pix_ready`` at ``pix_sof`` until a shift is pending, and the
+       ``FRAMES`` counter.
+     - Bench ``shifts``: per-frame shifts written early and late against
+       ``pix_sof``.
+   * - DR-4
+     - Three full-scale 24x24 products overflow a 48-bit sum, and a wrapped
+       diagonal gives a negative pivot or a NaN; a near-singular matrix gives
+       a pivot at or below zero.
+     - high
+     - Every product is rounded by 5 bits, every sum saturates, and a pivot
+       at or below zero ends the solve as a rejected step with a status flag.
+     - Bench ``lm_cases`` (full-scale Jacobians, zero Q, U and V); units
+       ``nmb`` and ``solver`` (saturated sums, singular matrix).
+   * - DR-5
+     - A core reset cleared the acknowledge while the front end already held
+       it; a front-end reset let the core run an access never issued; a table
+       write redone after a core reset overwrote entry 0.
+     - high
+     - The handshake registers change only with the handshake, the core
+       starts no access in reset, the front end waits three cycles after its
+       release, and the table pointer is written again after a front-end
+       reset.
+     - Bench ``reset_core`` and ``reset_reg``: each reset alone at every
+       phase of one access, with an access in the first cycle after each
+       release; unit ``control``.
+   * - DR-6
+     - A row buffer of four rows idles the lanes for about 300 cycles an
+       iteration.
+     - high
+     - The builder's row buffer holds 8 rows, sized from the synthesizer's
+       schedule in ``units/synth.rst``.
+     - Bench ``workload``: ``ITER_CYCLES`` equal to the model's figure, which
+       counts no lane idle; unit ``nmb`` checks the row timing.
+   * - DR-7
+     - The kit has no full-adder cell; four 32x16 multiply-accumulates alone
+       exceed the demodulator's estimate, and the triplicated register map is
+       larger than the control estimate.
+     - medium
+     - Two multiply-accumulates in the demodulator, estimates rebuilt, and
+       ``LANES`` chosen from the first synthesis.
+     - First synthesis cell count per unit in ``runs/``.
+   * - DR-8
+     - At line strength 20 the determinant near line centre needs 18 integer
+       bits, so in the wing it keeps 1.6% precision.
+     - medium
+     - A normalizing shift travels with the determinant, its reciprocal is
+       taken of the normalized value, and the shift is applied in the Stokes
+       stage, in the model too.
+     - Bench ``lm_cases`` at line strengths 1 and 20; the model's error
+       against a double-precision reference in ``units/synth.rst``.
+   * - DR-9
+     - A table load takes about 300 us, so a running inversion meets a mixed
+       table, and an entry read between its halves mixes old and new fields.
+     - medium
+     - Table and inverter-register writes are refused while the inverter is
+       busy, demodulation registers while a tile is in progress, and a table
+       entry is written as one 64-bit word.
+     - Bench ``regport`` (refusals and the sticky flag) and ``workload``
+       (table and line-constant writes during an inversion, results
+       unchanged).
+   * - DR-10
+     - One upset in the shared write path repeats the last write or loads
+       the held data word into all three copies.
+     - medium
+     - Each copy has its own write enable, and a request is taken only after
+       two cycles of high synchronized request level.
+     - Own check ``tests/own`` forcing one write-path flop for one cycle.
+   * - DR-11
+     - With ``res_ready`` registered, a packer holding ready high takes one
+       result twice.
+     - medium
+     - ``res_ready`` enters the result registers' next-state logic;
+       ``pix_ready`` is registered with a two-entry skid buffer.
+     - Bench ``backpressure``: random ``res_ready``, each result counted once.
+   * - DR-12
+     - The east band between the east stacks would hold synthesizer, solver
+       and result register at 78 to 96% local density beside 162 result pins.
+     - medium
+     - Only the result register stays at the east edge; the solver sits north
+       of the lanes between the north stacks.
+     - First placement's density and congestion in ``runs/``.
+   * - DR-13
+     - One upset in a table word near line centre biases every later fit
+       until the table is loaded again.
+     - low
+     - None: the upset policy protects configuration registers, and the table
+       is SRAM data loaded for each run, like the Stokes banks.
+     - ``interface.rst``, section Upsets.
