@@ -212,6 +212,14 @@ module mei_demod (
     assign sb_din[b] = stokes_word;
   end
 
-  assign st_rd_data = sb_dout[st_bank_2];
+  // Wavelengths 6 and 7 do not exist; their reads return zero.
+  always_comb begin
+    case (st_bank_2)
+      2'd0: st_rd_data = sb_dout[0];
+      2'd1: st_rd_data = sb_dout[1];
+      2'd2: st_rd_data = sb_dout[2];
+      default: st_rd_data = '0;
+    endcase
+  end
 
 endmodule

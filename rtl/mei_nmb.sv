@@ -46,8 +46,9 @@ module mei_nmb #(
     return table_bits;
   endfunction
 
-  localparam logic [NSUM*4-1:0] ROW_OF = pair_table(1'b0);
-  localparam logic [NSUM*4-1:0] COL_OF = pair_table(1'b1);
+  // Padded to 64 entries so that every 6-bit index reads a defined entry.
+  localparam logic [255:0] ROW_OF = 256'(pair_table(1'b0));
+  localparam logic [255:0] COL_OF = 256'(pair_table(1'b1));
 
   typedef struct packed {
     logic last;
@@ -317,8 +318,8 @@ module mei_nmb #(
     logic [CHAIN-1:0][47:0] chain;
 
     assign sum_index = 6'(lane_cycle * LANES + l);
-    assign row_index = (sum_index < 6'(NSUM)) ? ROW_OF[sum_index*4 +: 4] : 4'd0;
-    assign col_index = (sum_index < 6'(NSUM)) ? COL_OF[sum_index*4 +: 4] : 4'd0;
+    assign row_index = ROW_OF[sum_index*4 +: 4];
+    assign col_index = COL_OF[sum_index*4 +: 4];
     assign col_value = (col_index == 4'd8) ? buffer[0].res : buffer[0].jac[col_index[2:0]];
 
     always_ff @(posedge gclk) begin
