@@ -282,7 +282,8 @@ the sequencer does:
 The solver's update decision is:
 
 * the trial is accepted when there is no accepted vector yet or its chi-square
-  is strictly below the accepted one. An accepted trial replaces the accepted
+  is not above the accepted one. A step that leaves chi-square unchanged is
+  therefore accepted, and it converges. An accepted trial replaces the accepted
   vector, chi-square and matrix. The damping is divided by 10 (multiplied by the
   FP32 constant 0x3DCCCCCD) except at the pixel's first pass.
 * a rejected trial leaves the accepted state and multiplies the damping by 10.

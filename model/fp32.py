@@ -90,6 +90,13 @@ def neg(a):
     return a ^ SIGN
 
 
+def max_one(a):
+    """max(a, 1.0): a positive value above 1.0 stays, anything else gives 1.0."""
+    if not (a >> 31) & 1 and (a & 0x7FFFFFFF) > ONE:
+        return a
+    return ONE
+
+
 def recip(a):
     """Correctly rounded 1 / a. A zero input gives the largest finite value."""
     sign, exp, mant = decode(a)

@@ -229,7 +229,7 @@ def ldlt_solve(system, lam):
     w = list(system)
     for i in range(NPAR):
         n = sum_index(i, i)
-        w[n] = fp32.fma(lam, w[n], w[n])
+        w[n] = fp32.fma(lam, fp32.max_one(w[n]), w[n])
     singular = False
     for k in range(NPAR):
         pivot = w[sum_index(k, k)]
@@ -284,7 +284,7 @@ class Solver:
 
     def update(self, sums, chi):
         chi_old = self.chi_acc
-        accepted = (not self.have_acc) or chi < chi_old
+        accepted = (not self.have_acc) or chi <= chi_old
         converged = False
         if accepted:
             if self.have_acc:
@@ -321,6 +321,7 @@ def run_scheduled(system, lam):
     pending = []
     capture = {}
     r_reg = None
+    converted = (None, None)
     out = {}
     issues = sorted(_SCHEDULE, key=lambda item: item[0])
     last = issues[-1][0] + FMA_LATENCY + RECIP_LATENCY
@@ -344,12 +345,13 @@ def run_scheduled(system, lam):
                 continue
             if kind == 'cnv':
                 out[op[1]] = w[sum_index(op[1], NPAR)]
+                converted = (op[1], out[op[1]])
                 continue
             if kind == 'lamx':
                 continue
             if kind == 'damp':
                 n = sum_index(op[1], op[1])
-                value = fp32.fma(lam, w[n], w[n])
+                value = fp32.fma(lam, fp32.max_one(w[n]), w[n])
             elif kind == 'sq':
                 u = w[sum_index(op[1], op[1] + 1)]
                 value = fp32.mul(u, u)
@@ -366,8 +368,10 @@ def run_scheduled(system, lam):
                 _, k, i, j = op
                 value = fp32.fma(fp32.neg(w[sum_index(k, i)]), capture[(k % 2, j)], w[sum_index(i, j)])
             elif kind == 'bs':
+                # operand b is the correction that the conversion took last
                 _, m, k = op
-                value = fp32.fma(fp32.neg(w[sum_index(k, m)]), w[sum_index(m, NPAR)], w[sum_index(k, NPAR)])
+                assert converted[0] == m
+                value = fp32.fma(fp32.neg(w[sum_index(k, m)]), converted[1], w[sum_index(k, NPAR)])
             pending.append((cycle + FMA_LATENCY, 'w', op_dest(op), value))
     return [out[k] for k in range(NPAR)]
 
@@ -380,7 +384,8 @@ def reference_step(system, lam):
         g[i] = fp32.to_float(system[sum_index(i, NPAR)])
         for j in range(i, NPAR):
             a[i, j] = a[j, i] = fp32.to_float(system[sum_index(i, j)])
-    a[np.diag_indices(NPAR)] *= 1.0 + fp32.to_float(lam)
+    diag = np.diag(a).copy()
+    a[np.diag_indices(NPAR)] += fp32.to_float(lam) * np.maximum(diag, 1.0)
     return np.linalg.solve(a, g)
 
 

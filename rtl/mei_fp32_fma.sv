@@ -32,6 +32,7 @@ module mei_fp32_fma (
   logic sign_c;
   logic prod_zero;
   logic add_zero;
+  logic sign_sum;
   logic signed [11:0] offset;
   logic clamp_high;
   logic signed [11:0] shift_raw;
@@ -53,12 +54,17 @@ module mei_fp32_fma (
   assign prod_zero = (exp_a == 8'd0) || (exp_b == 8'd0);
   assign add_zero = (exp_c == 8'd0);
 
+  // A zero product takes the sign of the addend, so the addend passes the
+  // adder and the normalizer unchanged and leaves as c.
+  assign sign_sum = prod_zero ? sign_c : sign_p;
+
   // Addend LSB position relative to the product LSB.
   assign offset = $signed({4'd0, exp_c}) - $signed({4'd0, exp_a}) - $signed({4'd0, exp_b}) + 12'sd150;
 
   // An addend more than two bits above the product is placed at position 50:
   // the product is then below a quarter of its LSB and rounds the same way.
-  assign clamp_high = (offset > 12'sd50) && !add_zero;
+  // A zero product places the addend there too.
+  assign clamp_high = ((offset > 12'sd50) && !add_zero) || prod_zero;
   assign shift_raw = 12'sd50 - offset;
   assign shift = clamp_high ? 7'd0 : (shift_raw > 12'sd127) ? 7'd127 : shift_raw[6:0];
   assign aligned = {1'b0, ({mant_c, 50'd0} >> shift)};
@@ -66,7 +72,7 @@ module mei_fp32_fma (
   // Addend bits that fall below the product LSB only count as sticky.
   assign below = (offset >= 12'sd0) ? 5'd0 : (offset < -12'sd24) ? 5'd24 : 5'(-offset);
   assign below_mask = (25'd1 << below) - 25'd1;
-  assign sticky_add = |(mant_c & below_mask[23:0]);
+  assign sticky_add = !prod_zero && (|(mant_c & below_mask[23:0]));
 
   assign exp_window = clamp_high ? ($signed({4'd0, exp_c}) - 12'sd200) : ($signed({4'd0, exp_a}) + $signed({4'd0, exp_b}) - 12'sd300);
 
@@ -80,20 +86,20 @@ module mei_fp32_fma (
   logic prod_zero_s1;
   logic add_zero_s1;
   logic signed [11:0] exp_window_s1;
-  logic [31:0] c_s1;
+  logic sign_zero_s1;
 
   always_ff @(posedge clk) begin
     prod_low_s1 <= mant_a * mant_b[11:0];
     prod_high_s1 <= mant_a * mant_b[23:12];
     aligned_s1 <= aligned;
     sticky_s1 <= sticky_add;
-    sub_s1 <= (sign_p ^ sign_c) && !add_zero;
-    sign_p_s1 <= sign_p;
+    sub_s1 <= (sign_sum ^ sign_c) && !add_zero;
+    sign_p_s1 <= sign_sum;
     sign_c_s1 <= sign_c;
     prod_zero_s1 <= prod_zero;
     add_zero_s1 <= add_zero;
     exp_window_s1 <= exp_window;
-    c_s1 <= c_q;
+    sign_zero_s1 <= sign_p & sign_c;
   end
 
   // STAGE 2: product plus or minus addend
@@ -113,7 +119,7 @@ module mei_fp32_fma (
   logic prod_zero_s2;
   logic add_zero_s2;
   logic signed [11:0] exp_window_s2;
-  logic [31:0] c_s2;
+  logic sign_zero_s2;
 
   always_ff @(posedge clk) begin
     sum_s2 <= sum;
@@ -124,7 +130,7 @@ module mei_fp32_fma (
     prod_zero_s2 <= prod_zero_s1;
     add_zero_s2 <= add_zero_s1;
     exp_window_s2 <= exp_window_s1;
-    c_s2 <= c_s1;
+    sign_zero_s2 <= sign_zero_s1;
   end
 
   // STAGE 3: magnitude and leading zeros
@@ -154,7 +160,6 @@ module mei_fp32_fma (
   logic sign_zero_s3;
   logic prod_zero_s3;
   logic add_zero_s3;
-  logic [31:0] c_s3;
 
   always_ff @(posedge clk) begin
     magnitude_s3 <= magnitude;
@@ -162,20 +167,25 @@ module mei_fp32_fma (
     exp_s3 <= exp_window_s2 + 12'sd201 - $signed({5'd0, lead_zeros});
     sticky_s3 <= sticky_s2;
     sign_r_s3 <= sign_r;
-    sign_zero_s3 <= sign_p_s2 & sign_c_s2;
+    sign_zero_s3 <= sign_zero_s2;
     prod_zero_s3 <= prod_zero_s2;
     add_zero_s3 <= add_zero_s2;
-    c_s3 <= c_s2;
   end
 
   // STAGE 4: normalize, round, pack
+  // The exponent tests are made on exp_s3 beside the rounding, so that only
+  // the rounding carry selects among them.
   logic [74:0] normal;
   logic [23:0] mant;
   logic round_bit;
   logic sticky_all;
   logic round_up;
   logic [24:0] mant_rounded;
-  logic signed [11:0] exp_r;
+  logic carry;
+  logic [7:0] exp_next;
+  logic overflow;
+  logic underflow;
+  logic [7:0] exp_out;
   logic [22:0] frac;
 
   assign normal = magnitude_s3 << lead_zeros_s3;
@@ -184,20 +194,25 @@ module mei_fp32_fma (
   assign sticky_all = (|normal[49:0]) || sticky_s3;
   assign round_up = round_bit && (sticky_all || mant[0]);
   assign mant_rounded = {1'b0, mant} + {24'd0, round_up};
-  assign exp_r = exp_s3 + $signed({11'd0, mant_rounded[24]});
-  assign frac = mant_rounded[24] ? 23'd0 : mant_rounded[22:0];
+  assign carry = mant_rounded[24];
+  assign exp_next = exp_s3[7:0] + 8'd1;
+  assign overflow = !prod_zero_s3 && ((exp_s3 >= 12'sd255) || (exp_s3 == 12'sd254 && carry));
+  assign underflow = (exp_s3 < 12'sd0) || (exp_s3 == 12'sd0 && !carry);
+  assign exp_out = carry ? exp_next : exp_s3[7:0];
+  assign frac = carry ? 23'd0 : mant_rounded[22:0];
 
+  // A passed addend needs no rounding and keeps exponent 255.
   always_comb begin
-    if (prod_zero_s3) begin
-      result = add_zero_s3 ? {sign_zero_s3, 31'd0} : c_s3;
+    if (prod_zero_s3 && add_zero_s3) begin
+      result = {sign_zero_s3, 31'd0};
     end else if (magnitude_s3 == 75'd0) begin
       result = 32'd0;
-    end else if (exp_r >= 12'sd255) begin
+    end else if (overflow) begin
       result = {sign_r_s3, 31'h7F7FFFFF};
-    end else if (exp_r <= 12'sd0) begin
+    end else if (underflow) begin
       result = {sign_r_s3, 31'd0};
     end else begin
-      result = {sign_r_s3, exp_r[7:0], frac};
+      result = {sign_r_s3, exp_out, frac};
     end
   end
 

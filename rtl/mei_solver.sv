@@ -49,10 +49,13 @@ module mei_solver #(
   localparam logic [1:0] DST_LAM = 2'd2;
   localparam logic [1:0] DST_LAMT = 2'd3;
 
-  localparam logic [1:0] SRC_W = 2'd0;
-  localparam logic [1:0] SRC_R = 2'd1;
-  localparam logic [1:0] SRC_BUF = 2'd2;
-  localparam logic [1:0] SRC_CONST = 2'd3;
+  localparam logic [2:0] SRC_A = 3'd0;
+  localparam logic [2:0] SRC_R = 3'd1;
+  localparam logic [2:0] SRC_BUF = 3'd2;
+  localparam logic [2:0] SRC_CONST = 3'd3;
+  localparam logic [2:0] SRC_MAX = 3'd4;
+  localparam logic [2:0] SRC_D = 3'd5;
+  localparam logic [31:0] FP_ONE = 32'h3F800000;
 
   typedef struct packed {
     logic [1:0] phase;
@@ -71,8 +74,8 @@ module mei_solver #(
     logic valid;
     logic a_lam;
     logic [5:0] a_addr;
-    logic [1:0] b_src;
-    logic [5:0] b_addr;
+    logic [2:0] b_src;
+    logic [2:0] b_row;
     logic [3:0] b_buf;
     logic b_tenth;
     logic c_zero;
@@ -297,8 +300,7 @@ module mei_solver #(
     case (s.phase)
       C_SQ: begin
         op.a_addr = index(s.k, s.k + 4'd1);
-        op.b_src = SRC_W;
-        op.b_addr = index(s.k, s.k + 4'd1);
+        op.b_src = SRC_A;
         op.c_zero = 1'b1;
         op.dst = DST_W;
         op.dst_addr = index(s.k, s.k);
@@ -330,8 +332,7 @@ module mei_solver #(
     case (s.phase)
       B_DAMP: begin
         op.a_lam = 1'b1;
-        op.b_src = SRC_W;
-        op.b_addr = index(s.f2, s.f2);
+        op.b_src = SRC_MAX;
         op.c_addr = index(s.f2, s.f2);
         op.dst_addr = index(s.f2, s.f2);
       end
@@ -351,8 +352,8 @@ module mei_solver #(
       end
       default: begin
         op.a_addr = index(s.f2, s.f1);
-        op.b_src = SRC_W;
-        op.b_addr = index(s.f1, 4'd8);
+        op.b_src = SRC_D;
+        op.b_row = s.f1[2:0];
         op.c_addr = index(s.f2, 4'd8);
         op.negate = 1'b1;
         op.dst_addr = index(s.f2, 4'd8);
@@ -368,11 +369,11 @@ module mei_solver #(
     if (!op.a_lam) begin
       ok = ok && entry_ready(op.a_addr) && !(other_w && other_addr == op.a_addr);
     end
-    if (op.b_src == SRC_W) begin
-      ok = ok && entry_ready(op.b_addr) && !(other_w && other_addr == op.b_addr);
-    end
     if (!op.c_zero) begin
       ok = ok && entry_ready(op.c_addr) && !(other_w && other_addr == op.c_addr);
+    end
+    if (op.b_src == SRC_D) begin
+      ok = ok && entry_ready(6'd36 + {3'd0, op.b_row}) && !(other_w && other_addr == 6'd36 + {3'd0, op.b_row});
     end
     return ok;
   endfunction
@@ -454,16 +455,29 @@ module mei_solver #(
   // OPERANDS
   logic [31:0] r_value;
 
+  logic [31:0] correction;
+
+  // The damping multiplies by max(a_ii, 1.0), so that a zero column still
+  // gets a positive pivot.
+  function automatic logic [31:0] max_one(input logic [31:0] x);
+    if (!x[31] && x[30:0] > FP_ONE[30:0]) begin
+      return x;
+    end
+    return FP_ONE;
+  endfunction
+
   for (genvar u = 0; u < 2; u++) begin : g_operand
     always_comb begin
       fma_a[u] = slot_op[u].a_lam ? lam : fetch(slot_op[u].a_addr);
+      fma_c[u] = slot_op[u].c_zero ? 32'd0 : fetch(slot_op[u].c_addr);
       case (slot_op[u].b_src)
-        SRC_W: fma_b[u] = fetch(slot_op[u].b_addr);
+        SRC_A: fma_b[u] = fma_a[u];
         SRC_R: fma_b[u] = r_value;
         SRC_BUF: fma_b[u] = row_buf[slot_op[u].b_buf[3]][slot_op[u].b_buf[2:0]];
+        SRC_MAX: fma_b[u] = max_one(fma_c[u]);
+        SRC_D: fma_b[u] = correction;
         default: fma_b[u] = slot_op[u].b_tenth ? FP_TENTH : FP_TEN;
       endcase
-      fma_c[u] = slot_op[u].c_zero ? 32'd0 : fetch(slot_op[u].c_addr);
       fma_negate[u] = slot_op[u].negate;
     end
   end
@@ -592,10 +606,16 @@ module mei_solver #(
     end
   end
 
+  // The conversion register keeps the correction for the back substitution
+  // of its column, which starts no earlier than the conversion.
   always_ff @(posedge gclk) begin
-    step_fp_s1 <= step_fp;
+    if (cnv_fire) begin
+      step_fp_s1 <= step_fp;
+    end
     step_s2 <= step_int(step_fp_s1, FD_SHIFT[cnv_index_s1]);
   end
+
+  assign correction = cnv_fire ? step_fp : step_fp_s1;
 
   logic signed [25:0] p_sum;
   logic [23:0] p_next;
@@ -698,14 +718,27 @@ module mei_solver #(
   end
 
   // Accepted system: one shift chain per lane, so that sum n ends in chain
-  // n % LANES at position n / LANES.
+  // n % LANES at position n / LANES. The chains have their own clock gate,
+  // which runs only while an accepted update shifts them, so they need no
+  // hold multiplexers.
   logic [31:0] accepted [LANES][CHAIN];
+  logic store_enable;
+  logic store_clk;
+
+  assign store_enable = convert_valid && accept_q;
+
+  mei_clock_gate u_store_gate (
+    .clk(clk),
+    .enable(store_enable),
+    .test_enable(scan_en),
+    .gclk(store_clk)
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_chain
     localparam int LENGTH = (NSUM - l + LANES - 1) / LANES;
     for (genvar p = 0; p < LENGTH; p++) begin : g_entry
-      always_ff @(posedge gclk) begin
-        if (convert_valid && accept_q && (int'(convert_count) * LANES + l < NSUM)) begin
+      always_ff @(posedge store_clk) begin
+        if (LENGTH == CHAIN || int'(convert_count) * LANES + l < NSUM) begin
           if (p == LENGTH - 1) begin
             accepted[l][p] <= converted[l];
           end else begin
@@ -761,7 +794,8 @@ module mei_solver #(
   logic have_acc;
   logic accept_now;
 
-  assign accept_now = !have_acc || (chi < chi_acc);
+  // Only a step that raises chi-square is rejected, so an equal one converges.
+  assign accept_now = !have_acc || (chi <= chi_acc);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

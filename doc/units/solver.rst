@@ -5,12 +5,16 @@ The solver (``mei_solver``) keeps the accepted system of the current pixel in
 FP32, decides on each trial, and solves the damped normal equations with an
 LDLT factorization. It has two pipelined multiply-add units, one reciprocal
 unit, ``LANES`` converters from the 48-bit sums to FP32, and one converter
-from the corrections to parameter steps. All storage is in flops behind one
-clock gate, which is enabled from ``init``, ``update`` or ``solve`` until the
-matching operation ends. The model is ``model/solver.py`` with the arithmetic
-in ``model/fp32.py``. It gives every result bit for bit, the durations
-``UPDATE_CYCLES(LANES)`` and ``SOLVE_CYCLES``, and the issue list of a solve
-cycle by cycle (``schedule_listing()``).
+from the corrections to parameter steps. All storage is in flops. The datapath
+and the working system are behind one clock gate, which is enabled from
+``init``, ``update`` or ``solve`` until the matching operation ends. The
+accepted system has a clock gate of its own, enabled only in the cycles in
+which an accepted update shifts it, so its flops need no hold multiplexers.
+
+The model is ``model/solver.py`` with the arithmetic in ``model/fp32.py``. It
+gives every result bit for bit, the durations ``UPDATE_CYCLES(LANES)`` and
+``SOLVE_CYCLES``, and the issue list of a solve cycle by cycle
+(``schedule_listing()``).
 
 FP32 arithmetic
 ~~~~~~~~~~~~~~~
@@ -24,14 +28,18 @@ sign, and a rounded result below the smallest normal value becomes zero with
 its sign.
 
 * ``fma(a, b, c)`` is a * b + c with one rounding. A product that is zero gives
-  c, or zero with the sign AND of both terms when c is zero too. An exact
-  zero sum of nonzero terms is +0. The solve uses it as ``mul(a, b) = fma(a,
-  b, +0)`` and with a negated product, written ``fma(-a, b, c)``.
+  c unchanged (exponent field 255 included), or zero with the sign AND of both
+  terms when c is zero too. An exact zero sum of nonzero terms is +0. The
+  solve uses it as ``mul(a, b) = fma(a, b, +0)`` and with a negated product,
+  written ``fma(-a, b, c)``.
 * ``recip(x)`` is 1 / x rounded correctly. The unit divides by restoring
   division, four quotient bits a cycle, and rounds with the remainder as the
   sticky bit. A zero input gives 0x7F7FFFFF with its sign, and a negative input
   a negative result. Both only occur in a solve that is already singular.
 * ``from_int(s)`` converts a signed 48-bit sum, rounded to nearest even.
+* ``max1(x)`` is x when x has its sign bit clear and is above 1.0
+  (``x[30:0] > 0x3F800000``), and 1.0 otherwise. Zero, subnormal and negative
+  inputs therefore give 1.0.
 * ``rne_int(x * 2^s)`` adds *s* to the exponent and rounds to an integer, ties
   to even. A value of 2^23 or more in magnitude saturates, so a huge exponent
   needs no wider datapath.
@@ -41,7 +49,7 @@ Update
 
 The update decides on the trial with ``chi`` and ``chi_acc`` in the cycle of
 the ``update`` pulse (cycle 0). The trial is accepted when there is no
-accepted vector or ``chi < chi_acc`` (unsigned). On acceptance ``p_acc`` and
+accepted vector or ``chi <= chi_acc`` (unsigned). On acceptance ``p_acc`` and
 ``chi_acc`` take ``p_cur`` and ``chi`` at the end of cycle 0, and the
 converted sums replace the accepted system.
 
@@ -87,7 +95,10 @@ order, written w[i][j] for i <= j <= 7 and w[i][8] for g[i], and loaded from
 the accepted system in the cycle of the ``solve`` pulse. The solve is, in
 exact order of the operations on each entry:
 
-#. Damping: w[i][i] = fma(lambda, w[i][i], w[i][i]) for i = 0 to 7.
+#. Damping: w[i][i] = fma(lambda, max1(w[i][i]), w[i][i]) for i = 0 to 7. A
+   diagonal entry of 1.0 or less gets lambda added, so a column that vanishes
+   (no Q, U and V signal, or a parameter whose derivative is zero at the trial
+   vector) still has a positive pivot when lambda is positive.
 #. For pivot k = 0 to 7:
 
    * r = recip(w[k][k]). The solve is singular if w[k][k] has its sign bit set
@@ -140,6 +151,15 @@ schedule follows from the rules below and is the same for every solve.
   of entry 0 for k = 0) has issued and its result is ready. A conversion
   starts once the last update of its correction has issued and is ready.
 
+Operand b never reads the working system. It is the reciprocal, an entry of
+the row buffer, a constant, max1 of operand c (damping), operand a itself
+(square), or d[m] (back substitution). The conversion register holds d[m]
+from the conversion of d[m] until the next conversion, and in the cycle of
+the conversion d[m] is bypassed to it. This is correct only because every
+back substitution of column m issues no earlier than the conversion of d[m]
+and before the conversion of d[m-1]. The schedule above has this property,
+and ``run_scheduled()`` in the model asserts it.
+
 With the solve pulse in cycle 0, the events are:
 
 .. list-table::
@@ -174,7 +194,7 @@ Storage
 
    * - Storage
      - Bits
-   * - accepted system, one chain per lane
+   * - accepted system, one chain per lane (own clock gate)
      - 44 x 32
    * - working system *w*
      - 44 x 32

@@ -80,6 +80,20 @@ def main():
         worst = max(worst, float(np.max(np.abs(got - ref)) / np.max(np.abs(ref))))
     assert worst < 5e-7, worst
     print("solve: 200 systems, largest error against float64 %.2e of the largest correction" % worst)
+
+    # A vanishing column gets lambda as its pivot, so the solve stays regular.
+    system = random_system(nrng)
+    for j in range(solver.NPAR + 1):
+        for i in (0, 2):
+            if i <= j:
+                system[solver.sum_index(i, j)] = 0
+            if j < i:
+                system[solver.sum_index(j, i)] = 0
+    step, singular = solver.ldlt_solve(system, fp32.from_float(1e-3))
+    assert not singular, "zero column gives a singular solve"
+    assert fp32.to_float(step[0]) == 0.0 and fp32.to_float(step[2]) == 0.0, (hex(step[0]), hex(step[2]))
+    assert solver.run_scheduled(system, fp32.from_float(1e-3)) == step
+    print("solve: zero columns 0 and 2 stay regular")
     print("cycles: update %s at LANES 1, 2, 3, solve %d"
           % ([solver.UPDATE_CYCLES(n) for n in (1, 2, 3)], solver.SOLVE_CYCLES))
 
