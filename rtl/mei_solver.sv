@@ -161,6 +161,16 @@ module mei_solver #(
   // Scoreboard: an entry is ready when no write is pending, or when its
   // write leaves a unit in this cycle and can be bypassed.
   logic [NSUM-1:0] busy;
+  logic [63:0] busy_padded;
+  logic [31:0] work_padded [64];
+
+  // Padded to 64 entries so that every 6-bit address reads a defined value.
+  always_comb begin
+    busy_padded = 64'(busy);
+    for (int n = 0; n < 64; n++) begin
+      work_padded[n] = (n < NSUM) ? work[n % NSUM] : '0;
+    end
+  end
 
   function automatic logic entry_ready(input logic [5:0] addr);
     logic hit;
@@ -170,12 +180,12 @@ module mei_solver #(
         hit = 1'b1;
       end
     end
-    return !busy[addr] || hit;
+    return !busy_padded[addr] || hit;
   endfunction
 
   function automatic logic [31:0] fetch(input logic [5:0] addr);
     logic [31:0] value;
-    value = work[addr];
+    value = work_padded[addr];
     for (int u = 0; u < 2; u++) begin
       if (wb_valid[u] && wb_dst[u] == DST_W && wb_addr[u] == addr) begin
         value = fma_result[u];
