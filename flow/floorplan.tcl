@@ -206,12 +206,15 @@ foreach {stack names orient} $macro_stacks {
   lassign [dict get $macro_boxes $inner] ix0 iy0 ix1 iy1
   set bottom [expr {min($oy1, $iy1) + $macro_halo}]
   set top [expr {max($oy0, $iy0) - $macro_halo}]
+  # The rows next to the outer macro's pins stay free of it for the read
+  # registers, which are placed there before global placement.
+  set register_band [expr {$read_register_rows * $row_height}]
   if {$oy0 < $iy0} {
-    set bottom [expr {$oy1 + $macro_halo}]
+    set bottom [expr {$oy1 + $macro_halo + $register_band}]
     set top [expr {$iy0 - $macro_halo}]
   } else {
     set bottom [expr {$iy1 + $macro_halo}]
-    set top [expr {$oy0 - $macro_halo}]
+    set top [expr {$oy0 - $macro_halo - $register_band}]
   }
   create_blockage -region [list [expr {min($ox0, $ix0)}] $bottom [expr {max($ox1, $ix1)}] $top] \
     -max_density [expr {round($channel_density * 100)}]

@@ -31,6 +31,16 @@ proc read_register {net levels} {
   return ""
 }
 
+# The orientation of the row whose bottom edge is at y.
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row starts at $y"
+}
+
 set_routing_layers -signal $signal_layers
 
 # READ REGISTERS AT THE MACRO PINS
@@ -62,14 +72,26 @@ foreach macro [$block getInsts] {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set x [expr {$x - $x % $site_step + [$core xMin] % $site_step}]
+    set width [[$register getMaster] getWidth]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
     set depth [expr {round($macro_halo * $dbu) + $row_step * ($slot % 3)}]
     if {$faces_south} {
       set y [expr {[$macro_box yMin] - $depth - $row_step}]
     } else {
       set y [expr {[$macro_box yMax] + $depth}]
     }
-    set y [expr {[$core yMin] + $row_step * (($y - [$core yMin]) / $row_step)}]
+    # Snap away from the macro, so that the register never lands in its halo.
+    if {$faces_south} {
+      set y [expr {[$core yMin] + $row_step * (($y - [$core yMin]) / $row_step)}]
+    } else {
+      set y [expr {[$core yMin] + $row_step * (($y - [$core yMin] + $row_step - 1) / $row_step)}]
+    }
+    # A flipped cell's origin is not its lower-left corner, so the box is
+    # moved onto the row after the orientation is set.
+    $register setOrient [row_orient $y]
     $register setLocation $x $y
+    set box [$register getBBox]
+    $register setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
     $register setPlacementStatus FIRM
     lappend anchored $register
     incr slot
@@ -78,9 +100,10 @@ foreach macro [$block getInsts] {
 puts "placement: [llength $anchored] read registers held at their macro pins"
 
 global_placement -timing_driven -density $place_density -skip_io
-foreach register $anchored {
-  $register setPlacementStatus PLACED
-}
+
+# The read registers stay FIRM through repair and legalization, which
+# otherwise pushed some of them out of the crowded stack channels, up to
+# 270 um from their pins.
 
 write_db $flow_dir/3_1_global_place.odb
 write_def $flow_dir/3_1_global_place.def

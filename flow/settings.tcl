@@ -33,6 +33,7 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_channel 80.0          ;# between the two macros of a stack
 set macro_halo 10.0             ;# placement halo around every macro
 set channel_density 0.4         ;# partial blockage in the stack channels
+set read_register_rows 4        ;# rows kept free of it at the outer macro's pins
 set pin_corner_clearance 20.0
 
 # Each stack lists its macros from the die edge inwards.
