@@ -20,6 +20,19 @@ def _package_constants():
 
 _PKG = _package_constants()
 
+TOP = Path(__file__).resolve().parent.parent / "rtl" / "rainier_mei.sv"
+
+
+def _top_lanes():
+    """LANES as the top level sets it; the bench never overrides it."""
+    match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", TOP.read_text())
+    if not match:
+        raise RuntimeError("rtl/rainier_mei.sv sets no LANES")
+    return int(match.group(1))
+
+
+LANES = _top_lanes()
+
 A_ID = _PKG["A_ID"]
 A_CTRL = _PKG["A_CTRL"]
 A_CMD = _PKG["A_CMD"]
