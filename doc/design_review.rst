@@ -131,3 +131,130 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - None: the upset policy protects configuration registers, and the table
        is SRAM data loaded for each run, like the Stokes banks.
      - ``interface.rst``, section Upsets.
+
+Review of the changed plan
+--------------------------
+
+The plan changed once the synthesizer, solver and builder were designed: the
+Jacobian is formed by forward differences in six evaluation lanes, the first
+row reaches the lanes later than the 60 cycles of the requirement, and the
+solver's damping and acceptance rules were fixed in detail. The changed plan
+(``plan.rst``, ``interface.rst`` and ``units/``) was reviewed in the same way,
+against the requirements alone, with concrete cases worked through the cycle
+budgets, number ranges, update rules, reset rules and pixel-stream rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - The figure was taken where the builder takes the row, 5 cycles before
+       the lanes start on it, and even the shortest chain through the step
+       program (about 62 cycles) exceeds the 60-cycle limit.
+     - high
+     - ``first_row`` now marks the lanes starting on the first row (82
+       cycles). The limit is missed and stays open in ``signoff/pending``.
+     - Bench ``workload`` (``FIGURE jrow_latency_cycles`` against the model);
+       unit ``nmb``.
+   * - CR-2
+     - With damping (1 + lambda) a_ii, a zero Jacobian column (B = 0, or
+       inclination 0 where the azimuth column rounds to zero) keeps a zero
+       pivot at any damping, so the pixel returns its start vector.
+     - high
+     - The damped diagonal is fma(lambda, max(a_ii, 1.0), a_ii), so a zero
+       column gets lambda as its pivot.
+     - Unit ``solver`` (a zero column stays regular); bench ``lm_cases``
+       (zero-field and unpolarized pixels).
+   * - CR-3
+     - At LANES = 3 the synthesizer's 81 cycles a wavelength set the pass and
+       the iteration takes 724 cycles against 616.
+     - medium
+     - None in the design: the block uses LANES = 1 (1,344 against 1,350),
+       and ``plan.rst`` gives the budget at every lane count.
+     - Bench ``workload`` at LANES = 1; unit ``nmb`` at 1 to 3.
+   * - CR-4
+     - The first synthesis is about 5 times the specified 32,000 cells.
+     - high
+     - The area was cut in the synthesizer, solver, builder and
+       demodulator (``runs/``), but the count stays above the sign-off bound
+       of 96,000. It stays open in ``signoff/pending`` with its figure.
+     - First synthesis and each synthesis since in ``runs/``.
+   * - CR-5
+     - A zero step repeats the accepted chi-square, which was rejected for
+       not being strictly lower, so a pixel at its minimum ran to the limit.
+     - medium
+     - Only a step that raises chi-square is rejected; an equal one is
+       accepted and converges.
+     - Unit ``solver``; bench ``lm_cases`` (converged flags).
+   * - CR-6
+     - ``DAMP_START`` of zero keeps the damping at zero, so a rejected trial
+       repeats to the limit; a value below -1 makes every pivot negative.
+     - medium
+     - None in the design: ``interface.rst`` states that ``DAMP_START`` must
+       be a positive normal FP32 value and what the others do.
+     - Unit ``solver`` (damping of 0, negative, subnormal).
+   * - CR-7
+     - The plan did not say where the old chi-square is kept for the
+       convergence test, which reads it after the new one is stored.
+     - medium
+     - No fault in the design: the solver latches the old value in the
+       cycle of the decision. ``units/solver.rst`` says so.
+     - Unit ``solver`` (convergence exactly at the threshold).
+   * - CR-8
+     - ``RUN`` during a demodulation let the synthesizer read a bank being
+       written, and with ``AUTO_RUN`` clear the next tile overwrote a tile
+       not yet inverted.
+     - medium
+     - ``RUN`` is refused while ``DEMOD_BUSY``, and demodulation waits while
+       the Stokes banks hold a tile not yet inverted.
+     - Bench ``regport`` (refusals).
+   * - CR-9
+     - A parameter at ``P_MAX`` = 0x7FFFFF wraps in its stepped lane, and the
+       clamp stops the azimuth 1 degree short of an equivalent optimum
+       across 180 degrees.
+     - medium
+     - ``interface.rst`` gives the legal range of each bound (``P_MAX[k]`` at
+       most 0x7FFFFF - 2^FD_SHIFT[k]); the azimuth clamp is kept and stated.
+     - Bench ``lm_cases`` (a start far outside the ranges).
+   * - CR-10
+     - The synthesizer's steps and the package's disagreed, so the solver
+       scaled three corrections wrongly.
+     - medium
+     - One table, ``FD_SHIFT`` in ``rtl/mei_pkg.sv``; the solver model takes
+       the synthesizer model's.
+     - Bench ``lm_cases`` and ``workload`` against the model.
+   * - CR-11
+     - Writes to the window and demodulation registers were refused during
+       the bank clear after a core reset.
+     - low
+     - The clear no longer refuses them.
+     - Bench ``reset_core`` (register access right after the release).
+   * - CR-12
+     - The pixel-port rules named internal cycles that the ports do not show.
+     - low
+     - ``interface.rst`` states them in port terms and says which order is
+       free.
+     - ``interface.rst``, Pixel stream.
+   * - CR-13
+     - At LANES = 3 a solver chain could store a sum twice.
+     - low
+     - Not reproduced: the solver and builder unit benches agree with their
+       models at LANES = 3, which the block does not use.
+     - Units ``solver`` and ``nmb`` at LANES = 3.
+   * - CR-14
+     - Two halvings and the table fraction in the synthesizer truncate.
+     - low
+     - Open: the model truncates the same way, so results are bit-exact, but
+       the rounding departs from round-to-nearest-even there.
+     - Unit ``synth``.
+
+The review also listed requirements that the plan did not cover then: port
+budgets, uncertainty and derates (now in ``constraints/``), the clock
+structure, the IR-drop budget, the per-stage slack table and the hand-off
+views. The last four belong to the first full pass to GDS and are not done
+yet.

@@ -332,7 +332,8 @@ triplicated, voted and cleared by a core reset.
    * - 0x1B
      - ``DAMP_START``
      - RW cfg
-     - starting damping, FP32
+     - starting damping, FP32, a positive normal value (zero keeps the
+       damping at zero, and a value below -1 makes every solve singular)
      - ``INV_BUSY``
    * - 0x1C
      - ``STOP_THRESH``
@@ -373,7 +374,9 @@ triplicated, voted and cleared by a core reset.
    * - 0x31-0x38
      - ``P_MAX``
      - RW cfg
-     - [23:0] upper bound of parameter 0 to 7
+     - [23:0] upper bound of parameter 0 to 7, at most 0x7FFFFF -
+       2^FD_SHIFT[k] so that the stepped lane does not wrap; the azimuth is
+       clamped like the others and does not wrap across 180 degrees
      - ``INV_BUSY``
    * - 0x40
      - ``JROW_LATENCY``

@@ -25,7 +25,11 @@ Pixels enter on the west edge and results leave on the east edge.
    (``mei_seq``) inverts the configured pixel range. For each pixel and
    iteration the profile synthesizer (``mei_synth``) evaluates the
    Milne-Eddington model at the trial vector, reads the observed profile and
-   emits 24 Jacobian rows, one for each wavelength and Stokes parameter.
+   emits 24 Jacobian rows, one for each wavelength and Stokes parameter. Six
+   evaluation lanes run one step program at the trial vector and at the vectors
+   stepped in B, inclination, velocity, Doppler width and line strength, and a
+   Jacobian entry is the difference of a stepped lane and the base lane. The
+   azimuth and S1 entries are formed analytically and the S0 entry is constant.
 #. The normal-matrix builder (``mei_nmb``) weights each row and accumulates the
    normal matrix, the gradient and chi-square.
 #. The solver (``mei_solver``) decides whether the trial is accepted, adjusts
@@ -302,10 +306,131 @@ Latency and iteration figures
 -----------------------------
 
 ``JROW_LATENCY`` is the number of cycles from the cycle in which the sequencer
-pulses ``start`` to the cycle of ``first_row``, for the last pass that has
+pulses ``start`` to the cycle of ``first_row``, in which the lanes of the
+builder start on the first row of the pass, for the last pass that has
 started. ``ITER_CYCLES`` is the number of cycles between two consecutive
 ``start`` pulses of one pixel, for the latest such pair. The model gives both
 exactly for every pass, and the bench compares them.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget of one regular iteration, as the model gives it (``model.synth``,
+``model.nmb``, ``model.solver`` and the sequencer's three handshake cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - LANES = 1
+     - LANES = 2
+     - LANES = 3
+   * - ``start`` to the first row at the lanes
+     - 82
+     - 82
+     - 82
+   * - Lanes, 24 rows
+     - 1,056
+     - 528
+     - 465
+   * - Builder pipeline to ``pass_done``
+     - 3
+     - 3
+     - 3
+   * - Update: drain, conversion, decision
+     - 45
+     - 23
+     - 16
+   * - Solve
+     - 155
+     - 155
+     - 155
+   * - Sequencer handshakes
+     - 3
+     - 3
+     - 3
+   * - Iteration
+     - 1,344
+     - 794
+     - 724
+   * - Requirement, 1,100/LANES + 250
+     - 1,350
+     - 800
+     - 616
+
+At three lanes the synthesizer's 81 cycles a wavelength, not the lanes, set
+the pass, so LANES = 3 misses its budget. The first row reaches the lanes 82
+cycles after a new vector against the requirement's 60. The shortest chain
+through the step program is about 15 dependent multiplies of three cycles
+plus 17 cycles of table reads, so 60 cycles needs a multiply-add of two
+cycles, which the clock does not allow. This miss stands open.
+
+Size
+~~~~
+
+The first synthesis of the complete RTL gave about 177,000 cells, more than
+five times the specification's 32,000. The synthesizer, solver, builder and
+demodulator were then made smaller without changing what they compute
+(``runs/001_size.rst``), and ``LANES`` took its smallest accepted value. The
+synthesis of the current RTL (``runs/synth_cells.csv``, written by ``make
+synth``) gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Main contents
+   * - ``mei_synth``
+     - 52,940
+     - six lanes, each a 24x24 multiplier with rounding and a register file
+   * - ``mei_solver``
+     - 43,129
+     - two FP32 multiply-add units, a reciprocal, two FP32 systems in flops
+   * - ``mei_cfg``
+     - 18,750
+     - three copies of 1,185 configuration bits with voters
+   * - ``mei_nmb`` (LANES = 1)
+     - 15,712
+     - five-row buffer, pre-scale multiplier, one lane, 45 sums of 48 bits
+   * - ``mei_demod``
+     - 7,551
+     - two 32x16 multiply-accumulates
+   * - ``mei_accum``
+     - 3,828
+     - four read-modify-write paths with bypass
+   * - others
+     - 2,796
+     - sequencer, front end, result register, wrappers' tie cells
+   * - Total
+     - 144,706
+     -
+
+The sign-off bound is 1.5 times the locked ceiling of 64,000 cells, so the
+block misses its size by about half. One lane instead of two saves about
+3,400 cells, so no lane count reaches the bound. The counts are dominated by
+the forward-difference evaluation, which needs six multipliers busy for 81 of
+every 88 cycles, and by the FP32 systems held in flops. This miss stays
+open.
+
+Clocking and test
+-----------------
+
+``clk_core`` clocks every unit and the SRAMs, ``clk_reg`` only the front end
+of ``mei_regport``. Each unit's datapath registers sit behind one
+``mei_clock_gate`` enabled while the unit works: the accumulator, the
+demodulator, the synthesizer, the builder (one gate for the unit and one for
+its lane's sum chain), the solver (one for the unit and one for the accepted
+system) and the result register. The configuration copies, the sequencer and
+the front end run on the ungated clock. In ``shift`` every gate is forced on
+by ``scan_en``.
+
+Every flop becomes a scan flop after the floorplan, and the flops are
+stitched by location into eight chains after global placement. Chain 0 holds
+the ``clk_reg`` flops and chains 1 to 7 the ``clk_core`` flops. No chain ends
+on the first stage of a synchronizer. The clock trees are built in the first
+pass to GDS, within the kit's fanout limit of 8, with the SRAM clock pins on
+the register tree.
 
 .. include:: units/synth.rst
 .. include:: units/nmb.rst

@@ -62,7 +62,9 @@ The accepted system is one shift chain per lane, and sum *n* ends in chain
 
 In cycle 1 unit 0 multiplies the damping by 0x3DCCCCCD after an acceptance or
 by 10.0 (0x41200000) after a rejection. The first acceptance of a pixel leaves
-it unchanged. For convergence the product ``STOP_THRESH * chi_old`` is formed
+it unchanged. ``chi_old`` is a copy of the accepted chi-square latched in cycle
+0, before an acceptance replaces it. For convergence the product
+``STOP_THRESH * chi_old`` is formed
 two bits a cycle in cycles 1 to 8 and compared with ``(chi_old - chi) *
 2^16``. ``upd_done`` is high in cycle ``CHAIN`` + 1 with ``upd_accepted`` and
 ``upd_converged``, which hold until the next update.

@@ -1,0 +1,7 @@
+run,commit,stage,cells,die_um,wns_ns,tns_ns,hold_ns,overflow,drc,design_area_um2,note
+p01,before 4fce769,global placement,177493,3224 x 2313,-0.748,,,0.099,,,first synthesis of the complete RTL; SRAM read paths fail
+p02,before 4fce769,placement,169360,3208 x 2302,-0.409,,,,,,read registers held at the SRAM pins during global placement
+p03,4fce769,placement,154514,3086 x 2215,-0.424,-6.33,-0.48,,,,only Stokes read registers fail
+p04,b6426b8,placement,,3050 x 2185,-0.748,-14.643,-0.446,,,,area cuts in; read registers pushed off their pins by legalization
+p05,53e5040,placement,,3050 x 2185,0.208,0.000,-0.489,,,,read registers FIRM at their pins (LANES = 2)
+p06,3b422d5,placement,144706,3050 x 2185,0.208,0.000,-0.481,,,3545631,LANES = 1; floorplan check passes all 64 items
