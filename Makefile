@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place check eq early picture bench units ci clean versions FORCE
+.PHONY: all synth floorplan place check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -81,6 +81,10 @@ bench:
 units:
 	for unit in synth solver nmb accum control; do bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -n 20 build/unit_$$unit.log; exit 1; }; done
 	bash tests/own/run.sh > build/own.log 2>&1 || { tail -n 20 build/own.log; exit 1; }
+
+# The README's picture, a reduced copy of the placed block's
+figure: picture
+	convert $(FLOW_BUILD)/3_place.png -resize 560x -colors 32 PNG8:doc/figures/placed.png
 
 ci: bench check eq early
 

@@ -1,0 +1,71 @@
+# Rainier-MEI
+
+Rainier-MEI is the Stokes demodulation and Milne-Eddington inversion engine of
+a solar polarimeter processor. It accumulates image tiles from the
+frame-memory controller, demodulates them into Stokes I, Q, U and V at six
+wavelengths, and fits a Milne-Eddington atmosphere to every pixel by
+Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
+`rainier_mei`, with eight SRAM macros, at 120 MHz at the slow corner.
+
+![Placed block](doc/figures/placed.png)
+
+The picture is the placed block of run p06 (commit 3b422d5), drawn by
+`make figure`: accumulator banks at the west corners, Stokes banks and the
+Voigt table at the east corners, the keep-out at the north-east corner.
+
+## Targets
+
+Figures from run p06 of `runs/runs.csv` (commit 3b422d5, placement, slow
+corner, ideal clocks) and from the bench on the same commit.
+
+| Target | Requirement | Measured | State |
+|---|---|---|---|
+| Core clock at the slow corner, placed | 8.333 ns, WNS no worse than -0.42 ns | WNS +0.208 ns, TNS 0 | met at placement |
+| Hold at placement | repaired after the clock tree | -0.481 ns | open (no clock tree yet) |
+| Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,344 | met |
+| First Jacobian row at the lanes | at most 60 cycles | 82 | missed |
+| Accumulation | one word per cycle | 1.0 cycles per word | met |
+| Cells | about 32,000; sign-off bound 96,000 | 144,706 | missed |
+| Outline | 1.4:1 at 53% | 3,049.92 x 2,184.84 um, 1.40:1, 53.0% | derived, not frozen |
+| Keep-out, pin edges, macro stacks | as specified | floorplan check: 64 of 64 pass | met at placement |
+| Bench against the model | bit-exact | 7 of 7 runs pass | met |
+| Mutants | 26 of 30 | see `signoff/pending` | open |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
+table (`doc/design_review.rst`), the bit-exact model (`model/`), the complete
+RTL with every unit and all eight macros (`rtl/`), the testbench (`tb/`) and
+unit benches (`tests/unit/`), constraints for both modes (`constraints/`), and
+the flow through scan stitching and placement (`flow/`), which meets setup at
+the slow corner.
+
+Open, each in `signoff/pending` with its figure where sign-off judges it:
+
+- The cell count is about 1.5 times the sign-off bound (`runs/001_size.rst`).
+- The first Jacobian row reaches the lanes after 82 cycles against 60
+  (`doc/plan.rst`, Cycle budget).
+- The mutant score of the bench.
+- Clock trees, routing, GDS, the full sign-off run and the hand-off views are
+  not built yet. Metal5 straps over the standard cells are left out of the
+  grid for now (`doc/units/floorplan.rst`).
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff` on the bench (lock, design, bench, mutants), the flow from
+synthesis to the placed design, the floorplan check, equivalence of the
+netlists with the RTL, and the early sign-off on the placed DEF. Other
+targets: `make synth`, `make place`, `make picture`, `make figure`,
+`make units` (unit benches), `python3 -m model.make_cases` (regenerates
+`tests/cases/`), `tb/run.sh` (the bench outside sign-off).
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off, and the
+synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, with Verilator, OpenROAD, Python 3 with NumPy and
+ImageMagick. `build/` holds every result and can be a link to a cache folder.
