@@ -67,7 +67,10 @@
       "+test=reset_reg",
       "+test=backpressure",
       "+test=shifts",
-      "+test=lm_cases"
+      "+test=lm_cases",
+      "+test=ranges",
+      "+test=stall",
+      "+test=reset_inv"
     ]
   },
   "spec": "doc/plan.rst",
