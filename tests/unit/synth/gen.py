@@ -81,4 +81,4 @@ def main(folder):
 
 
 if __name__ == '__main__':
-    main(sys.argv[1] if len(sys.argv) > 1 else '/var/cache/rainier_mei/work/synth/cases')
+    main(sys.argv[1] if len(sys.argv) > 1 else 'build/unit/synth/cases')

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=${SYNTH_BUILD:-/var/cache/rainier_mei/work/synth}
+build=${SYNTH_BUILD:-build/unit/synth}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 

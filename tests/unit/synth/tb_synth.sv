@@ -173,7 +173,7 @@ module tb_synth;
 
   initial begin
     if (!$value$plusargs("cases=%s", folder)) begin
-      folder = "/var/cache/rainier_mei/work/synth/cases";
+      folder = "build/unit/synth/cases";
     end
     $readmemh({folder, "/table.hex"}, table_words);
     $readmemh({folder, "/cfg.hex"}, cfg_words);
