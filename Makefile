@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts route final signoff check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -60,6 +60,25 @@ $(eval $(call stage,place,flow/place.tcl,$(FLOW_BUILD)/3_2_scan_chains.def,$(FLO
 floorplan: $(FLOW_BUILD)/2_3_pdn.def
 place: $(FLOW_BUILD)/3_place.def
 
+# CLOCK TREES, ROUTING AND GDS
+# The stages behind the tree share their constraints and reports.
+LATE_COMMON := flow/stage_common.tcl
+PYTHON_EXE ?= python3
+
+$(eval $(call stage,cts,flow/cts.tcl,$(FLOW_BUILD)/3_place.def $(LATE_COMMON),$(FLOW_BUILD)/4_cts.def))
+$(eval $(call stage,route,flow/route.tcl,$(FLOW_BUILD)/4_cts.def $(LATE_COMMON),$(FLOW_BUILD)/5_route.def))
+$(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/6_final.def))
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py > $(LOGS)/gds.log 2>&1
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+
+cts: $(FLOW_BUILD)/4_cts.def
+route: $(FLOW_BUILD)/5_route.def
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+
 # CHECKS
 check: $(FLOW_BUILD)/3_place.def
 	CHECK_SCAN_DEF=$(FLOW_BUILD)/2_2_scan.def CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def \
@@ -87,6 +106,10 @@ figure: picture
 	convert $(FLOW_BUILD)/3_place.png -resize 560x -colors 32 PNG8:doc/figures/placed.png
 
 ci: bench check eq early
+
+# The whole sign-off, about an hour and 35 GB
+signoff: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/rainier_mei.toml --out build/signoff/full
 
 versions:
 	@$(TOOL_VERSIONS)

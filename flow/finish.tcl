@@ -1,0 +1,28 @@
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_BUILD)/5_route.odb
+source flow/open.tcl
+source flow/stage_common.tcl
+set_thread_count 8
+check_constraints
+constrain_after_tree
+
+# FILL
+# Decap cells break a Metal1 spacing rule of the kit, so the rows get plain
+# fill cells only.
+filler_placement {sg13g2_fill_*}
+global_connect
+check_placement -verbose
+
+# CHECKS
+check_antennas -verbose
+drt::check_drc -output_file $flow_dir/reports/finish_drc.rpt
+
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+read_spef $flow_dir/6_final.spef
+report_stage final

@@ -1,0 +1,36 @@
+# Constraints and reports shared by the stages behind the clock tree.
+
+# Timing changes on top of the constraints, for repair in the flow only.
+proc constrain_after_tree {} {
+  # The flow leaves scan_mode free, and the constraints then bound the reset
+  # bypass from the port to every flop at 4 ns, counted from the mean clock
+  # arrival. Only shift uses the bypass, with a bound of 20 ns, so the flow
+  # holds scan_mode at 0 and times the reset through its synchronizers.
+  set_case_analysis 0 [get_ports scan_mode]
+
+  # An SRAM needed more hold margin at sign-off than its model shows, so its
+  # clock pins get a larger hold uncertainty for the repairs.
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+  set clock_pins [get_pins -of_objects $srams -filter "direction == input && name =~ ?_CLK"]
+  set_clock_uncertainty -hold 0.1 $clock_pins
+}
+
+# Timing, area and limit reports of a stage, at both corners.
+proc report_stage {stage} {
+  set reports $::flow_dir/reports
+  set summary $reports/${stage}_wns.txt
+  report_worst_slack -max -digits 3 > $summary
+  report_tns -max -digits 3 >> $summary
+  report_worst_slack -min -digits 3 >> $summary
+  report_tns -min -digits 3 >> $summary
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end >> $summary
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end >> $summary
+  }
+  report_checks -path_delay max -group_path_count 50 -format end > $reports/${stage}_endpoints.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_paths.txt
+  report_clock_skew -digits 3 > $reports/${stage}_skew.txt
+  report_design_area > $reports/${stage}_area.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+}
