@@ -54,8 +54,10 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - high
      - Every product is rounded by 5 bits, every sum saturates, and a pivot
        at or below zero ends the solve as a rejected step with a status flag.
-     - Bench ``lm_cases`` (full-scale Jacobians, zero Q, U and V); units
-       ``nmb`` and ``solver`` (saturated sums, singular matrix).
+     - Bench ``lm_cases`` (full-scale Jacobians, zero Q, U and V), ``stall``
+       (a singular solve with zero damping) and ``ranges`` (sums over their
+       whole range); units ``nmb`` and ``solver`` (saturated sums, singular
+       matrix).
    * - DR-5
      - A core reset cleared the acknowledge while the front end already held
        it; a front-end reset let the core run an access never issued; a table
@@ -67,7 +69,7 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
        reset.
      - Bench ``reset_core`` and ``reset_reg``: each reset alone at every
        phase of one access, with an access in the first cycle after each
-       release; unit ``control``.
+       release; ``reset_inv`` (core resets during a pass); unit ``control``.
    * - DR-6
      - A row buffer of four rows idles the lanes for about 300 cycles an
        iteration.
@@ -212,7 +214,8 @@ budgets, number ranges, update rules, reset rules and pixel-stream rules.
      - medium
      - ``RUN`` is refused while ``DEMOD_BUSY``, and demodulation waits while
        the Stokes banks hold a tile not yet inverted.
-     - Bench ``regport`` (refusals).
+     - Bench ``stall`` (``RUN`` refused during a demodulation, the stream
+       held at an uninverted tile until ``RUN``).
    * - CR-9
      - A parameter at ``P_MAX`` = 0x7FFFFF wraps in its stepped lane, and the
        clamp stops the azimuth 1 degree short of an equivalent optimum

@@ -21,15 +21,15 @@ corner, ideal clocks) and from the bench on the same commit.
 | Target | Requirement | Measured | State |
 |---|---|---|---|
 | Core clock at the slow corner, placed | 8.333 ns, WNS no worse than -0.42 ns | WNS +0.208 ns, TNS 0 | met at placement |
-| Hold at placement | repaired after the clock tree | -0.481 ns | open (no clock tree yet) |
+| Setup and hold, routed and extracted (run r01, commit f244068) | slow setup, fast hold | +0.167 ns, +0.012 ns | met in the flow; not signed off |
 | Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,344 | met |
 | First Jacobian row at the lanes | at most 60 cycles | 82 | missed |
 | Accumulation | one word per cycle | 1.0 cycles per word | met |
 | Cells | about 32,000; sign-off bound 96,000 | 144,706 | missed |
 | Outline | 1.4:1 at 53% | 3,049.92 x 2,184.84 um, 1.40:1, 53.0% | derived, not frozen |
 | Keep-out, pin edges, macro stacks | as specified | floorplan check: 64 of 64 pass | met at placement |
-| Bench against the model | bit-exact | 7 of 7 runs pass | met |
-| Mutants | 26 of 30 | see `signoff/pending` | open |
+| Bench against the model | bit-exact | 10 of 10 runs pass | met |
+| Mutants | 26 of 30 | 26 of 30 | met |
 
 ## What is closed and what is open
 
@@ -38,17 +38,25 @@ table (`doc/design_review.rst`), the bit-exact model (`model/`), the complete
 RTL with every unit and all eight macros (`rtl/`), the testbench (`tb/`) and
 unit benches (`tests/unit/`), constraints for both modes (`constraints/`), and
 the flow through scan stitching and placement (`flow/`), which meets setup at
-the slow corner.
+the slow corner. The flow goes on through clock trees, routing, fill and the
+GDS merge.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
 - The cell count is about 1.5 times the sign-off bound (`runs/001_size.rst`).
 - The first Jacobian row reaches the lanes after 82 cycles against 60
   (`doc/plan.rst`, Cycle budget).
-- The mutant score of the bench.
-- Clock trees, routing, GDS, the full sign-off run and the hand-off views are
-  not built yet. Metal5 straps over the standard cells are left out of the
-  grid for now (`doc/units/floorplan.rst`).
+- The first routed block (`runs/003_first_route.rst`) meets setup and hold
+  in the flow but has 8 router faults on the supply grid and about 238
+  spacing markers from sign-off's routing check. The full sign-off, the
+  project's own sign-off scripts (scan shift, four-state reset, per-stage
+  slack), coverage and the hand-off views are not done yet. Metal5 straps
+  over the standard cells are left out of the grid for now
+  (`doc/units/floorplan.rst`).
+- Four mutants survive the bench: a sticky bit in one FP32 multiply-add, a
+  builder flag without reset whose effect is overwritten by the next pass,
+  a leading-zero constant of the sum conversion that only sums above 2^46
+  would show, and an SRAM read enable held on, which changes no output.
 
 ## Use
 
@@ -59,7 +67,8 @@ The test command, which CI runs:
 It runs `signoff` on the bench (lock, design, bench, mutants), the flow from
 synthesis to the placed design, the floorplan check, equivalence of the
 netlists with the RTL, and the early sign-off on the placed DEF. Other
-targets: `make synth`, `make place`, `make picture`, `make figure`,
+targets: `make synth`, `make place`, `make final` (routed block and GDS),
+`make signoff` (the whole sign-off), `make picture`, `make figure`,
 `make units` (unit benches), `python3 -m model.make_cases` (regenerates
 `tests/cases/`), `tb/run.sh` (the bench outside sign-off).
 
