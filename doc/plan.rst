@@ -297,7 +297,10 @@ The solver's update decision is:
 
 A singular solve (a pivot at or below zero after flush-to-zero) multiplies the
 damping by 10, leaves ``p_cur`` equal to the accepted vector and sets the
-pixel's singular flag and the sticky ``SINGULAR`` status bit.
+pixel's singular flag and the sticky ``SINGULAR`` status bit. The damping of a
+diagonal entry is lambda times the larger of the entry and 1.0, so a zero
+column stays regular, and a singular solve needs a damping of zero or a pivot
+lost to cancellation.
 
 The iteration limit is ``ITER_LIMIT``, read as 1 when it is 0 and as 20 above
 20.
