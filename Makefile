@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route final signoff check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts route final views signoff check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -78,6 +78,23 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def
 cts: $(FLOW_BUILD)/4_cts.def
 route: $(FLOW_BUILD)/5_route.def
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+
+# HAND-OFF VIEWS
+# One session a corner for the timing models; the netlist, parasitics, GDS
+# and constraints go beside them.
+VIEWS := $(FLOW_BUILD)/views
+
+$(VIEWS)/rainier_mei_slow.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/settings.tcl constraints/func.sdc
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
+
+$(VIEWS)/rainier_mei_fast.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/settings.tcl constraints/func.sdc
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
+
+views: $(VIEWS)/rainier_mei_slow.lib $(VIEWS)/rainier_mei_fast.lib $(FLOW_BUILD)/6_final.gds
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/rainier_mei.v
+	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/rainier_mei.spef
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rainier_mei.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # CHECKS
 check: $(FLOW_BUILD)/3_place.def

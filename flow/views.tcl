@@ -1,0 +1,60 @@
+# Hand-off views of the final block: the LEF abstract and the timing model of
+# one corner per session, since with both corners loaded the fast model gets
+# the slow clock-to-output and hides hold misses at the top.
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set views_dir $flow_dir/views
+file mkdir $views_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+if {$corner eq "slow"} {
+  set corner_libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set corner_libs $fast_libs
+} else {
+  error "views: unknown corner $corner"
+}
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+read_db $flow_dir/6_final.odb
+
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# The timing model would count the clock port's driving cell into every arc,
+# so the views are written from a copy of the functional constraints without
+# set_driving_cell.
+set source [open $sdc_file]
+set lines [split [read $source] \n]
+close $source
+set view_sdc $views_dir/func_no_drivers.sdc
+set copy [open $view_sdc w]
+set dropped 0
+foreach line $lines {
+  if {[string match "set_driving_cell*" [string trim $line]]} {
+    incr dropped
+    continue
+  }
+  puts $copy $line
+}
+close $copy
+if {$dropped == 0} {
+  error "views: $sdc_file has no set_driving_cell line to drop"
+}
+
+set ::clock_tree_built 1
+tee -variable sdc_messages [list read_sdc $view_sdc]
+if {[regexp -nocase {warning|error} $sdc_messages]} {
+  error "views: $view_sdc gave warnings:\n$sdc_messages"
+}
+source $platform_dir/setRC.tcl
+read_spef $flow_dir/6_final.spef
+
+# VIEWS
+write_timing_model -library_name rainier_mei_$corner $views_dir/rainier_mei_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/rainier_mei.lef
+}

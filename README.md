@@ -68,7 +68,7 @@ It runs `signoff` on the bench (lock, design, bench, mutants), the flow from
 synthesis to the placed design, the floorplan check, equivalence of the
 netlists with the RTL, and the early sign-off on the placed DEF. Other
 targets: `make synth`, `make place`, `make final` (routed block and GDS),
-`make signoff` (the whole sign-off), `make picture`, `make figure`,
+`make views` (LEF, Liberty at the slow and fast corners, netlist, SPEF, GDS, SDC), `make signoff` (the whole sign-off), `make picture`, `make figure`,
 `make units` (unit benches), `python3 -m model.make_cases` (regenerates
 `tests/cases/`), `tb/run.sh` (the bench outside sign-off).
 
