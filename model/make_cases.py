@@ -728,7 +728,8 @@ def ranges(setup):
 
 def stall(setup):
     case = Case("stall", setup.scene(), 3000)
-    start(case, setup, setup.registers(8, 4, 1, 0x10, 0x11, auto_run=False, iter_limit=4))
+    registers = setup.registers(8, 4, 1, 0x10, 0x11, auto_run=False, iter_limit=4)
+    start(case, setup, registers)
 
     # RUN during a demodulation is refused and starts nothing
     for k in range(4):
@@ -769,6 +770,49 @@ def stall(setup):
     assert any(result["singular"] for result in results)
     case.expect()
     case.read(A_STATUS, ST_SINGULAR | ST_INV_BUSY | ST_REFUSED)
+
+    # One-word frames of one state in a row meet their own sums in the bank pipeline, one, two
+    # and three cycles apart. The last three wavelengths sum to 0xFFFF * 2**14 per Stokes value,
+    # which rounds up to 0x8000 under a shift of 15 and saturates.
+    case.wait_status(ST_INV_BUSY | ST_ACC_BUSY, 0)
+    case.write(A_WINDOW, window_word(4, 1, 4))
+    case.write(A_DEMOD_SHIFT, 15)
+    for r in range(4):
+        for c in range(2):
+            low = 0x4000 if r == 2 * c else 0
+            high = 0x4000 if r == 2 * c + 1 else 0
+            case.write(A_DEMOD_M + 2 * r + c, high << 16 | low)
+    case.shift(0, 0)
+    for wave in range(3):
+        for k in range(4):
+            case.frame(wave, wave, extra=wave)
+    for wave in range(3, 6):
+        for state in range(4):
+            case.frame(wave, state, uniform=0xFFFF)
+    case.wait_status(ST_TILE_READY | ST_ACC_BUSY, ST_TILE_READY)
+
+    # The second result waits in the sequencer while the first is held on the port.
+    case.configure([(addr, data) for addr, data in registers if addr in (A_DAMP_START, A_P_INIT, A_P_MIN, A_P_MAX)])
+    case.write(A_ITER_LIMIT, 2)
+    case.write(A_PIX_RANGE, 0x0100)
+    case.ready(0)
+    case.write(A_CMD, CMD_RUN, model=False)
+    case.invert()
+    case.wait(6000)
+    case.ready(1)
+    case.expect()
+
+    # Damping at the ends of the FP32 range: times ten overflows and the pivot's reciprocal
+    # flushes to zero, or an accepted step divides it below the smallest normal.
+    for damping, limit, pixels in ((0x7F7FFFFF, 3, 0x0202), (0x00800000, 6, 0x0300)):
+        case.wait_status(ST_INV_BUSY, 0)
+        case.write(A_DAMP_START, damping)
+        case.write(A_ITER_LIMIT, limit)
+        case.write(A_PIX_RANGE, pixels)
+        case.write(A_CMD, CMD_RUN, model=False)
+        case.invert()
+        case.expect()
+    case.read(A_PIX_DONE)
     return case
 
 
