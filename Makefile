@@ -112,7 +112,7 @@ picture: $(FLOW_BUILD)/3_place.def
 
 # FUNCTION
 bench:
-	signoff run signoff/rainier_mei.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/rainier_mei.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 units:
 	for unit in synth solver nmb accum control; do bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -n 20 build/unit_$$unit.log; exit 1; }; done
