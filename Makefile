@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route final views signoff check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts route final views signoff own_checks scan_shift x_reset stage_slack check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -124,9 +124,26 @@ figure: picture
 
 ci: bench check eq early
 
-# The whole sign-off, about an hour and 35 GB
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not judge: a flush through every scan chain,
+# known control outputs after reset, and the worst slack of each stage.
+scan_shift: $(FLOW_BUILD)/6_final.def
+	tests/own/scan_shift/run.sh > $(LOGS)/scan_shift.log 2>&1 || { tail -n 30 $(LOGS)/scan_shift.log; exit 1; }
+
+x_reset: $(FLOW_BUILD)/6_final.def
+	tests/own/x_reset/run.sh > $(LOGS)/x_reset.log 2>&1 || { tail -n 30 $(LOGS)/x_reset.log; exit 1; }
+
+$(REPORTS)/stage_slack.txt: $(FLOW_BUILD)/6_final.def flow/stage_slack.tcl flow/settings.tcl constraints/func.sdc
+	openroad -no_init -no_splash -exit flow/stage_slack.tcl > $(LOGS)/stage_slack.log 2>&1 || { tail -n 30 $(LOGS)/stage_slack.log; exit 1; }
+
+stage_slack: $(REPORTS)/stage_slack.txt
+
+own_checks: scan_shift x_reset stage_slack
+
+# The whole sign-off, about an hour and 35 GB, then the own checks
 signoff: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/rainier_mei.toml --out build/signoff/full
+	$(MAKE) own_checks
 
 versions:
 	@$(TOOL_VERSIONS)
