@@ -118,9 +118,9 @@ units:
 	for unit in synth solver nmb accum control; do bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -n 20 build/unit_$$unit.log; exit 1; }; done
 	bash tests/own/run.sh > build/own.log 2>&1 || { tail -n 20 build/own.log; exit 1; }
 
-# The README's picture, a reduced copy of the placed block's
-figure: picture
-	convert $(FLOW_BUILD)/3_place.png -resize 560x -colors 32 PNG8:doc/figures/placed.png
+# The README's picture, a reduced copy of the routed block's
+figure: $(FLOW_BUILD)/6_final.png
+	convert $(FLOW_BUILD)/6_final.png -resize 560x -colors 32 PNG8:doc/figures/routed.png
 
 ci: bench check eq early
 

@@ -7,9 +7,9 @@ wavelengths, and fits a Milne-Eddington atmosphere to every pixel by
 Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 `rainier_mei`, with eight SRAM macros, at 120 MHz at the slow corner.
 
-![Placed block](doc/figures/placed.png)
+![Routed block](doc/figures/routed.png)
 
-The picture is the placed block of run p06 (commit 3b422d5), drawn by
+The picture is the routed block of run r01 (commit f244068), drawn by
 `make figure`: accumulator banks at the west corners, Stokes banks and the
 Voigt table at the east corners, the keep-out at the north-east corner.
 
