@@ -82,8 +82,19 @@ if {$scan_free} {
 # delays only place the ports in their domains.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge 0.0 [get_ports rst_reg_n]
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+set reset_ports [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from $reset_ports
+if {$scan_free} {
+  # With scan_mode free, each port also reaches every flop of its domain
+  # through the bypass mux of its synchronizer. Only shift mode uses that
+  # path, so it takes the shift bound of 20 ns, and only the wire to the
+  # synchronizer flops keeps the functional bound.
+  set synchronizer_resets [get_pins {u_rst_core_sync.stage*/RESET_B u_rst_reg_sync.stage*/RESET_B}]
+  set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
+  set_max_delay 4.0 -ignore_clock_latency -from $reset_ports -to $synchronizer_resets
+} else {
+  set_max_delay 4.0 -ignore_clock_latency -from $reset_ports
+}
 
 # CLOCK CROSSINGS
 # The register front end passes request and acknowledge through two-flop

@@ -6,11 +6,8 @@ check_constraints
 set_routing_layers -signal $signal_layers
 
 # CLOCK TREES
-# Liberty's fanout limit of 8 holds for clock nets too, so no cluster may
-# exceed it. The SRAM clock pins are sinks of the clk_core tree like the
-# flops, and skew is bounded so that no skew is spent on data paths.
-set clock_cluster_size 8
-set clock_max_skew 0.25          ;# 3% of the core period, the port limit with macros
+# The SRAM clock pins are sinks of the clk_core tree like the flops, and skew
+# is bounded so that no skew is spent on data paths.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \

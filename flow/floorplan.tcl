@@ -245,9 +245,13 @@ set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges east]] -re
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges south]] -region bottom:$south_low-$south_high
 set centre_pins [ports_matching [dict get $pin_edges south_centre]]
 set centre_step 10.08
+set centre_pin_size {0.3 1.0}
+# place_pin takes the centre of the shape, so it sits half a length above the
+# edge to keep the whole pin inside the die.
+set centre_pin_y [expr {[lindex $centre_pin_size 1] / 2.0}]
 set x [expr {$south_centre - $centre_step * ([llength $centre_pins] - 1) / 2.0}]
 foreach pin $centre_pins {
-  place_pin -pin_name $pin -layer $vertical_pin_layer -location [list [snap $x $track_pitch_x] 0] -pin_size {0.3 1.0}
+  place_pin -pin_name $pin -layer $vertical_pin_layer -location [list [snap $x $track_pitch_x] $centre_pin_y] -pin_size $centre_pin_size
   set x [expr {$x + $centre_step}]
 }
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -corner_avoidance $pin_corner_clearance

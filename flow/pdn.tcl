@@ -39,6 +39,32 @@ set die [$block getDieArea]
 set keepout_left [expr {[$die xMax] - round($keepout_size * $dbu)}]
 set keepout_bottom [expr {[$die yMax] - round($keepout_size * $dbu)}]
 set clearance [expr {round(($top_strap_width / 2 + 2.0) * $dbu)}]
+set strap_right [expr {$keepout_left - $clearance}]
+
+# Box {x0 y0 x1 y1} cut back to where the straps end, or empty if nothing is
+# left. Upright straps end at the edge of the keep-out, so that they still
+# cover the via stacks on the rail just below it.
+proc trim_at_keepout {x0 y0 x1 y1} {
+  if {$x1 <= $::keepout_left || $y1 <= $::keepout_bottom} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  if {$x1 - $x0 > $y1 - $y0} {
+    set x1 [expr {min($x1, $::strap_right)}]
+  } else {
+    set y1 [expr {min($y1, $::keepout_bottom)}]
+  }
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Vias beyond the cut ends of the straps go too, or their pads would stay
+# behind as stubs below the minimum width.
+proc beyond_strap_ends {x1 y1} {
+  expr {$y1 > $::keepout_bottom && $x1 > $::strap_right}
+}
+
 set trimmed 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -46,31 +72,63 @@ foreach net [$block getNets] {
   }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box xMax] <= $keepout_left || [$box yMax] <= $keepout_bottom} {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        if {[beyond_strap_ends [$box xMax] [$box yMax]]} {
+          odb::dbSBox_destroy $box
+          incr trimmed
+        }
+        continue
+      }
+      set kept [trim_at_keepout {*}$corners]
+      if {$kept eq $corners} {
         continue
       }
       set layer [$box getTechLayer]
       set shape [$box getWireShapeType]
-      set direction [$box getDir]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      set is_via [expr {[$box isVia]}]
       odb::dbSBox_destroy $box
       incr trimmed
-      if {$is_via} {
-        continue
-      }
-      if {$x1 - $x0 > $y1 - $y0} {
-        set x1 [expr {$keepout_left - $clearance}]
-      } else {
-        set y1 [expr {$keepout_bottom - $clearance}]
-      }
-      if {$x1 > $x0 && $y1 > $y0} {
-        odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 $shape
+      if {[llength $kept]} {
+        odb::dbSBox_create $wire $layer {*}$kept $shape
       }
     }
   }
 }
 puts "power grid: $trimmed shapes trimmed at the keep-out"
+
+# The TopMetal1 pins end where their straps end, or the router finds ports
+# with no metal under them.
+set trimmed_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    set changed 0
+    foreach box [$bpin getBoxes] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set kept [trim_at_keepout {*}$corners]
+      if {$kept ne $corners} {
+        set changed 1
+      }
+      if {[llength $kept]} {
+        lappend boxes [list [$box getTechLayer] {*}$kept]
+      }
+    }
+    if {!$changed} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    incr trimmed_pins
+    if {[llength $boxes]} {
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus $status
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+    }
+  }
+}
+puts "power grid: $trimmed_pins supply pins trimmed at the keep-out"
 
 # SUPPLY CHECKS
 # Every supply pin of every cell and macro must sit on VDD or VSS.

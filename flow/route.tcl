@@ -7,32 +7,10 @@ check_constraints
 constrain_after_tree
 set_routing_layers -signal $signal_layers
 
-# PORTS
-# A port placed with its centre on the south die edge reaches half its length
-# outside the die, so it is placed again with its whole shape inside.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_bottom [[$block getDieArea] yMin]
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    if {[$box yMin] >= $die_bottom} {
-      continue
-    }
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set width [expr {[$box dx] / double($dbu)}]
-    set length [expr {[$box dy] / double($dbu)}]
-    place_pin -pin_name [$bterm getName] -layer $vertical_pin_layer \
-      -location [list $x [expr {$length / 2.0}]] -pin_size [list $width $length]
-  }
-}
-
 # GLOBAL ROUTE
-# Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
-# to keep detailed routing short.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route

@@ -79,3 +79,17 @@ set place_density 0.62
 set read_register_levels 2      ;# cells between a macro output and its read register
 set setup_margin 0.0
 set hold_margin 0.05
+
+# CLOCK TREES
+set clock_cluster_size 8        ;# the Liberty fanout limit holds for clock nets
+set clock_max_skew 0.25         ;# 3% of the core period, the port limit with macros
+set sram_hold_margin 0.1        ;# extra hold uncertainty at the SRAM clock pins
+
+# GLOBAL ROUTING
+# Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
+# to keep detailed routing short.
+set route_layer_adjustments {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4-Metal5 0.15
+}

@@ -2,17 +2,11 @@
 
 # Timing changes on top of the constraints, for repair in the flow only.
 proc constrain_after_tree {} {
-  # The flow leaves scan_mode free, and the constraints then bound the reset
-  # bypass from the port to every flop at 4 ns, counted from the mean clock
-  # arrival. Only shift uses the bypass, with a bound of 20 ns, so the flow
-  # holds scan_mode at 0 and times the reset through its synchronizers.
-  set_case_analysis 0 [get_ports scan_mode]
-
   # An SRAM needed more hold margin at sign-off than its model shows, so its
   # clock pins get a larger hold uncertainty for the repairs.
   set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
   set clock_pins [get_pins -of_objects $srams -filter "direction == input && name =~ ?_CLK"]
-  set_clock_uncertainty -hold 0.1 $clock_pins
+  set_clock_uncertainty -hold $::sram_hold_margin $clock_pins
 }
 
 # Timing, area and limit reports of a stage, at both corners.

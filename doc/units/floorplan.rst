@@ -103,8 +103,10 @@ Keep-out
 
 The 180 x 180 um square at the north-east corner of the die has a hard
 placement blockage and routing blockages on Metal1 to Metal5. Rows that reach
-it end at its west side, and every power strap ends at least 2 um short of it. No pin
-lies on its edges.
+it end at its west side. The upright TopMetal1 straps end at its edge, so
+that they still cover the via stacks on the rail just below it, and the
+supply pins on them are cut back to where the straps end. No pin lies on its
+edges.
 
 Pins
 ~~~~
@@ -181,8 +183,10 @@ Timing modes in the flow
 The sign-off modes hold ``scan_en`` and ``scan_mode`` by case analysis
 (``constraints/func.sdc`` at 0, ``constraints/shift.sdc`` at 1). The layout
 flow reads ``constraints/func.sdc`` with both ports free and timed at the core
-rate, so that the shift paths between neighbouring flops and the reset bypass
-get repaired together with the functional paths.
+rate, so that the shift paths between neighbouring flops get repaired
+together with the functional paths. In that reading the reset bypass, which
+only shift mode uses, takes the shift bound of 20 ns, and only the wire from
+each reset port to its synchronizer keeps the functional bound of 4 ns.
 
 Checks
 ~~~~~~
