@@ -65,3 +65,32 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# CROSSINGS
+# The register front end is the only place where clk_reg and clk_core meet.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regport.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_addr", "u_regport.hold_we", "u_regport.hold_wdata"]
+reason = "address, write flag and data held by the front end until it sees the acknowledge low; the core loads them only on an accept that follows from its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.rdata_hold"]
+reason = "read data held by the core until it sees the request low; the front end loads reg_rdata only when its acknowledge synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset port, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "register-port reset port, asserted asynchronously and released through its own two-flop synchronizer"
