@@ -5,4 +5,5 @@ p03,4fce769,placement,154514,3086 x 2215,-0.424,-6.33,-0.48,,,,only Stokes read 
 p04,b6426b8,placement,,3050 x 2185,-0.748,-14.643,-0.446,,,,area cuts in; read registers pushed off their pins by legalization
 p05,53e5040,placement,,3050 x 2185,0.208,0.000,-0.489,,,,read registers FIRM at their pins (LANES = 2)
 p06,3b422d5,placement,144706,3050 x 2185,0.208,0.000,-0.481,,,3545631,LANES = 1; floorplan check passes all 64 items
-r01,f244068,routed and filled,,3050 x 2185,0.167,0.000,0.012,1614,8,3630801,first routed block: clock trees, global and detailed route, fill, GDS; hold is the fast corner's; overflow is tracks over the reduced capacities after global routing; drc is the router's own count; the sign-off routing check found about 238 more markers before it was stopped
+r01,f244068,routed and filled,,3050 x 2185,0.167,0.000,0.012,1614,8,3630801,"first routed block: clock trees, global and detailed route, fill, GDS; hold is the fast corner's; overflow is tracks over the reduced capacities after global routing; drc is the router's own count; the sign-off routing check found about 238 more markers before it was stopped"
+r02,93a8e24,routed and filled,,3050 x 2185,0.714,0.000,0.009,,0,,"reset bypass bound in the flow's reading, grid cut back at the keep-out; placed WNS 0.251; router faults 0; a sign-off-style routing check on x < 700 um found 21 markers against 36 before"

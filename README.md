@@ -21,7 +21,7 @@ corner, ideal clocks) and from the bench on the same commit.
 | Target | Requirement | Measured | State |
 |---|---|---|---|
 | Core clock at the slow corner, placed | 8.333 ns, WNS no worse than -0.42 ns | WNS +0.208 ns, TNS 0 | met at placement |
-| Setup and hold, routed and extracted (run r01, commit f244068) | slow setup, fast hold | +0.167 ns, +0.012 ns | met in the flow; not signed off |
+| Setup and hold, routed and extracted in the flow (run r02, commit 93a8e24) | slow setup, fast hold | +0.714 ns, +0.009 ns | met in the flow; sign-off on run r01 read -0.156 ns and -0.012 ns |
 | Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,344 | met |
 | First Jacobian row at the lanes | at most 60 cycles | 82 | missed |
 | Accumulation | one word per cycle | 1.0 cycles per word | met |
