@@ -47,11 +47,14 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
 - The cell count is about 1.5 times the sign-off bound (`runs/001_size.rst`).
 - The first Jacobian row reaches the lanes after 82 cycles against 60
   (`doc/plan.rst`, Cycle budget).
-- The first routed block (`runs/003_first_route.rst`) meets setup and hold
-  in the flow but has 8 router faults on the supply grid and about 238
-  spacing markers from sign-off's routing check. The full sign-off, the
-  project's own sign-off scripts (scan shift, four-state reset, per-stage
-  slack) and the checked hand-off views are not done yet. Metal5 straps
+- The block routes (`runs/003_first_route.rst`), and after the flow fixes of
+  run r02 the router reports no fault. The first whole sign-off run, on run
+  r01 (`runs/005_first_signoff.rst`), passed every check but size,
+  electrical (no buffers on the ports) and slack (-0.156 ns setup at maximum
+  RC, -0.012 ns hold on a scan input at the fast corner); its crossings now
+  pass with their entries, and its DRC deck had not finished. The block is
+  not signed off. The outline is derived but not frozen, and the hand-off
+  views (`make views`) are not yet checked against the layout. Metal5 straps
   over the standard cells are left out of the grid for now
   (`doc/units/floorplan.rst`).
 - Four mutants survive the bench: a sticky bit in one FP32 multiply-add, a
