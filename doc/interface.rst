@@ -31,7 +31,9 @@ path runs from an input to an output.
      - 1
      - async
      - south
-     - core reset, active low
+     - core reset, active low, sampled by ``clk_core``: at least two cycles
+       low with the clock running; ``pix_ready`` and ``res_valid`` are
+       undefined at power-up until three edges have sampled it low
    * - ``pix_valid``
      - in
      - 1
@@ -182,10 +184,10 @@ A word is transferred in every cycle where ``pix_valid`` and ``pix_ready`` are
 high, so the stream runs at one word per cycle while ``pix_ready`` stays high.
 Words enter a two-word input buffer, and the accumulator takes the word at the
 head of the buffer one cycle after its transfer while the stream flows. The
-accumulator holds the head word, and ``pix_ready`` falls, during the bank clear
-after a core reset, while a complete wavelength waits for or undergoes its
-demodulation, and, with ``SHIFT_WAIT`` set, at a ``pix_sof`` word until a shift is
-pending. Because ``pix_ready`` is registered, the held word and at most one more
+accumulator holds the head word, and ``pix_ready`` falls, while ``STREAM_EN`` is
+clear, during the bank clear after a core reset, while a complete wavelength
+waits for or undergoes its demodulation, and, with ``SHIFT_WAIT`` set, at a
+``pix_sof`` word until a shift is pending. Because ``pix_ready`` is registered, the held word and at most one more
 are transferred before ``pix_ready`` is low, and none is lost.
 
 A complete wavelength is demodulated once the inverter is idle and the Stokes
@@ -256,7 +258,8 @@ triplicated, voted and cleared by a core reset.
    * - 0x01
      - ``CTRL``
      - RW cfg
-     - [0] ``AUTO_RUN``, [1] ``SHIFT_WAIT``
+     - [0] ``AUTO_RUN``, [1] ``SHIFT_WAIT``, [2] ``STREAM_EN`` (the stream
+       is held while clear)
      - never
    * - 0x02
      - ``CMD``
@@ -360,7 +363,7 @@ triplicated, voted and cleared by a core reset.
      - WO
      - high half; writes {``TABLE_HI``, ``TABLE_LO``} into entry ``TABLE_PTR``
        and increments the pointer (modulo 512); reads 0
-     - ``INV_BUSY``
+     - ``INV_BUSY``, or ``TABLE_PTR`` not written since the core reset
    * - 0x21-0x28
      - ``P_INIT``
      - RW cfg
@@ -420,8 +423,12 @@ Requests that meet
    * - Register request during a core reset
      - carried out after the reset's release, against the reset values
    * - Core reset during an access
-     - an access that the core had carried out stays done; otherwise it is
-       carried out after the release; the acknowledge reaches the host once
+     - an access that the core accepted before the third edge of the reset is
+       carried out and acknowledged, but the reset then returns configuration,
+       shift and table pointer to their reset values (a table entry stays
+       written); a later one is carried out after the release; the
+       acknowledge reaches the host once. ``STREAM_EN`` reading 0 shows the
+       host that a core reset took place
    * - Register-port reset during an access
      - ``reg_ack`` stays low; the core completes the handshake alone; the access
        may or may not have taken effect
@@ -430,7 +437,23 @@ Requests that meet
    * - ``pix_valid`` with ``pix_ready`` low
      - the word is not taken; the controller holds it
    * - Core reset during the pixel stream
-     - the partial tile is lost; the banks are cleared after the release
+     - ``pix_ready`` is low from the third ``clk_core`` edge that samples
+       ``rst_core_n`` low; the partial tile is lost; the banks are cleared
+       after the release, and ``pix_ready`` stays low until ``STREAM_EN`` is
+       set; words up to the next ``pix_sof`` are then taken and dropped, and
+       frames are counted from that ``pix_sof``, so the controller must restart
+       at the first frame of a tile
+   * - Core reset while a result is presented
+     - ``res_valid`` is low from the third ``clk_core`` edge that samples
+       ``rst_core_n`` low, and the result is lost
+   * - Core reset during a table read or write
+     - the table keeps every entry; a table write acknowledged before the
+       reset is in the table
+   * - ``TABLE_HI`` after a core reset, before ``TABLE_PTR`` is written
+     - refused, so a table write that waited out the reset changes no entry
+   * - ``STREAM_EN`` cleared during the stream
+     - ``pix_ready`` falls and the accumulator holds the head word until
+       ``STREAM_EN`` is set again
    * - ``RUN`` without a complete tile
      - the inversion runs on whatever the Stokes banks hold
    * - Write to ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` during the bank clear

@@ -59,16 +59,54 @@ Clocks, resets and modes
      - 40 ns (25 MHz)
      - register front end, asynchronous to ``clk_core``
 
-Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer (``mei_reset_sync``) in their own domain.
+Both resets are active low and pass through a synchronizer
+(``mei_reset_sync``) in their own domain. The register front-end reset is
+asserted asynchronously and released through two flops. The core reset enters
+and leaves through five flops, assertion included, so that the core changes
+state only on clock edges. ``rst_core_n`` is therefore sampled, and must be
+held low for at least two ``clk_core`` cycles with the clock running. Until
+three ``clk_core`` edges have sampled it low after power-up, ``pix_ready`` and
+``res_valid`` are undefined, and the neighbours ignore them.
+
+The core reset takes effect in steps, counted in ``clk_core`` edges with the
+first edge that samples ``rst_core_n`` low as edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - 3
+     - no register access is accepted at this edge or later, and ``pix_ready``
+       and ``res_valid`` are low from this edge
+   * - 4
+     - every SRAM enable is held low from this edge
+   * - 5
+     - the asynchronous reset of every other core flop is asserted
+
+Every step holds until the reset is released, however few edges sampled it
+low. Up to edge 5 the core runs on, so an access accepted at edge 2 writes its
+table entry at edge 4, and no SRAM address, data or enable changes while its
+macro is enabled. The release comes through the same five flops, and the steps
+end with it.
 
 A core reset alone clears the datapath, the sequencer and the configuration
 registers, holds ``pix_ready`` and ``res_valid`` low, and leaves the SRAM
 contents as they were. After its release the accumulator writes zero into all
 256 entries of the four accumulator banks, which takes 256 cycles with
-``pix_ready`` low. The core starts no register access while in reset, so a
-request that arrives during the reset is carried out and acknowledged after the
-release, against the reset configuration.
+``pix_ready`` low. ``pix_ready`` then stays low until the host sets
+``STREAM_EN``, so that the stream waits until the block is configured, and the
+accumulator drops every word up to the next ``pix_sof``. It counts the frames
+of a wavelength from that ``pix_sof``, so the host restarts the frame-memory
+controller at the first frame of a tile before it sets ``STREAM_EN``. A core
+reset returns the configuration, the shift and the table pointer to their
+reset values, including those written by accesses completed just before it.
+``TABLE_HI`` is refused after a core reset until ``TABLE_PTR`` has been
+written, so that a table write that waited out the reset cannot land on
+entry 0. The core starts no
+register access while in reset, so a request that arrives during the reset is
+carried out and acknowledged after the release, against the reset
+configuration.
 
 A register front-end reset alone drops the request level without an
 acknowledge. The core finishes the four-phase handshake on its own. After the
@@ -101,9 +139,11 @@ SRAM wrappers
 
 ``mei_sram_1p512x64`` and ``mei_sram_2p256x32`` tie the delay pins to 1, the
 BIST pins and bit masks to their inactive values, and hold every memory enable
-low while ``scan_en`` is 1. Read data goes into a register inside the wrapper,
-so data requested in cycle *t* is on the wrapper's read-data output during cycle
-*t+2*. The register loads only in the cycle after a read.
+low while ``idle`` is 1, which the top level drives from ``scan_en`` and from
+the core reset's fourth step. Read data goes into a register inside the
+wrapper, so data requested in cycle *t* is on the wrapper's read-data output
+during cycle *t+2*. The macro holds its output between reads, so the register
+loads every cycle.
 
 .. list-table:: ``mei_sram_1p512x64``
    :header-rows: 1
@@ -111,9 +151,9 @@ so data requested in cycle *t* is on the wrapper's read-data output during cycle
    * - Port
      - Dir
      - Meaning
-   * - ``clk``, ``scan_en``
+   * - ``clk``, ``idle``
      - in
-     - clock, scan enable
+     - clock, no access (shift mode or a core reset on its way)
    * - ``men``, ``wen``, ``ren``
      - in
      - memory, write and read enable (active high)
@@ -124,7 +164,7 @@ so data requested in cycle *t* is on the wrapper's read-data output during cycle
      - out
      - registered read data
 
-``mei_sram_2p256x32`` has ``clk``, ``scan_en``, a read port ``rd_en``,
+``mei_sram_2p256x32`` has ``clk``, ``idle``, a read port ``rd_en``,
 ``rd_addr[7:0]``, ``rd_data[31:0]`` on macro port A and a write port ``wr_en``,
 ``wr_addr[7:0]``, ``wr_data[31:0]`` on macro port B. A read and a write of the
 same address in the same cycle are not allowed, and the accumulator never

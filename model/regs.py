@@ -87,6 +87,7 @@ CMD_CLEAR_FRAMES = 4
 FIELDS = [
     ("auto_run", None, A_CTRL, 0, 1, False),
     ("shift_wait", None, A_CTRL, 1, 1, False),
+    ("stream_en", None, A_CTRL, 2, 1, False),
     ("win_width", None, A_WINDOW, 0, 6, False),
     ("win_height", None, A_WINDOW, 8, 6, False),
     ("frames_per_wave", None, A_WINDOW, 16, 8, False),
@@ -114,7 +115,7 @@ FIELDS += [(name, k, base + k, 0, 24, True)
 
 # Width of every cfg_t field in declaration order, for the packed record.
 RECORD = [
-    ("auto_run", 1), ("shift_wait", 1), ("win_width", 6), ("win_height", 6), ("frames_per_wave", 8),
+    ("auto_run", 1), ("shift_wait", 1), ("stream_en", 1), ("win_width", 6), ("win_height", 6), ("frames_per_wave", 8),
     ("demod_shift", 6), ("demod_m", 16 * 16), ("wave_x", 24 * NWAVE), ("line_kb", 24), ("line_kv", 24),
     ("weight", 16 * 4), ("iter_limit", 5), ("damp_start", 32), ("stop_thresh", 16), ("pix_first", 8),
     ("pix_last", 8), ("p_init", 24 * NPAR), ("p_min", 24 * NPAR), ("p_max", 24 * NPAR),
@@ -142,9 +143,11 @@ def guarded_by_accumulator(addr):
     return A_WINDOW <= addr <= A_DEMOD_M + 7
 
 
-def refused(addr, data, inv_busy, acc_busy, demod_busy=False, clearing=False):
+def refused(addr, data, inv_busy, acc_busy, demod_busy=False, clearing=False, table_armed=True):
     """True when a write is acknowledged without effect and sets REFUSED."""
     if guarded_by_inverter(addr) and inv_busy:
+        return True
+    if addr == A_TABLE_HI and not table_armed:
         return True
     if guarded_by_accumulator(addr) and acc_busy and not clearing:
         return True
@@ -212,6 +215,7 @@ class Registers:
     def reset(self):
         self.values = {addr: 0 for addr in config_registers()}
         self.table_ptr = 0
+        self.table_armed = False
         self.table_lo = 0
         self.refused_flag = False
 
@@ -223,7 +227,7 @@ class Registers:
         data &= 0xFFFFFFFF
         effects = {"refused": False, "run": False, "clear_flags": False, "clear_frames": False,
                    "shift": None, "table": None}
-        is_refused = refused(addr, data, inv_busy, acc_busy)
+        is_refused = refused(addr, data, inv_busy, acc_busy, table_armed=self.table_armed)
         if addr == A_CMD:
             effects["run"] = bool(data & CMD_RUN) and not is_refused
             effects["clear_flags"] = bool(data & CMD_CLEAR_FLAGS)
@@ -238,6 +242,7 @@ class Registers:
             effects["shift"] = (to_signed(data & 0xFF, 8), to_signed((data >> 8) & 0xFF, 8))
         elif addr == A_TABLE_PTR:
             self.table_ptr = data & 0x1FF
+            self.table_armed = True
         elif addr == A_TABLE_LO:
             self.table_lo = data
         elif addr == A_TABLE_HI:

@@ -2,6 +2,7 @@
 module mei_accum (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,               // core reset on its way
   input  logic scan_en,
   input  mei_pkg::cfg_t cfg,
   input  logic pix_valid,
@@ -85,7 +86,7 @@ module mei_accum (
   assign take = pix_valid & pix_ready;
   assign head = in_word[0];
   assign hold_sof = head.sof & cfg.shift_wait & ~shift_pending;
-  assign consume = (in_count != 2'd0) & ~clearing & ~complete & ~hold_sof;
+  assign consume = (in_count != 2'd0) & ~clearing & ~complete & ~hold_sof & cfg.stream_en;
   assign in_count_next = in_count + {1'b0, take} - {1'b0, consume};
 
   // A frame starts at its pix_sof word, which also takes a pending shift.
@@ -126,7 +127,9 @@ module mei_accum (
       dm_bank_2 <= '0;
     end else begin
       in_count <= in_count_next;
-      pix_ready <= (in_count_next != 2'd2) & ~(clearing & clear_count != 8'hFF);
+      // The stream waits for STREAM_EN after a core reset, so that no word
+      // is taken before the host has configured the window and the matrix.
+      pix_ready <= (in_count_next != 2'd2) & ~(clearing & clear_count != 8'hFF) & cfg.stream_en & rst_early_n;
 
       // bank clear after reset
       if (clearing) begin

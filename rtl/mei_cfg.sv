@@ -52,6 +52,7 @@ module mei_cfg #(
   logic cfg_write;
   logic refused_flag;
   logic [8:0] table_ptr;
+  logic table_armed;                      // TABLE_PTR written since the core reset
   logic [31:0] table_lo;
   logic [31:0] status;
 
@@ -64,7 +65,9 @@ module mei_cfg #(
   assign inv_group = (access_addr >= A_WAVE_X) & (access_addr <= A_P_MAX + 8'd7);
   assign acc_group = (access_addr >= A_WINDOW) & (access_addr <= A_DEMOD_M + 8'd7);
   // The bank clear after a core reset reads no configuration, so it refuses nothing.
-  assign refuse_reg = (inv_group & inv_busy) | (acc_group & acc_busy & ~clearing);
+  // A TABLE_HI write that waited out a core reset would land on entry 0, so
+  // table entries are refused until the pointer has been written again.
+  assign refuse_reg = (inv_group & inv_busy) | (acc_group & acc_busy & ~clearing) | ((access_addr == A_TABLE_HI) & ~table_armed);
   // A run must not read the Stokes banks while a demodulation writes them.
   assign refuse_run = (access_addr == A_CMD) & access_wdata[0] & (inv_busy | demod_busy);
   assign refused = access_we & (refuse_reg | refuse_run);
@@ -75,6 +78,7 @@ module mei_cfg #(
     if (access_addr == A_CTRL) begin
       written.auto_run = access_wdata[0];
       written.shift_wait = access_wdata[1];
+      written.stream_en = access_wdata[2];
     end
     if (access_addr == A_WINDOW) begin
       written.win_width = access_wdata[5:0];
@@ -207,6 +211,14 @@ module mei_cfg #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_armed <= 1'b0;
+    end else if (write & ~refused & (access_addr == A_TABLE_PTR)) begin
+      table_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       table_lo <= '0;
     end else if (write & ~refused & (access_addr == A_TABLE_LO)) begin
       table_lo <= access_wdata;
@@ -230,7 +242,7 @@ module mei_cfg #(
     access_rdata = '0;
     case (access_addr)
       A_ID: access_rdata = {ID_MAGIC, ID_VERSION, 8'(LANES)};
-      A_CTRL: access_rdata = {30'd0, voted.shift_wait, voted.auto_run};
+      A_CTRL: access_rdata = {29'd0, voted.stream_en, voted.shift_wait, voted.auto_run};
       A_STATUS: access_rdata = status;
       A_SHIFT: access_rdata = shift_rdata;
       A_FRAMES: access_rdata = frames_taken;

@@ -71,6 +71,7 @@ package mei_pkg;
   typedef struct packed {
     logic auto_run;                         // CTRL[0]
     logic shift_wait;                       // CTRL[1]
+    logic stream_en;                        // CTRL[2]
     logic [5:0] win_width;                  // WINDOW[5:0]
     logic [5:0] win_height;                 // WINDOW[13:8]
     logic [7:0] frames_per_wave;            // WINDOW[23:16]

@@ -11,6 +11,7 @@ module mei_regport (
 
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,               // core reset on its way: no new access
   output logic access,                    // one access, voted from the three accept flops
   output logic access_we,
   output logic [7:0] access_addr,
@@ -125,7 +126,7 @@ module mei_regport (
   end
 
   // ACCEPT
-  assign core_accept = req_sync & req_prev & ~ack_level & ~access;
+  assign core_accept = req_sync & req_prev & ~ack_level & ~access & rst_early_n;
 
   // Three separately kept accept flops, one for each configuration copy.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module mei_result (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,               // core reset on its way
   input  logic scan_en,
 
   input  logic load_valid,
@@ -32,7 +33,7 @@ module mei_result (
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= load | (res_valid & ~res_ready);
+      res_valid <= (load | (res_valid & ~res_ready)) & rst_early_n;
     end
   end
 

@@ -1,7 +1,7 @@
 // Single-port 512x64 SRAM with a registered read-data output.
 module mei_sram_1p512x64 (
   input  logic clk,
-  input  logic scan_en,
+  input  logic idle,                      // no access: shift mode or a core reset on its way
   input  logic men,
   input  logic wen,
   input  logic ren,
@@ -13,7 +13,7 @@ module mei_sram_1p512x64 (
   logic [63:0] macro_dout;
   logic men_gated;
 
-  assign men_gated = men & ~scan_en;
+  assign men_gated = men & ~idle;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),

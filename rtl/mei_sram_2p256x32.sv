@@ -1,7 +1,7 @@
 // Two-port 256x32 SRAM: reads on port A, writes on port B.
 module mei_sram_2p256x32 (
   input  logic clk,
-  input  logic scan_en,
+  input  logic idle,                      // no access: shift mode or a core reset on its way
   input  logic rd_en,
   input  logic [7:0] rd_addr,
   output logic [31:0] rd_data,
@@ -15,8 +15,8 @@ module mei_sram_2p256x32 (
   logic rd_men;
   logic wr_men;
 
-  assign rd_men = rd_en & ~scan_en;
-  assign wr_men = wr_en & ~scan_en;
+  assign rd_men = rd_en & ~idle;
+  assign wr_men = wr_en & ~idle;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),

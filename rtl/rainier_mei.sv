@@ -34,6 +34,9 @@ module rainier_mei #(
 
   // RESETS
   logic rst_n;
+  logic [5:2] core_levels_n;
+  logic rst_early_n;                      // core reset on its way: ports stop
+  logic mem_idle;                         // macros held without access
   logic rst_reg_sync_n;
 
   // CONFIGURATION AND REGISTER ACCESS
@@ -140,17 +143,30 @@ module rainier_mei #(
   logic load_ready;
   logic [15:0] load_status;
 
-  mei_reset_sync u_rst_core_sync (
+  // The core reset reaches the flops three cycles after it has stopped the
+  // ports and new register accesses, and one cycle after it has disabled
+  // the macros, so that no macro pin changes while its macro is enabled.
+  mei_reset_sync #(
+    .STAGES(5),
+    .SYNC_ASSERT(1'b1)
+  ) u_rst_core_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .scan_mode(scan_mode),
+    .level_n(core_levels_n),
     .rst_out_n(rst_n)
   );
+
+  // Each step holds until the reset itself is released, however few edges
+  // sampled the reset low.
+  assign rst_early_n = &core_levels_n[5:2];
+  assign mem_idle = scan_en | ~(&core_levels_n[5:4]);
 
   mei_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .scan_mode(scan_mode),
+    .level_n(),
     .rst_out_n(rst_reg_sync_n)
   );
 
@@ -169,6 +185,7 @@ module rainier_mei #(
     .reg_rdata(reg_rdata),
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -215,6 +232,7 @@ module rainier_mei #(
   mei_accum u_accum (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .scan_en(scan_en),
     .cfg(cfg),
     .pix_valid(pix_valid),
@@ -252,7 +270,7 @@ module rainier_mei #(
 
   mei_sram_2p256x32 u_acc_bank0 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .rd_en(bk_rd_en[0]),
     .rd_addr(bk_rd_addr[0]),
     .rd_data(bk_rd_data[0]),
@@ -263,7 +281,7 @@ module rainier_mei #(
 
   mei_sram_2p256x32 u_acc_bank1 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .rd_en(bk_rd_en[1]),
     .rd_addr(bk_rd_addr[1]),
     .rd_data(bk_rd_data[1]),
@@ -274,7 +292,7 @@ module rainier_mei #(
 
   mei_sram_2p256x32 u_acc_bank2 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .rd_en(bk_rd_en[2]),
     .rd_addr(bk_rd_addr[2]),
     .rd_data(bk_rd_data[2]),
@@ -285,7 +303,7 @@ module rainier_mei #(
 
   mei_sram_2p256x32 u_acc_bank3 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .rd_en(bk_rd_en[3]),
     .rd_addr(bk_rd_addr[3]),
     .rd_data(bk_rd_data[3]),
@@ -327,7 +345,7 @@ module rainier_mei #(
 
   mei_sram_1p512x64 u_stokes_bank0 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .men(sb_men[0]),
     .wen(sb_wen[0]),
     .ren(sb_ren[0]),
@@ -338,7 +356,7 @@ module rainier_mei #(
 
   mei_sram_1p512x64 u_stokes_bank1 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .men(sb_men[1]),
     .wen(sb_wen[1]),
     .ren(sb_ren[1]),
@@ -349,7 +367,7 @@ module rainier_mei #(
 
   mei_sram_1p512x64 u_stokes_bank2 (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .men(sb_men[2]),
     .wen(sb_wen[2]),
     .ren(sb_ren[2]),
@@ -391,7 +409,7 @@ module rainier_mei #(
 
   mei_sram_1p512x64 u_vf_table (
     .clk(clk_core),
-    .scan_en(scan_en),
+    .idle(mem_idle),
     .men(tbl_men),
     .wen(tbl_wen),
     .ren(tbl_ren),
@@ -480,6 +498,7 @@ module rainier_mei #(
   mei_result u_result (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .scan_en(scan_en),
     .load_valid(load_valid),
     .load_ready(load_ready),

@@ -91,10 +91,27 @@ The handshake registers change only with the handshake:
   its acknowledge synchronizer has read low for three consecutive cycles.
 
 A table write reaches the synthesizer in the access cycle, and the synthesizer
-writes the SRAM in a later cycle. A core reset asserted between the access cycle
-and that SRAM write loses the entry although the access was acknowledged. The
-table pointer is cleared by the reset anyway, so the host reloads the table after
-a core reset.
+writes the SRAM in the next cycle. A core reset stops new accesses from its
+third edge and the SRAM enables from its fourth, so an accepted table write
+always reaches the SRAM. The table pointer is cleared by the reset, and
+``TABLE_HI`` is refused until ``TABLE_PTR`` has been written again, so a
+request that waits out the reset cannot write entry 0.
+
+Core reset
+~~~~~~~~~~
+
+``u_rst_core_sync`` is a chain of five flops without reset, clocked by
+``clk_core``, which samples ``rst_core_n``. While the second flop or any
+later one is low (``rst_early_n`` low), the core's accept is blocked and
+``pix_ready`` and ``res_valid`` load 0, and the rest of the core runs on. While
+the fourth or the fifth is low, the enable of every SRAM wrapper is forced low
+(``idle``). The fifth is the core's asynchronous reset ``rst_n``. The steps
+hold until the fifth flop releases, so a reset that only one edge sampled
+still runs them in order. A request accepted at the edge where ``rst_early_n``
+falls loads the synthesizer's table register one cycle later and writes the
+SRAM at the edge after that, the last before the enables fall. In ``shift``
+mode the fifth flop is bypassed like the release path, and the SRAM enables
+are held low by ``scan_en``.
 
 Configuration
 ~~~~~~~~~~~~~
