@@ -12,6 +12,8 @@ module tb_upset;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
   logic rst_n;
+  logic [5:2] core_levels_n;
+  logic rst_early_n;
   logic rst_reg_sync_n;
 
   initial begin
@@ -44,17 +46,24 @@ module tb_upset;
   logic tbl_we;
   logic shift_we;
 
-  mei_reset_sync u_rst_core_sync (
+  mei_reset_sync #(
+    .STAGES(5),
+    .SYNC_ASSERT(1'b1)
+  ) u_rst_core_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .scan_mode(1'b0),
+    .level_n(core_levels_n),
     .rst_out_n(rst_n)
   );
+
+  assign rst_early_n = &core_levels_n[5:2];
 
   mei_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .scan_mode(1'b0),
+    .level_n(),
     .rst_out_n(rst_reg_sync_n)
   );
 
@@ -69,6 +78,7 @@ module tb_upset;
     .reg_rdata(reg_rdata),
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),

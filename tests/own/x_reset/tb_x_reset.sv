@@ -58,14 +58,15 @@ module tb_x_reset;
   always #(shift_clocks ? SHIFT_HALF_NS : REG_HALF_NS) clk_reg = ~clk_reg;
 
   // CONTROL OUTPUT MONITOR
-  bit check_controls = 1'b0;
+  bit check_core = 1'b0;                  // pix_ready and res_valid
+  bit check_controls = 1'b0;              // and reg_ack
   int errors = 0;
   int checks = 0;
 
   always @(negedge clk_core) begin
-    if (check_controls) begin
+    if (check_core) begin
       checks++;
-      if ($isunknown({pix_ready, res_valid, reg_ack})) begin
+      if ($isunknown({pix_ready, res_valid}) || (check_controls && $isunknown(reg_ack))) begin
         if (errors < 20) begin
           $display("%0t: unknown control output pix_ready %b res_valid %b reg_ack %b",
                    $time, pix_ready, res_valid, reg_ack);
@@ -83,16 +84,28 @@ module tb_x_reset;
     end
 
     // FUNCTIONAL RESET
-    // Both resets are low from time 0. The outputs must be known once each
-    // clock has had two edges in reset, and stay known after the release.
-    repeat (2) @(posedge clk_reg);
-    check_controls = 1'b1;
+    // Both resets are low from time 0 with both clocks running, since the
+    // core reset is sampled. pix_ready and res_valid must be known from the
+    // third core edge in reset, reg_ack once the register clock has had two
+    // edges, and all of them stay known after the release.
+    fork
+      begin
+        repeat (3) @(posedge clk_core);
+        #(0.1);
+        check_core = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge clk_reg);
+        check_controls = 1'b1;
+      end
+    join
     repeat (4) @(posedge clk_reg);
     @(negedge clk_core);
     rst_core_n = 1'b1;
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
     repeat (RUN_CYCLES) @(negedge clk_core);
+    check_core = 1'b0;
     check_controls = 1'b0;
 
     // SHIFT MODE

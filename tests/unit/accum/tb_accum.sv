@@ -10,6 +10,7 @@ module tb_accum;
 
   logic clk;
   logic rst_n;
+  logic rst_early_n;
   mei_pkg::cfg_t cfg;
   logic pix_valid;
   logic pix_ready;
@@ -56,7 +57,7 @@ module tb_accum;
   logic [2:0][63:0] sb_dout;
 
   mei_accum u_accum (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .cfg(cfg),
+    .clk(clk), .rst_n(rst_n), .rst_early_n(rst_early_n), .scan_en(1'b0), .cfg(cfg),
     .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_data(pix_data),
     .pix_state(pix_state), .pix_wave(pix_wave), .pix_sof(pix_sof),
     .shift_we(shift_we), .shift_wdata(shift_wdata), .shift_rdata(shift_rdata), .shift_pending(shift_pending),
@@ -81,7 +82,7 @@ module tb_accum;
 
   for (genvar b = 0; b < 4; b++) begin : g_acc_bank
     mei_sram_2p256x32 u_bank (
-      .clk(clk), .scan_en(1'b0),
+      .clk(clk), .idle(1'b0),
       .rd_en(bk_rd_en[b]), .rd_addr(bk_rd_addr[b]), .rd_data(bk_rd_data[b]),
       .wr_en(bk_wr_en[b]), .wr_addr(bk_wr_addr[b]), .wr_data(bk_wr_data[b])
     );
@@ -96,7 +97,7 @@ module tb_accum;
 
   for (genvar b = 0; b < 3; b++) begin : g_stokes_bank
     mei_sram_1p512x64 u_bank (
-      .clk(clk), .scan_en(1'b0),
+      .clk(clk), .idle(1'b0),
       .men(sb_men[b]), .wen(sb_wen[b]), .ren(sb_ren[b]), .addr(sb_addr[b]), .din(sb_din[b]), .dout(sb_dout[b])
     );
   end
@@ -123,6 +124,7 @@ module tb_accum;
   int wave_words;
   int wave_first;
   logic finished;
+  logic late_busy;                                  // a late shift write is timed to the cycle
   logic measure;                                    // stream without gaps or shift writes
   string dir;
 
@@ -207,7 +209,8 @@ module tb_accum;
         OP_LATE_SHIFT: begin
           // Drain the input buffer, offer the pix_sof word and write the
           // shift in the cycle after, which is when the word is taken.
-          while (frames_taken != sofs_sent) begin
+          late_busy = 1'b1;
+          while (frames_taken != sofs_sent || !cfg.stream_en) begin
             @(negedge clk);
           end
           repeat (4) @(negedge clk);
@@ -230,6 +233,7 @@ module tb_accum;
           write_shift(commands[n - 1][15:0]);
           check(int'(frames_taken) == sof_before + 1, "late shift: pix_sof word not taken with the write");
           check(shift_pending, "late shift: the write is not pending");
+          late_busy = 1'b0;
         end
         default: begin
           n = command_count;
@@ -259,6 +263,29 @@ module tb_accum;
     end
     return count;
   endfunction
+
+  // STREAM_EN PAUSES
+  // STREAM_EN is cleared now and then for a few cycles. pix_ready must be low
+  // from the edge after, and the Stokes check shows that no word is lost.
+  task automatic stream_pauses();
+    int length;
+    while (!finished) begin
+      repeat ($urandom_range(100, 400)) @(negedge clk);
+      if (finished) begin
+        break;
+      end
+      if (late_busy) begin
+        continue;
+      end
+      length = $urandom_range(2, 30);
+      cfg.stream_en = 1'b0;
+      for (int k = 0; k < length; k++) begin
+        @(negedge clk);
+        check(!pix_ready, "pix_ready low while STREAM_EN is clear");
+      end
+      cfg.stream_en = 1'b1;
+    end
+  endtask
 
   // STOKES CHECK
   // The inverter-busy input is held high while the bench reads a
@@ -309,6 +336,7 @@ module tb_accum;
     sofs_sent = 0;
     max_stretch_x1000 = 0;
     finished = 1'b0;
+    late_busy = 1'b0;
     cfg = '0;
     pix_valid = 1'b0;
     pix_data = '0;
@@ -345,21 +373,33 @@ module tb_accum;
     measure = config_words[10][0];
 
     rst_n = 1'b0;
+    rst_early_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    rst_early_n = 1'b1;
     @(negedge clk);
     check(clearing && acc_busy && !pix_ready, "bank clear after reset");
     while (clearing) begin
       @(negedge clk);
     end
+
+    // STREAM_EN
+    repeat (20) begin
+      @(negedge clk);
+      check(!pix_ready, "pix_ready low after the bank clear while STREAM_EN is clear");
+    end
+    cfg.stream_en = 1'b1;
     @(negedge clk);
-    check(pix_ready, "pix_ready after the bank clear");
+    check(pix_ready, "pix_ready one edge after STREAM_EN");
 
     fork
       drive();
       stokes_checker();
       if (cfg.shift_wait) begin
         shift_writer();
+      end
+      if (gaps != 0) begin
+        stream_pauses();
       end
     join_any
     wait (waves_done == wave_count);
@@ -370,6 +410,26 @@ module tb_accum;
     @(negedge clk);
     clear_frames = 1'b0;
     check(frames_taken == 0, "CLEAR_FRAMES");
+    wait (cfg.stream_en);
+    @(negedge clk);
+
+    // EARLY CORE RESET
+    // pix_ready falls at the first edge with rst_early_n low, and a word
+    // offered after that is not taken.
+    cfg.shift_wait = 1'b0;
+    check(pix_ready, "pix_ready high before the early reset");
+    rst_early_n = 1'b0;
+    pix_valid = 1'b1;
+    pix_sof = 1'b1;
+    @(negedge clk);
+    check(!pix_ready, "pix_ready low one edge after rst_early_n");
+    repeat (8) begin
+      @(negedge clk);
+      check(!pix_ready, "pix_ready stays low with rst_early_n low");
+    end
+    check(frames_taken == 1, $sformatf("word offered with rst_early_n low: %0d frames taken", frames_taken));
+    pix_valid = 1'b0;
+    pix_sof = 1'b0;
     if (measure) begin
       check(max_stretch_x1000 == 1000, $sformatf("%0d.%03d cycles per word at full rate", max_stretch_x1000 / 1000, max_stretch_x1000 % 1000));
       $display("accum cycles per word %0d.%03d", max_stretch_x1000 / 1000, max_stretch_x1000 % 1000);

@@ -14,6 +14,8 @@ module tb_regs;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
   logic rst_n;
+  logic [5:2] core_levels_n;
+  logic rst_early_n;
   logic rst_reg_sync_n;
 
   bit core_clock_hold = 1'b0;
@@ -83,17 +85,25 @@ module tb_regs;
   logic [127:0] res_params;
   logic [31:0] res_info;
 
-  mei_reset_sync u_rst_core_sync (
+  // Both synchronizers as the top level sets them.
+  mei_reset_sync #(
+    .STAGES(5),
+    .SYNC_ASSERT(1'b1)
+  ) u_rst_core_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .scan_mode(1'b0),
+    .level_n(core_levels_n),
     .rst_out_n(rst_n)
   );
+
+  assign rst_early_n = &core_levels_n[5:2];
 
   mei_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .scan_mode(1'b0),
+    .level_n(),
     .rst_out_n(rst_reg_sync_n)
   );
 
@@ -108,6 +118,7 @@ module tb_regs;
     .reg_rdata(reg_rdata),
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -153,6 +164,7 @@ module tb_regs;
   mei_result u_result (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_early_n(rst_early_n),
     .scan_en(1'b0),
     .load_valid(load_valid),
     .load_ready(load_ready),
@@ -178,6 +190,29 @@ module tb_regs;
     end
   endtask
 
+  // CORE RESET STEPS
+  // rst_core_n as sampled at the last rising edges, newest in bit 0. From the
+  // third edge that samples the reset low until the release has passed the
+  // five flops, no access may start: an access seen after edge k needs the
+  // samples of edges k-2 to k-5 high.
+  logic [5:0] core_samples = '0;
+  int early_violations = 0;
+  int resets_sampled = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_samples[0]) begin
+      resets_sampled++;
+    end
+    core_samples <= {core_samples[4:0], rst_core_n};
+  end
+
+  always @(negedge clk_core) begin
+    if (access && !(&core_samples[5:2])) begin
+      early_violations++;
+      $display("FAIL %0t: access with the core reset sampled low %b", $time, core_samples);
+    end
+  end
+
   // PULSE MONITORS
   int access_count = 0;
   int ack_count = 0;
@@ -189,7 +224,8 @@ module tb_regs;
   logic [15:0] last_shift;
   logic [8:0] last_tbl_addr;
   logic [63:0] last_tbl_data;
-  time last_access_time = 0;
+  int last_access_resets = 0;               // core resets sampled before the latest access
+  bit last_access_early = 1'b0;             // latest access accepted at edge 1 or 2 of a reset
   logic [1:0] req_history = '0;
   int accept_violations = 0;
 
@@ -198,7 +234,8 @@ module tb_regs;
   always @(negedge clk_core) begin
     if (access) begin
       access_count++;
-      last_access_time = $time;
+      last_access_resets = resets_sampled;
+      last_access_early = !(&core_samples[1:0]);
       if (req_history != 2'b11) begin
         accept_violations++;
       end
@@ -238,7 +275,7 @@ module tb_regs;
   bit refused_expected = 1'b0;
 
   function automatic logic [31:0] write_mask(input logic [7:0] addr);
-    if (addr == A_CTRL) return 32'h3;
+    if (addr == A_CTRL) return 32'h7;
     if (addr == A_WINDOW) return 32'h00FF3F3F;
     if (addr == A_DEMOD_SHIFT) return 32'h3F;
     if (addr >= A_DEMOD_M && addr <= A_DEMOD_M + 7) return 32'hFFFFFFFF;
@@ -291,6 +328,7 @@ module tb_regs;
     cfg_t c;
     c.auto_run = shadow[A_CTRL][0];
     c.shift_wait = shadow[A_CTRL][1];
+    c.stream_en = shadow[A_CTRL][2];
     c.win_width = shadow[A_WINDOW][5:0];
     c.win_height = shadow[A_WINDOW][13:8];
     c.frames_per_wave = shadow[A_WINDOW][23:16];
@@ -483,7 +521,8 @@ module tb_regs;
     bit acked;
     int count_before;
     int acks_before;
-    time release_time;
+    int access_before;
+    int resets_before;
 
     clear_shadow();
     core_cycles(20);
@@ -580,13 +619,13 @@ module tb_regs;
 
     // CORE RESET ACROSS AN ACCESS
     // The reset starts a given number of core cycles after the request and
-    // lasts one to four cycles; the access must be done exactly once.
+    // lasts two to four cycles; the access must be done exactly once.
     for (int offset = 0; offset < 64; offset++) begin
       value = 32'h00A00000 | 32'(offset);
       #(1);
       count_before = access_count;
       acks_before = ack_count;
-      release_time = 0;
+      resets_before = resets_sampled;
       @(posedge clk_reg);
       fork
         begin
@@ -596,17 +635,17 @@ module tb_regs;
           core_cycles(offset);
           #(1 + (offset * 1297) % 8000);
           rst_core_n = 1'b0;
-          core_cycles(1 + offset % 4);
+          core_cycles(2 + offset % 3);
           #(1 + (offset * 797) % 8000);
           rst_core_n = 1'b1;
-          release_time = $time;
         end
       join
       core_cycles(8);
       check(acked && ack_count == acks_before + 1, $sformatf("core reset at %0d: one acknowledge", offset));
       check(access_count == count_before + 1, $sformatf("core reset at %0d: one access, got %0d", offset, access_count - count_before));
       clear_shadow();
-      if (last_access_time > release_time) begin
+      // Only an access carried out after the release survives the reset.
+      if (last_access_resets != resets_before && !last_access_early) begin
         shadow[A_LINE_KB] = value;
       end
       reg_read_check(A_LINE_KB);
@@ -627,14 +666,20 @@ module tb_regs;
     end
 
     // TABLE WRITE ACROSS A CORE RESET
+    // A write accepted before the reset reaches the table. One carried out
+    // after the release finds the pointer unwritten and is refused.
     for (int offset = 0; offset < 64; offset += 3) begin
+      value = 32'h5A5A0000 | 32'(offset);
+      reg_write(A_TABLE_PTR, 32'(offset));
       count_before = table_count;
       #(1);
       acks_before = ack_count;
+      access_before = access_count;
+      resets_before = resets_sampled;
       @(posedge clk_reg);
       fork
         begin
-          host_access(1'b1, A_TABLE_HI, 32'h5A5A0000 | 32'(offset), rdata, acked);
+          host_access(1'b1, A_TABLE_HI, value, rdata, acked);
         end
         begin
           core_cycles(offset);
@@ -646,7 +691,18 @@ module tb_regs;
         end
       join
       core_cycles(8);
-      check(table_count == count_before + 1 && ack_count == acks_before + 1, $sformatf("table write across a core reset at %0d: written once", offset));
+      check(acked && ack_count == acks_before + 1 && access_count == access_before + 1,
+            $sformatf("table write across a core reset at %0d: one access, one acknowledge", offset));
+      clear_shadow();
+      if (last_access_resets == resets_before || last_access_early) begin
+        check(table_count == count_before + 1 && last_tbl_addr == 9'(offset) && last_tbl_data[63:32] == value,
+              $sformatf("table write across a core reset at %0d: accepted before the reset and written", offset));
+      end else begin
+        check(table_count == count_before, $sformatf("table write across a core reset at %0d: refused after the release", offset));
+        refused_expected = 1'b1;
+        reg_read_check(A_STATUS);
+        reg_write(A_CMD, 32'h2);
+      end
     end
     clear_shadow();
 
@@ -780,6 +836,38 @@ module tb_regs;
     res_ready = 1'b1;
     core_cycles(4);
     check(results_loaded == 200 && results_taken == 200, $sformatf("200 results each taken once (loaded %0d, taken %0d)", results_loaded, results_taken));
+
+    // RESULT REGISTER ACROSS A CORE RESET
+    // Counting the first edge that samples the reset low as edge 1, a held
+    // result stays through edge 2 and is gone from edge 3.
+    for (int phase = 0; phase < 8; phase++) begin
+      @(negedge clk_core);
+      res_ready = 1'b0;
+      load_valid = 1'b1;
+      load_status = 16'(phase);
+      forever begin
+        @(negedge clk_core);
+        if (load_taken) begin
+          break;
+        end
+      end
+      load_valid = 1'b0;
+      @(posedge clk_core);
+      #(phase == 7 ? 2 * CORE_HALF - 40 : 50 + phase * 1100);
+      rst_core_n = 1'b0;
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge clk_core);
+        @(negedge clk_core);
+        check(res_valid == (edge_count < 3), $sformatf("core reset at phase %0d: res_valid %0d after edge %0d", phase, res_valid, edge_count));
+      end
+      core_cycles(2);
+      #(1000);
+      rst_core_n = 1'b1;
+      result_queue.delete();
+      core_cycles(8);
+      check(!res_valid, $sformatf("core reset at phase %0d: result lost", phase));
+    end
+    check(early_violations == 0, "no access from the third edge of a core reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

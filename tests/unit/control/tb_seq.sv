@@ -102,6 +102,7 @@ module tb_seq;
   mei_result u_result (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_early_n(1'b1),
     .scan_en(1'b0),
     .load_valid(load_valid),
     .load_ready(load_ready),
