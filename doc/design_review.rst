@@ -261,3 +261,127 @@ budgets, uncertainty and derates (now in ``constraints/``), the clock
 structure, the IR-drop budget, the per-stage slack table and the hand-off
 views. The last four belong to the first full pass to GDS and are not done
 yet.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave four cases. Each was turned into a directed test or check and run on the
+design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SR-1
+     - After a core reset in mid-frame, with ``pix_valid`` held high,
+       ``pix_ready`` rose at the end of the bank clear. The stream then
+       started a tile against the reset configuration, and the demodulation
+       registers were refused for as long as the stream ran.
+     - high
+     - ``CTRL.STREAM_EN``, cleared by a core reset, holds the stream until the
+       host sets it; words up to the next ``pix_sof`` are dropped.
+     - Bench ``reset_core`` (reset in a frame with ``pix_valid`` high,
+       configuration written while the stream waits, ``FRAMES`` and results
+       against the model); unit ``accum``.
+   * - SR-2
+     - The core reset asserted asynchronously, so the address and enables
+       of a macro in use could change inside its setup and hold window, and
+       ``pix_ready`` and ``res_valid`` fell between clock edges.
+     - high
+     - The core reset is sampled by a five-flop chain: accesses, ports, macro
+       enables and the other flops stop in that order, on clock edges only.
+     - ``tests/own/reset_assert`` (macro pins at 9 phases of 369 resets);
+       benches ``reset_inv`` and ``reset_core`` (ports change on edges only);
+       units ``control`` and ``accum``.
+   * - SR-3
+     - The plan did not say whether the result holds the last accepted
+       vector or the untested trial formed by the last solve.
+     - medium
+     - Already handled: the pixel ends after the update, without the final
+       solve, and the result is the last accepted vector with its own
+       chi-square (``plan.rst``, Iteration loop).
+     - ``model/make_cases.py`` checks every result of every case against
+       this; the bench's cases hold 22 pixels that end at the limit on a
+       rejected trial and 28 that stop early, compared bit-exact.
+   * - SR-4
+     - The handshake rules as read waited for each other, and a front-end
+       reset could change the fields of a write that the core was taking.
+     - medium
+     - Already handled: the front end drops its request when it sees the
+       acknowledge, and the held address, flag and data have no reset and
+       load only on a new request after the three-cycle wait.
+     - Bench ``reset_reg`` (160 front-end resets 2.5 ns apart across a write,
+       each read back exactly); bench ``regport``.
+
+Review of the changed reset and stream plan
+-------------------------------------------
+
+The two fixes above changed the plan, which was then reviewed against the
+requirements alone in the same way, with a small simulation of the reset
+chain and the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RR-1
+     - After a core reset the accumulator counts the frames of a wavelength
+       from the next ``pix_sof``, so a controller that goes on in mid-tile
+       mixes two wavelengths in every later tile.
+     - high
+     - The specification makes the host restart the controller at the first
+       frame of a tile before it sets ``STREAM_EN``. The accumulator does not
+       find tile boundaries on its own.
+     - ``interface.rst``, Requests that meet; bench ``reset_core`` restarts
+       the stream at a tile start.
+   * - RR-2
+     - A reset that only one edge samples left the later steps of the chain
+       low for one cycle each, so ports and accesses resumed before the
+       reset reached the flops, and an acknowledged table write was lost.
+     - medium
+     - Each step holds until the last flop of the chain releases.
+     - Unit ``control`` (2-cycle resets); ``tests/own/reset_assert``.
+   * - RR-3
+     - A ``TABLE_HI`` request that waited out a core reset was carried out
+       against the reset pointer and wrote entry 0.
+     - medium
+     - ``TABLE_HI`` is refused after a core reset until ``TABLE_PTR`` has
+       been written.
+     - Unit ``control`` (a table write across a reset).
+   * - RR-4
+     - The edge table said accesses stop at edge 2, while the logic accepts
+       one at edge 2 and none from edge 3.
+     - low
+     - The documents give edge 3 for both the accept and the ports.
+     - Unit ``control`` (no accept from edge 3).
+   * - RR-5
+     - An access carried out just before a core reset is acknowledged and
+       then undone by the reset, except for a table entry.
+     - low
+     - Stated in ``interface.rst``; ``STREAM_EN`` reading 0 shows the host
+       that a reset took place.
+     - ``interface.rst``, Requests that meet.
+   * - RR-6
+     - A clear ``STREAM_EN`` lowered ``pix_ready`` but let the accumulator
+       take the buffered head word.
+     - low
+     - The accumulator holds the head word while ``STREAM_EN`` is clear.
+     - Unit ``accum`` (random pauses of ``STREAM_EN``).
+   * - RR-7
+     - At power-up ``pix_ready`` and ``res_valid`` are unknown until three
+       edges have sampled the reset.
+     - low
+     - None in the design: the clock must run during reset, and the
+       interface tells the neighbours to ignore both until then.
+     - ``tests/own/x_reset`` (both known from the third edge).
