@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route final views signoff own_checks scan_shift x_reset stage_slack check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts route final views signoff own_checks scan_shift x_reset stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -117,16 +117,22 @@ bench:
 units:
 	for unit in synth solver nmb accum control; do bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -n 20 build/unit_$$unit.log; exit 1; }; done
 	bash tests/own/run.sh > build/own.log 2>&1 || { tail -n 20 build/own.log; exit 1; }
+	$(MAKE) reset_assert
+
+# The macro pins against a core reset at many phases, on the RTL
+reset_assert:
+	mkdir -p build && tests/own/reset_assert/run.sh > build/reset_assert.log 2>&1 || { tail -n 20 build/reset_assert.log; exit 1; }
 
 # The README's picture, a reduced copy of the routed block's
 figure: $(FLOW_BUILD)/6_final.png
 	convert $(FLOW_BUILD)/6_final.png -resize 560x -colors 32 PNG8:doc/figures/routed.png
 
-ci: bench check eq early
+ci: bench reset_assert check eq early
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not judge: a flush through every scan chain,
-# known control outputs after reset, and the worst slack of each stage.
+# known control outputs after reset, the worst slack of each stage, and the
+# clock arrival at the port registers and SRAMs with the utilization.
 scan_shift: $(FLOW_BUILD)/6_final.def
 	tests/own/scan_shift/run.sh > $(LOGS)/scan_shift.log 2>&1 || { tail -n 30 $(LOGS)/scan_shift.log; exit 1; }
 
@@ -138,7 +144,12 @@ $(REPORTS)/stage_slack.txt: $(FLOW_BUILD)/6_final.def flow/stage_slack.tcl flow/
 
 stage_slack: $(REPORTS)/stage_slack.txt
 
-own_checks: scan_shift x_reset stage_slack
+$(REPORTS)/clock_report.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl flow/settings.tcl constraints/func.sdc
+	openroad -no_init -no_splash -exit flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -n 30 $(LOGS)/clock_report.log; exit 1; }
+
+clock_report: $(REPORTS)/clock_report.txt
+
+own_checks: scan_shift x_reset stage_slack clock_report
 
 # The whole sign-off, about an hour and 35 GB, then the own checks
 signoff: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds

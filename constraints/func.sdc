@@ -76,10 +76,11 @@ if {$scan_free} {
 }
 
 # RESETS
-# Both resets assert asynchronously and are released through their own
-# synchronizer, so only the wire from the port is bounded, at half a core
-# period, and the removal check at the synchronizer is left out. The input
-# delays only place the ports in their domains.
+# The core reset is sampled by the first flop of its reset chain, and the
+# register-port reset asserts asynchronously and is released through its
+# synchronizer. Either way only the wire from the port is bounded, at half a
+# core period, and the hold and removal checks at the first flops are left
+# out. The input delays only place the ports in their domains.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge 0.0 [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
@@ -89,7 +90,7 @@ if {$scan_free} {
   # through the bypass mux of its synchronizer. Only shift mode uses that
   # path, so it takes the shift bound of 20 ns, and only the wire to the
   # synchronizer flops keeps the functional bound.
-  set synchronizer_resets [get_pins {u_rst_core_sync.stage*/RESET_B u_rst_reg_sync.stage*/RESET_B}]
+  set synchronizer_resets [get_pins {u_rst_core_sync.stage1*/D u_rst_reg_sync.stage1*/RESET_B u_rst_reg_sync.level_n*/RESET_B}]
   set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
   set_max_delay 4.0 -ignore_clock_latency -from $reset_ports -to $synchronizer_resets
 } else {

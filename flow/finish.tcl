@@ -24,5 +24,5 @@ write_verilog $flow_dir/6_final.v
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+read_corner_parasitics $flow_dir/6_final.spef
 report_stage final

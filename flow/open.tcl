@@ -37,6 +37,48 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Each corner's wire values: the platform's nominal ones with the capacitance
+# scaled as sign-off reads it.
+proc scale_wire_rc {} {
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $rc_file] "\n"]
+  close $rc_file
+  set count 0
+  foreach {corner scale} $::rc_corner_scales {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+        incr count
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "parasitics: no wire values found in $::platform_dir/setRC.tcl"
+  }
+}
+scale_wire_rc
+
+# Extracted parasitics of each corner: the nominal SPEF with its capacitance
+# unit scaled, written beside it and read for that corner.
+proc read_corner_parasitics {spef} {
+  set spef_file [open $spef]
+  set text [read $spef_file]
+  close $spef_file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "parasitics: $spef has no capacitance unit of 1 PF"
+  }
+  foreach {corner scale} $::rc_corner_scales {
+    set scaled [file rootname $spef]_$corner.spef
+    set out [open $scaled w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc check_constraints {} {
   tee -variable messages {check_setup -verbose}
   if {[string trim $messages] ne ""} {

@@ -3,6 +3,11 @@ source flow/open.tcl
 check_constraints
 set_routing_layers -signal $signal_layers
 
+# PORT BUFFERS
+# Every port but the clocks meets exactly one buffer at its pin, so that the
+# chain sees a single known load and drive whatever lies behind the pin.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # The shift enable, the resets and other wide nets get their buffer trees
 # here, then setup is repaired at the slow corner with both corners loaded.

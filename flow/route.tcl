@@ -44,5 +44,5 @@ write_def $flow_dir/5_route.def
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
+read_corner_parasitics $flow_dir/5_route.spef
 report_stage route

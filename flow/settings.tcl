@@ -74,11 +74,17 @@ set scan_chain_count 8
 set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set first_stage_pattern {*stage1*}  ;# first flop of every synchronizer
 
+# PARASITICS
+# Sign-off reads maximum RC at the slow corner and minimum RC at the fast one,
+# as the nominal extraction with its capacitance scaled by these factors. The
+# flow's estimates and its own extraction use the same scaling.
+set rc_corner_scales {slow 1.12 fast 0.88}
+
 # PLACEMENT AND REPAIR
 set place_density 0.62
 set read_register_levels 2      ;# cells between a macro output and its read register
-set setup_margin 0.0
-set hold_margin 0.05
+set setup_margin 0.05
+set hold_margin 0.06
 
 # CLOCK TREES
 set clock_cluster_size 8        ;# the Liberty fanout limit holds for clock nets

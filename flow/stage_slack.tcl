@@ -11,7 +11,7 @@ foreach {name value} [list \
 source flow/settings.tcl
 
 set def_file $flow_dir/6_final.def
-set spef_file $flow_dir/6_final.spef
+set spef_file $flow_dir/6_final_slow.spef
 if {[info exists ::env(STAGE_SLACK_DEF)]} {
   set def_file $::env(STAGE_SLACK_DEF)
 }

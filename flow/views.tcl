@@ -51,7 +51,7 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
   error "views: $view_sdc gave warnings:\n$sdc_messages"
 }
 source $platform_dir/setRC.tcl
-read_spef $flow_dir/6_final.spef
+read_spef $flow_dir/6_final_$corner.spef
 
 # VIEWS
 write_timing_model -library_name rainier_mei_$corner $views_dir/rainier_mei_$corner.lib
