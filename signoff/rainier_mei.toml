@@ -12,6 +12,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's main DRC rules run on every check; its extra rules are left out,
+# as a release run leaves them out for a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -84,10 +89,10 @@ from = ["u_regport.rdata_hold"]
 reason = "read data held by the core until it sees the request low; the front end loads reg_rdata only when its acknowledge synchronizer shows the acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "core reset port, asserted asynchronously and released through its own two-flop synchronizer"
+reason = "core reset port, sampled by the first two flops of its reset chain for assertion and release alike"
 
 [[crossing]]
 scheme = "reset"
