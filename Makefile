@@ -151,9 +151,11 @@ clock_report: $(REPORTS)/clock_report.txt
 
 own_checks: scan_shift x_reset stage_slack clock_report
 
-# The whole sign-off, about an hour and 35 GB, then the own checks
+# The whole sign-off, about 45 minutes and 36 GB, then the own checks.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds
-	signoff run signoff/rainier_mei.toml --out build/signoff/full
+	signoff run signoff/rainier_mei.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) own_checks
 
 versions:

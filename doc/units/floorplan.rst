@@ -8,7 +8,7 @@ east edge, and the register port, scan and clocks come in on the south edge.
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis of the full RTL. Utilization is
+The outline follows from the synthesis of the complete RTL. Utilization is
 the area of the standard cells and macros over the core less the part of the
 keep-out that lies in the core. We count every flop at the size of its scan
 twin, because the flops are swapped before placement, so the figure holds for
@@ -20,7 +20,7 @@ the scan netlist at the floorplan.
    * - Item
      - Value
    * - Standard cells, flops as scan flops
-     - 2,561,610 um2
+     - 2,467,568 um2
    * - Macros (4 x 702.83 x 136.97, 4 x 784.48 x 191.34)
      - 985,476 um2
    * - Target utilization
@@ -28,9 +28,9 @@ the scan netlist at the floorplan.
    * - Keep-out inside the core, (180 - 10.08) x (180 - 11.34)
      - 28,659 um2
    * - Core, (cells + macros) / 0.53 + keep-out
-     - 3,065.76 x 2,192.40 um
+     - 3,026.40 x 2,162.16 um
    * - Die, with a margin of 10.08 um (x) and 11.34 um (y)
-     - 3,085.92 x 2,215.08 um
+     - 3,046.56 x 2,184.84 um
    * - Aspect ratio of the die
      - 1.39
    * - Utilization of the scan netlist at the floorplan
@@ -41,9 +41,10 @@ of 0.48 um sites, and the margins lie on both grids. The flow stops if the scan
 netlist misses 53% by more than one point.
 
 The plan estimated 1.3 mm2 of cells and a core of 4.3 mm2. The synthesized
-netlist holds 154,514 cells with 20,951 flops and 2.26 mm2 of cell area
-before the scan swap, mainly in the synthesizer and the solver, so the core
-came out at 6.7 mm2.
+netlist of commit e48803b holds 145,021 cells with 20,767 flops, mainly in the
+synthesizer and the solver, so the core comes out at 6.5 mm2. These figures
+are ``reports/floorplan.txt`` of ``make floorplan`` on that netlist, and this
+outline is the one proposed for the frozen design.
 
 Macros
 ~~~~~~
