@@ -95,6 +95,7 @@ views: $(VIEWS)/rainier_mei_slow.lib $(VIEWS)/rainier_mei_fast.lib $(FLOW_BUILD)
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/rainier_mei.spef
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rainier_mei.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(PYTHON_EXE) tests/own/views/check_views.py $(VIEWS) $(FLOW_BUILD)/6_final.def | tee $(REPORTS)/views_check.txt
 
 # CHECKS
 check: $(FLOW_BUILD)/3_place.def

@@ -7,3 +7,4 @@ p05,53e5040,placement,,3050 x 2185,0.208,0.000,-0.489,,,,read registers FIRM at 
 p06,3b422d5,placement,144706,3050 x 2185,0.208,0.000,-0.481,,,3545631,LANES = 1; floorplan check passes all 64 items
 r01,f244068,routed and filled,,3050 x 2185,0.167,0.000,0.012,1614,8,3630801,"first routed block: clock trees, global and detailed route, fill, GDS; hold is the fast corner's; overflow is tracks over the reduced capacities after global routing; drc is the router's own count; the sign-off routing check found about 238 more markers before it was stopped"
 r02,93a8e24,routed and filled,,3050 x 2185,0.714,0.000,0.009,,0,,"reset bypass bound in the flow's reading, grid cut back at the keep-out; placed WNS 0.251; router faults 0; a sign-off-style routing check on x < 700 um found 21 markers against 36 before"
+r03,fdadde3,routed and filled,145021,3047 x 2185,0.230,0.000,-0.010,1899,0,3681580,"RTL of e48803b; a buffer on every port; estimates and extraction at maximum RC (slow) and minimum RC (fast); hold here includes the flow's extra 0.1 ns at the SRAM clock pins; sign-off on this layout read setup +0.237 ns and hold +0.055 ns"
