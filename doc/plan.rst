@@ -471,9 +471,16 @@ by ``scan_en``.
 Every flop becomes a scan flop after the floorplan, and the flops are
 stitched by location into eight chains after global placement. Chain 0 holds
 the ``clk_reg`` flops and chains 1 to 7 the ``clk_core`` flops. No chain ends
-on the first stage of a synchronizer. The clock trees are built in the first
-pass to GDS, within the kit's fanout limit of 8, with the SRAM clock pins on
-the register tree.
+on the first stage of a synchronizer. The clock trees are built after
+placement with leaf clusters of at most 8 sinks, the kit's fanout limit, and a
+skew bound of 0.25 ns, with the SRAM clock pins on the register tree, and the
+constraints are read again behind them. On run r03 the ``clk_core`` tree
+reaches the registers 2.05 to 2.32 ns after the port and the SRAM clock pins
+1.95 to 2.09 ns after it at the slow corner, with 0.134 ns of spread over the
+registers on port paths (``make clock_report``). No useful skew is used.
+
+The block is flat, so its own static timing covers every path, and flat
+timing across a hierarchy does not apply to it.
 
 .. include:: units/synth.rst
 .. include:: units/nmb.rst
