@@ -27,7 +27,9 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
        pipelined FP32 multiply-add units, and a cycle schedule in
        ``units/solver.rst``.
      - Bench ``workload`` prints ``FIGURE iteration_cycles`` and compares it
-       with the model; unit ``solver`` checks the solve's cycle count.
+       with the model; unit ``solver`` checks the solve's cycle count. The
+       sign-off gate simulation of the routed netlist of run r03 gives 1,344
+       cycles (``runs/008_signoff.rst``).
    * - DR-2
      - A first frame with dx = +1 left column 0 holding the previous
        wavelength's sums, and after reset the banks hold X.
@@ -70,6 +72,7 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - Bench ``reset_core`` and ``reset_reg``: each reset alone at every
        phase of one access, with an access in the first cycle after each
        release; ``reset_inv`` (core resets during a pass); unit ``control``.
+       The sign-off gate simulation runs these on the routed netlist.
    * - DR-6
      - A row buffer of four rows idles the lanes for about 300 cycles an
        iteration.
@@ -77,7 +80,8 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - The builder's row buffer holds 8 rows, sized from the synthesizer's
        schedule in ``units/synth.rst``.
      - Bench ``workload``: ``ITER_CYCLES`` equal to the model's figure, which
-       counts no lane idle; unit ``nmb`` checks the row timing.
+       counts no lane idle; unit ``nmb`` checks the row timing; the same
+       1,344 cycles from the routed netlist of run r03.
    * - DR-7
      - The kit has no full-adder cell; four 32x16 multiply-accumulates alone
        exceed the demodulator's estimate, and the triplicated register map is
@@ -111,7 +115,9 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - medium
      - Each copy has its own write enable, and a request is taken only after
        two cycles of high synchronized request level.
-     - Own check ``tests/own`` forcing one write-path flop for one cycle.
+     - Own check ``tests/own`` forcing one write-path flop for one cycle, on
+       the RTL only: it forces flops by their RTL names, which the netlist
+       does not keep in one form, so it has not run on the routed netlist.
    * - DR-11
      - With ``res_ready`` registered, a packer holding ready high takes one
        result twice.
@@ -125,7 +131,10 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - medium
      - Only the result register stays at the east edge; the solver sits north
        of the lanes between the north stacks.
-     - First placement's density and congestion in ``runs/``.
+     - First placement's density and congestion in ``runs/``; run r03
+       routes with no router violation after 1,899 tracks of global-route
+       overflow against the reduced capacities, at 56% utilization
+       (``runs/007_route_r03.rst``).
    * - DR-13
      - One upset in a table word near line centre biases every later fit
        until the table is loaded again.
