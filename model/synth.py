@@ -12,9 +12,12 @@ LANES = 6
 NWAVE = 6
 FD_SHIFT = [12, 14, 14, 12, 11, 12, 12, 12]
 LANE_PARAM = [None, 0, 1, 3, 4, 5]      # parameter stepped in each lane
-TABLE_LANES = [0, 1, 3, 4]              # lanes with their own table reads
+TABLE_LANES = [0, 1, 3, 4]              # lanes with their own table terms
+ENTRY_LANE = {0: 0, 1: 1, 3: 0, 4: 0}   # lane whose sigma wavelengths select the entries
 OBS_SHIFT = 6                           # observed word LSB is 2**-14 of the continuum
 STOKES_FRAC = 20
+TEMP_REGS = set(range(18, 29))          # lane temporaries, allocated from the schedule
+FRACTION_BITS = 16                      # signed table fraction, 8 entries either side
 
 P_B, P_INCL, P_AZI, P_VLOS, P_DOPW, P_ETA0, P_S0, P_S1 = range(8)
 
@@ -23,8 +26,8 @@ LAT_AB = 3          # result readable as operand A or B (stage 4 bypass)
 LAT_C = 1           # result readable as addend C (read three cycles after issue)
 LAT_SHIFT = 3       # captured shift usable by a later op
 LAT_FE = 4          # result readable by the front end (no bypass)
-FE_READ_SPAN = 12   # the front end reads vc and vz during cycles f .. f+11
-FE_WRITE = 7        # variant j is written at the end of cycle f + FE_WRITE + 3j
+FE_READ_SPAN = 5    # the front end reads vc in cycles f .. f+4 and vz in f+1 .. f+4
+FE_WRITE = 9        # all lanes are written at the end of cycle f + FE_WRITE
 OBS_LAT = 4         # observed word latched by the end of cycle o + 3
 DONE_LAT = 3        # outputs written by the end of cycle t + 3
 ISSUE_OFFSET = 2    # step 0 of a pass issues two cycles after start
@@ -215,24 +218,43 @@ def shift_k(m):
 
 
 # FRONT END
-def table_lookup(table, v):
-    """Interpolated H and F (Q2.21) at reduced wavelength v (Q4.19)."""
-    index = ((v >> 15) + 256) & 511
-    frac = (v >> 3) & 0xFFF
+def table_entry(v):
+    """Entry {~v[23], v[22:15]} of a reduced wavelength v (Q4.19)."""
+    return ((v >> 15) + 256) & 511
+
+
+def table_lookup(table, index, v):
+    """H and F (Q2.21) at reduced wavelength v on the segment of entry index.
+
+    The fraction is signed and saturates at 16 bits (8 entries either side), so
+    a wavelength outside the entry extends its straight segment. For the entry of
+    v itself it is v[14:3].
+    """
+    frac = sat((v >> 3) - ((index - 256) << 12), FRACTION_BITS)
     word = table[index]
     h = to_signed(word, 16)
     dh = to_signed(word >> 16, 16)
     f = to_signed(word >> 32, 16)
     df = to_signed(word >> 48, 16)
-    hv = rne((h << 12) + dh * frac, 5)
-    fv = rne((f << 12) + df * frac, 5)
+    hv = sat(rne((h << 12) + dh * frac, 5), 24)
+    fv = sat(rne((f << 12) + df * frac, 5), 24)
     return hv, fv
 
 
-def front_end(table, vc, vz):
-    hp, fp = table_lookup(table, vc)
-    hb, fb = table_lookup(table, sat(vc + vz, 24))
-    hr, fr = table_lookup(table, sat(vc - vz, 24))
+def components(vc, vz):
+    """Component wavelengths pi, sigma blue and sigma red."""
+    return [vc, sat(vc + vz, 24), sat(vc - vz, 24)]
+
+
+def front_end(table, base, vc, vz):
+    """Table terms of a lane from its own wavelengths on the entries that base selects.
+
+    base holds the vc and vz that select the three entries: lane 0's, or for
+    lane 1 lane 0's vc with its own vz, so that lane 1 reads its own sigma
+    entries and shares lane 0's pi word.
+    """
+    entries = [table_entry(v) for v in components(*base)]
+    (hp, fp), (hb, fb), (hr, fr) = [table_lookup(table, i, v) for i, v in zip(entries, components(vc, vz))]
     hs = hb + hr
     fs = fb + fr
     return {
@@ -302,15 +324,12 @@ def evaluate(cfg, table, params):
     for wave in range(NWAVE):
         for op in BODY:
             if op[0] == 'fe':
-                base = None
                 for lane in TABLE_LANES:
                     regs = lanes[lane][0]
-                    values = front_end(table, regs['vc'], regs['vz'])
-                    regs.update(values)
-                    if lane == 0:
-                        base = values
-                lanes[2][0].update(base)
-                lanes[5][0].update(base)
+                    base = (lanes[0][0]['vc'], lanes[ENTRY_LANE[lane]][0]['vz'])
+                    regs.update(front_end(table, base, regs['vc'], regs['vz']))
+                lanes[2][0].update({n: lanes[0][0][n] for n in FE_TARGETS})
+                lanes[5][0].update({n: lanes[0][0][n] for n in FE_TARGETS})
                 continue
             if op[0] == 'obs':
                 continue
@@ -391,7 +410,7 @@ class Schedule:
         producer = {}
         shift_producer = {}
         readers = {}
-        fe_ab = FE_WRITE + 3 * (len(TABLE_LANES) - 1) + 1
+        fe_ab = FE_WRITE + 1
         fe_c = fe_ab - 3
         lat_of = {'ab': LAT_AB, 'fe': LAT_FE, 'fe1': LAT_FE - 1, 'c': LAT_C}
         deps = []
@@ -438,9 +457,12 @@ class Schedule:
             if ops[i][0] not in ('fe', 'obs') and ops[i].dst in row_of:
                 sink += 12 * (len(ROW_OPS) - 1 - row_of[ops[i].dst])
             prio[i] = max([lat + prio[k] for k, lat in succ[i]] or [sink])
+        temp_readers = self._temp_readers()
         pending = set(range(len(ops)))
         cycle = 0
         while pending:
+            if cycle > 4 * len(ops):
+                raise ValueError('no schedule within %d temporaries' % len(TEMP_REGS))
             ready = [i for i in pending
                      if all(j in self.issue and self.issue[j] + lat <= cycle for j, lat in self.deps[i])]
             for i in ready:
@@ -451,10 +473,12 @@ class Schedule:
                     self.obs_cycle = self.issue[i] = cycle
                     pending.discard(i)
             lane_ops = [i for i in ready if ops[i][0] not in ('fe', 'obs')]
-            if lane_ops:
-                best = max(lane_ops, key=lambda i: (prio[i], -i))
+            for best in sorted(lane_ops, key=lambda i: (-prio[i], i)):
                 self.issue[best] = cycle
-                pending.discard(best)
+                if self._temps_live(temp_readers, cycle + LAT_AB) <= len(TEMP_REGS):
+                    pending.discard(best)
+                    break
+                del self.issue[best]
             cycle += 1
         index = {op.dst: i for i, op in enumerate(ops) if op[0] not in ('fe', 'obs')}
         # the observed word is read with the hold, once the previous rows have left
@@ -470,6 +494,31 @@ class Schedule:
         for s in range(1, 4):
             self.rowrdy[s] = max(self.rowrdy[s], self.rowrdy[s - 1] + 1)
         self.length = self.rowrdy[-1] + 1
+
+    def _temp_readers(self):
+        """Readers of every temporary, as (op index, cycles from issue to the last read)."""
+        fixed = set(FE_TARGETS + OUTPUTS + ['vc'] + PERSISTENT + LANE0_OUTPUTS)
+        readers = {}
+        producer = {}
+        for i, op in enumerate(self.ops):
+            for name, kind in _reads(op):
+                if name in producer:
+                    readers[producer[name]].append((i, 3 if kind == 'c' else 1))
+            if op[0] not in ('fe', 'obs') and op.dst not in fixed:
+                producer[op.dst] = i
+                readers[i] = []
+        return readers
+
+    def _temps_live(self, temp_readers, when):
+        """Temporaries written so far that are still held at cycle when, as the allocator
+        counts them: a register is free once its last read is no later than the new write."""
+        live = 0
+        for i, readers in temp_readers.items():
+            if i not in self.issue or not readers:
+                continue
+            if any(r not in self.issue or self.issue[r] + lag > when for r, lag in readers):
+                live += 1
+        return live
 
     def steps(self):
         table = [None] * self.length
@@ -558,7 +607,8 @@ FIRST_ROW_LATENCY = row_cycles()[0]
 
 
 # REFERENCE (double precision, direct Voigt)
-def _me_stokes(params, cfg, damping):
+def _me_stokes(params, cfg, damping, profile=None):
+    profile = profile or (lambda v: vftable.voigt_faraday(damping, v))
     b, incl, azi, vlos, dopw, eta0, s0, s1 = params
     b = b / 256.0
     gamma = incl * 2 * np.pi / 2 ** 24
@@ -575,9 +625,9 @@ def _me_stokes(params, cfg, damping):
         x = cfg['wave_x'][w] / 2.0 ** 12
         vc = (x - vlos * kv) / dopw
         vz = b * kb / dopw
-        hp, fp = vftable.voigt_faraday(damping, vc)
-        hb, fb = vftable.voigt_faraday(damping, vc + vz)
-        hr, fr = vftable.voigt_faraday(damping, vc - vz)
+        hp, fp = profile(vc)
+        hb, fb = profile(vc + vz)
+        hr, fr = profile(vc - vz)
         h = eta0 / 2.0
         s2g, c2x, s2x, cg = np.sin(gamma) ** 2, np.cos(2 * chi), np.sin(2 * chi), np.cos(gamma)
         ei = 1 + h * (hp * s2g + (hb + hr) / 2 * (1 + cg * cg))
@@ -614,6 +664,55 @@ def reference(cfg, table_damping, obs, params):
             jac = [variants[k][w][s] - base[w][s] for k in range(8)]
             rows.append((s, res, jac))
     return rows
+
+
+def table_profile(table):
+    """H and F of the rounded table, interpolated linearly in double precision."""
+    def profile(v):
+        x = (min(max(v, vftable.V_MIN), -vftable.V_MIN - 2.0 ** -19) - vftable.V_MIN) / vftable.V_STEP
+        i = int(np.floor(x))
+        word = table[i]
+        fields = [to_signed(word >> (16 * n), 16) / 2.0 ** vftable.FIELD_FRAC for n in range(4)]
+        return fields[0] + fields[1] * (x - i), fields[2] + fields[3] * (x - i)
+    return profile
+
+
+def accuracy(line_strengths=(1.0, 20.0), count=60, seed=1):
+    """Model against the reference over random vectors within EXAMPLE_RANGES.
+
+    For each line strength: the largest Stokes error against the Faddeeva
+    function and against the interpolated table (arithmetic only), in units of
+    the continuum, and the Jacobian error as the median over vectors and
+    wavelengths of |model - reference| relative to the largest reference entry
+    of that column and Stokes parameter, shape (4, 8).
+    """
+    cfg = example_config()
+    table = vftable.make_table(EXAMPLE_DAMPING)
+    interpolated = table_profile(table)
+    out = {}
+    for eta0 in line_strengths:
+        rng = np.random.default_rng(seed)
+        total, arithmetic, jacobian = [], [], []
+        for _ in range(count):
+            values = {k: rng.uniform(*v) for k, v in EXAMPLE_RANGES.items()}
+            values['eta0'] = eta0
+            params = [to_signed(p, 24) for p in example_params(**values)]
+            model = np.array(forward(cfg, table, params)) / 2.0 ** STOKES_FRAC
+            total.append(model - _me_stokes(params, cfg, EXAMPLE_DAMPING))
+            arithmetic.append(model - _me_stokes(params, cfg, EXAMPLE_DAMPING, interpolated))
+            obs = observe(forward(cfg, table, params))
+            rows = np.array([jac for _, _, jac in synth_pass(cfg, table, obs, params)], float)
+            ref = np.array([jac for _, _, jac in reference(cfg, EXAMPLE_DAMPING, obs, params)])
+            rows = rows.reshape(NWAVE, 4, 8)
+            ref = ref.reshape(NWAVE, 4, 8)
+            largest = np.abs(ref).max(axis=0)
+            jacobian.append(np.abs(rows - ref) / np.where(largest > 0, largest, np.inf))
+        out[eta0] = {
+            'total': np.abs(np.array(total)).reshape(-1, 4).max(axis=0),
+            'arithmetic': np.abs(np.array(arithmetic)).reshape(-1, 4).max(axis=0),
+            'jacobian': np.median(np.array(jacobian).reshape(-1, 4, 8), axis=0),
+        }
+    return out
 
 
 # EXAMPLE REGISTER VALUES (Fe I 630.25 nm, g_eff = 2.5)
@@ -666,7 +765,6 @@ CAP_CODES = {None: 0, 'k': 1, 'ed': 2, 'ld': 3}
 
 
 # Registers and sources each operand port can select (the lane multiplexers)
-TEMP_REGS = set(range(18, 29))
 PORT_SOURCES = {
     'a': {0, 1, 2, 3, 4, 11, 12} | TEMP_REGS | {56, 57, 58, 59, 60, 61, 63},
     'b': {10, 14, 15, 16, 17} | TEMP_REGS | {40, 43, 47, 48, 49, 52, 53, 61},
@@ -727,19 +825,23 @@ def timed_check(cfg, table, params):
         for step in steps:
             # front end writes due at the end of this cycle come after reads
             if step['fe']:
-                for j, lane in enumerate(fe_lanes):
-                    fe_reads.append((cycle + 3 * j, cycle + 3 * j + 1, cycle + FE_WRITE + 3 * j, lane, {}))
-            for item in fe_reads:
-                t_vc, t_vz, t_w, lane, got = item
-                regs = lanes[lane]['regs']
-                if cycle == t_vc:
-                    got['vc'] = regs[names['vc']]
-                if cycle == t_vz:
-                    got['vz'] = regs[names['vz']]
-                    values = front_end(table, got['vc'], got['vz'])
-                    targets = [lane] + ([2, 5] if lane == 0 else [])
-                    fe_events.append((t_w, targets, values))
-            fe_reads = [e for e in fe_reads if e[1] > cycle]
+                fe_reads.append((cycle, {}))
+            for t_f, got in fe_reads:
+                for lane in fe_lanes:
+                    regs = lanes[lane]['regs']
+                    if cycle == t_f:
+                        got[lane] = [regs[names['vc']]]
+                    if cycle == t_f + 1:
+                        got[lane].append(regs[names['vz']])
+                    if cycle == t_f + FE_READ_SPAN - 1:
+                        assert got[lane] == [regs[names['vc']], regs[names['vz']]], ('vc or vz changed', cycle)
+                if cycle == t_f + 1:
+                    for lane in fe_lanes:
+                        base = (got[0][0], got[ENTRY_LANE[lane]][1])
+                        values = front_end(table, base, *got[lane])
+                        targets = [lane] + ([2, 5] if lane == 0 else [])
+                        fe_events.append((t_f + FE_WRITE, targets, values))
+            fe_reads = [e for e in fe_reads if e[0] + FE_READ_SPAN - 1 > cycle]
             # ops in stage 4 read C now and write at the end of the cycle
             for lane_index, ln in enumerate(lanes):
                 regs = ln['regs']

@@ -179,7 +179,7 @@ module mei_synth (
 
   // LANES
   logic [LANES-1:0] fe_we;
-  logic [4:0][23:0] fe_data;
+  logic [LANES-1:0][4:0][23:0] fe_data;
   logic [LANES-1:0][17:0][23:0] lane_fixed;
   logic [LANES-1:0][23:0] lane_fold;
   logic [LANES-1:0][23:0] lane_vc;
@@ -203,7 +203,7 @@ module mei_synth (
         .imm_b(imm_b),
         .imm_c(imm_c),
         .fe_we(fe_we[l]),
-        .fe_data(fe_data),
+        .fe_data(fe_data[l]),
         .base_regs(lane_fixed[0]),
         .fixed_regs(lane_fixed[l]),
         .base_fold(lane_fold[0]),
@@ -217,64 +217,46 @@ module mei_synth (
   endgenerate
 
   // TABLE FRONT END: ADDRESSES
-  // Reads go lane 0, 1, 3, 4 and within a lane pi, sigma blue, sigma red.
+  // Reads go lane 0 pi, sigma blue, sigma red, then lane 1 sigma blue, sigma red.
+  // Lane 1 shares lane 0's pi word and value, because vc does not depend on B.
   logic fe_active;
-  logic [3:0] fe_count;
+  logic [2:0] fe_count;
   logic fe_go;
-  logic [3:0] fe_index;
-  logic [1:0] fe_variant;
+  logic [2:0] fe_index;
   logic [1:0] fe_comp;
-  logic [23:0] fe_vc;
   logic [23:0] fe_vz;
-  logic signed [24:0] fe_sum;
   logic [23:0] fe_v;
 
+  // component wavelength: 0 pi at vc, 1 sigma blue at vc + vz, 2 sigma red at vc - vz
+  function automatic logic [23:0] component(input logic [23:0] vc, input logic [23:0] vz, input logic [1:0] comp);
+    logic signed [24:0] full;
+    case (comp)
+      2'd1: full = 25'(signed'(vc)) + 25'(signed'(vz));
+      2'd2: full = 25'(signed'(vc)) - 25'(signed'(vz));
+      default: full = 25'(signed'(vc));
+    endcase
+    if (full > 25'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (full < -25'sd8388608) begin
+      return 24'h800000;
+    end
+    return full[23:0];
+  endfunction
+
   assign fe_go = (step_on && st00_uop.fe) || fe_active;
-  assign fe_index = fe_active ? fe_count : 4'd0;
-
-  always_comb begin
-    fe_variant = 2'(fe_index / 4'd3);
-    fe_comp = 2'(fe_index % 4'd3);
-  end
-
-  always_comb begin
-    case (fe_variant)
-      2'd1: begin
-        fe_vc = lane_vc[1];
-        fe_vz = lane_vz[1];
-      end
-      2'd2: begin
-        fe_vc = lane_vc[3];
-        fe_vz = lane_vz[3];
-      end
-      2'd3: begin
-        fe_vc = lane_vc[4];
-        fe_vz = lane_vz[4];
-      end
-      default: begin
-        fe_vc = lane_vc[0];
-        fe_vz = lane_vz[0];
-      end
-    endcase
-  end
-
-  always_comb begin
-    case (fe_comp)
-      2'd1: fe_sum = 25'(signed'(fe_vc)) + 25'(signed'(fe_vz));
-      2'd2: fe_sum = 25'(signed'(fe_vc)) - 25'(signed'(fe_vz));
-      default: fe_sum = 25'(signed'(fe_vc));
-    endcase
-  end
-
-  assign fe_v = (fe_sum > 25'sd8388607) ? 24'h7FFFFF : (fe_sum < -25'sd8388608) ? 24'h800000 : fe_sum[23:0];
+  assign fe_index = fe_active ? fe_count : 3'd0;
+  assign fe_comp = (fe_index == 3'd0) ? 2'd0 : (fe_index == 3'd1 || fe_index == 3'd3) ? 2'd1 : 2'd2;
+  assign fe_vz = (fe_index >= 3'd3) ? lane_vz[1] : lane_vz[0];
+  assign fe_v = component(lane_vc[0], fe_vz, fe_comp);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fe_active <= 1'b0;
       fe_count <= '0;
     end else begin
-      fe_active <= fe_go && (fe_index != 4'd11);
-      fe_count <= fe_go ? fe_index + 4'd1 : 4'd0;
+      fe_active <= fe_go && (fe_index != 3'd4);
+      fe_count <= fe_go ? fe_index + 3'd1 : 3'd0;
     end
   end
 
@@ -298,17 +280,36 @@ module mei_synth (
     end
   end
 
-  // TABLE FRONT END: INTERPOLATION
+  // TABLE FRONT END: FRACTIONS
   // The read data sits on tbl_dout three cycles after the address is computed.
+  // Lanes 0 and 1 interpolate within the entry they read. Lanes 3 and 4 ([0] and [1]
+  // below) take lane 0's words and extend each entry's segment to their own
+  // wavelength, up to 8 entries either side.
   logic fe01_valid;
   logic fe02_valid;
   logic fe03_valid;
   logic [11:0] fe01_frac;
   logic [11:0] fe02_frac;
   logic [11:0] fe03_frac;
-  logic [3:0] fe01_tag;                     // variant and component
-  logic [3:0] fe02_tag;
-  logic [3:0] fe03_tag;
+  logic [2:0] fe01_tag;                     // read index
+  logic [2:0] fe02_tag;
+  logic [2:0] fe03_tag;
+  logic [8:0] fe01_entry;                   // entry of lane 0's component less 256
+  logic [1:0][23:0] fe01_wave;              // component wavelength of lanes 3 and 4
+  logic [1:0][15:0] fe02_offset;            // signed position on the entry, 2**-12 entry
+  logic [1:0][15:0] fe03_offset;
+
+  function automatic logic [15:0] offset(input logic [23:0] lane_wave, input logic [8:0] entry);
+    logic signed [21:0] full;
+    full = 22'(signed'(lane_wave[23:3])) - (22'(signed'(entry)) <<< 12);
+    if (full > 22'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (full < -22'sd32768) begin
+      return 16'h8000;
+    end
+    return full[15:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,18 +327,28 @@ module mei_synth (
     fe01_frac <= fe_v[14:3];
     fe02_frac <= fe01_frac;
     fe03_frac <= fe02_frac;
-    fe01_tag <= {fe_variant, fe_comp};
+    fe01_tag <= fe_index;
     fe02_tag <= fe01_tag;
     fe03_tag <= fe02_tag;
+    fe01_entry <= fe_v[23:15];
+    fe01_wave[0] <= component(lane_vc[3], lane_vz[3], fe_comp);
+    fe01_wave[1] <= component(lane_vc[4], lane_vz[4], fe_comp);
+    for (int k = 0; k < 2; k++) begin
+      fe02_offset[k] <= offset(fe01_wave[k], fe01_entry);
+      fe03_offset[k] <= fe02_offset[k];
+    end
   end
 
+  // TABLE FRONT END: INTERPOLATION
   // step times fraction, then value plus product rounded to Q2.21
   logic fe04_valid;
-  logic [3:0] fe04_tag;
+  logic [2:0] fe04_tag;
   logic [15:0] fe04_h;
   logic [15:0] fe04_f;
   logic signed [27:0] fe04_dh;
   logic signed [27:0] fe04_df;
+  logic [1:0][31:0] fe04_lane_dh;
+  logic [1:0][31:0] fe04_lane_df;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,6 +364,10 @@ module mei_synth (
     fe04_f <= tbl_dout[47:32];
     fe04_dh <= $signed(tbl_dout[31:16]) * $signed({1'b0, fe03_frac});
     fe04_df <= $signed(tbl_dout[63:48]) * $signed({1'b0, fe03_frac});
+    for (int k = 0; k < 2; k++) begin
+      fe04_lane_dh[k] <= $signed(tbl_dout[31:16]) * $signed(fe03_offset[k]);
+      fe04_lane_df[k] <= $signed(tbl_dout[63:48]) * $signed(fe03_offset[k]);
+    end
   end
 
   function automatic logic [23:0] interpolate(input logic [15:0] value, input logic signed [27:0] product);
@@ -363,10 +378,27 @@ module mei_synth (
     return 24'(exact >>> 5) + 24'(round_up);
   endfunction
 
+  // A segment extended by 8 entries can leave Q2.21, so the result saturates.
+  function automatic logic [23:0] extend(input logic [15:0] value, input logic signed [31:0] product);
+    logic signed [32:0] exact;
+    logic signed [28:0] rounded;
+    exact = (33'(signed'(value)) <<< 12) + 33'(product);
+    rounded = 29'(exact >>> 5) + 29'(exact[4] && ((|exact[3:0]) || exact[5]));
+    if (rounded > 29'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (rounded < -29'sd8388608) begin
+      return 24'h800000;
+    end
+    return rounded[23:0];
+  endfunction
+
   logic fe05_valid;
-  logic [3:0] fe05_tag;
-  logic [2:0][23:0] fe05_h;                 // [0] newest: red, blue, pi at a combine
-  logic [2:0][23:0] fe05_f;
+  logic [2:0] fe05_tag;
+  logic [4:0][23:0] fe05_h;                 // [0] newest, [4] lane 0's pi at the write
+  logic [4:0][23:0] fe05_f;
+  logic [1:0][2:0][23:0] fe05_lane_h;       // [0] red, [1] blue, [2] pi at the write
+  logic [1:0][2:0][23:0] fe05_lane_f;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,35 +410,53 @@ module mei_synth (
 
   always_ff @(posedge gclk) begin
     fe05_tag <= fe04_tag;
-    fe05_h <= {fe05_h[1:0], interpolate(fe04_h, fe04_dh)};
-    fe05_f <= {fe05_f[1:0], interpolate(fe04_f, fe04_df)};
+    fe05_h <= {fe05_h[3:0], interpolate(fe04_h, fe04_dh)};
+    fe05_f <= {fe05_f[3:0], interpolate(fe04_f, fe04_df)};
+    if (fe04_valid && fe04_tag < 3'd3) begin
+      for (int k = 0; k < 2; k++) begin
+        fe05_lane_h[k] <= {fe05_lane_h[k][1:0], extend(fe04_h, fe04_lane_dh[k])};
+        fe05_lane_f[k] <= {fe05_lane_f[k][1:0], extend(fe04_f, fe04_lane_df[k])};
+      end
+    end
   end
 
   // TABLE FRONT END: COMPONENT SUMS TO THE LANES
-  logic [23:0] h_sum;
-  logic [23:0] f_sum;
-  logic [23:0] h_twice;
-  logic [23:0] f_twice;
+  // All table lanes are written together, once lane 1's sigma red is interpolated.
+  function automatic logic [4:0][23:0] table_terms(input logic [23:0] h_pi, input logic [23:0] h_blue,
+                                                   input logic [23:0] h_red, input logic [23:0] f_pi,
+                                                   input logic [23:0] f_blue, input logic [23:0] f_red);
+    logic [23:0] h_sum;
+    logic [23:0] h_twice;
+    logic [23:0] f_twice;
+    h_sum = h_blue + h_red;
+    h_twice = {h_pi[22:0], 1'b0} - h_sum;
+    f_twice = {f_pi[22:0], 1'b0} - f_blue - f_red;
+    table_terms[0] = {h_twice[23], h_twice[23:1]};
+    table_terms[1] = h_sum;
+    table_terms[2] = h_red - h_blue;
+    table_terms[3] = {f_twice[23], f_twice[23:1]};
+    table_terms[4] = f_red - f_blue;
+  endfunction
+
   logic fe_write;
 
-  assign h_sum = fe05_h[1] + fe05_h[0];
-  assign f_sum = fe05_f[1] + fe05_f[0];
-  assign h_twice = {fe05_h[2][22:0], 1'b0} - h_sum;
-  assign f_twice = {fe05_f[2][22:0], 1'b0} - f_sum;
+  assign fe_write = fe05_valid && (fe05_tag == 3'd4);
 
-  assign fe_data[0] = {h_twice[23], h_twice[23:1]};
-  assign fe_data[1] = h_sum;
-  assign fe_data[2] = fe05_h[0] - fe05_h[1];
-  assign fe_data[3] = {f_twice[23], f_twice[23:1]};
-  assign fe_data[4] = fe05_f[0] - fe05_f[1];
+  assign fe_data[0] = table_terms(fe05_h[4], fe05_h[3], fe05_h[2], fe05_f[4], fe05_f[3], fe05_f[2]);
+  assign fe_data[1] = table_terms(fe05_h[4], fe05_h[1], fe05_h[0], fe05_f[4], fe05_f[1], fe05_f[0]);
+  assign fe_data[2] = '0;
+  assign fe_data[3] = table_terms(fe05_lane_h[0][2], fe05_lane_h[0][1], fe05_lane_h[0][0],
+                                  fe05_lane_f[0][2], fe05_lane_f[0][1], fe05_lane_f[0][0]);
+  assign fe_data[4] = table_terms(fe05_lane_h[1][2], fe05_lane_h[1][1], fe05_lane_h[1][0],
+                                  fe05_lane_f[1][2], fe05_lane_f[1][1], fe05_lane_f[1][0]);
+  assign fe_data[5] = '0;
 
   // lanes 2 and 5 read lane 0's table terms
-  assign fe_write = fe05_valid && (fe05_tag[1:0] == 2'd2);
-  assign fe_we[0] = fe_write && (fe05_tag[3:2] == 2'd0);
-  assign fe_we[1] = fe_write && (fe05_tag[3:2] == 2'd1);
+  assign fe_we[0] = fe_write;
+  assign fe_we[1] = fe_write;
   assign fe_we[2] = 1'b0;
-  assign fe_we[3] = fe_write && (fe05_tag[3:2] == 2'd2);
-  assign fe_we[4] = fe_write && (fe05_tag[3:2] == 2'd3);
+  assign fe_we[3] = fe_write;
+  assign fe_we[4] = fe_write;
   assign fe_we[5] = 1'b0;
 
   // OBSERVED WORD

@@ -7,8 +7,9 @@ Jacobian rows of a pass. We run the seven evaluations as six SIMD lanes, one
 per variant, with the azimuth and S1 columns formed analytically in lane 0. All
 lanes execute the same step program: a prologue with the iteration terms, then
 one body per wavelength. A shared front end reads the Voigt and Faraday-Voigt
-table for the lanes whose reduced wavelengths differ, and a row emitter forms
-the rows from the lanes' Stokes registers.
+table five times a wavelength and interpolates it for the lanes whose reduced
+wavelengths differ, and a row emitter forms the rows from the lanes' Stokes
+registers.
 
 .. list-table:: Lanes
    :header-rows: 1
@@ -18,28 +19,29 @@ the rows from the lanes' Stokes registers.
      - Table reads
    * - 0
      - base vector, plus the S1 and azimuth columns
-     - own
+     - own pi, sigma blue and sigma red words
    * - 1
      - B stepped
-     - own
+     - own sigma words, lane 0's pi value
    * - 2
      - inclination stepped
-     - lane 0's
+     - lane 0's values
    * - 3
      - line-of-sight velocity stepped
-     - own
+     - lane 0's words, own fractions
    * - 4
      - Doppler width stepped
-     - own
+     - lane 0's words, own fractions
    * - 5
      - line strength stepped
-     - lane 0's
+     - lane 0's values
 
 The step program, its schedule and the register allocation are defined in
-``model/synth.py``. The RTL step table (``rtl/mei_synth_prog.sv``) is kept by
-hand as a separate copy of the same program, one step per line. The unit bench
-compares every row and its cycle with the model, so any difference between the
-two copies fails the bench.
+``model/synth.py``. The RTL step table (``rtl/mei_synth_prog.sv``) is written
+from them by ``python3 -m model.synth_steps > rtl/mei_synth_prog.sv``, one step
+per line, and the generated file is committed. The unit bench compares every
+row and its cycle with the model, so a table that was not written again after
+a change of the program fails the bench.
 
 Parameters and line registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +154,29 @@ exactly the table's range. A component sum that leaves it saturates at the
 range end, so every component must stay within +-16 Doppler widths:
 \|WAVE_X - v_los K_v\| + B K_B below 16 Doppler widths.
 
+The velocity and Doppler-width lanes read no entries of their own. For each
+component they take lane 0's entry *i* of that component and extend its
+straight segment to their own wavelength *v* with the signed fraction
+
+``f = sat((v >> 3) - ((i - 256) << 12), 16)``
+
+which covers 8 entries either side, and the value
+``sat(rne(H * 2**12 + dH * f, 5), 24)``. For lane 0 this is the fraction
+``v[14:3]`` above. Their Jacobian columns are therefore the slope of lane 0's
+segment, the derivative of the piecewise-linear table at the base vector. The
+Doppler-width lane moves by (x / w_D)(0.5 mA / w_D) Doppler widths at offset *x*
+and Doppler width w_D, so the fraction saturates where x exceeds
+w_D (w_D + 0.5 mA). Within the example ranges (w_D from 25 mA) the move stays
+below 5 entries, and the velocity lane moves less than one entry. Entry 511 has
+zero differences, so a lane that extends from it stays flat there and loses
+its column.
+
+The B lane reads its own sigma entries. A field step of 16 G moves the sigma
+components by less than one entry, so on lane 0's segments both would stay on
+one straight line at low field, and the B column of I, Q and U would vanish
+below about 17 G at 25 mA. Its pi wavelength is lane 0's, because vc does not
+depend on B, so it takes lane 0's pi value.
+
 Iteration terms
 ~~~~~~~~~~~~~~~
 
@@ -181,8 +206,10 @@ Wavelength body
 ~~~~~~~~~~~~~~~
 
 For wavelength *w* each lane computes the line-centre reduced wavelength
-``vc = rne(xw * y_d, 3 + e_d)``. The front end reads pi at vc, sigma blue at
-vc + vz and sigma red at vc - vz and writes into the lane
+``vc = rne(xw * y_d, 3 + e_d)``. The front end reads lane 0's pi at vc, sigma
+blue at sat(vc + vz) and sigma red at sat(vc - vz), then lane 1's sigma blue
+and sigma red, interpolates them as above for lanes 0, 1, 3 and 4, and writes
+into each of these lanes
 
 * hs = H_b + H_r, hd = (2 H_p - hs) >> 1, hv = H_r - H_b,
 * fd = (2 F_p - F_b - F_r) >> 1, fv = F_r - F_b,
@@ -311,32 +338,65 @@ later and writes at the end of that cycle. Stage 4 bypasses its result to the
 operand registers, so a result is usable as A or B three cycles after issue
 and as C in the next cycle, and accumulation chains issue back to back. A
 captured shift is usable three cycles after issue. The front end reads the
-registers without the bypass: it reads lane *j*'s vc and vz in the cycles
-f + 3j and f + 3j + 1 of its start *f*, four cycles after they were issued at
-the earliest, and writes the lane at the end of cycle f + 3j + 7.
+registers without the bypass. From its start *f* it reads vc in cycles f to
+f + 4 and vz in cycles f + 1 to f + 4, so vc must be issued four cycles and vz
+three cycles before *f*. It writes all table lanes together at the end of
+cycle f + 9, once lane 1's sigma red is interpolated. The table terms are then
+usable as A or B from f + 10.
 
-Program A (prologue and wavelength 0) has 93 steps and program B (one
-wavelength) has 81 steps, repeated for wavelengths 1 to 5. Row *s* of a
-wavelength is marked ready by a step once its registers are written, and
+Program A (prologue and wavelength 0) has 88 steps and program B (one
+wavelength) has 74 steps, repeated for wavelengths 1 to 5. The scheduler holds
+the temporaries to the 11 registers of a lane. Without that limit program A
+would need 14 of them and the first row would come one cycle earlier. Row *s*
+of a wavelength is marked ready by a step once its registers are written, and
 ``row_valid`` rises two cycles later. With ``row_ready`` held high the rows are
-valid in these cycles after ``start``, for *w* = 0 to 5:
+valid in these cycles after ``start``:
 
 .. list-table:: Row cycles
    :header-rows: 1
 
-   * - I
+   * - Wavelength
+     - I
      - Q
      - U
      - V
-   * - 79 + 81 *w*
-     - 86 + 81 *w*
-     - 90 + 81 *w*
-     - 96 + 81 *w*
+   * - 0
+     - 73
+     - 81
+     - 85
+     - 91
+   * - *w* = 1 to 5
+     - 74 + 74 *w*
+     - 81 + 74 *w*
+     - 85 + 74 *w*
+     - 91 + 74 *w*
 
-The first-row latency is therefore 79 cycles (``model.synth.FIRST_ROW_LATENCY``).
-At 22 cycles a row, the builder wants row *n* at 79 + 22 *n*. Every row arrives
-earlier, with at most four rows waiting in its buffer, so the lanes never wait
-within a pass.
+The first-row latency is therefore 73 cycles (``model.synth.FIRST_ROW_LATENCY``),
+and the first row reaches the MAC lanes 76 cycles after ``start``. The
+synthesizer offers a row every 18.5 cycles on average. At ``LANES`` = 1 and 2
+the builder takes one every 44 or 22 cycles, so rows wait at the emitter, the
+hold step stalls the sequencer, and the lanes never wait within a pass. At
+``LANES`` = 3 (15 cycles a row) the lanes wait for the synthesizer.
+
+.. list-table:: Iteration cycles from the model
+   :header-rows: 1
+
+   * - ``LANES``
+     - First row at the lanes
+     - Iteration
+     - Limit 1,100/``LANES`` + 250
+   * - 1
+     - 76
+     - 1,338
+     - 1,350
+   * - 2
+     - 76
+     - 788
+     - 800
+   * - 3
+     - 76
+     - 684
+     - 617
 
 .. list-table:: Path to the first row (cycles after ``start``)
    :header-rows: 1
@@ -345,23 +405,23 @@ within a pass.
      - Cycles
    * - Doppler-width reciprocal, reduced wavelengths
      - 0 to 18
-   * - Twelve table reads and interpolation
-     - 18 to 35
+   * - Five table reads and interpolation
+     - 18 to 28
    * - Absorption terms and normalizing shift
-     - 35 to 49
+     - 28 to 42
    * - Determinant
-     - 49 to 61
+     - 42 to 55
    * - Reciprocal
-     - 61 to 74
+     - 55 to 68
    * - Stokes values, row registers, emitter
-     - 74 to 79
+     - 68 to 73
 
 The locked 60-cycle goal is not met. The path holds about 15 dependent
-multiplies at three cycles each besides the 17 cycles of table reads. Without
-the bypass it was 90 cycles and 2,900 cells smaller. A single Newton step,
-which needs a 12-bit reciprocal seed in every lane, would give 73 cycles.
-Reaching 60 would need a multiply-add of two cycles or fewer from operand to
-operand, which the clock does not allow.
+multiplies at three cycles each besides the 10 cycles of table reads and
+interpolation. The determinant takes one cycle more than the chain needs,
+because the azimuth terms of the prologue take issue slots there. Reaching 60
+would need a multiply-add of two cycles or fewer from operand to operand,
+which the clock does not allow.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -422,16 +482,19 @@ routed database by name.
      - addend, adder, 24-bit saturation, table sums from fe05
    * - fe01
      - ``tbl_addr``, ``fe01_*``
-     - component wavelength, table address
-   * - fe02, fe03
-     - ``fe02_*``, ``fe03_*``
+     - component wavelengths, table address
+   * - fe02
+     - ``fe02_*``
+     - signed fractions of lanes 3 and 4, 16-bit saturation
+   * - fe03
+     - ``fe03_*``
      - none (table read)
    * - fe04
      - ``fe04_*``
-     - step times fraction
+     - step times fraction, six 16x16 products
    * - fe05
      - ``fe05_*``
-     - interpolation
+     - interpolation, 24-bit saturation for lanes 3 and 4
    * - rows
      - ``row_*``
      - differences, residual, saturation
@@ -443,26 +506,65 @@ We compared the model with ``model.synth.reference``, the same profile in
 double precision with the Faddeeva function in place of the table, over 60
 random vectors per line strength within the example ranges below, with the
 Voigt damping 0.05. The arithmetic error is the model against the reference
-fed with the same linearly interpolated table.
+fed with the same linearly interpolated table. ``model.synth.accuracy()`` runs
+the comparison (seed 1).
 
-.. list-table:: Model error in units of the continuum
+.. list-table:: Largest Stokes error in units of the continuum
    :header-rows: 1
 
    * - eta0
      - Total I, Q, U, V
      - Arithmetic only
    * - 1
-     - 2.4e-4, 1.7e-4, 1.2e-4, 2.4e-4
-     - 7.3e-6, 3.6e-6, 2.0e-6, 4.6e-6
+     - 2.4e-4, 8.5e-5, 7.4e-5, 1.4e-4
+     - 7.2e-6, 3.6e-6, 2.8e-6, 3.3e-6
    * - 20
-     - 6.5e-4, 4.2e-4, 4.3e-4, 6.6e-4
-     - 1.2e-5, 6.0e-6, 4.1e-6, 7.6e-6
+     - 8.6e-4, 2.5e-4, 4.3e-4, 4.5e-4
+     - 7.9e-6, 4.0e-6, 5.4e-6, 5.5e-6
 
 The table interpolation at 1/16 Doppler width dominates. The normalized
 determinant keeps the arithmetic error near the Q3.20 LSB at both line
-strengths. The median Jacobian error against the reference differences, taken
-relative to each column's largest entry, is 0.1% to 4%, again mostly from the
-piecewise-linear table.
+strengths. The Stokes values come from lane 0 alone, whose table values do not
+depend on how the stepped lanes interpolate.
+
+For the Jacobian we take, for each column and Stokes parameter, the median over
+vectors and wavelengths of the error against the reference differences,
+relative to the largest reference entry of that column and Stokes parameter.
+The table gives the largest of the four Stokes parameters. The azimuth and S1
+columns are formed analytically and S0 is exact.
+
+.. list-table:: Median Jacobian error (%)
+   :header-rows: 1
+
+   * - eta0
+     - B
+     - inclination
+     - azimuth
+     - velocity
+     - Doppler width
+     - line strength
+     - S1
+   * - 1
+     - 0.90
+     - 0.42
+     - 0.17
+     - 1.22
+     - 1.98
+     - 0.09
+     - 0.26
+   * - 20
+     - 0.88
+     - 0.17
+     - 0.12
+     - 2.71
+     - 2.74
+     - 1.40
+     - 0.17
+
+The velocity and Doppler-width columns are the slope of lane 0's table segment.
+With their own table entries, which measured the piecewise-linear differences
+instead, the same comparison gave 0.55% and 1.54% at eta0 = 1 and 1.22% and
+1.93% at eta0 = 20. The other columns are unchanged.
 
 Example registers
 ~~~~~~~~~~~~~~~~~
@@ -492,35 +594,43 @@ Size and timing estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the unit alone at the slow corner (1.08 V, 125 C), with the
-table outside and the lanes and step table kept as modules, gives 52,586 cells
-of which 5,638 are registers. Against 8.333 ns the layout estimate is met with
-0.13 ns to spare, and against 7.333 ns with 0.16 ns, so the unit holds its
-clock with about 1.1 ns of margin. The worst path is a lane's 24x24 product
-from ``st01_a`` to ``st02_product``.
+table outside and the lanes and step table kept as modules, gives 61,496 cells
+of which 6,286 are registers. Against 8.333 ns the layout estimate is met with
+0.17 ns to spare. The worst path is still a lane's 24x24 product from
+``st01_a`` to ``st02_product``, and the table port's 16x16 products in fe04
+come next. The run against 7.333 ns was not repeated for this front end.
 
 .. list-table:: Cells by module
    :header-rows: 1
 
    * - Module
      - First synthesis
-     - Now
+     - Own table reads
+     - Shared table words
    * - lane 0
      - 9,147
-     - 8,501
+     - 8,639
+     - 8,715
    * - lanes 1 to 5, each
      - 8,590 to 8,800
-     - 6,990 to 7,520
+     - 6,994 to 7,573
+     - 6,998 to 7,654
    * - shared logic
      - 7,370
-     - 6,684
+     - 6,901
+     - 15,002
    * - step table
      - 1,004
-     - 978
+     - 911
+     - 941
    * - unit
      - 61,056
-     - 52,586
+     - 53,130
+     - 61,496
 
-The changes, each measured against the version before it:
+The last two columns come from the same synthesis script. It counts 53,130
+cells for the design with twelve table reads, where the earlier run of that
+design gave 52,586. The changes, each measured against the version before it:
 
 * Lanes read lane 0's copy of a fixed register that their parameter does not
   change (44 registers of 24 bits fewer), constants, configuration and
@@ -532,24 +642,39 @@ The changes, each measured against the version before it:
 * Lanes 1, 3, 4 and 5 take lane 0's fold (about 130 cells a lane): 54,102 to
   53,245.
 * Each immediate decodes only the sources of its own port: 53,245 to 52,586.
+* Lanes 3 and 4 interpolate lane 0's table words with their own fractions, and
+  lane 1 reads only its sigma words, so the table port does five reads a
+  wavelength instead of twelve: 53,130 to 61,496. The shared logic grows from
+  6,901 to 15,002 cells with the four 16x16 products, the fraction logic, the
+  table sums of four lanes and 617 more registers. This buys 6 cycles of
+  first-row latency and 6, 6 and 40 cycles of iteration at ``LANES`` = 1, 2
+  and 3.
 
 A lane now takes about 2,300 cells for the multiplier, 900 for the rounding
 shift and saturation, 500 for the adder, 270 for the seed, and the rest for its
 registers and their multiplexers. The six multipliers and their rounding alone
-take about 19,000 cells, and a wavelength needs about 290 multiplies in its 88
+take about 19,000 cells, and a wavelength needs about 320 multiplies in its 74
 cycles, so the multipliers cannot be shared between variants. The estimate of
 14,000 to 18,000 cells for the unit cannot be met with six evaluation lanes.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/synth/run.sh`` writes 16 passes from the model (line strengths 1,
+``tests/unit/synth/run.sh`` writes 19 passes from the model (line strengths 1,
 10 and 20, the range ends of the angles, field, velocity and Doppler width, and
 random vectors), loads the table through ``tbl_we``, and checks every row
 bit-exactly and the first-row cycle in the simulator and in Verilator. Passes
 with ``row_ready`` held high also check every row's cycle, and others apply
-random or sparse back-pressure, so the hold acts. ``model.synth.timed_check``
-runs the model's own step table cycle by cycle on the lane registers and must
-agree with the model. The RTL step table is compared only through the bench,
-so a change to the program goes into ``model/synth.py`` and
-``rtl/mei_synth_prog.sv`` together.
+random or sparse back-pressure, so the hold acts. Three passes cover the front
+end's special cases, and the generator fails if their rows do not show them:
+
+* zero field and 10 G with a transverse field, where the B column of I, Q and
+  U must be non-zero,
+* 11 mA Doppler width at 300 G, with sigma components near 15 Doppler widths,
+  where the Doppler-width lane's fraction saturates in both directions and the
+  rows must differ from those with an unsaturated fraction.
+
+``model.synth.timed_check`` runs the model's own step table cycle by cycle on
+the lane registers and must agree with the model. The RTL step table is
+written from the model, so a change to the program means running
+``python3 -m model.synth_steps`` again. The bench then checks the result.

@@ -23,6 +23,9 @@ def passes(rng):
         ('inclination at the range end', dict(b=2500.0, incl=179.999, azi=179.999, vlos=-3.0), 1),
         ('narrow line, red shift', dict(dopw=15.0, vlos=3.0, eta0=25.0, s0=0.0, s1=1.2), 2),
         ('wide line, weak', dict(dopw=60.0, eta0=0.5, s0=0.5, s1=0.3), 1),
+        ('zero field, transverse', dict(b=0.0, incl=90.0, azi=30.0), 0),
+        ('field 10 G, transverse', dict(b=10.0, incl=90.0, azi=30.0), 0),
+        ('Doppler width 11 mA, 300 G, wing at 15 Doppler widths', dict(dopw=11.0, b=300.0, vlos=0.0), 0),
     ]
     out = []
     for name, kw, ready in fixed:
@@ -31,6 +34,23 @@ def passes(rng):
         kw = {k: rng.uniform(*v) for k, v in synth.EXAMPLE_RANGES.items()}
         out.append(('random %d' % n, synth.example_params(**kw), n % 3))
     return out
+
+
+def check_coverage(name, cfg, table, obs, params, rows):
+    """Passes that exist for a front-end hazard must show it in their rows."""
+    if 'transverse' in name:
+        # lane 1 reads its own sigma entries, so the B column stays in I, Q and U at low field
+        for s in range(3):
+            assert any(jac[synth.P_B] != 0 for t, _, jac in rows if t == s), (name, 'B column zero', s)
+    if 'wing' in name:
+        # the Doppler-width lane moves by more than 8 entries, so its fraction saturates
+        bits = synth.FRACTION_BITS
+        synth.FRACTION_BITS = 30
+        try:
+            unsaturated = synth.synth_pass(cfg, table, obs, params)
+        finally:
+            synth.FRACTION_BITS = bits
+        assert unsaturated != rows, (name, 'fraction saturation not seen in the rows')
 
 
 def main(folder):
@@ -56,6 +76,7 @@ def main(folder):
         noisy = [[x + int(rng.normal(0, 300)) for x in values] for values in stokes]
         obs = synth.observe(noisy)
         rows = synth.synth_pass(cfg, table, obs, params)
+        check_coverage(name, cfg, table, obs, params, rows)
         if index < 3:
             # the step table on lane registers, cycle by cycle, must give the same outputs
             timed = synth.timed_check(cfg, table, params)
