@@ -16,20 +16,22 @@ TABLE_LANES = [0, 1, 3, 4]              # lanes with their own table terms
 ENTRY_LANE = {0: 0, 1: 1, 3: 0, 4: 0}   # lane whose sigma wavelengths select the entries
 OBS_SHIFT = 6                           # observed word LSB is 2**-14 of the continuum
 STOKES_FRAC = 20
-TEMP_REGS = set(range(18, 29))          # lane temporaries, allocated from the schedule
+TEMP_COUNT = 15                         # lane temporaries, allocated from the schedule
+TEMP_REGS = set(range(18, 18 + TEMP_COUNT))
 FRACTION_BITS = 16                      # signed table fraction, 8 entries either side
 
 P_B, P_INCL, P_AZI, P_VLOS, P_DOPW, P_ETA0, P_S0, P_S1 = range(8)
 
 # Timing of the lane pipeline and the table front end (cycles after issue)
-LAT_AB = 3          # result readable as operand A or B (stage 4 bypass)
-LAT_C = 1           # result readable as addend C (read three cycles after issue)
-LAT_SHIFT = 3       # captured shift usable by a later op
-LAT_FE = 4          # result readable by the front end (no bypass)
+LAT_WRITE = 2       # C is read and the result written in cycle t + 2
+LAT_AB = 2          # result readable as operand A or B (stage 3 bypass)
+LAT_C = 1           # result readable as addend C by the op issued in the next cycle
+LAT_SHIFT = 2       # captured shift usable by a later op
+LAT_FE = 3          # result readable by the front end (no bypass)
 FE_READ_SPAN = 5    # the front end reads vc in cycles f .. f+4 and vz in f+1 .. f+4
 FE_WRITE = 9        # all lanes are written at the end of cycle f + FE_WRITE
 OBS_LAT = 4         # observed word latched by the end of cycle o + 3
-DONE_LAT = 3        # outputs written by the end of cycle t + 3
+DONE_LAT = LAT_WRITE  # outputs written by the end of cycle t + 2
 ISSUE_OFFSET = 2    # step 0 of a pass issues two cycles after start
 ROW_OFFSET = 2      # first row of a wavelength is valid two cycles after done
 
@@ -411,7 +413,7 @@ class Schedule:
         shift_producer = {}
         readers = {}
         fe_ab = FE_WRITE + 1
-        fe_c = fe_ab - 3
+        fe_c = fe_ab - LAT_WRITE
         lat_of = {'ab': LAT_AB, 'fe': LAT_FE, 'fe1': LAT_FE - 1, 'c': LAT_C}
         deps = []
         for i, op in enumerate(ops):
@@ -455,7 +457,7 @@ class Schedule:
         for i in reversed(range(len(ops))):
             sink = DONE_LAT
             if ops[i][0] not in ('fe', 'obs') and ops[i].dst in row_of:
-                sink += 12 * (len(ROW_OPS) - 1 - row_of[ops[i].dst])
+                sink += 16 * (len(ROW_OPS) - 1 - row_of[ops[i].dst])
             prio[i] = max([lat + prio[k] for k, lat in succ[i]] or [sink])
         temp_readers = self._temp_readers()
         pending = set(range(len(ops)))
@@ -481,15 +483,18 @@ class Schedule:
                 del self.issue[best]
             cycle += 1
         index = {op.dst: i for i, op in enumerate(ops) if op[0] not in ('fe', 'obs')}
-        # the observed word is read with the hold, once the previous rows have left
-        self.hold = min(self.issue[index[n]] for names in ROW_OPS for n in names)
-        self.obs_cycle = self.hold
         self.rowrdy = []
         for names in ROW_OPS:
             r = max(self.issue[index[n]] + DONE_LAT for n in names)
             if self.rowrdy:
                 r = max(r, self.rowrdy[-1] + 1)
             self.rowrdy.append(r)
+        # The observed word is read with the hold, once the previous rows have left. The hold
+        # must come no later than the first output op and OBS_LAT cycles before the first row
+        # is ready, because the pipeline alone no longer keeps that distance.
+        first_output = min(self.issue[index[n]] for names in ROW_OPS for n in names)
+        self.hold = max(min(first_output, self.rowrdy[0] - OBS_LAT), 0)
+        self.obs_cycle = self.hold
         self.rowrdy[0] = max(self.rowrdy[0], self.obs_cycle + OBS_LAT)
         for s in range(1, 4):
             self.rowrdy[s] = max(self.rowrdy[s], self.rowrdy[s - 1] + 1)
@@ -503,7 +508,7 @@ class Schedule:
         for i, op in enumerate(self.ops):
             for name, kind in _reads(op):
                 if name in producer:
-                    readers[producer[name]].append((i, 3 if kind == 'c' else 1))
+                    readers[producer[name]].append((i, LAT_WRITE if kind == 'c' else 1))
             if op[0] not in ('fe', 'obs') and op.dst not in fixed:
                 producer[op.dst] = i
                 readers[i] = []
@@ -556,16 +561,16 @@ def allocate(sched_a, sched_b):
             if op[0] == 'obs':
                 continue
             for name, kind in _reads(op):
-                # a read through the stage-4 bypass must not meet a new write of the register
+                # a read through the stage-3 bypass must not meet a new write of the register
                 if kind == 'ab':
                     r = t + 1
                 elif kind == 'c':
-                    r = t + 3
+                    r = t + LAT_WRITE
                 else:
                     r = t + FE_READ_SPAN - 1
                 last[name] = max(last.get(name, -1), r)
             if op[0] != 'fe':
-                define[op.dst] = t + 3
+                define[op.dst] = t + LAT_WRITE
         temps = [n for n in define if n not in names and n not in LANE0_OUTPUTS]
         temps.sort(key=lambda n: define[n])
         free_at = {}
@@ -778,6 +783,9 @@ def program():
     names, temp_maps, common, total = allocate(a, b)
     for temps in temp_maps:
         assert set(temps.values()) <= TEMP_REGS
+    # the lanes take the C immediate without a stepped substitute
+    stepped = {SOURCE_CODES[n] for n, k in PARAM_SOURCES.items() if k in LANE_PARAM}
+    assert not stepped & PORT_SOURCES['c']
     programs = []
     for sched, temps in ((a, temp_maps[0]), (b, temp_maps[1])):
         regmap = dict(names)
@@ -842,7 +850,7 @@ def timed_check(cfg, table, params):
                         targets = [lane] + ([2, 5] if lane == 0 else [])
                         fe_events.append((t_f + FE_WRITE, targets, values))
             fe_reads = [e for e in fe_reads if e[0] + FE_READ_SPAN - 1 > cycle]
-            # ops in stage 4 read C now and write at the end of the cycle
+            # ops in stage 3 read C now and write at the end of the cycle
             for lane_index, ln in enumerate(lanes):
                 regs = ln['regs']
                 keep = []
@@ -851,7 +859,7 @@ def timed_check(cfg, table, params):
                     if t + 1 == cycle:
                         dsh = [0, ln['ed'], ln['k'], ln['ld'], ln['k'] + ln['ld']][pstep['dsh']]
                         ln.setdefault('dshq', {})[t] = dsh
-                    if t + 3 == cycle:
+                    if t + LAT_WRITE == cycle:
                         code = pstep['c']
                         if code < 40:
                             c = regs[code] if (code < common or lane_index == 0) else 0
@@ -869,7 +877,7 @@ def timed_check(cfg, table, params):
                     else:
                         keep.append((t, pstep, a, b, wave_of))
                 ln['pipe'] = keep
-            # issue: A and B from the registers or from the stage-4 result
+            # issue: A and B from the registers or from the stage-3 result
             for lane_index, ln in enumerate(lanes):
                 regs = ln['regs']
 

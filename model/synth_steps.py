@@ -61,7 +61,7 @@ module mei_synth_prog (
 
   // OPS
   // Arguments of mac: destination, A, B, addend C, subtract, rounding shift, data shift, captured shift.
-  // Registers 18 to 28 are temporaries. Steps not listed issue nothing.
+  // Registers {first} to {last} are temporaries. Steps not listed issue nothing.
   always_comb begin
     uop = '0;
     case (pc)
@@ -110,7 +110,7 @@ def flag(name, pcs):
 
 def write():
     (prog_a, prog_b), names, _, _ = synth.program()
-    out = [HEAD.format(loop=len(prog_a)).rstrip('\n')]
+    out = [HEAD.format(loop=len(prog_a), first=min(synth.TEMP_REGS), last=max(synth.TEMP_REGS)).rstrip('\n')]
     out.append('      // PROGRAM A: ITERATION TERMS AND WAVELENGTH 0')
     offset = 0
     flags = {'fe': [], 'hold': [], 'rowrdy': [], 'last': []}

@@ -102,13 +102,13 @@ module mei_synth (
 
   // SHARED IMMEDIATES
   // Constants, configuration and parameters reach the lanes on one bus per port, so
-  // that the lane multiplexers only select registers. The addend is selected three
-  // cycles after issue, as the lanes read it.
+  // that the lane multiplexers only select registers. The addend is selected in the
+  // cycle after issue, and each lane registers its own copy, so no shared wire ends
+  // at a lane's adder.
   logic [23:0] imm_a;
   logic [23:0] imm_b;
   logic [23:0] imm_c;
   logic [5:0] st01_c;
-  logic [5:0] st02_c;
 
   // each port decodes only the sources that the step table uses on it
   function automatic logic [23:0] immediate_a(input logic [5:0] code);
@@ -173,9 +173,9 @@ module mei_synth (
       imm_b <= immediate_b(rom_uop.b);
     end
     st01_c <= st00_uop.c;
-    st02_c <= st01_c;
-    imm_c <= immediate_c(st02_c);
   end
+
+  assign imm_c = immediate_c(st01_c);
 
   // LANES
   logic [LANES-1:0] fe_we;

@@ -1,7 +1,7 @@
 // One variant lane of the profile synthesizer: registers, multiplier, rounding and adder.
 module mei_synth_lane #(
   parameter int LANE = 0,                   // 0 base; 1 to 5 step B, inclination, velocity, Doppler width, line strength
-  parameter int NR = 29                     // register count, 35 in lane 0
+  parameter int NR = 33                     // register count, 39 in lane 0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -11,7 +11,7 @@ module mei_synth_lane #(
   input  mei_synth_pkg::uop_t uop,
   input  logic [23:0] imm_a,                // shared source of the step on port A
   input  logic [23:0] imm_b,
-  input  logic [23:0] imm_c,                // shared addend, valid in stage 4
+  input  logic [23:0] imm_c,                // shared addend, registered in stage 2
   input  logic fe_we,
   input  logic [4:0][23:0] fe_data,
   input  logic [17:0][23:0] base_regs,      // lane 0's fixed registers
@@ -29,7 +29,7 @@ module mei_synth_lane #(
 
   localparam int PERT = (LANE == 1) ? 0 : (LANE == 2) ? 1 : (LANE == 3) ? 3 : (LANE == 4) ? 4 : (LANE == 5) ? 5 : 8;
 
-  logic [23:0] st04_reg [NR];               // register file, written by stage 4
+  logic [23:0] st03_reg [NR];               // register file, written by stage 3
   logic [23:0] pert_value;
   logic [4:0] shift_ed;
   logic [4:0] shift_ld;
@@ -62,75 +62,88 @@ module mei_synth_lane #(
   logic [23:0] source_a;
   logic [23:0] source_b;
   logic [23:0] source_c;
-  logic st03_valid;
-  logic [5:0] st03_c;
-  logic [5:0] st03_dst;
+  logic st02_valid;
+  logic [5:0] st02_c;
+  logic [5:0] st02_dst;
+  logic [23:0] st02_addend;
 
   always_comb begin
     case (uop.a)
-      6'd0: source_a = st04_reg[R_HD];
-      6'd1: source_a = st04_reg[R_HS];
-      6'd2: source_a = st04_reg[R_HV];
-      6'd3: source_a = st04_reg[R_FD];
-      6'd4: source_a = st04_reg[R_FV];
-      6'd11: source_a = st04_reg[R_DV];
-      6'd12: source_a = st04_reg[R_XW];
-      6'd18: source_a = st04_reg[18];
-      6'd19: source_a = st04_reg[19];
-      6'd20: source_a = st04_reg[20];
-      6'd21: source_a = st04_reg[21];
-      6'd22: source_a = st04_reg[22];
-      6'd23: source_a = st04_reg[23];
-      6'd24: source_a = st04_reg[24];
-      6'd25: source_a = st04_reg[25];
-      6'd26: source_a = st04_reg[26];
-      6'd27: source_a = st04_reg[27];
-      6'd28: source_a = st04_reg[28];
+      6'd0: source_a = st03_reg[R_HD];
+      6'd1: source_a = st03_reg[R_HS];
+      6'd2: source_a = st03_reg[R_HV];
+      6'd3: source_a = st03_reg[R_FD];
+      6'd4: source_a = st03_reg[R_FV];
+      6'd11: source_a = st03_reg[R_DV];
+      6'd12: source_a = st03_reg[R_XW];
+      6'd18: source_a = st03_reg[18];
+      6'd19: source_a = st03_reg[19];
+      6'd20: source_a = st03_reg[20];
+      6'd21: source_a = st03_reg[21];
+      6'd22: source_a = st03_reg[22];
+      6'd23: source_a = st03_reg[23];
+      6'd24: source_a = st03_reg[24];
+      6'd25: source_a = st03_reg[25];
+      6'd26: source_a = st03_reg[26];
+      6'd27: source_a = st03_reg[27];
+      6'd28: source_a = st03_reg[28];
+      6'd29: source_a = st03_reg[29];
+      6'd30: source_a = st03_reg[30];
+      6'd31: source_a = st03_reg[31];
+      6'd32: source_a = st03_reg[32];
       default: source_a = pert_a ? pert_value : imm_a;
     endcase
   end
 
   always_comb begin
     case (uop.b)
-      6'd10: source_b = st04_reg[R_YD];
-      6'd14: source_b = st04_reg[R_K1];
-      6'd15: source_b = st04_reg[R_KV];
-      6'd16: source_b = st04_reg[R_C2];
-      6'd17: source_b = st04_reg[R_S2];
-      6'd18: source_b = st04_reg[18];
-      6'd19: source_b = st04_reg[19];
-      6'd20: source_b = st04_reg[20];
-      6'd21: source_b = st04_reg[21];
-      6'd22: source_b = st04_reg[22];
-      6'd23: source_b = st04_reg[23];
-      6'd24: source_b = st04_reg[24];
-      6'd25: source_b = st04_reg[25];
-      6'd26: source_b = st04_reg[26];
-      6'd27: source_b = st04_reg[27];
-      6'd28: source_b = st04_reg[28];
+      6'd10: source_b = st03_reg[R_YD];
+      6'd14: source_b = st03_reg[R_K1];
+      6'd15: source_b = st03_reg[R_KV];
+      6'd16: source_b = st03_reg[R_C2];
+      6'd17: source_b = st03_reg[R_S2];
+      6'd18: source_b = st03_reg[18];
+      6'd19: source_b = st03_reg[19];
+      6'd20: source_b = st03_reg[20];
+      6'd21: source_b = st03_reg[21];
+      6'd22: source_b = st03_reg[22];
+      6'd23: source_b = st03_reg[23];
+      6'd24: source_b = st03_reg[24];
+      6'd25: source_b = st03_reg[25];
+      6'd26: source_b = st03_reg[26];
+      6'd27: source_b = st03_reg[27];
+      6'd28: source_b = st03_reg[28];
+      6'd29: source_b = st03_reg[29];
+      6'd30: source_b = st03_reg[30];
+      6'd31: source_b = st03_reg[31];
+      6'd32: source_b = st03_reg[32];
       default: source_b = pert_b ? pert_value : imm_b;
     endcase
   end
 
   always_comb begin
-    case (st03_c)
-      6'd18: source_c = st04_reg[18];
-      6'd19: source_c = st04_reg[19];
-      6'd20: source_c = st04_reg[20];
-      6'd21: source_c = st04_reg[21];
-      6'd22: source_c = st04_reg[22];
-      6'd23: source_c = st04_reg[23];
-      6'd24: source_c = st04_reg[24];
-      6'd25: source_c = st04_reg[25];
-      6'd26: source_c = st04_reg[26];
-      6'd27: source_c = st04_reg[27];
-      6'd28: source_c = st04_reg[28];
-      default: source_c = imm_c;
+    case (st02_c)
+      6'd18: source_c = st03_reg[18];
+      6'd19: source_c = st03_reg[19];
+      6'd20: source_c = st03_reg[20];
+      6'd21: source_c = st03_reg[21];
+      6'd22: source_c = st03_reg[22];
+      6'd23: source_c = st03_reg[23];
+      6'd24: source_c = st03_reg[24];
+      6'd25: source_c = st03_reg[25];
+      6'd26: source_c = st03_reg[26];
+      6'd27: source_c = st03_reg[27];
+      6'd28: source_c = st03_reg[28];
+      6'd29: source_c = st03_reg[29];
+      6'd30: source_c = st03_reg[30];
+      6'd31: source_c = st03_reg[31];
+      6'd32: source_c = st03_reg[32];
+      default: source_c = st02_addend;
     endcase
   end
 
   // STAGE 1: OPERANDS
-  // A result is readable in the cycle it is written: stage 4 bypasses the register file.
+  // A result is readable in the cycle it is written: stage 3 bypasses the register file.
   logic st01_valid;
   logic bypass_a;
   logic bypass_b;
@@ -153,8 +166,8 @@ module mei_synth_lane #(
     end
   end
 
-  assign bypass_a = st03_valid && (st03_dst == uop.a);
-  assign bypass_b = st03_valid && (st03_dst == uop.b);
+  assign bypass_a = st02_valid && (st02_dst == uop.a);
+  assign bypass_b = st02_valid && (st02_dst == uop.b);
 
   always_ff @(posedge clk) begin
     st01_a <= bypass_a ? result : source_a;
@@ -168,8 +181,7 @@ module mei_synth_lane #(
     st01_dst <= uop.dst;
   end
 
-  // STAGE 2: PRODUCT, SPECIAL OPS, SHIFT AMOUNT
-  logic st02_valid;
+  // STAGE 2: PRODUCT, SPECIAL OPS, SHIFT AMOUNT, ADDEND
   logic signed [47:0] st02_product;
   logic [23:0] st02_special;
   logic [4:0] st02_lead;
@@ -177,8 +189,6 @@ module mei_synth_lane #(
   logic st02_mac;
   logic st02_neg;
   logic [1:0] st02_cap;
-  logic [5:0] st02_c;
-  logic [5:0] st02_dst;
 
   logic [4:0] lead_pos;
   logic [22:0] mantissa;
@@ -268,22 +278,20 @@ module mei_synth_lane #(
     st02_cap <= st01_cap;
     st02_c <= st01_c;
     st02_dst <= st01_dst;
+    st02_addend <= imm_c;
   end
 
-  // STAGE 3: ROUNDING AND 26-BIT SATURATION
-  logic signed [25:0] st03_q;
-  logic st03_inc;
-  logic [4:0] st03_lead;
-  logic st03_neg;
-  logic [1:0] st03_cap;
-
+  // STAGE 3: ROUNDING, ADDEND, SATURATION, WRITE-BACK
   logic signed [47:0] shifted;
   logic [47:0] low_mask;
   logic guard;
   logic sticky;
   logic round_up;
-  logic signed [25:0] q_next;
-  logic inc_next;
+  logic out_of_range;
+  logic signed [25:0] rounded;
+  logic increment;
+  logic signed [26:0] sum;
+  logic [23:0] clamped;
 
   assign shifted = st02_product >>> st02_shift;
   assign low_mask = (48'd1 << st02_shift) - 48'd1;
@@ -291,60 +299,27 @@ module mei_synth_lane #(
   assign sticky = |(st02_product & (low_mask >> 1));
   assign round_up = guard && (sticky || shifted[0]);
 
-  // saturate before the increment, which is added in stage 4
-  always_comb begin
-    if (!st02_mac) begin
-      q_next = 26'(signed'(st02_special));
-      inc_next = 1'b0;
-    end else if (shifted > 48'sd33554431) begin
-      q_next = 26'sd33554431;
-      inc_next = 1'b0;
-    end else if (shifted < -48'sd33554432) begin
-      q_next = -26'sd33554432;
-      inc_next = 1'b0;
-    end else if (shifted == 48'sd33554431) begin
-      q_next = 26'sd33554431;
-      inc_next = 1'b0;
-    end else begin
-      q_next = shifted[25:0];
-      inc_next = round_up;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      st03_valid <= 1'b0;
-    end else begin
-      st03_valid <= st02_valid;
-    end
-  end
+  // The 26-bit saturation of the rounded product is not built. A product outside
+  // 26 bits takes the sum past 24 bits on its own side for any addend, so it is
+  // flagged beside the adder and forces full scale, which also keeps the 27-bit
+  // sum from wrapping.
+  assign out_of_range = st02_mac && !((&shifted[47:25]) || !(|shifted[47:25]));
+  assign rounded = st02_mac ? shifted[25:0] : 26'(signed'(st02_special));
+  assign increment = st02_mac && round_up;
+  assign sum = st02_neg ? 27'(signed'(source_c)) + ~27'(rounded) + 27'(!increment)
+                        : 27'(signed'(source_c)) + 27'(rounded) + 27'(increment);
+  assign clamped = (sum > 27'sd8388607) ? 24'h7FFFFF : (sum < -27'sd8388608) ? 24'h800000 : sum[23:0];
+  assign result = !out_of_range ? clamped : (shifted[47] != st02_neg) ? 24'h800000 : 24'h7FFFFF;
 
   always_ff @(posedge clk) begin
-    st03_q <= q_next;
-    st03_inc <= inc_next;
-    st03_lead <= st02_lead;
-    st03_neg <= st02_neg;
-    st03_cap <= st02_cap;
-    st03_c <= st02_c;
-    st03_dst <= st02_dst;
-  end
-
-  // STAGE 4: ADDEND, SATURATION, WRITE-BACK
-  logic signed [26:0] sum;
-
-  assign sum = st03_neg ? 27'(signed'(source_c)) + ~27'(st03_q) + 27'(!st03_inc)
-                        : 27'(signed'(source_c)) + 27'(st03_q) + 27'(st03_inc);
-  assign result = (sum > 27'sd8388607) ? 24'h7FFFFF : (sum < -27'sd8388608) ? 24'h800000 : sum[23:0];
-
-  always_ff @(posedge clk) begin
-    if (st03_valid && st03_cap == C_K) begin
+    if (st02_valid && st02_cap == C_K) begin
       k_source <= {result[23], result[22:11]};
     end
-    if (st03_valid && st03_cap == C_ED) begin
-      shift_ed <= st03_lead;
+    if (st02_valid && st02_cap == C_ED) begin
+      shift_ed <= st02_lead;
     end
-    if (st03_valid && st03_cap == C_LD) begin
-      shift_ld <= st03_lead;
+    if (st02_valid && st02_cap == C_LD) begin
+      shift_ld <= st02_lead;
     end
   end
 
@@ -353,39 +328,39 @@ module mei_synth_lane #(
   generate
     for (genvar r = 0; r < NR; r++) begin : g_reg
       if (!lane_owns(LANE, r)) begin : g_base
-        assign st04_reg[r] = base_regs[r];
+        assign st03_reg[r] = base_regs[r];
       end else if (r < R_XI) begin : g_table
         always_ff @(posedge clk) begin
           if (fe_we) begin
-            st04_reg[r] <= fe_data[r];
-          end else if (st03_valid && st03_dst == 6'(r)) begin
-            st04_reg[r] <= result;
+            st03_reg[r] <= fe_data[r];
+          end else if (st02_valid && st02_dst == 6'(r)) begin
+            st03_reg[r] <= result;
           end
         end
       end else begin : g_own
         always_ff @(posedge clk) begin
-          if (st03_valid && st03_dst == 6'(r)) begin
-            st04_reg[r] <= result;
+          if (st02_valid && st02_dst == 6'(r)) begin
+            st03_reg[r] <= result;
           end
         end
       end
     end
     for (genvar r = 0; r < NFIXED; r++) begin : g_fixed
-      assign fixed_regs[r] = st04_reg[r];
+      assign fixed_regs[r] = st03_reg[r];
     end
   endgenerate
 
   // TAPS
-  assign vc = st04_reg[R_VC];
-  assign vz = st04_reg[R_VZ];
+  assign vc = st03_reg[R_VC];
+  assign vz = st03_reg[R_VZ];
 
   generate
     for (genvar s = 0; s < 4; s++) begin : g_stokes
-      assign stokes[s] = st04_reg[R_XI + s];
+      assign stokes[s] = st03_reg[R_XI + s];
     end
     for (genvar e = 0; e < 6; e++) begin : g_extra
       if (R_JI + e < NR) begin : g_tap
-        assign extra[e] = st04_reg[R_JI + e];
+        assign extra[e] = st03_reg[R_JI + e];
       end else begin : g_zero
         assign extra[e] = '0;
       end

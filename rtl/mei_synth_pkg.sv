@@ -53,16 +53,16 @@ package mei_synth_pkg;
   localparam logic [5:0] R_KV = 6'd15;
   localparam logic [5:0] R_C2 = 6'd16;
   localparam logic [5:0] R_S2 = 6'd17;
-  localparam logic [5:0] R_TEMP = 6'd18;               // temporaries 18 to 28
-  localparam logic [5:0] R_JI = 6'd29;                 // lane 0 only: JI, JQ, JU, JV, CQ, CU
-  localparam logic [5:0] R_JQ = 6'd30;
-  localparam logic [5:0] R_JU = 6'd31;
-  localparam logic [5:0] R_JV = 6'd32;
-  localparam logic [5:0] R_CQ = 6'd33;
-  localparam logic [5:0] R_CU = 6'd34;
+  localparam logic [5:0] R_TEMP = 6'd18;               // temporaries 18 to 32
+  localparam logic [5:0] R_JI = 6'd33;                 // lane 0 only: JI, JQ, JU, JV, CQ, CU
+  localparam logic [5:0] R_JQ = 6'd34;
+  localparam logic [5:0] R_JU = 6'd35;
+  localparam logic [5:0] R_JV = 6'd36;
+  localparam logic [5:0] R_CQ = 6'd37;
+  localparam logic [5:0] R_CU = 6'd38;
   localparam int NFIXED = 18;
-  localparam int NREG = 29;
-  localparam int NREG_LANE0 = 35;
+  localparam int NREG = 33;
+  localparam int NREG_LANE0 = 39;
 
   // A lane keeps its own copy of a fixed register only where its stepped
   // parameter changes the value; elsewhere it reads lane 0's register.

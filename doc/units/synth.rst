@@ -285,10 +285,23 @@ Every multiply-add of the program is
 with a step constant *sh* and a data shift *d* of 0, e_d, k, l or k + l,
 capped at 47 in total. Besides it a lane has two special ops, the seed and the
 quarter-wave fold, which pass through the same pipeline with C = 0. The
-register map has 29 registers of 24 bits (35 in lane 0): 18 fixed ones, 11
+register map has 33 registers of 24 bits (39 in lane 0): 18 fixed ones, 15
 temporaries and lane 0's six extra outputs. The allocator assigns the
 temporaries from the schedule. Each operand port reads only the registers that
 the program uses on it, and ``model.synth.program`` checks this.
+
+A step takes two cycles from operand to operand. Stage 2 forms the 24x24
+product. Stage 3 shifts it right with guard and sticky bits, adds C and the
+rounding increment in 27 bits, saturates to 24 bits and writes the register.
+The 26-bit saturation of the formula is not built. C lies within 24 bits, so a
+rounded product outside 26 bits takes the sum past the 24-bit range on its own
+side whatever C is, and the final saturation gives the same result. The RTL
+must still keep such a product out of the 27-bit sum, or the sum wraps (for
+example 8192 x 8192 with no shift gives 2^26). Bits 47 to 25 of the shifted
+product are therefore compared beside the adder, and when they are not all
+equal the result is forced to full scale with the sign of the product's sign
+xor the subtract bit. The lane bench checks these cases against
+``model.synth.op_mac``.
 
 All lanes run the same steps in the same cycles, so a value that a lane's
 stepped parameter does not change is equal to lane 0's in every cycle. A lane
@@ -324,31 +337,39 @@ angle (lane 2 steps the inclination), and the other lanes take lane 0's fold.
 Constants, ``WAVE_X``, ``LINE_KB``, ``LINE_KV`` and the parameters reach the
 lanes as three shared immediates, one per operand port, so the lane
 multiplexers select only registers. A and B are registered with the step at
-fetch, and C is selected from the step's C field two cycles after issue and
-registered for stage 4. A lane that steps parameter *k* replaces the immediate
-by its own stepped value when the step reads parameter *k*. The parameters
-are read from ``params``, which stays stable for the whole pass.
+fetch. C is selected from the step's C field in the cycle after issue, and
+every lane registers its own copy (``st02_addend``), so that no wire shared by
+the six lanes ends at an adder. A lane that steps parameter *k* replaces the A
+or B immediate by its own stepped value when the step reads parameter *k*. C
+needs no such substitute, because the only parameter read on C is S0, which no
+lane steps. The parameters are read from ``params``, which stays stable for
+the whole pass.
 
 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 A step issues two cycles after it is fetched, so step 0 issues in cycle 2
-after ``start``. An op reads A and B when it issues, reads C three cycles
-later and writes at the end of that cycle. Stage 4 bypasses its result to the
-operand registers, so a result is usable as A or B three cycles after issue
-and as C in the next cycle, and accumulation chains issue back to back. A
-captured shift is usable three cycles after issue. The front end reads the
-registers without the bypass. From its start *f* it reads vc in cycles f to
-f + 4 and vz in cycles f + 1 to f + 4, so vc must be issued four cycles and vz
-three cycles before *f*. It writes all table lanes together at the end of
-cycle f + 9, once lane 1's sigma red is interpolated. The table terms are then
-usable as A or B from f + 10.
+after ``start``. An op reads A and B when it issues, reads C two cycles later
+and writes at the end of that cycle. Stage 3 bypasses its result to the
+operand registers, so a result is usable as A or B two cycles after issue and
+as C by the op issued in the next cycle, and accumulation chains issue back to
+back. A captured shift is usable two cycles after issue.
 
-Program A (prologue and wavelength 0) has 88 steps and program B (one
-wavelength) has 74 steps, repeated for wavelengths 1 to 5. The scheduler holds
-the temporaries to the 11 registers of a lane. Without that limit program A
-would need 14 of them and the first row would come one cycle earlier. Row *s*
-of a wavelength is marked ready by a step once its registers are written, and
+The front end reads the registers without the bypass. From its start *f* it
+reads vc in cycles f to f + 4 and vz in cycles f + 1 to f + 4, so vc must be
+issued three cycles and vz two cycles before *f*. The fifth read is presented
+in cycle f + 4 and passes fe01 to fe05 in the next four cycles. The table sums
+are formed from the fe05 registers in the cycle after that and written into
+all table lanes together with the lane results, at the end of cycle f + 9.
+The table terms are then usable as A or B from f + 10.
+
+Program A (prologue and wavelength 0) has 86 steps and program B (one
+wavelength) has 70 steps, repeated for wavelengths 1 to 5. The scheduler holds
+the temporaries to the 15 registers of a lane. It needs at least 12 with this
+timing, and the first row comes at cycle 64 with 12 temporaries, 63 with 14
+and 60 with 15. The list scheduler does worse with 13 (65) and 16 (62), so we
+keep 15. Program B is 70 steps long with any of these counts. Row *s* of a
+wavelength is marked ready by a step once its registers are written, and
 ``row_valid`` rises two cycles later. With ``row_ready`` held high the rows are
 valid in these cycles after ``start``:
 
@@ -361,19 +382,19 @@ valid in these cycles after ``start``:
      - U
      - V
    * - 0
-     - 73
-     - 81
-     - 85
-     - 91
+     - 60
+     - 79
+     - 84
+     - 89
    * - *w* = 1 to 5
-     - 74 + 74 *w*
-     - 81 + 74 *w*
-     - 85 + 74 *w*
-     - 91 + 74 *w*
+     - 67 + 70 *w*
+     - 79 + 70 *w*
+     - 84 + 70 *w*
+     - 89 + 70 *w*
 
-The first-row latency is therefore 73 cycles (``model.synth.FIRST_ROW_LATENCY``),
-and the first row reaches the MAC lanes 76 cycles after ``start``. The
-synthesizer offers a row every 18.5 cycles on average. At ``LANES`` = 1 and 2
+The first-row latency is therefore 60 cycles (``model.synth.FIRST_ROW_LATENCY``),
+and the first row reaches the MAC lanes 63 cycles after ``start``. The
+synthesizer offers a row every 17.5 cycles on average. At ``LANES`` = 1 and 2
 the builder takes one every 44 or 22 cycles, so rows wait at the emitter, the
 hold step stalls the sequencer, and the lanes never wait within a pass. At
 ``LANES`` = 3 (15 cycles a row) the lanes wait for the synthesizer.
@@ -386,42 +407,58 @@ hold step stalls the sequencer, and the lanes never wait within a pass. At
      - Iteration
      - Limit 1,100/``LANES`` + 250
    * - 1
-     - 76
-     - 1,338
+     - 63
+     - 1,325
      - 1,350
    * - 2
-     - 76
-     - 788
+     - 63
+     - 775
      - 800
    * - 3
-     - 76
-     - 684
+     - 63
+     - 657
      - 617
+
+The first row is set by the chain below, taken from the scheduled program A.
+An issue wait is a cycle in which an op of the chain had its operands but its
+issue slot went to another op.
 
 .. list-table:: Path to the first row (cycles after ``start``)
    :header-rows: 1
 
    * - Segment
      - Cycles
-   * - Doppler-width reciprocal, reduced wavelengths
-     - 0 to 18
-   * - Five table reads and interpolation
-     - 18 to 28
-   * - Absorption terms and normalizing shift
-     - 28 to 42
-   * - Determinant
-     - 42 to 55
-   * - Reciprocal
-     - 55 to 68
-   * - Stokes values, row registers, emitter
-     - 68 to 73
+     - Issue waits
+   * - cos(gamma): fold, square and polynomial
+     - 2 to 21
+     - 7
+   * - sin^2(gamma), K1, rho_L and M, with the shift k captured from M
+     - 21 to 32
+     - 1
+   * - five rescaled terms, a, G, M', w and Delta'
+     - 32 to 47
+     - 7
+   * - seed, Newton step, y_s
+     - 47 to 56
+     - 3
+   * - Stokes I, row registers, emitter
+     - 56 to 60
+     - 0
 
-The locked 60-cycle goal is not met. The path holds about 15 dependent
-multiplies at three cycles each besides the 10 cycles of table reads and
-interpolation. The determinant takes one cycle more than the chain needs,
-because the azimuth terms of the prologue take issue slots there. Reaching 60
-would need a multiply-add of two cycles or fewer from operand to operand,
-which the clock does not allow.
+Alongside it, the Doppler-width reciprocal and vc issue in cycles 2 to 11, the
+front end starts at f = 14, and the table terms are written at the end of
+cycle 23, one cycle before the chain reads them for rho_L. The inclination
+fold waits three cycles for the slots of the Doppler-width seed, its first
+Newton step and dv.
+
+The locked 60-cycle goal at the lanes is not met, by 3 cycles. The chain is
+now bound by issue slots more than by the multiply-add. From the capture of k
+to Delta', 14 steps must issue (five rescales, a, and two each for G, M', w
+and Delta'), so Delta' is usable 15 cycles after k, against a dependency depth
+of about 8 cycles. That segment is the remaining lever: fewer steps between
+k and Delta' (for example a, G, M' and w formed from the unnormalized terms
+with a data shift of 2k, and the rescale moved off the path) or a second issue
+slot.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -431,8 +468,13 @@ op of the next wavelength holds the sequencer until the emitter has loaded all
 four rows of the previous one, so the datapath never stalls and only the step
 counter waits. The observed word of a wavelength is requested in that hold
 step, so it goes straight into the emitter's register once the previous rows
-have left. The hold step is at least four cycles ahead of the first row step,
-so this costs no cycle. With ``row_ready`` high the hold never acts. ``busy`` rises in
+have left. The word is in the emitter's register four cycles after the hold
+step, and an output op writes two cycles after issue, so the pipeline alone no
+longer keeps the hold far enough ahead of the first row. The scheduler
+therefore places the hold no later than the first output op and at least four
+steps before the first row step (steps 52 and 56 of program A, 43 and 47 of
+program B), so the word costs no cycle. With ``row_ready`` high the hold never
+acts. ``busy`` rises in
 the cycle after ``start`` and falls after the last row is taken. A ``start``
 while ``busy`` restarts the pass.
 
@@ -470,16 +512,14 @@ routed database by name.
      - step table, parameter and constant selection
    * - st01
      - ``st01_*``
-     - operand multiplexers, bypass from stage 4
+     - operand multiplexers, bypass from stage 3
    * - st02
-     - ``st02_*``, ``imm_c``
-     - 24x24 product, seed and fold, shift amount
+     - ``st02_*``
+     - 24x24 product, seed and fold, shift amount, shared addend ``imm_c``
    * - st03
-     - ``st03_*``
-     - rounding shift, 26-bit saturation
-   * - st04
-     - ``st04_reg``
-     - addend, adder, 24-bit saturation, table sums from fe05
+     - ``st03_reg``, ``k_source``, ``shift_ed``, ``shift_ld``
+     - rounding shift, range flag, addend, 27-bit adder, 24-bit saturation,
+       table sums from fe05
    * - fe01
      - ``tbl_addr``, ``fe01_*``
      - component wavelengths, table address
@@ -594,10 +634,10 @@ Size and timing estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the unit alone at the slow corner (1.08 V, 125 C), with the
-table outside and the lanes and step table kept as modules, gives 61,496 cells
-of which 6,286 are registers. Against 8.333 ns the layout estimate is met with
+table outside and the lanes and step table kept as modules, gives 68,300 cells
+of which 6,688 are registers. Against 8.333 ns the layout estimate is met with
 0.17 ns to spare. The worst path is still a lane's 24x24 product from
-``st01_a`` to ``st02_product``, and the table port's 16x16 products in fe04
+``st01_b`` to ``st02_product``, and the table port's 16x16 products in fe04
 come next. The run against 7.333 ns was not repeated for this front end.
 
 .. list-table:: Cells by module
@@ -607,28 +647,34 @@ come next. The run against 7.333 ns was not repeated for this front end.
      - First synthesis
      - Own table reads
      - Shared table words
+     - Two-cycle step
    * - lane 0
      - 9,147
      - 8,639
      - 8,715
+     - 9,902
    * - lanes 1 to 5, each
      - 8,590 to 8,800
      - 6,994 to 7,573
      - 6,998 to 7,654
+     - 8,106 to 8,760
    * - shared logic
      - 7,370
      - 6,901
      - 15,002
+     - 14,974
    * - step table
      - 1,004
      - 911
      - 941
+     - 890
    * - unit
      - 61,056
      - 53,130
      - 61,496
+     - 68,300
 
-The last two columns come from the same synthesis script. It counts 53,130
+The last three columns come from the same synthesis script. It counts 53,130
 cells for the design with twelve table reads, where the earlier run of that
 design gave 52,586. The changes, each measured against the version before it:
 
@@ -649,13 +695,50 @@ design gave 52,586. The changes, each measured against the version before it:
   table sums of four lanes and 617 more registers. This buys 6 cycles of
   first-row latency and 6, 6 and 40 cycles of iteration at ``LANES`` = 1, 2
   and 3.
+* The step takes two cycles from operand to operand: 61,496 to 68,300. With
+  the 11 temporaries of before, the three-stage lane alone gives 63,780 cells
+  with 174 registers fewer, because stage 3 and the shared C registers go and
+  each lane gains its 24-bit addend copy. The other 2,284 cells (about 380 a
+  lane) are a different build of the register multiplexers, with more o21ai,
+  nand2 and inverter cells and fewer a22oi. We take this to come from the
+  result, which now leaves the adder late and drives the bypass and every
+  register word. The
+  four more temporaries add 576 registers and their inputs on three read
+  multiplexers, 4,520 cells. Together this buys 13 cycles of first-row
+  latency and 13, 13 and 27 cycles of iteration at ``LANES`` = 1, 2 and 3.
 
-A lane now takes about 2,300 cells for the multiplier, 900 for the rounding
-shift and saturation, 500 for the adder, 270 for the seed, and the rest for its
-registers and their multiplexers. The six multipliers and their rounding alone
-take about 19,000 cells, and a wavelength needs about 320 multiplies in its 74
-cycles, so the multipliers cannot be shared between variants. The estimate of
-14,000 to 18,000 cells for the unit cannot be met with six evaluation lanes.
+The multiplier takes about 2,300 cells of a lane and the seed about 270, and
+most of the rest is the registers and their multiplexers. The six multipliers
+and their rounding alone take about 19,000 cells, and a wavelength needs about
+330 multiplies in its 70 cycles, so the multipliers cannot be shared between
+variants. The estimate of 14,000 to 18,000 cells for the unit cannot be met
+with six evaluation lanes.
+
+.. list-table:: Worst setup slack at synthesis by stage (ns, ideal clock, wires by fan-out)
+   :header-rows: 1
+
+   * - Endpoints
+     - Four-stage lane
+     - Two-cycle step
+   * - ``st02_product`` (24x24 product)
+     - -0.906
+     - -0.917
+   * - ``st01_a``, ``st01_b`` (bypass)
+     - -0.188
+     - -0.607
+   * - register file from the lane result
+     - -0.156
+     - -0.503
+   * - register file from fe05 (table sums)
+     - -0.874
+     - -0.662
+   * - ``k_source``, ``shift_ed``, ``shift_ld``
+     - 0.098
+     - -0.442
+
+These figures come before any repair and are pessimistic throughout. They rank
+the stages and show that the new stage 3 and the bypass stay behind the
+product. Their slack in the block is judged at placement.
 
 Verification
 ~~~~~~~~~~~~
@@ -673,6 +756,24 @@ end's special cases, and the generator fails if their rows do not show them:
 * 11 mA Doppler width at 300 G, with sigma components near 15 Doppler widths,
   where the Doppler-width lane's fraction saturates in both directions and the
   rows must differ from those with an unsaturated fraction.
+
+A lane bench (``tests/unit/synth/tb_lane.sv``) drives lane 0 with a step
+stream of 60,000 cycles from the same generator and compares every register
+write with ``model.synth.op_mac``, the seed and the fold. The stream reads A
+and B after the writes of steps issued two cycles before, C after those of the
+step before, and data shifts after captures two cycles before, as the
+scheduler does. It starts with multiply-adds on immediates at the edges that
+the synthesizer's program cannot reach:
+
+* 8192 x 8192 and -8192 x 8192 with no shift and C = 0, added and subtracted,
+  and 8191 x 8193 with C = 8,388,607, whose sums would wrap in 27 bits,
+* products of 2^25 - 1, 2^25 and 2^25 + 1 with both signs, 2^46 and
+  -(2^46 - 2^23) (the largest negative product), each with C at both
+  extremes, 0 and +-1, shifts 0, 1, 2, 23, 47 and 63, added and subtracted.
+
+The rest of the stream mixes register operands, the bypass, seeds, folds,
+captured shifts and idle cycles. Without the range flag the lane bench fails
+with 10,310 errors, while the synthesizer bench still passes.
 
 ``model.synth.timed_check`` runs the model's own step table cycle by cycle on
 the lane registers and must agree with the model. The RTL step table is

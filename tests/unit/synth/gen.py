@@ -1,4 +1,4 @@
-"""Write the synthesizer bench's table, configuration and pass files into a folder."""
+"""Write the case files of the synthesizer and lane benches into a folder."""
 
 import os
 import sys
@@ -11,6 +11,161 @@ from model import synth, vftable                      # noqa: E402
 from model.fixed import to_unsigned                   # noqa: E402
 
 WORDS_PER_PASS = 3 + 8 + 6 + 24 * 11
+LANE_CYCLES = 60000
+
+# LANE STREAM
+MAX24 = (1 << 23) - 1
+MIN24 = -(1 << 23)
+IMMEDIATE = synth.SOURCE_CODES['ZERO']
+LANE_REGS = min(synth.TEMP_REGS) + len(synth.TEMP_REGS) + len(synth.LANE0_OUTPUTS)
+KIND_CODES = synth.KIND_CODES
+DSH_CODES = synth.DSH_CODES
+CAP_CODES = synth.CAP_CODES
+
+# operand pairs whose products sit at the edges of the 26-bit range and of the 48-bit product
+EDGE_PRODUCTS = [
+    (8192, 8192), (-8192, 8192), (8191, 8193), (8192, 4096), (-8192, 4096),
+    (8283, 4051), (-8283, 4051), (8283, -4051), (-8283, -4051),
+    (18631, 1801), (-18631, 1801), (18631, -1801), (-18631, -1801),
+    (MIN24, MIN24), (MIN24, MAX24), (MAX24, MIN24), (MAX24, MAX24),
+]
+EDGE_ADDENDS = [MIN24, MAX24, 0, -1, 1]
+EDGE_SHIFTS = [0, 1, 2, 23, 47, 63]
+
+
+def random_operand(rng):
+    pick = rng.random()
+    if pick < 0.35:
+        return int(rng.integers(MIN24, MAX24 + 1))
+    if pick < 0.75:
+        bits = int(rng.integers(0, 24))
+        value = int(rng.integers(0, 1 << bits)) if bits else 0
+        return -value if rng.random() < 0.5 else value
+    if pick < 0.9:
+        value = 1 << int(rng.integers(0, 23))
+        return -value if rng.random() < 0.5 else value
+    return [0, 1, -1, MAX24, MIN24, MAX24 - 1, MIN24 + 1][int(rng.integers(0, 7))]
+
+
+def edge_steps():
+    """Multiply-adds on immediates at the range edges, ties and shift caps."""
+    # the sums that would wrap in 27 bits without the range flag come first
+    steps = [(8192, 8192, 0, 0, False), (-8192, 8192, 0, 0, True), (8191, 8193, MAX24, 0, False)]
+    for a, b in EDGE_PRODUCTS:
+        for c in EDGE_ADDENDS:
+            for sh in EDGE_SHIFTS:
+                for neg in (False, True):
+                    steps.append((a, b, c, sh, neg))
+    return steps
+
+
+def lane_stream(rng, cycles):
+    """One line a cycle for the lane bench: the step, its immediates and the value it writes.
+
+    A and B see the writes of steps issued LAT_AB cycles before, C those issued
+    LAT_C cycles before, and a data shift the captures of steps issued LAT_SHIFT
+    cycles before, as in the model's schedule.
+    """
+    ports = {port: sorted(code for code in synth.PORT_SOURCES[port] if code < IMMEDIATE) for port in 'abc'}
+    regs = [None] * LANE_REGS
+    shifts = {'ed': None, 'k': None, 'ld': None}
+    in_flight = []
+    views = {}
+    lines = []
+    macs = 0
+    edges = edge_steps()
+
+    def seen(latency, cycle):
+        view = list(regs)
+        caps = dict(shifts)
+        for issued, dst, value, cap, lead in in_flight:
+            if issued <= cycle - latency:
+                view[dst] = value
+                if cap == 'k':
+                    caps['k'] = synth.shift_k(value)
+                elif cap in ('ed', 'ld'):
+                    caps[cap] = lead
+        return view, caps
+
+    for cycle in range(cycles):
+        for entry in [e for e in in_flight if e[0] <= cycle - synth.LAT_WRITE - 1]:
+            _, dst, value, cap, lead = entry
+            regs[dst] = value
+            if cap == 'k':
+                shifts['k'] = synth.shift_k(value)
+            elif cap in ('ed', 'ld'):
+                shifts[cap] = lead
+        in_flight = [e for e in in_flight if e[0] > cycle - synth.LAT_WRITE - 1]
+        view_ab, _ = seen(synth.LAT_AB, cycle)
+        view_c, _ = seen(synth.LAT_C, cycle)
+        _, caps = seen(synth.LAT_SHIFT, cycle)
+
+        step = dict(issue=1, kind='mac', dst=0, a=IMMEDIATE, b=IMMEDIATE, c=IMMEDIATE, neg=0, sh=0, dsh=None,
+                    cap=None, imm_a=0, imm_b=0, imm_c=0)
+        if cycle < LANE_REGS:
+            # every register is written once before it is read
+            step.update(dst=cycle, imm_a=random_operand(rng), imm_b=1)
+        elif cycle < LANE_REGS + synth.LAT_WRITE + 1:
+            step.update(issue=0)
+        elif edges:
+            a, b, c, sh, neg = edges.pop(0)
+            step.update(dst=int(rng.integers(LANE_REGS)), imm_a=a, imm_b=b, imm_c=c, sh=sh, neg=int(neg))
+        elif rng.random() < 0.08:
+            step.update(issue=0, dst=int(rng.integers(64)), a=int(rng.integers(64)), b=int(rng.integers(64)),
+                        c=int(rng.integers(64)), neg=int(rng.integers(2)), sh=int(rng.integers(64)),
+                        imm_a=int(rng.integers(1 << 24)), imm_b=int(rng.integers(1 << 24)))
+        else:
+            pick = rng.random()
+            kind = 'mac' if pick < 0.8 else 'seed' if pick < 0.9 else 'fold'
+            step.update(kind=kind, dst=int(rng.integers(LANE_REGS)), imm_a=random_operand(rng),
+                        imm_b=random_operand(rng))
+            if rng.random() < 0.4:
+                step['a'] = ports['a'][int(rng.integers(len(ports['a'])))]
+            if kind == 'mac':
+                if rng.random() < 0.4:
+                    step['b'] = ports['b'][int(rng.integers(len(ports['b'])))]
+                if rng.random() < 0.5:
+                    step['c'] = ports['c'][int(rng.integers(len(ports['c'])))]
+                else:
+                    step['imm_c'] = random_operand(rng)
+                step['neg'] = int(rng.integers(2))
+                step['sh'] = int(rng.integers(64))
+                known = [name for name in ('ed', 'k', 'ld') if caps[name] is not None]
+                if known and rng.random() < 0.3:
+                    choices = known + (['kld'] if 'k' in known and 'ld' in known else [])
+                    step['dsh'] = choices[int(rng.integers(len(choices)))]
+                if rng.random() < 0.1:
+                    step['cap'] = 'k'
+            elif kind == 'seed':
+                step['cap'] = [None, 'ed', 'ld'][int(rng.integers(3))]
+            else:
+                step['sh'] = int(rng.integers(4))
+
+        result = 0
+        if step['issue']:
+            a = step['imm_a'] if step['a'] == IMMEDIATE else view_ab[step['a']]
+            b = step['imm_b'] if step['b'] == IMMEDIATE else view_ab[step['b']]
+            c = step['imm_c'] if step['c'] == IMMEDIATE else view_c[step['c']]
+            assert None not in (a, b, c), ('lane stream reads a register before it is written', cycle)
+            if step['kind'] == 'mac':
+                extra = 0
+                if step['dsh'] == 'kld':
+                    extra = caps['k'] + caps['ld']
+                elif step['dsh']:
+                    extra = caps[step['dsh']]
+                result = synth.op_mac(a, b, c, step['sh'] + extra, step['neg'])
+                macs += 1
+            elif step['kind'] == 'seed':
+                result = synth.op_seed(a)
+            else:
+                result = synth.op_fold(a, step['sh'])
+            in_flight.append((cycle, step['dst'], result, step['cap'], synth.op_norm(a)[1]))
+        lines.append('%d %d %x %x %x %x %d %x %d %d %06x %06x %06x %06x' % (
+            step['issue'], KIND_CODES[step['kind']], step['dst'], step['a'], step['b'], step['c'], step['neg'],
+            step['sh'], DSH_CODES[step['dsh']], CAP_CODES[step['cap']], to_unsigned(step['imm_a'], 24),
+            to_unsigned(step['imm_b'], 24), to_unsigned(step['imm_c'], 24), to_unsigned(result, 24)))
+    assert not edges, 'lane stream too short for the edge cases'
+    return lines, macs
 
 
 def passes(rng):
@@ -98,7 +253,11 @@ def main(folder):
         modes = ['', ', random row_ready', ', sparse row_ready']
         for index, (name, params, ready) in enumerate(items):
             f.write('%d %s%s\n' % (index, name, modes[ready]))
+    lines, macs = lane_stream(np.random.default_rng(11), LANE_CYCLES)
+    with open(os.path.join(folder, 'lane.txt'), 'w') as f:
+        f.write('\n'.join(lines) + '\n')
     print('wrote %d passes, first row at cycle %d' % (len(items), synth.FIRST_ROW_LATENCY))
+    print('wrote %d lane cycles with %d multiply-adds' % (len(lines), macs))
 
 
 if __name__ == '__main__':
