@@ -64,7 +64,7 @@ PARAM_SOURCES = {
 
 # OPS
 # kind: mac r = sat24(C -/+ sat26(rne(A*B, sh + shift))), seed, fold
-# dsh: shift added to sh (None, 'ed', 'k', 'ld', 'kld' = k + ld)
+# dsh: shift added to sh (None, 'ed', 'k', 'ld', 'kld' = k + ld, '2k' = 2 k)
 # cap: shift register loaded by this op (None, 'k', 'ed', 'ld')
 Op = namedtuple('Op', 'dst kind a b c neg sh dsh cap')
 
@@ -119,20 +119,17 @@ BODY = [
     mac('mu1', 'rl', 'rl', sh=23),
     mac('mu2', 'rv', 'rv', 'mu1', sh=23),
     mac('mu', 'ei', 'ei', 'mu2', sh=23, cap='k'),
-    mac('ein', 'ei', 'P20', sh=16, dsh='k'),
-    mac('rln', 'rl', 'P20', sh=16, dsh='k'),
-    mac('rvn', 'rv', 'P20', sh=16, dsh='k'),
     mac('eln', 'HD', 'k1', sh=18, dsh='k'),
     mac('evn', 'HV', 'kv', sh=18, dsh='k'),
-    mac('a', 'ein', 'ein', sh=23),
+    mac('a', 'ei', 'ei', sh=15, dsh='2k'),
     mac('g1', 'eln', 'eln', 'a', sh=23, neg=True),
     mac('g', 'evn', 'evn', 'g1', sh=23, neg=True),
-    mac('mn1', 'rln', 'rln', 'a', sh=23),
-    mac('mn', 'rvn', 'rvn', 'mn1', sh=23),
-    mac('w1a', 'evn', 'rln', sh=23),
-    mac('w1', 'eln', 'rvn', 'w1a', sh=23, neg=True),
-    mac('pi1', 'eln', 'rln', sh=23),
-    mac('pi', 'evn', 'rvn', 'pi1', sh=23),
+    mac('mn1', 'rl', 'rl', 'a', sh=15, dsh='2k'),
+    mac('mn', 'rv', 'rv', 'mn1', sh=15, dsh='2k'),
+    mac('w1a', 'evn', 'rl', sh=19, dsh='k'),
+    mac('w1', 'eln', 'rv', 'w1a', sh=19, neg=True, dsh='k'),
+    mac('pi1', 'eln', 'rl', sh=19, dsh='k'),
+    mac('pi', 'evn', 'rv', 'pi1', sh=19, dsh='k'),
     mac('wsq', 'w1', 'w1', sh=19),
     mac('det', 'g', 'mn', 'wsq', sh=19),
     special('y0', 'seed', 'det', cap='ld'),
@@ -141,12 +138,12 @@ BODY = [
     mac('s1y0', 'PAR_S1', 'y0', sh=22),
     mac('y', 'y0', 'e2', 'y0', sh=22),
     mac('ys', 's1y0', 'e2', 's1y0', sh=22),
-    mac('gi', 'ein', 'mn', sh=21),
+    mac('gi', 'ei', 'mn', sh=17, dsh='k'),
     mac('p1', 'eln', 'a', sh=21),
-    mac('p', 'rln', 'pi', 'p1', sh=21),
-    mac('wn', 'ein', 'w1', sh=21),
+    mac('p', 'rl', 'pi', 'p1', sh=17, dsh='k'),
+    mac('wn', 'ei', 'w1', sh=17, dsh='k'),
     mac('v1', 'evn', 'a', sh=21),
-    mac('vn', 'rvn', 'pi', 'v1', sh=21),
+    mac('vn', 'rv', 'pi', 'v1', sh=17, dsh='k'),
     mac('q1', 'p', 'c2', sh=22),
     mac('qn', 'wn', 's2', 'q1', sh=22),
     mac('u1', 'p', 's2', sh=22),
@@ -293,15 +290,19 @@ def source_value(name, regs, params, cfg, wave):
     return regs[name]
 
 
+DSH_CAPS = {None: [], 'ed': ['ed'], 'k': ['k'], 'ld': ['ld'], 'kld': ['k', 'ld'], '2k': ['k', 'k']}
+
+
+def data_shift(dsh, shifts):
+    """Shift added to the step constant: the sum of the captured shifts it names."""
+    return sum(shifts[cap] for cap in DSH_CAPS[dsh])
+
+
 def run_op(op, regs, shifts, params, cfg, wave):
     val = lambda n: source_value(n, regs, params, cfg, wave)
     a = val(op.a)
     if op.kind == 'mac':
-        if op.dsh == 'kld':
-            extra = shifts['k'] + shifts['ld']
-        else:
-            extra = shifts[op.dsh] if op.dsh else 0
-        result = op_mac(a, val(op.b), val(op.c), op.sh + extra, op.neg)
+        result = op_mac(a, val(op.b), val(op.c), op.sh + data_shift(op.dsh, shifts), op.neg)
     elif op.kind == 'seed':
         result = op_seed(a)
         shifts[op.cap] = op_norm(a)[1]
@@ -312,8 +313,9 @@ def run_op(op, regs, shifts, params, cfg, wave):
     regs[op.dst] = result
 
 
-def evaluate(cfg, table, params):
+def evaluate(cfg, table, params, body=None):
     """Lane registers after each wavelength: list of 6 lists of 6 dicts."""
+    body = BODY if body is None else body
     lanes = []
     for lane in range(LANES):
         regs = {}
@@ -324,7 +326,7 @@ def evaluate(cfg, table, params):
             run_op(op, regs, shifts, p, cfg, 0)
     result = []
     for wave in range(NWAVE):
-        for op in BODY:
+        for op in body:
             if op[0] == 'fe':
                 for lane in TABLE_LANES:
                     regs = lanes[lane][0]
@@ -345,10 +347,10 @@ def obs_fields(word):
     return [to_signed(word >> (16 * s), 16) for s in range(4)]
 
 
-def synth_pass(cfg, table, obs, params):
+def synth_pass(cfg, table, obs, params, body=None):
     """The 24 rows (stokes, residual, jacobian) of one pass, in emission order."""
     params = [to_signed(p, 24) for p in params]
-    waves = evaluate(cfg, table, params)
+    waves = evaluate(cfg, table, params, body)
     rows = []
     for wave in range(NWAVE):
         lanes = waves[wave]
@@ -428,8 +430,8 @@ class Schedule:
                 elif name not in persistent_ready:
                     raise ValueError('unknown value ' + name)
                 readers.setdefault(name, []).append(i)
-            if op[0] not in ('fe', 'obs') and op.dsh:
-                for cap in (['k', 'ld'] if op.dsh == 'kld' else [op.dsh]):
+            if op[0] not in ('fe', 'obs'):
+                for cap in set(DSH_CAPS[op.dsh]):
                     if cap in shift_producer:
                         out.append((shift_producer[cap], LAT_SHIFT))
                     elif cap not in persistent_ready:
@@ -765,7 +767,7 @@ SOURCE_CODES = {
 for _name, _index in PARAM_SOURCES.items():
     SOURCE_CODES[_name] = 56 + _index
 KIND_CODES = {'mac': 0, 'seed': 1, 'fold': 2}
-DSH_CODES = {None: 0, 'ed': 1, 'k': 2, 'ld': 3, 'kld': 4}
+DSH_CODES = {None: 0, 'ed': 1, 'k': 2, 'ld': 3, 'kld': 4, '2k': 5}
 CAP_CODES = {None: 0, 'k': 1, 'ed': 2, 'ld': 3}
 
 
@@ -857,7 +859,7 @@ def timed_check(cfg, table, params):
                 ln['writes'] = []
                 for t, pstep, a, b, wave_of in ln['pipe']:
                     if t + 1 == cycle:
-                        dsh = [0, ln['ed'], ln['k'], ln['ld'], ln['k'] + ln['ld']][pstep['dsh']]
+                        dsh = [0, ln['ed'], ln['k'], ln['ld'], ln['k'] + ln['ld'], 2 * ln['k']][pstep['dsh']]
                         ln.setdefault('dshq', {})[t] = dsh
                     if t + LAT_WRITE == cycle:
                         code = pstep['c']

@@ -11,7 +11,7 @@ FIXED_NAMES = {
 }
 SOURCE_NAMES = {name: 'S_' + name.replace('PAR_', '') for name in synth.SOURCE_CODES}
 KIND_NAMES = {'seed': 'K_SEED', 'fold': 'K_FOLD'}
-DSH_NAMES = {None: 'D_NONE', 'ed': 'D_ED', 'k': 'D_K', 'ld': 'D_LD', 'kld': 'D_KLD'}
+DSH_NAMES = {None: 'D_NONE', 'ed': 'D_ED', 'k': 'D_K', 'ld': 'D_LD', 'kld': 'D_KLD', '2k': 'D_2K'}
 CAP_NAMES = {None: 'C_NONE', 'k': 'C_K', 'ed': 'C_ED', 'ld': 'C_LD'}
 COMMENT_COLUMN = 88
 

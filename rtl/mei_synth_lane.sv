@@ -254,6 +254,7 @@ module mei_synth_lane #(
       D_K: dsh_value = {3'b0, shift_k};
       D_LD: dsh_value = {1'b0, shift_ld};
       D_KLD: dsh_value = {1'b0, shift_ld} + {3'b0, shift_k};
+      D_2K: dsh_value = {2'b0, shift_k, 1'b0};
       default: dsh_value = '0;
     endcase
   end

@@ -11,7 +11,7 @@ package mei_synth_pkg;
     logic [5:0] c;
     logic neg;                              // subtract the product from C
     logic [5:0] sh;                         // rounding shift, fold mode for K_FOLD
-    logic [2:0] dsh;                        // D_NONE, D_ED, D_K, D_LD, D_KLD
+    logic [2:0] dsh;                        // D_NONE, D_ED, D_K, D_LD, D_KLD, D_2K
     logic [1:0] cap;                        // C_NONE, C_K, C_ED, C_LD
     logic fe;                               // start the table front end
     logic hold;                             // wait until the previous rows have left, read the observed word
@@ -28,6 +28,7 @@ package mei_synth_pkg;
   localparam logic [2:0] D_K = 3'd2;
   localparam logic [2:0] D_LD = 3'd3;
   localparam logic [2:0] D_KLD = 3'd4;
+  localparam logic [2:0] D_2K = 3'd5;
 
   localparam logic [1:0] C_NONE = 2'd0;
   localparam logic [1:0] C_K = 2'd1;

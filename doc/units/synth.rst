@@ -228,14 +228,25 @@ Delta = (eta_I^2 - eta_L^2 - eta_V^2) M + w^2 with M = eta_I^2 + rho_L^2 +
 rho_V^2 and w = eta_V rho_L - eta_L rho_V. Both terms are positive, so no
 cancellation between large terms occurs.
 
-The determinant spans from about 1 in the wings to 10^6 at eta0 = 32, so a
-normalizing shift is taken before any square is formed. The unnormalized M
-(Q12.11) gives k = floor(log2(M) / 2), and the five first-order terms are
-rescaled by 2^-k into Q2.21, so that M' = M 4^-k lies in [1, 4) and every
-normalized term stays below 2 in magnitude. The second-order terms a = eta_I'^2,
-G, M', w, Pi = eta_L' rho_L' + eta_V' rho_V' and Delta' = G M' + w^2 are Q4.19
-and stay below 16. The reciprocal of Delta' carries its own leading-one
-position *l*, and the Stokes stage applies the shift k + l:
+The determinant spans from about 1 in the wings to 10^6 at eta0 = 32, so it is
+normalized before any square is formed. The unnormalized M (Q12.11), formed from
+eta_I, rho_L and rho_V in Q6.17, gives k = floor(log2(M) / 2), so that
+M' = M 4^-k lies in [1, 4) and every first-order term scaled by 2^-k
+(eta_I' and so on) stays below 2 in magnitude. eta_L' and eta_V' are formed in
+Q2.21 from the table terms with the data shift k. The other three terms are
+not rescaled. Each product that uses one of them takes the unnormalized term
+and applies the scaling in its own rounding shift:
+
+* the squares of eta_I, rho_L and rho_V (a and M'): 15 + 2k,
+* eta_L' or eta_V' times rho_L or rho_V (w and Pi): 19 + k,
+* eta_I, rho_L or rho_V times a Q4.19 term (g_I, W, P and n_V): 17 + k.
+
+For k up to 4 the rescaled term eta_I 2^(4-k) would be exact, so one rounding of
+the exact product gives the same bits as rescaling first. The second-order
+terms a = eta_I'^2, G, M', w, Pi = eta_L' rho_L' + eta_V' rho_V' and
+Delta' = G M' + w^2 are Q4.19 and stay below 16. The reciprocal of Delta'
+carries its own leading-one position *l*, and the Stokes stage applies the
+shift k + l:
 
 * I = S0 + rne(g_I y_s, k + l) with g_I = eta_I' M',
 * Q = -rne(q y_s, k + l) with q = cos(2 chi) P + sin(2 chi) W,
@@ -282,7 +293,7 @@ Every multiply-add of the program is
 
 ``r = sat(C +- sat(rne(A * B, sh + d), 26), 24)``
 
-with a step constant *sh* and a data shift *d* of 0, e_d, k, l or k + l,
+with a step constant *sh* and a data shift *d* of 0, e_d, k, l, k + l or 2k,
 capped at 47 in total. Besides it a lane has two special ops, the seed and the
 quarter-wave fold, which pass through the same pipeline with C = 0. The
 register map has 33 registers of 24 bits (39 in lane 0): 18 fixed ones, 15
@@ -363,14 +374,14 @@ are formed from the fe05 registers in the cycle after that and written into
 all table lanes together with the lane results, at the end of cycle f + 9.
 The table terms are then usable as A or B from f + 10.
 
-Program A (prologue and wavelength 0) has 86 steps and program B (one
-wavelength) has 70 steps, repeated for wavelengths 1 to 5. The scheduler holds
+Program A (prologue and wavelength 0) has 83 steps and program B (one
+wavelength) has 67 steps, repeated for wavelengths 1 to 5. The scheduler holds
 the temporaries to the 15 registers of a lane. It needs at least 12 with this
-timing, and the first row comes at cycle 64 with 12 temporaries, 63 with 14
-and 60 with 15. The list scheduler does worse with 13 (65) and 16 (62), so we
-keep 15. Program B is 70 steps long with any of these counts. Row *s* of a
-wavelength is marked ready by a step once its registers are written, and
-``row_valid`` rises two cycles later. With ``row_ready`` held high the rows are
+timing, and the first row comes at cycle 61 with 12 temporaries, 60 with 14
+and 57 with 15. The list scheduler does worse with 13 (62) and 16 (59), and 17
+or more give 57 again, so we keep 15. Program B is 67 steps long with any of
+these counts. Row *s* of a wavelength is marked ready by a step once its
+registers are written, and ``row_valid`` rises two cycles later. With ``row_ready`` held high the rows are
 valid in these cycles after ``start``:
 
 .. list-table:: Row cycles
@@ -382,19 +393,19 @@ valid in these cycles after ``start``:
      - U
      - V
    * - 0
-     - 60
-     - 79
-     - 84
-     - 89
+     - 57
+     - 76
+     - 81
+     - 86
    * - *w* = 1 to 5
-     - 67 + 70 *w*
-     - 79 + 70 *w*
-     - 84 + 70 *w*
-     - 89 + 70 *w*
+     - 64 + 67 *w*
+     - 76 + 67 *w*
+     - 81 + 67 *w*
+     - 86 + 67 *w*
 
-The first-row latency is therefore 60 cycles (``model.synth.FIRST_ROW_LATENCY``),
-and the first row reaches the MAC lanes 63 cycles after ``start``. The
-synthesizer offers a row every 17.5 cycles on average. At ``LANES`` = 1 and 2
+The first-row latency is therefore 57 cycles (``model.synth.FIRST_ROW_LATENCY``),
+and the first row reaches the MAC lanes 60 cycles after ``start``. The
+synthesizer offers a row every 16.75 cycles on average. At ``LANES`` = 1 and 2
 the builder takes one every 44 or 22 cycles, so rows wait at the emitter, the
 hold step stalls the sequencer, and the lanes never wait within a pass. At
 ``LANES`` = 3 (15 cycles a row) the lanes wait for the synthesizer.
@@ -407,16 +418,16 @@ hold step stalls the sequencer, and the lanes never wait within a pass. At
      - Iteration
      - Limit 1,100/``LANES`` + 250
    * - 1
-     - 63
-     - 1,325
+     - 60
+     - 1,322
      - 1,350
    * - 2
-     - 63
-     - 775
+     - 60
+     - 772
      - 800
    * - 3
-     - 63
-     - 657
+     - 60
+     - 639
      - 617
 
 The first row is set by the chain below, taken from the scheduled program A.
@@ -435,14 +446,14 @@ issue slot went to another op.
    * - sin^2(gamma), K1, rho_L and M, with the shift k captured from M
      - 21 to 32
      - 1
-   * - five rescaled terms, a, G, M', w and Delta'
-     - 32 to 47
-     - 7
+   * - a, M' and Delta' (eta_L', eta_V', G and w issue in the waits)
+     - 32 to 44
+     - 6
    * - seed, Newton step, y_s
-     - 47 to 56
+     - 44 to 53
      - 3
    * - Stokes I, row registers, emitter
-     - 56 to 60
+     - 53 to 57
      - 0
 
 Alongside it, the Doppler-width reciprocal and vc issue in cycles 2 to 11, the
@@ -451,14 +462,13 @@ cycle 23, one cycle before the chain reads them for rho_L. The inclination
 fold waits three cycles for the slots of the Doppler-width seed, its first
 Newton step and dv.
 
-The locked 60-cycle goal at the lanes is not met, by 3 cycles. The chain is
-now bound by issue slots more than by the multiply-add. From the capture of k
-to Delta', 14 steps must issue (five rescales, a, and two each for G, M', w
-and Delta'), so Delta' is usable 15 cycles after k, against a dependency depth
-of about 8 cycles. That segment is the remaining lever: fewer steps between
-k and Delta' (for example a, G, M' and w formed from the unnormalized terms
-with a data shift of 2k, and the rescale moved off the path) or a second issue
-slot.
+The first row reaches the lanes at cycle 60, which meets the locked 60-cycle
+goal with no margin. The chain is bound by issue slots more than by the
+multiply-add. From the capture of k to Delta', 11 steps must issue (eta_L',
+eta_V', a, and two each for G, M', w and Delta'), so Delta' is usable 12
+cycles after k, against a dependency depth of about 8 cycles. Any step added
+to that segment or to the prologue's chain costs the goal, and a further
+cycle would need a second issue slot.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -472,7 +482,7 @@ have left. The word is in the emitter's register four cycles after the hold
 step, and an output op writes two cycles after issue, so the pipeline alone no
 longer keeps the hold far enough ahead of the first row. The scheduler
 therefore places the hold no later than the first output op and at least four
-steps before the first row step (steps 52 and 56 of program A, 43 and 47 of
+steps before the first row step (steps 49 and 53 of program A, 40 and 44 of
 program B), so the word costs no cycle. With ``row_ready`` high the hold never
 acts. ``busy`` rises in
 the cycle after ``start`` and falls after the last row is taken. A ``start``
@@ -606,6 +616,35 @@ With their own table entries, which measured the piecewise-linear differences
 instead, the same comparison gave 0.55% and 1.54% at eta0 = 1 and 1.22% and
 1.93% at eta0 = 20. The other columns are unchanged.
 
+The folded normalizing shift leaves these figures as they were. For k up to 4
+it gives the same bits as rescaling eta_I, rho_L and rho_V first, and k = 5
+needs M of 1024 or more (2^21 in Q12.11). At damping 0.05 the largest M for
+eta0 up to 32 stays below that, so k = 5 occurs only with a damping below about
+0.025, eta0 near 32 and a wavelength at line centre. There each folded product
+is rounded once where the rescaled form rounded twice. ``check_folded_shift``
+in ``tests/unit/synth/gen.py`` compares both forms on every lane and
+wavelength, and we ran it on 4,000 random vectors in each set (seed 101):
+
+.. list-table:: Folded against rescaled normalizing shift
+   :header-rows: 1
+
+   * - Vectors
+     - Lane wavelengths with k = 5
+     - Largest Stokes difference (LSB)
+   * - 4,000 random, example ranges
+     - none
+     - 0
+   * - bench pass at damping 0.01, eta0 31.8, line centre
+     - 6 (all lanes at one wavelength)
+     - 1
+   * - 4,000 random, eta0 32 to 64
+     - 7,042 in 1,023 vectors
+     - 1 up to eta0 = 56, 3 up to 60, 9 above
+
+The largest differences come where Delta' is near 0.07, so that one LSB of
+Delta' moves the Stokes values by several LSB. These vectors lie beyond the
+parameter range.
+
 Example registers
 ~~~~~~~~~~~~~~~~~
 
@@ -710,7 +749,7 @@ design gave 52,586. The changes, each measured against the version before it:
 The multiplier takes about 2,300 cells of a lane and the seed about 270, and
 most of the rest is the registers and their multiplexers. The six multipliers
 and their rounding alone take about 19,000 cells, and a wavelength needs about
-330 multiplies in its 70 cycles, so the multipliers cannot be shared between
+310 multiplies in its 67 cycles, so the multipliers cannot be shared between
 variants. The estimate of 14,000 to 18,000 cells for the unit cannot be met
 with six evaluation lanes.
 
@@ -740,22 +779,35 @@ These figures come before any repair and are pessimistic throughout. They rank
 the stages and show that the new stage 3 and the bypass stay behind the
 product. Their slack in the block is judged at placement.
 
+The cell counts and slacks above predate the folded normalizing shift. It adds
+the 2k value to the data-shift decode in front of each lane's shift-amount
+adder (``k_source`` to ``st02_shift``) and no register, and it has not been
+synthesized yet.
+
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/synth/run.sh`` writes 19 passes from the model (line strengths 1,
-10 and 20, the range ends of the angles, field, velocity and Doppler width, and
-random vectors), loads the table through ``tbl_we``, and checks every row
+``tests/unit/synth/run.sh`` writes 20 passes from the model (line strengths 1,
+10 and 20, the range ends of the angles, field, velocity and Doppler width,
+random vectors, and one at k = 5), loads the table of each pass through
+``tbl_we`` when it differs from the loaded one, and checks every row
 bit-exactly and the first-row cycle in the simulator and in Verilator. Passes
 with ``row_ready`` held high also check every row's cycle, and others apply
-random or sparse back-pressure, so the hold acts. Three passes cover the front
-end's special cases, and the generator fails if their rows do not show them:
+random or sparse back-pressure, so the hold acts. Four passes cover special
+cases, and the generator fails if their rows do not show them:
 
 * zero field and 10 G with a transverse field, where the B column of I, Q and
   U must be non-zero,
 * 11 mA Doppler width at 300 G, with sigma components near 15 Doppler widths,
   where the Doppler-width lane's fraction saturates in both directions and the
-  rows must differ from those with an unsaturated fraction.
+  rows must differ from those with an unsaturated fraction,
+* eta0 = 31.8 at 50 G and 1.44 km/s on a table for damping 0.01, so that
+  ``WAVE_X`` = +30 mA lies near line centre and k = 5 in lanes 0 and 5, where
+  the rows must differ from those of the rescaled form.
+
+The generator also compares the folded and rescaled forms on the bench vectors
+and on 400 random vectors each within the example ranges and with eta0 from 32
+to 64, and fails if a register differs where k is 4 or less.
 
 A lane bench (``tests/unit/synth/tb_lane.sv``) drives lane 0 with a step
 stream of 60,000 cycles from the same generator and compares every register
@@ -771,9 +823,12 @@ the synthesizer's program cannot reach:
   -(2^46 - 2^23) (the largest negative product), each with C at both
   extremes, 0 and +-1, shifts 0, 1, 2, 23, 47 and 63, added and subtracted.
 
-The rest of the stream mixes register operands, the bypass, seeds, folds,
+Captures of k = 0 to 5 follow, each with multiply-adds that use the data
+shifts 2k and k, and the generator fails unless 2k has been applied with every
+k. The rest of the stream mixes register operands, the bypass, seeds, folds,
 captured shifts and idle cycles. Without the range flag the lane bench fails
-with 10,310 errors, while the synthesizer bench still passes.
+with 10,468 errors, while the synthesizer bench still passes. With 2k decoded
+as k it fails with 878 errors, and with the top bit of 2k dropped with 876.
 
 ``model.synth.timed_check`` runs the model's own step table cycle by cycle on
 the lane registers and must agree with the model. The RTL step table is

@@ -6,6 +6,7 @@ module tb_synth;
   localparam int MAX_PASSES = 32;
   localparam int WORDS_PER_PASS = 281;
   localparam int TIMEOUT = 4000;
+  localparam int TABLES = 2;                // damping of the example and a lower one
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -67,7 +68,7 @@ module tb_synth;
   );
 
   // CASE FILES
-  logic [63:0] table_words [512];
+  logic [63:0] table_words [TABLES * 512];
   logic [23:0] cfg_words [8];
   logic [63:0] pass_words [1 + MAX_PASSES * WORDS_PER_PASS];
   string folder;
@@ -170,6 +171,21 @@ module tb_synth;
   int passed = 0;
   int failed = 0;
   int pixel_base = 0;
+  int loaded = -1;
+
+  task automatic load_table(input int index);
+    for (int i = 0; i < 512; i++) begin
+      #1;
+      tbl_we = 1'b1;
+      tbl_waddr = 9'(i);
+      tbl_wdata = table_words[index * 512 + i];
+      @(posedge clk);
+    end
+    #1;
+    tbl_we = 1'b0;
+    repeat (4) @(posedge clk);
+    loaded = index;
+  endtask
 
   initial begin
     if (!$value$plusargs("cases=%s", folder)) begin
@@ -191,21 +207,16 @@ module tb_synth;
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
-    // load the table through the write port
-    for (int i = 0; i < 512; i++) begin
-      #1;
-      tbl_we = 1'b1;
-      tbl_waddr = 9'(i);
-      tbl_wdata = table_words[i];
-      @(posedge clk);
-    end
-    #1;
-    tbl_we = 1'b0;
-    repeat (4) @(posedge clk);
-
     for (int p = 0; p < int'(pass_words[0]); p++) begin
       int timeout;
       base = 1 + p * WORDS_PER_PASS;
+      // tables are loaded through the write port between passes
+      if (int'(pass_words[base][15:8]) >= TABLES) begin
+        $fatal(1, "pass %0d names table %0d", p, pass_words[base][15:8]);
+      end
+      if (int'(pass_words[base][15:8]) != loaded) begin
+        load_table(int'(pass_words[base][15:8]));
+      end
       ready_mode = pass_words[base][1:0];
       exact_cycles = (ready_mode == 2'd0);
       seed = 32'(p) + 32'd11;
