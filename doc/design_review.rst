@@ -394,3 +394,110 @@ chain and the register port.
      - None in the design: the clock must run during reset, and the
        interface tells the neighbours to ignore both until then.
      - ``tests/own/x_reset`` (both known from the third edge).
+
+Reviews of the changes for the first-row latency
+------------------------------------------------
+
+Three changes of the synthesizer were made to bring the first Jacobian row
+closer to 60 cycles. Each was reviewed before its RTL against the
+requirements and the plan alone, with the cases worked on paper and, where
+the numbers needed it, a short script. LA rows review the shared table words,
+LB rows the multiply-add of two cycles, LC rows the normalizing shift folded
+into the products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - LA-1
+     - With the B-stepped lane on lane 0's table segments, both sigma
+       components of a wavelength near line centre lie on one straight
+       segment at small B, so the B column of I, Q and U is rounding noise
+       and a fit started near B = 0 cannot leave it on a transverse field.
+     - medium
+     - The B-stepped lane keeps its own two sigma reads (five reads a
+       wavelength); its values equal the former ones exactly.
+     - Unit ``synth`` passes at B = 0 and 10 G that require a non-zero
+       B column in I, Q and U.
+   * - LA-2
+     - At one and two lanes the builder sets the pass, so the shorter
+       wavelength program shortens the iteration only at three lanes.
+     - medium
+     - Stated with the figures for each lane count (``plan.rst``, Cycle
+       budget); the change is made for the first-row latency.
+     - Model figures in ``units/synth.rst``.
+   * - LA-3
+     - The change estimated 3,000 cells for four interpolators; the review
+       counted about 7,500.
+     - medium
+     - Taken from synthesis of the unit: 8,366 cells more.
+     - ``units/synth.rst``, Size.
+   * - LA-4
+     - The latency path table did not add up to its own first-row figure.
+     - low
+     - The table gives start and end cycles from the scheduled model.
+     - ``units/synth.rst``, Schedule and latency.
+   * - LA-5
+     - A Doppler-width step at a small width far in the wing moves the
+       wavelength more than eight entries, so the fraction saturates, and
+       entry 511 has zero differences.
+     - low
+     - The range limit is stated; a unit pass drives the saturation in both
+       directions.
+     - Unit ``synth`` (saturating pass, bit-exact).
+   * - LB-1
+     - With the 26-bit saturation dropped, a 27-bit sum wraps: A = B = 8192
+       with shift 0 gives -8,388,608 instead of +8,388,607.
+     - high
+     - The rounded product is flagged when it leaves 26 bits and the result
+       forced to full scale with the right sign.
+     - Lane bench ``tests/unit/synth/tb_lane.sv`` (the three cases, products
+       at the range edges, shifts 0 to 63); it fails with 10,310 errors
+       without the flag.
+   * - LB-2
+     - The shared addend would end at the new adder with its fan-out to six
+       lanes; the lane-alone timing could not show that.
+     - medium
+     - Each lane registers its own addend copy in stage 2; the stage is
+       judged in the block at placement.
+     - Run record ``runs/011_latency_two_cycle.rst``.
+   * - LB-3
+     - The steps from the normalizing shift to the determinant are bound by
+       issue, not by the multiply-add, so the stated reason for the remaining
+       miss was wrong.
+     - medium
+     - The path table shows the issue waits, and the lever is named; it led
+       to the third change.
+     - ``units/synth.rst``, Schedule and latency.
+   * - LB-4
+     - The stage of the table sums was not named once stage 4 was gone.
+     - low
+     - Named in the pipeline table; the front-end write cycle follows from it.
+     - ``units/synth.rst``, Pipeline stages.
+   * - LB-5
+     - No cell or iteration figures were given.
+     - low
+     - Taken from synthesis of the unit and from the model for each lane
+       count; the hold step is kept four steps ahead of the first row step by
+       the scheduler.
+     - ``units/synth.rst``; unit ``synth``.
+   * - LC-1
+     - The change put the first differing results at line strength above
+       10; in fact k = 5 needs M of 1,024 or more, which the example damping
+       never reaches, so no pass ran the only altered path.
+     - medium
+     - Condition corrected; a unit pass with damping 0.01 and line strength
+       31.9 reaches k = 5, and the lane bench drives the 2k shift at k = 0
+       to 5.
+     - Unit ``synth`` and the lane bench.
+   * - LC-2
+     - The effects named only the wavelength program, not program A, the row
+       cycles and the iteration figures.
+     - low
+     - All taken again from the model's scheduler.
+     - ``units/synth.rst``; ``plan.rst``, Cycle budget.
