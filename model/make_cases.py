@@ -2,7 +2,8 @@ import copy
 import random
 from pathlib import Path
 
-from model.rainier_mei import Block, pack_chi, pass_timing, round_param
+from model.rainier_mei import Block, iteration_cycles, pack_chi, pass_timing, round_param
+from model.rainier_mei import SOLVE_AFTER_SINGULAR, SOLVE_AFTER_UPDATE, UPDATE_AFTER_PASS
 from model.vftable import make_table
 from model import nmb, solver, synth
 from model.regs import LANES, config_registers, effective_limit, write_mask
@@ -73,6 +74,7 @@ OP_CHAIN = 0x0E
 OP_CORE_RESET = 0x0F
 OP_STALLED = 0x10
 OP_SYNC = 0x11
+OP_WATCH = 0x12
 
 SH_NONE = 0
 SH_EARLY = 1
@@ -89,6 +91,12 @@ RESET_STEPS = 2                         # at a point of a cycle, with a held res
 
 TILE = 16
 NPROF = 16
+
+# Cycles from a pixel's last done pulse to the load of its result, and from the cycle in which the
+# result port shows that load to the next pixel's first start. The bench places the pass figures
+# that it reads with them.
+LOAD_AFTER_DONE = 2
+START_AFTER_LOAD = 1
 
 
 def filler(seed, column, row):
@@ -130,6 +138,8 @@ class Case:
             self.height = data >> 8 & 0x3F
         if model:
             self.block.reg_write(addr, data)
+        if addr == A_CMD and data & CMD_RUN:
+            self.op(OP_WATCH, a=1)
 
     def read(self, addr, mask=0xFFFFFFFF, value=None):
         if value is None:
@@ -200,6 +210,8 @@ class Case:
             self.deferred.append((state, wave, words))
         elif not broken:
             self.block.feed_frame(state, wave, words)
+            if self.block.run_requested:
+                self.op(OP_WATCH, a=1)
         if mid is not None:
             self.block.shift_write(mid[0], mid[1])
 
@@ -233,16 +245,21 @@ class Case:
                 self.frame(wave, k % 4, gap=gap)
 
     # inversion
+    # OP_WATCH 1 follows each step that can start an inversion, and OP_WATCH 0 the wait for the
+    # results, so that the bench reads the pass figures throughout.
     def invert(self):
         before = copy.deepcopy(self.block)
         results = self.block.run()
-        for result in results:
+        for number, result in enumerate(results):
             FINAL_KINDS[final_vector_kind(before, result)] += 1
+            result["first_of_run"] = number == 0
         self.results.extend(results)
+        self.op(OP_WATCH, a=1)
         return results
 
     def expect(self):
         self.op(OP_EXPECT, a=len(self.results))
+        self.op(OP_WATCH, a=0)
 
     def figures(self, results, show):
         latency, iteration = last_figures(results)
@@ -261,6 +278,10 @@ class Case:
         for result in self.results:
             lines.append("%08x%032x" % (result["res_info"], result["res_params"]))
         write_hex(CASES / f"{self.name}_results.hex", lines)
+        lines = []
+        for index, result in enumerate(self.results):
+            lines.extend(pass_lines(index, result, self.block.lanes))
+        write_hex(CASES / f"{self.name}_passes.hex", ["%08x%08x%016x" % (START_AFTER_LOAD, len(lines), 0)] + lines)
 
 
 # FINAL VECTOR
@@ -310,6 +331,40 @@ def final_vector_kind(block, result):
     if unit.last_event == "singular":
         return "limit in a singular solve"
     return "limit after a rejected trial" if unit.last_event == "rejected" else "limit after an accepted trial"
+
+
+def pass_lines(index, result, lanes):
+    """One line per pass: [127:112] result index, [111:104] pass, [96] first pixel of its run,
+    [95:64] cycles from the pixel's first start to this pass's start, [63:48] JROW_LATENCY,
+    [47:32] ITER_CYCLES (zero for the first pass), [31:0] cycles from the first start to the
+    result load. The file's first line holds START_AFTER_LOAD in [127:96] and the count of pass
+    lines in [95:64]."""
+    latencies = result["jrow_latency"]
+    pairs = result["iter_cycles"]
+    assert len(pairs) == len(latencies) - 1
+    _, pass_done = pass_timing(lanes)
+    singular_cost = solver.SOLVE_CYCLES + SOLVE_AFTER_SINGULAR
+    starts = [0]
+    singular_between = 0
+    for cycles in pairs:
+        starts.append(starts[-1] + cycles)
+        extra = cycles - iteration_cycles(lanes)
+        assert extra >= 0 and extra % singular_cost == 0
+        singular_between += extra // singular_cost
+
+    # A pixel ends at its last update, or in the singular solves after it that reach the limit.
+    trailing = result["iterations"] - len(latencies) - singular_between
+    done = starts[-1] + pass_done + UPDATE_AFTER_PASS + solver.UPDATE_CYCLES(lanes)
+    if trailing:
+        done += SOLVE_AFTER_UPDATE + trailing * solver.SOLVE_CYCLES + (trailing - 1) * SOLVE_AFTER_SINGULAR
+    load = done + LOAD_AFTER_DONE
+
+    lines = []
+    for number, latency in enumerate(latencies):
+        iteration = pairs[number - 1] if number else 0
+        flags = int(result["first_of_run"])
+        lines.append("%04x%02x%02x%08x%04x%04x%08x" % (index, number, flags, starts[number], latency, iteration, load))
+    return lines
 
 
 def write_hex(path, lines):

@@ -31,6 +31,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# The same bench with a checker bound into both SRAM macro types: every macro
+# enable is low through a core reset from the step that disables the macros,
+# and otherwise shows only a read or a write. It reaches macro pins, which
+# the design bench may not name, so it runs as a bench of its own.
+[[extra_bench]]
+top = "rainier_mei_tb"
+files = ["tb/rainier_mei_tb.sv"]
+defines = ["MEI_MACRO_PINS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=reset_core"]
+
 # PORTS IN THE MODES THAT THE LOCKED LIMITS LEAVE OPEN
 # Outside shift, the scan ports keep the pixel port's budget; in shift, the
 # functional ports keep their own. Clocks and resets only need their driver.

@@ -11,6 +11,7 @@ from model import nmb  # noqa: E402
 
 FULL = (1 << 23) - 1
 LOW = -(1 << 23)
+RESET_ROWS = 8                          # rows taken before the reset of the interrupted pass
 
 
 def random_row(rng, scale):
@@ -56,6 +57,10 @@ def main():
     for index in range(3):
         rows = [full_row(rng, 1 if n % 2 else -1) for n in range(nmb.ROWS)]
         passes.append((rows, [0xFFFF] * 4, index == 0, index == 2, gaps(rng, "gaps" if index else "burst")))
+    # a reset while the lanes work on the eighth row, then the first pass after it
+    for reset_rows in (RESET_ROWS, 0):
+        rows = [full_row(rng, rng.choice([-1, 1])) for _ in range(nmb.ROWS)]
+        passes.append((rows, [0xFFFF] * 4, True, not reset_rows, gaps(rng, "burst"), reset_rows))
 
     os.makedirs(args.out, exist_ok=True)
     sums = None
@@ -64,7 +69,7 @@ def main():
          open(os.path.join(args.out, "offer.hex"), "w") as offer_file, \
          open(os.path.join(args.out, "passes.hex"), "w") as pass_file, \
          open(os.path.join(args.out, "sums.hex"), "w") as sums_file:
-        for rows, weights, start, readout, offer in passes:
+        for rows, weights, start, readout, offer, *reset in passes:
             if start:
                 sums, chi = None, 0
             sums, chi = nmb.accumulate(rows, weights, args.lanes, sums, chi)
@@ -80,7 +85,8 @@ def main():
             weight_bits = 0
             for s in reversed(range(4)):
                 weight_bits = (weight_bits << 16) | weights[s]
-            flags = int(start) | (int(readout) << 1)
+            reset_rows = reset[0] if reset else 0
+            flags = int(start) | (int(readout) << 1) | (int(reset_rows > 0) << 2) | (reset_rows << 8)
             pass_file.write(f"{flags:04x}{first:08x}{done:08x}{weight_bits:016x}\n")
             for value in sums + [chi]:
                 sums_file.write(f"{value & ((1 << 48) - 1):012x}\n")

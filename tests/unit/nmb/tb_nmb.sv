@@ -71,12 +71,15 @@ module tb_nmb #(
     end
   endtask
 
-  // One pass: the origin is the cycle of pass_start (or where it would be).
+  // One pass: the origin is the cycle of pass_start (or where it would be). A pass with flag
+  // bit 2 is cut off by a reset 20 cycles after it has taken the number of rows in bits 15:8.
   task automatic run_pass(input int p);
     logic [143:0] info;
     int first_expected;
     int done_expected;
+    int reset_cycle;
     info = pass_mem[p];
+    reset_cycle = -1;
     first_expected = int'(info[127:96]);
     done_expected = int'(info[95:64]);
     cfg.weight = info[63:0];
@@ -101,10 +104,23 @@ module tb_nmb #(
       if (row_valid && row_ready) begin
         taken++;
       end
+      if (info[130] && reset_cycle < 0 && taken == int'(info[143:136])) begin
+        reset_cycle = d + 20;
+      end
+      if (d == reset_cycle) begin
+        break;
+      end
       @(negedge clk);
     end
     pass_start = 1'b0;
     row_valid = 1'b0;
+    if (info[130]) begin
+      check(reset_cycle >= 0, $sformatf("pass %0d: never reached the reset point", p));
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      return;
+    end
     if (info[128]) begin
       check(first_cycle == first_expected, $sformatf("pass %0d: first_row at %0d, model %0d", p, first_cycle, first_expected));
     end else begin

@@ -4,6 +4,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -58,6 +59,77 @@ def fma_case(rng):
     return a, b, encode(rng.getrandbits(1), exp, rng.getrandbits(23))
 
 
+def below_product(a, b, c):
+    """c cut at the product's LSB: the unit keeps the bits below it only as its sticky bit."""
+    cut = ((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - ((c >> 23) & 0xFF) - 150
+    if (c >> 23) & 0xFF == 0 or cut <= 0:
+        return c
+    if cut >= 24:
+        return 0
+    return c & ~((1 << cut) - 1)
+
+
+def tie_below_zero(a, b, c):
+    """The exact a * b + c lies halfway between two FP32 values and rounds to the one nearer zero."""
+    result = fp32.fma(a, b, c)
+    value = abs(Fraction(fp32.to_float(a)) * Fraction(fp32.to_float(b)) + Fraction(fp32.to_float(c)))
+    low = abs(Fraction(fp32.to_float(result)))
+    high = abs(Fraction(fp32.to_float((result & 0x7FFFFFFF) + 1)))
+    return fp32.is_normal(result) and low < value and value - low == high - value
+
+
+def sticky_case(rng, tie):
+    """Operands whose rounding the sticky bit decides.
+
+    The addend is placed so that the sum of the product and the addend's bits at or above the
+    product's LSB lands on a rounding tie. Without tie, bits below the product's LSB follow, so
+    the result differs from that of the addend cut at the LSB. With tie, no bits follow and the
+    tie rounds to even toward zero, where a sticky bit would round it away.
+    """
+    while True:
+        a = sparse(rng) if rng.random() < 0.5 else encode(rng.getrandbits(1), rng.randint(100, 150), rng.getrandbits(23))
+        b = sparse(rng) if rng.random() < 0.5 else encode(rng.getrandbits(1), rng.randint(100, 150), rng.getrandbits(23))
+        exp_ab = ((a >> 23) & 0xFF) + ((b >> 23) & 0xFF)
+        prod = ((1 << 23) | (a & 0x7FFFFF)) * ((1 << 23) | (b & 0x7FFFFF))
+        low_bits = prod.bit_length() - 24
+        rest = prod & ((1 << low_bits) - 1)
+        half = 1 << (low_bits - 1)
+        sign = rng.getrandbits(1) if not tie else (a ^ b) >> 31
+        adds = sign == (a ^ b) >> 31
+        need = (half - rest if adds else rest - half) % (1 << low_bits)
+        if need == 0:
+            # the product alone sits on the tie; the addend lies wholly below its LSB
+            cut = rng.randint(24, 40)
+            if tie:
+                c = 0
+            else:
+                if not 0 < exp_ab - 150 - cut < 255:
+                    continue
+                c = encode(sign, exp_ab - 150 - cut, rng.getrandbits(23))
+        else:
+            length = need.bit_length()
+            if tie:
+                if length != 24:
+                    continue
+                cut = 0
+                mant = need
+            else:
+                if length > 23:
+                    continue
+                cut = 24 - length
+                mant = need << cut | rng.randint(1, (1 << cut) - 1)
+            if not 0 < exp_ab - 150 - cut < 255:
+                continue
+            c = encode(sign, exp_ab - 150 - cut, mant & 0x7FFFFF)
+        if tie and tie_below_zero(a, b, c):
+            return a, b, c
+        if not tie and fp32.fma(a, b, c) != fp32.fma(a, b, below_product(a, b, c)):
+            return a, b, c
+
+
+STICKY_CASES = 2000                     # leading vectors of fma.txt, half of them ties
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -68,9 +140,15 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     with open(os.path.join(args.out, "fma.txt"), "w") as handle:
-        for _ in range(args.count):
-            a, b, c = fma_case(rng)
+        for n in range(args.count):
+            if n < STICKY_CASES:
+                a, b, c = sticky_case(rng, tie=n % 2 == 1)
+            else:
+                a, b, c = fma_case(rng)
             negate = rng.getrandbits(1)
+            # The unit negates a, so a sticky case is written with a's sign flipped to keep its sum.
+            if n < STICKY_CASES and negate:
+                a ^= fp32.SIGN
             result = fp32.fma(a ^ (negate << 31), b, c)
             handle.write("%08x %08x %08x %x %08x\n" % (a, b, c, negate, result))
 
@@ -84,6 +162,8 @@ def main():
 
     with open(os.path.join(args.out, "from_int.txt"), "w") as handle:
         edges = [0, -(1 << 47), (1 << 47) - 1, -1, 1, (1 << 24) + 1, (1 << 25) + 3]
+        # top bit at 46, which the block's sums never reach
+        edges += [1 << 46, -(1 << 46), (1 << 46) + (1 << 22), -(1 << 46) - (3 << 22), (1 << 47) - (1 << 23)]
         for n in range(args.count // 10):
             if n < len(edges):
                 x = edges[n]
