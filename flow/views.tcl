@@ -4,7 +4,8 @@
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
 set views_dir $flow_dir/views
-file mkdir $views_dir
+set work_dir $flow_dir/handoff
+file mkdir $views_dir $work_dir
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -26,11 +27,12 @@ read_db $flow_dir/6_final.odb
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The timing model would count the clock port's driving cell into every arc,
 # so the views are written from a copy of the functional constraints without
-# set_driving_cell.
+# set_driving_cell. The copy still sources the sign-off clock arrival script,
+# so it stays out of the hand-off folder.
 set source [open $sdc_file]
 set lines [split [read $source] \n]
 close $source
-set view_sdc $views_dir/func_no_drivers.sdc
+set view_sdc $work_dir/func_no_drivers_$corner.sdc
 set copy [open $view_sdc w]
 set dropped 0
 foreach line $lines {
