@@ -18,9 +18,9 @@ TOP_RTL := rtl/rainier_mei.sv
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
-LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route final views signoff own_checks scan_shift x_reset stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -66,7 +66,8 @@ LATE_COMMON := flow/stage_common.tcl
 PYTHON_EXE ?= python3
 
 $(eval $(call stage,cts,flow/cts.tcl,$(FLOW_BUILD)/3_place.def $(LATE_COMMON),$(FLOW_BUILD)/4_cts.def))
-$(eval $(call stage,route,flow/route.tcl,$(FLOW_BUILD)/4_cts.def $(LATE_COMMON),$(FLOW_BUILD)/5_route.def))
+$(eval $(call stage,global_route,flow/global_route.tcl,$(FLOW_BUILD)/4_cts.def $(LATE_COMMON),$(FLOW_BUILD)/5_1_global_route.def))
+$(eval $(call stage,route,flow/route.tcl,$(FLOW_BUILD)/5_1_global_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_route.def))
 $(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/6_final.def))
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
@@ -76,6 +77,7 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
 
 cts: $(FLOW_BUILD)/4_cts.def
+global_route: $(FLOW_BUILD)/5_1_global_route.def
 route: $(FLOW_BUILD)/5_route.def
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
@@ -90,11 +92,26 @@ $(VIEWS)/rainier_mei_slow.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/set
 $(VIEWS)/rainier_mei_fast.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/settings.tcl constraints/func.sdc
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
 
-views: $(VIEWS)/rainier_mei_slow.lib $(VIEWS)/rainier_mei_fast.lib $(FLOW_BUILD)/6_final.gds
+# Constraints of each mode with the port budgets' clock arrival taken from
+# the routed block, so that they read without the sign-off installation
+$(VIEWS)/rainier_mei_%.sdc: $(FLOW_BUILD)/6_final.def constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
+	VIEW_MODE=$* openroad -threads 4 -no_init -no_splash -exit flow/handoff_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+
+# Each hand-off SDC read in a fresh session, and its port paths timed
+# against the reference register
+$(REPORTS)/views_sdc_%.txt: $(VIEWS)/rainier_mei_%.sdc tests/own/views/check_handoff_sdc.tcl
+	VIEW_MODE=$* HANDOFF_SDC=$< REFERENCE_SDC=$(FLOW_BUILD)/handoff/rainier_mei_$*_reference.sdc \
+	  openroad -threads 4 -no_init -no_splash -exit tests/own/views/check_handoff_sdc.tcl > $(LOGS)/views_sdc_check_$*.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|INFO|VIEWS|Error)' $(LOGS)/views_sdc_check_$*.log; exit 1; }
+	grep -E '^(PASS|FAIL|INFO|VIEWS)' $(LOGS)/views_sdc_check_$*.log | tee $@
+
+VIEWS_SDC := $(VIEWS)/rainier_mei_func.sdc $(VIEWS)/rainier_mei_shift.sdc
+
+views: $(VIEWS)/rainier_mei_slow.lib $(VIEWS)/rainier_mei_fast.lib $(VIEWS_SDC) $(REPORTS)/views_sdc_func.txt $(REPORTS)/views_sdc_shift.txt $(FLOW_BUILD)/6_final.gds
+	rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_no_drivers.sdc
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/rainier_mei.v
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/rainier_mei.spef
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rainier_mei.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	$(PYTHON_EXE) tests/own/views/check_views.py $(VIEWS) $(FLOW_BUILD)/6_final.def | tee $(REPORTS)/views_check.txt
 
 # CHECKS
@@ -140,17 +157,25 @@ scan_shift: $(FLOW_BUILD)/6_final.def
 x_reset: $(FLOW_BUILD)/6_final.def
 	tests/own/x_reset/run.sh > $(LOGS)/x_reset.log 2>&1 || { tail -n 30 $(LOGS)/x_reset.log; exit 1; }
 
+# Three voted copies of every configuration bit in both netlists, and the
+# upset check on the routed netlist
+upset_netlist: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.def
+	tests/own/upset_netlist/run.sh > $(LOGS)/upset_netlist.log 2>&1 || { tail -n 30 $(LOGS)/upset_netlist.log; exit 1; }
+
 $(REPORTS)/stage_slack.txt: $(FLOW_BUILD)/6_final.def flow/stage_slack.tcl flow/settings.tcl constraints/func.sdc
 	openroad -no_init -no_splash -exit flow/stage_slack.tcl > $(LOGS)/stage_slack.log 2>&1 || { tail -n 30 $(LOGS)/stage_slack.log; exit 1; }
 
+# Given STAGE_SLACK_RUN and STAGE_SLACK_COMMIT, the run and the commit that
+# built the database, the reports are also written to doc/stage_slack.rst.
 stage_slack: $(REPORTS)/stage_slack.txt
+	if [ -n "$${STAGE_SLACK_RUN}$${STAGE_SLACK_COMMIT}" ]; then $(PYTHON_EXE) flow/stage_slack_doc.py; fi
 
 $(REPORTS)/clock_report.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl flow/settings.tcl constraints/func.sdc
 	openroad -no_init -no_splash -exit flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -n 30 $(LOGS)/clock_report.log; exit 1; }
 
 clock_report: $(REPORTS)/clock_report.txt
 
-own_checks: scan_shift x_reset stage_slack clock_report
+own_checks: scan_shift x_reset upset_netlist stage_slack clock_report
 
 # The whole sign-off, about 45 minutes and 36 GB, then the own checks.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.

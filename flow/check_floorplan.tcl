@@ -51,10 +51,15 @@ while {[gets $scan_def line] >= 0} {
 close $scan_def
 set overlap [expr {max(0.0, [um [$core xMax]] - $kx0) * max(0.0, [um [$core yMax]] - $ky0)}]
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]] - $overlap)}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.4f at the floorplan, target %.2f +- %.2f" $utilization $target_utilization $utilization_tolerance]
+result [expr {$utilization >= $target_utilization && $utilization <= $max_utilization}] \
+  [format "utilization %.4f at the floorplan, %.2f at RTL freeze, at most %.2f" $utilization $target_utilization $max_utilization]
+lassign $frozen_core core_width core_height
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+result [expr {abs([um [$die dx]] - $die_width) < 1e-3 && abs([um [$die dy]] - $die_height) < 1e-3}] \
+  [format "die %.2f x %.2f um, frozen %.2f x %.2f" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-result [expr {abs($ratio - $aspect_ratio) <= 0.05}] [format "aspect ratio %.3f, target %.2f" $ratio $aspect_ratio]
+result [expr {abs($ratio - 1.4) <= 0.05}] [format "aspect ratio %.3f, about 1.4" $ratio]
 
 # KEEP-OUT
 set inside {}

@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at the target utilization, plus the part of
-# the keep-out that lies inside it.
+# The core was sized at RTL freeze for the scan netlist of that time at the
+# target utilization, plus the part of the keep-out inside it, and is fixed
+# since. Later RTL changes show up as a higher utilization.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -43,18 +44,23 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set keepout_in_core [expr {($keepout_size - $core_margin_x) * ($keepout_size - $core_margin_y)}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization + $keepout_in_core}]
-set core_height [expr {$row_height * round(sqrt($core_target / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_target / $core_height / $site_width)}]
+lassign $frozen_core core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: frozen core $core_width x $core_height is off the site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
+if {$utilization > $max_utilization} {
+  error [format "floorplan: utilization %.3f in the frozen outline is above %.2f" $utilization $max_utilization]
+}
 
 set report [open $flow_dir/reports/floorplan.txt w]
 foreach {label value} [list \
     standard_cell_area_um2 $cell_area \
     macro_area_um2 $macro_area \
-    target_utilization $target_utilization \
+    target_utilization_at_freeze $target_utilization \
     keepout_in_core_um2 $keepout_in_core \
     core_width_um $core_width \
     core_height_um $core_height \
@@ -197,9 +203,11 @@ foreach row [$block getRows] {
 }
 
 # STACK CHANNELS
-# The channel of each stack carries the inner pins of the outer macro. A
-# partial blockage keeps room for its wires and still lets the read data
-# registers sit at the pins.
+# The channel of each stack carries the inner pins of the outer macro and
+# holds only that macro's read data registers, in a band at its pins. The
+# rest of the channel is blocked for cells: logic that global placement put
+# there under a partial blockage was pushed up to 270 um out of it by
+# legalization, and its wires crowded the channel's ends.
 foreach {stack names orient} $macro_stacks {
   lassign $names outer inner
   lassign [dict get $macro_boxes $outer] ox0 oy0 ox1 oy1
@@ -216,9 +224,53 @@ foreach {stack names orient} $macro_stacks {
     set bottom [expr {$iy1 + $macro_halo}]
     set top [expr {$oy0 - $macro_halo - $register_band}]
   }
-  create_blockage -region [list [expr {min($ox0, $ix0)}] $bottom [expr {max($ox1, $ix1)}] $top] \
-    -max_density [expr {round($channel_density * 100)}]
+  create_blockage -region [list [expr {min($ox0, $ix0)}] $bottom [expr {max($ox1, $ix1)}] $top]
 }
+
+# EDGE SLOTS
+# Between a stack's outer side and the die edge lies a slot about as wide
+# as the core margin, with room for only 7 to 20 tracks a layer. The read data of
+# the outer macro took it as a short cut out of the channel and overflowed
+# there, so the slot is closed to routing and the channel empties through
+# its inner end.
+set edge_slots 0
+foreach {stack names orient} $macro_stacks {
+  set boxes {}
+  foreach name $names {
+    lappend boxes [dict get $macro_boxes $name]
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set slots {}
+  if {$x0 - $core_left < $macro_halo} {
+    lappend slots [list 0 $y0 $x0 $y1]
+  }
+  if {$core_right - $x1 < $macro_halo} {
+    lappend slots [list $x1 $y0 $die_width $y1]
+  }
+  if {$y0 - $core_bottom < $macro_halo} {
+    lappend slots [list $x0 0 $x1 $y0]
+  }
+  if {$core_top - $y1 < $macro_halo} {
+    lappend slots [list $x0 $y1 $x1 $die_height]
+  }
+  foreach slot $slots {
+    lassign $slot sx0 sy0 sx1 sy1
+    foreach layer_name $keepout_layers {
+      if {$layer_name eq "Metal1"} {
+        continue
+      }
+      set layer [[$db getTech] findLayer $layer_name]
+      odb::dbObstruction_create $block $layer \
+        [expr {round($sx0 * $dbu)}] [expr {round($sy0 * $dbu)}] \
+        [expr {round($sx1 * $dbu)}] [expr {round($sy1 * $dbu)}]
+    }
+    incr edge_slots
+  }
+}
+puts "floorplan: $edge_slots edge slots closed to routing"
 
 # PINS
 # Each group of ports lies on its edge between the macro stacks, clear of the

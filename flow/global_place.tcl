@@ -99,7 +99,21 @@ foreach macro [$block getInsts] {
 }
 puts "placement: [llength $anchored] read registers held at their macro pins"
 
-global_placement -timing_driven -density $place_density -skip_io
+# The temporary scan tie and its 20,000 loads stay as they are until the
+# chains replace them, since the placer's timing repair would buffer them.
+[$block findNet scan_tie_low] setDoNotTouch 1
+[$block findInst scan_tie_low_cell] setDoNotTouch 1
+
+# PADDING OF CROWDED UNITS
+# Global placement spreads the cells of these units with room beside each.
+# Legalization goes without it: with the padding kept there, it moved cells
+# up to 270 um to make room and broke the paths of the moved cells.
+pad_units 1
+
+# Wire length alone places the cells. A trial that let the placer time the
+# paths (with the pins held) pulled logic to the exits of the stack channels,
+# and global routing overflowed there (2,033 tracks against 491).
+global_placement -density $place_density -skip_io
 
 # The read registers stay FIRM through repair and legalization, which
 # otherwise pushed some of them out of the crowded stack channels, up to

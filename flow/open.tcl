@@ -37,29 +37,26 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Each corner's wire values: the platform's nominal ones with the capacitance
-# scaled as sign-off reads it.
-proc scale_wire_rc {} {
-  set rc_file [open $::platform_dir/setRC.tcl]
-  set lines [split [read $rc_file] "\n"]
-  close $rc_file
-  set count 0
-  foreach {corner scale} $::rc_corner_scales {
-    foreach line $lines {
-      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
-        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
-        incr count
-      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
-        set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
-        incr count
+# Padding of the crowded units in global placement, on or off.
+proc pad_units {on} {
+  foreach {unit left right} $::padded_units {
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $unit.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend padded $inst
       }
     }
-  }
-  if {$count == 0} {
-    error "parasitics: no wire values found in $::platform_dir/setRC.tcl"
+    if {[llength $padded] == 0} {
+      error "padding: no cell of $unit"
+    }
+    set_placement_padding -instances $padded -left [expr {$on * $left}] -right [expr {$on * $right}]
   }
 }
-scale_wire_rc
+
+# Each corner's wire values: the platform's nominal ones with the capacitance
+# scaled as sign-off reads it.
+source flow/wire_rc.tcl
+scale_wire_rc $rc_corner_scales
 
 # Extracted parasitics of each corner: the nominal SPEF with its capacitance
 # unit scaled, written beside it and read for that corner.

@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
-add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+# A via stack as wide as the strap drew 5 um pads on Metal2 to Metal5 at
+# every rail and closed the upright tracks under each strap, which global
+# routing then overflowed; two columns of cuts leave them open.
+add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns $rail_via_columns
 
 # SRAM GRID
 # The macros bring VDD!, VDDARRAY! and VSS! up as upright Metal4 stripes.

@@ -13,6 +13,12 @@ buffer_ports -inputs -outputs
 # here, then setup is repaired at the slow corner with both corners loaded.
 estimate_parasitics -placement
 repair_design
+# The placer spreads the 13,000 new buffers with the other cells again, with
+# the padding of global placement, where legalization alone piled them into
+# the solver and overflowed global routing.
+pad_units 1
+global_placement -incremental -density $place_density -skip_io
+pad_units 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/4_cts.odb
+set stage_input $::env(FLOW_BUILD)/5_1_global_route.odb
 source flow/open.tcl
 source flow/stage_common.tcl
 set_thread_count 8
@@ -7,36 +7,37 @@ check_constraints
 constrain_after_tree
 set_routing_layers -signal $signal_layers
 
-# GLOBAL ROUTE
-foreach {layers adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
-
-# REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-estimate_parasitics -global_routing
-report_stage global_route_repaired
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -ratio_margin 20
-check_antennas -verbose
-
 # DETAILED ROUTE
 detailed_route \
   -output_drc $flow_dir/reports/route_drc.rpt \
   -bottom_routing_layer Metal2 \
   -top_routing_layer $top_signal_layer \
   -verbose 1
-check_antennas -verbose
+
+# ANTENNAS AFTER ROUTING
+# The detailed routes differ from the global ones, and nets broke the
+# antenna rule that passed on the global routes. Diodes go in where the
+# routed nets break it, and the touched nets are routed again.
+proc antenna_violations {} {
+  tee -variable report {check_antennas -verbose}
+  if {![regexp {Found ([0-9]+) net violations} $report -> count]} {
+    error "route: no antenna summary in:\n$report"
+  }
+  return $count
+}
+set antenna_rounds 0
+while {[set violations [antenna_violations]] > 0} {
+  if {[incr antenna_rounds] > 3} {
+    error "route: $violations nets still break the antenna rule after three rounds"
+  }
+  puts "route: antenna round $antenna_rounds for $violations nets"
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route \
+    -output_drc $flow_dir/reports/route_drc.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer $top_signal_layer \
+    -verbose 1
+}
 
 write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def

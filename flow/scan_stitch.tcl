@@ -5,6 +5,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_masters [lmap {flop twin} $scan_flop_map {set twin}]
 
+# Placement kept the temporary tie as it was; the chains replace it now.
+[$block findNet scan_tie_low] setDoNotTouch 0
+[$block findInst scan_tie_low_cell] setDoNotTouch 0
+
 # DOMAINS
 # Chain 0 takes every flop that clk_reg reaches through buffers, the other
 # chains take the clk_core flops.
@@ -109,7 +113,8 @@ proc remove_constant_driver {inst} {
     }
   }
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf* $master]} {
+  if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf* $master] &&
+      ![string match sg13g2_inv* $master]} {
     error "scan: scan_out is driven by $master, not by a constant"
   }
   odb::dbInst_destroy $inst
@@ -149,7 +154,8 @@ foreach chain $chains {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The RTL ties scan_out low, through a tie cell and perhaps a buffer.
+  # The RTL ties scan_out low, through a tie cell and perhaps buffers or
+  # inverters that placement's repair put behind it.
   set out_term [$block findBTerm "scan_out\[$index\]"]
   set out_net [$out_term getNet]
   foreach iterm [$out_net getITerms] {

@@ -68,8 +68,8 @@ set overlap [expr {max(0.0, [$core xMax] / double($dbu) - $keepout_left) * max(0
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $overlap}]
 set utilization [expr {$area / $core_area}]
 puts [format "scan: utilization %.4f of the core less the keep-out" $utilization]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  error [format "scan: utilization %.4f misses the target %.2f" $utilization $target_utilization]
+if {$utilization < $target_utilization || $utilization > $max_utilization} {
+  error [format "scan: utilization %.4f outside %.2f to %.2f" $utilization $target_utilization $max_utilization]
 }
 
 write_db $flow_dir/2_2_scan.odb

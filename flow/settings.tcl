@@ -23,16 +23,15 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # FLOORPLAN
 set site_name CoreSite
-set target_utilization 0.53
-set utilization_tolerance 0.01
-set aspect_ratio 1.4            ;# width over height
+set target_utilization 0.53     ;# of the scan netlist at RTL freeze
+set frozen_core {3026.40 2162.16} ;# core at RTL freeze, die 3,046.56 x 2,184.84 um
+set max_utilization 0.58        ;# cells and macros over the core less the keep-out
 set core_margin_x 10.08         ;# die edge to core, on the site grid
 set core_margin_y 11.34         ;# die edge to core, on the row grid
 set keepout_size 180.0          ;# north-east corner of the die
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_channel 80.0          ;# between the two macros of a stack
 set macro_halo 10.0             ;# placement halo around every macro
-set channel_density 0.4         ;# partial blockage in the stack channels
 set read_register_rows 4        ;# rows kept free of it at the outer macro's pins
 set pin_corner_clearance 20.0
 
@@ -67,7 +66,8 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set top_strap_layer TopMetal1
 set top_strap_width 5.0
-set top_strap_pitch 75.6
+set top_strap_pitch 151.2
+set rail_via_columns 2          ;# cut columns of the via stacks from rails to straps
 
 # SCAN
 set scan_chain_count 8
@@ -82,6 +82,13 @@ set rc_corner_scales {slow 1.12 fast 0.88}
 
 # PLACEMENT AND REPAIR
 set place_density 0.62
+# Empty sites left and right of every cell of these units in global
+# placement. Their storage and operand multiplexers crowded global routing
+# at the common density.
+set padded_units {
+  u_solver 0 1
+  u_synth 0 1
+}
 set read_register_levels 2      ;# cells between a macro output and its read register
 set setup_margin 0.05
 set hold_margin 0.06
@@ -99,3 +106,7 @@ set route_layer_adjustments {
   Metal3 0.5
   Metal4-Metal5 0.15
 }
+# The router stops removing overflow once no edge is short of real tracks,
+# while the overflow against the reduced capacities was still falling by
+# about 50 tracks a round; a given round limit keeps it going.
+set route_congestion_rounds 100

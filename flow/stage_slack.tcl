@@ -23,7 +23,14 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $def_file $spef_file $sdc_file $tech_lef $cell_lef {*}$macro_lefs {*}$slow_libs] {
+# STAGE_SLACK_SPEF=estimate reads a placed design with wire estimates at
+# maximum RC and ideal clocks, as changes are judged at placement.
+set estimate [expr {$spef_file eq "estimate"}]
+set inputs [list $def_file $sdc_file $tech_lef $cell_lef {*}$macro_lefs {*}$slow_libs]
+if {!$estimate} {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -65,9 +72,8 @@ set stage_groups {
   u_synth fetch {pc fetch_on uop_valid wave st00_uop imm_a imm_b}
   u_synth pert_value {g_lane.u_lane.pert_value}
   u_synth st01 {st01_c g_lane.u_lane.st01_*}
-  u_synth st02 {st02_c g_lane.u_lane.st02_*}
-  u_synth st03 {imm_c g_lane.u_lane.st03_*}
-  u_synth st04 {g_lane.u_lane.st04_reg g_lane.u_lane.k_source g_lane.u_lane.shift_ed g_lane.u_lane.shift_ld}
+  u_synth st02 {g_lane.u_lane.st02_*}
+  u_synth st03 {g_lane.u_lane.st03_reg g_lane.u_lane.k_source g_lane.u_lane.shift_ed g_lane.u_lane.shift_ld}
   u_synth {table port} {fe_active fe_count tbl_men tbl_wen tbl_ren tbl_addr tbl_din}
   u_synth fe01 {fe01_*}
   u_synth fe02 {fe02_*}
@@ -177,51 +183,57 @@ if {[catch {read_def $def_file} message]} {
   fail "reading $def_file: $message"
 }
 
-# Functional mode: the clock tree is built and scan_en and scan_mode are held
-# at 0, as in the sign-off func mode.
-set ::clock_tree_built 1
+# Functional mode: the clock tree is built (ideal clocks on a placed design),
+# and scan_en and scan_mode are held at 0, as in the sign-off func mode.
+set ::clock_tree_built [expr {!$estimate}]
 tee -variable sdc_messages [list read_sdc $sdc_file]
 if {[regexp -nocase {warning|error} $sdc_messages]} {
   fail "constraints gave warnings:\n$sdc_messages"
 }
 
-tee -variable spef_messages [list read_spef $spef_file]
-if {[regexp -nocase {error} $spef_messages]} {
-  fail "parasitics: $spef_messages"
-}
-# Outputs of the macros that the design leaves open (port B read data of the
-# accumulator banks) drive no load, so the extraction leaves them out and
-# they count as unannotated. Every other driver must be annotated.
-set open_outputs 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+if {$estimate} {
+  source flow/wire_rc.tcl
+  scale_wire_rc [list slow [dict get $rc_corner_scales slow]] 0
+  estimate_parasitics -placement
+} else {
+  tee -variable spef_messages [list read_spef $spef_file]
+  if {[regexp -nocase {error} $spef_messages]} {
+    fail "parasitics: $spef_messages"
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
+  # Outputs of the macros that the design leaves open (port B read data of the
+  # accumulator banks) drive no load, so the extraction leaves them out and
+  # they count as unannotated. Every other driver must be annotated.
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set net [$iterm getNet]
-    set loads 0
-    if {$net ne "NULL"} {
-      set loads [llength [$net getBTerms]]
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          incr loads
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
         }
       }
-    }
-    if {$loads == 0} {
-      incr open_outputs
+      if {$loads == 0} {
+        incr open_outputs
+      }
     }
   }
-}
-tee -variable annotation [list report_parasitic_annotation]
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
-  fail "no parasitic annotation summary:\n$annotation"
-}
-if {$unannotated != $open_outputs || ![regexp {Found 0 partially} $annotation]} {
-  fail "parasitics do not cover every net ($open_outputs open macro outputs):\n$annotation"
+  tee -variable annotation [list report_parasitic_annotation]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no parasitic annotation summary:\n$annotation"
+  }
+  if {$unannotated != $open_outputs || ![regexp {Found 0 partially} $annotation]} {
+    fail "parasitics do not cover every net ($open_outputs open macro outputs):\n$annotation"
+  }
 }
 
 # ENDPOINTS BY GROUP

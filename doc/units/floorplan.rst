@@ -37,14 +37,20 @@ the scan netlist at the floorplan.
      - 53.0%
 
 The core height is a whole number of 3.78 um rows and the width a whole number
-of 0.48 um sites, and the margins lie on both grids. The flow stops if the scan
-netlist misses 53% by more than one point.
+of 0.48 um sites, and the margins lie on both grids.
 
 The plan estimated 1.3 mm2 of cells and a core of 4.3 mm2. The synthesized
-netlist of commit e48803b holds 145,021 cells with 20,767 flops, mainly in the
-synthesizer and the solver, so the core comes out at 6.5 mm2. These figures
-are ``reports/floorplan.txt`` of ``make floorplan`` on that netlist, and this
-outline is the one proposed for the frozen design.
+netlist of commit e48803b held 145,021 cells with 20,767 flops, mainly in the
+synthesizer and the solver, so the core came out at 6.5 mm2. That outline was
+frozen with the RTL, and the flow now takes the core from ``frozen_core`` in
+``flow/settings.tcl`` instead of sizing it.
+
+The three changes for the first-row latency came after the freeze and grew
+the synthesizer (``runs/010_latency_table_words.rst`` to
+``runs/012_latency_fold.rst``). The scan netlist of commit 2ced376 holds
+157,018 cells and 2,632,756 um2 of cells, so the utilization in the frozen
+outline is 55.5%. The flow stops below 53% or above 58% at the floorplan, and
+``make check`` holds the die to the frozen 3,046.56 x 2,184.84 um.
 
 Macros
 ~~~~~~
@@ -94,10 +100,18 @@ toward the middle of the die. A north stack is in R0 and a south stack in MX.
      - 80 um above ``u_stokes_bank2``, beside the synthesizer
 
 Rows are cut 10 um around every macro. The channel of each stack carries the
-pins of its outer macro, so it has a partial placement blockage of 40%. This
-keeps room for the wires and still lets the read-data registers of the
-wrappers sit close to the pins, which matters because a 512x64 read leaves
-about 1 ns of the cycle at the slow corner.
+pins of its outer macro. It holds only that macro's read-data registers, in a
+band of four rows at the pins, because a 512x64 read leaves about 1 ns of the
+cycle at the slow corner; the rest of the channel has a hard placement
+blockage. A partial blockage of 40% was tried first: global placement filled
+it with logic that legalization then pushed up to 270 um away, and the wires
+of that logic crowded the channel ends.
+
+The slot between each stack's outer side and the die edge is about as wide
+as the core margin and holds only 7 to 20 tracks a layer. Routing is blocked
+there on Metal2 to Metal5, so that the channels empty through their inner
+ends; the read data of the outer macros overflowed global routing in these
+slots before.
 
 Keep-out
 ~~~~~~~~
@@ -153,13 +167,21 @@ Power grid
      - 2.0 um, 20 um
    * - TopMetal1
      - straps over the whole core, the block's supply pins
-     - 5.0 um, 75.6 um
+     - 5.0 um, 151.2 um
 
 ``VDD!`` and ``VDDARRAY!`` of the macros join ``VDD`` and ``VSS!`` joins
 ``VSS``. TopMetal2 stays empty for the chip's grid. Horizontal Metal5 straps
 over the cell rows were tried and left rail segments without a via to
 TopMetal1, so the rails take their supply straight from TopMetal1. The flow
 stops if any supply pin of a cell or macro is left without its net.
+
+The via stacks from the rails to the TopMetal1 straps have two columns of
+cuts. With stacks as wide as the strap, every rail drew 5 um pads on Metal2
+to Metal5 under every strap, which closed the upright tracks there: global
+routing overflowed in columns of 4 or 5 tracks instead of about 20 under
+each strap. Narrow stacks and straps at twice the first pitch took the
+overflow from 257 tracks to 15 (``runs/009_global_route.rst``), and the
+static drop stays far below its limit.
 
 Scan chains
 ~~~~~~~~~~~

@@ -1,0 +1,63 @@
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_BUILD)/4_cts.odb
+source flow/open.tcl
+source flow/stage_common.tcl
+set_thread_count 8
+check_constraints
+constrain_after_tree
+set_routing_layers -signal $signal_layers
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations $route_congestion_rounds -congestion_report_file $flow_dir/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR ON GLOBAL ROUTES
+# The repaired design is routed again in full: incremental routing of the
+# new buffers left twice the overflow of a full route.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set first_report $flow_dir/reports/global_route_congestion.rpt
+if {[file exists $first_report]} {
+  file rename -force $first_report $flow_dir/reports/global_route_first_congestion.rpt
+}
+tee -variable repaired_routes [list global_route -congestion_iterations $route_congestion_rounds -congestion_report_file $flow_dir/reports/global_route_congestion.rpt -verbose]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas -verbose
+
+write_db $flow_dir/5_1_global_route.odb
+write_def $flow_dir/5_1_global_route.def
+write_guides $flow_dir/5_1_global_route.guide
+
+# OVERFLOW GATE
+# Detailed routing starts only from global routes without overflow against
+# the reduced capacities. The router reports overflow as GRT-9010 and
+# writes one congestion marker per overflowing gcell edge.
+set overflow_file [open $flow_dir/reports/global_route_overflow.txt w]
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $repaired_routes -> edges tracks]} {
+  puts $overflow_file "overflow after repair: $tracks tracks on $edges gcell edges"
+  close $overflow_file
+  error "global route: $tracks tracks of overflow on $edges gcell edges after repair, detailed routing not started"
+}
+set report_file $flow_dir/reports/global_route_congestion.rpt
+set markers 0
+if {[file exists $report_file]} {
+  set markers [regexp -all {violation type:} [exec cat $report_file]]
+}
+if {$markers > 0 || [regexp -nocase {overflow|error} $repaired_routes]} {
+  puts $overflow_file "overflow after repair: $markers congestion markers"
+  close $overflow_file
+  error "global route: overflow after repair ($markers markers), detailed routing not started:\n$repaired_routes"
+}
+puts $overflow_file "overflow after repair: 0 tracks"
+close $overflow_file
