@@ -182,11 +182,13 @@ budgets, number ranges, update rules, reset rules and pixel-stream rules.
      - Unit ``solver`` (a zero column stays regular); bench ``lm_cases``
        (zero-field and unpolarized pixels).
    * - CR-3
-     - At LANES = 3 the synthesizer's 81 cycles a wavelength set the pass and
-       the iteration takes 724 cycles against 616.
+     - At LANES = 3 the synthesizer's wavelength program sets the pass: 81
+       cycles at first, 67 after the latency changes, so the iteration takes
+       639 cycles against 616.
      - medium
-     - None in the design: the block uses LANES = 1 (1,344 against 1,350),
-       and ``plan.rst`` gives the budget at every lane count.
+     - None in the design: the block uses LANES = 1 (1,322 against 1,350),
+       and ``plan.rst`` gives the budget at every lane count; LANES = 3 is
+       listed as a miss of that configuration.
      - Bench ``workload`` at LANES = 1; unit ``nmb`` at 1 to 3.
    * - CR-4
      - The first synthesis is about 5 times the specified 32,000 cells.
