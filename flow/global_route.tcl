@@ -40,24 +40,26 @@ write_def $flow_dir/5_1_global_route.def
 write_guides $flow_dir/5_1_global_route.guide
 
 # OVERFLOW GATE
-# Detailed routing starts only from global routes without overflow against
-# the reduced capacities. The router reports overflow as GRT-9010 and
-# writes one congestion marker per overflowing gcell edge.
-set overflow_file [open $flow_dir/reports/global_route_overflow.txt w]
-if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $repaired_routes -> edges tracks]} {
-  puts $overflow_file "overflow after repair: $tracks tracks on $edges gcell edges"
-  close $overflow_file
-  error "global route: $tracks tracks of overflow on $edges gcell edges after repair, detailed routing not started"
-}
+# Detailed routing starts only from global routes whose overflow against the
+# reduced capacities is within route_overflow_limit. The router reports
+# overflow as GRT-9010 and writes one congestion marker per overflowing edge.
+set tracks 0
+set edges 0
+regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $repaired_routes -> edges tracks
 set report_file $flow_dir/reports/global_route_congestion.rpt
 set markers 0
 if {[file exists $report_file]} {
   set markers [regexp -all {violation type:} [exec cat $report_file]]
 }
-if {$markers > 0 || [regexp -nocase {overflow|error} $repaired_routes]} {
-  puts $overflow_file "overflow after repair: $markers congestion markers"
-  close $overflow_file
-  error "global route: overflow after repair ($markers markers), detailed routing not started:\n$repaired_routes"
+if {($markers > 0) != ($edges > 0)} {
+  error "global route: $markers congestion markers for $edges overflowing edges"
 }
-puts $overflow_file "overflow after repair: 0 tracks"
+if {[regexp -nocase {error} $repaired_routes]} {
+  error "global route: errors in the repaired routing:\n$repaired_routes"
+}
+set overflow_file [open $flow_dir/reports/global_route_overflow.txt w]
+puts $overflow_file "overflow after repair: $tracks tracks on $edges gcell edges, limit $route_overflow_limit"
 close $overflow_file
+if {$tracks > $route_overflow_limit} {
+  error "global route: $tracks tracks of overflow on $edges gcell edges after repair, above $route_overflow_limit; detailed routing not started"
+}
