@@ -243,18 +243,20 @@ foreach {stack names orient} $macro_stacks {
   set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
   set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  # Each slot keeps 1 um from the stack, or wires that end at the channel's
+  # outer end break the spacing to its edge.
   set slots {}
   if {$x0 - $core_left < $macro_halo} {
-    lappend slots [list 0 $y0 $x0 $y1]
+    lappend slots [list 0 $y0 [expr {$x0 - 1.0}] $y1]
   }
   if {$core_right - $x1 < $macro_halo} {
-    lappend slots [list $x1 $y0 $die_width $y1]
+    lappend slots [list [expr {$x1 + 1.0}] $y0 $die_width $y1]
   }
   if {$y0 - $core_bottom < $macro_halo} {
-    lappend slots [list $x0 0 $x1 $y0]
+    lappend slots [list $x0 0 $x1 [expr {$y0 - 1.0}]]
   }
   if {$core_top - $y1 < $macro_halo} {
-    lappend slots [list $x0 $y1 $x1 $die_height]
+    lappend slots [list $x0 [expr {$y1 + 1.0}] $x1 $die_height]
   }
   foreach slot $slots {
     lassign $slot sx0 sy0 sx1 sy1
