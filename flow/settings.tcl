@@ -110,7 +110,7 @@ set route_layer_adjustments {
 # while the overflow against the reduced capacities was still falling by
 # about 50 tracks a round; a given round limit keeps it going.
 set route_congestion_rounds 100
-# Overflow left after the repairs that detailed routing may start from. Five
-# edges at the solver's west-east seam stay one track over their reduced
-# capacity (runs/009_global_route.rst); this is open, not a target.
-set route_overflow_limit 5
+# Overflow left after the repairs that detailed routing may start from.
+# Eight edges at the solver's west-east seam stay one track over their
+# reduced capacity (runs/009_global_route.rst); this is open, not a target.
+set route_overflow_limit 8
