@@ -8,3 +8,17 @@ p06,3b422d5,placement,144706,3050 x 2185,0.208,0.000,-0.481,,,3545631,LANES = 1;
 r01,f244068,routed and filled,,3050 x 2185,0.167,0.000,0.012,1614,8,3630801,"first routed block: clock trees, global and detailed route, fill, GDS; hold is the fast corner's; overflow is tracks over the reduced capacities after global routing; drc is the router's own count; the sign-off routing check found about 238 more markers before it was stopped"
 r02,93a8e24,routed and filled,,3050 x 2185,0.714,0.000,0.009,,0,,"reset bypass bound in the flow's reading, grid cut back at the keep-out; placed WNS 0.251; router faults 0; a sign-off-style routing check on x < 700 um found 21 markers against 36 before"
 r03,fdadde3,routed and filled,145021,3047 x 2185,0.230,0.000,-0.010,1899,0,3681580,"RTL of e48803b; a buffer on every port; estimates and extraction at maximum RC (slow) and minimum RC (fast); hold here includes the flow's extra 0.1 ns at the SRAM clock pins; sign-off on this layout read setup +0.237 ns and hold +0.055 ns"
+r03b,2db6853,global route,145021,3047 x 2185,0.070,0.000,,1853,,,"r03 rebuilt with the split global-route stage: overflow is after the repairs, against the reduced capacities; slack and hold at global route"
+c1,2db6853,global route,145021,3047 x 2185,-0.664,-55.348,0.015,2422,,,"timing- and routability-driven placement, edge slots closed (one missed): channel exits crowded, solver spread"
+c2b,2db6853,global route,145021,3047 x 2185,0.161,,0.004,2606,,,"timing-driven placement with the edge slots closed: logic pulled to the channel exits"
+c2a,2db6853,global route,145021,3047 x 2185,0.104,,0.092,1048,,,"edge slots closed, solver padded one site in global placement; incremental routing of the repairs doubled the overflow"
+c3b,2db6853,global route,145021,3047 x 2185,0.168,,0.084,565,,,"as c2a with the synthesizer padded and the repaired design routed again in full"
+a1,1c6201c,global route,152352,3092 x 2219,0.067,,0.065,480,,,"first-row latency attempt 1 (76 cycles); placement with hard channel blockages; die still sized from the netlist"
+a3,0f63fa1,global route,157280,3119 x 2238,-0.390,,0.080,532,,,"latency attempt 2 (63 cycles); die still sized from the netlist"
+a4,2ced376,global route,157018,3120 x 2234,0.104,,0.087,675,,,"latency attempt 3 (60 cycles); die still sized from the netlist"
+e3,2ced376,global route,157018,3120 x 2234,0.167,,0.083,138,,,"TopMetal1 straps at 151.2 um"
+e5,2ced376,global route,157018,3120 x 2234,0.328,,0.072,18,,,"straps at 151.2 um and via stacks of two cut columns"
+f1,2ced376,global route,157018,3047 x 2185,-0.290,,0.053,78,,,"as e5 in the frozen outline"
+g2,2ced376,global route,157018,3047 x 2185,0.175,,0.054,24,,,"repair buffers of placement spread again by an incremental global placement"
+h1,2ced376,global route,157018,3047 x 2185,0.337,,0.036,11,,,"padding kept while the repair buffers are spread"
+h3,2ced376,global route,157018,3047 x 2185,0.368,,,5,,,"via stacks of one cut column"

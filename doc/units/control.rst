@@ -116,7 +116,7 @@ are held low by ``scan_en``.
 Configuration
 ~~~~~~~~~~~~~
 
-The configuration record ``cfg_t`` (1,185 bits) is held in three copies,
+The configuration record ``cfg_t`` (1,186 bits) is held in three copies,
 ``copy_a``, ``copy_b`` and ``copy_c``, on the ungated clock. The record seen by
 the units is the bitwise majority of the three. Every cycle each copy loads the
 majority, or the written value when its own write strobe is high, so an upset
