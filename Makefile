@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -68,7 +68,8 @@ PYTHON_EXE ?= python3
 $(eval $(call stage,cts,flow/cts.tcl,$(FLOW_BUILD)/3_place.def $(LATE_COMMON),$(FLOW_BUILD)/4_cts.def))
 $(eval $(call stage,global_route,flow/global_route.tcl,$(FLOW_BUILD)/4_cts.def $(LATE_COMMON),$(FLOW_BUILD)/5_1_global_route.def))
 $(eval $(call stage,route,flow/route.tcl,$(FLOW_BUILD)/5_1_global_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_route.def))
-$(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/6_final.def))
+$(eval $(call stage,eco,flow/eco.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_2_eco.def))
+$(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_2_eco.def $(LATE_COMMON),$(FLOW_BUILD)/6_final.def))
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py > $(LOGS)/gds.log 2>&1
@@ -79,6 +80,7 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def
 cts: $(FLOW_BUILD)/4_cts.def
 global_route: $(FLOW_BUILD)/5_1_global_route.def
 route: $(FLOW_BUILD)/5_route.def
+eco: $(FLOW_BUILD)/5_2_eco.def
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
 # HAND-OFF VIEWS

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/5_route.odb
+set stage_input $::env(FLOW_BUILD)/5_2_eco.odb
 source flow/open.tcl
 source flow/stage_common.tcl
 set_thread_count 8
