@@ -135,6 +135,8 @@ set stage_groups {
 set unconstrained_groups {
   {accumulator banks, port B read data} {u_acc_bank*.u_macro/B_DOUT}
   {Port B of each accumulator bank only writes, so its read data pins are left open and no check ends there. The accumulator reads on port A.}
+  {antenna diodes} {ANTENNA_*/A}
+  {The diodes that the router adds against the antenna rule have one input pin and no timing check of their own.}
 }
 
 foreach {group patterns reason} $unconstrained_groups {
