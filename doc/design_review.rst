@@ -28,8 +28,8 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
        ``units/solver.rst``.
      - Bench ``workload`` prints ``FIGURE iteration_cycles`` and compares it
        with the model; unit ``solver`` checks the solve's cycle count. The
-       sign-off gate simulation of the routed netlist of run r03 gives 1,344
-       cycles (``runs/008_signoff.rst``).
+       sign-off gate simulation of the routed netlist of run r05 gives 1,322
+       cycles (``runs/013_signoff.rst``).
    * - DR-2
      - A first frame with dx = +1 left column 0 holding the previous
        wavelength's sums, and after reset the banks hold X.
@@ -81,7 +81,7 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
        schedule in ``units/synth.rst``.
      - Bench ``workload``: ``ITER_CYCLES`` equal to the model's figure, which
        counts no lane idle; unit ``nmb`` checks the row timing; the same
-       1,344 cycles from the routed netlist of run r03.
+       1,322 cycles from the routed netlist of run r05.
    * - DR-7
      - The kit has no full-adder cell; four 32x16 multiply-accumulates alone
        exceed the demodulator's estimate, and the triplicated register map is
@@ -115,9 +115,10 @@ the top-level testbench (``tb/``), "unit" a unit bench under ``tests/unit/``.
      - medium
      - Each copy has its own write enable, and a request is taken only after
        two cycles of high synchronized request level.
-     - Own check ``tests/own`` forcing one write-path flop for one cycle, on
-       the RTL only: it forces flops by their RTL names, which the netlist
-       does not keep in one form, so it has not run on the routed netlist.
+     - Own check ``tests/own`` forcing one write-path flop for one cycle on
+       the RTL, and ``tests/own/upset_netlist`` on the routed netlist of run
+       r05 (``make upset_netlist``), which also counts three voted copies of
+       each of the 1,186 configuration bits in both netlists.
    * - DR-11
      - With ``res_ready`` registered, a packer holding ready high takes one
        result twice.

@@ -355,6 +355,62 @@ started. ``ITER_CYCLES`` is the number of cycles between two consecutive
 ``start`` pulses of one pixel, for the latest such pair. The model gives both
 exactly for every pass, and the bench compares them.
 
+The bench compares both figures with the model in every pass of every run
+that inverts, not only at the end. While an inversion runs it reads
+``JROW_LATENCY`` and ``ITER_CYCLES`` through the register port in turn, places
+each read in the pass whose figure the register held at the time, and fails
+on any difference and on any pass that no read reached. The cases give the
+model's figures per pass (``tests/cases/*_passes.hex``). It uses only the
+ports, so the same check runs on the netlists. Passes compared in each run of
+the RTL bench (sign-off bench group of commit ca7394a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First-row latency, passes
+     - Iteration cycles, passes
+   * - ``workload``
+     - 75
+     - 71
+   * - ``regport``
+     - 8
+     - 6
+   * - ``reset_core``
+     - 24
+     - 19
+   * - ``reset_reg``
+     - 16
+     - 13
+   * - ``backpressure``
+     - 60
+     - 48
+   * - ``shifts``
+     - 24
+     - 20
+   * - ``lm_cases``
+     - 92
+     - 81
+   * - ``ranges``
+     - 80
+     - 44
+   * - ``stall``
+     - 24
+     - 13
+   * - ``reset_inv``
+     - 60
+     - 40
+   * - All runs
+     - 463
+     - 355
+
+The sign-off's gate-level simulation of run r05 (``runs/013_signoff.rst``)
+ran the same bench on the synthesized and on the routed netlist, each test
+from four start states (all ones and three random seeds), 40 runs a netlist.
+Every run compared the same passes as the RTL bench, 1,852 first-row figures
+and 1,420 iteration figures a netlist, with no difference; the workload runs
+printed a first row of 60 cycles and an iteration of 1,322 cycles.
+
 Cycle budget
 ~~~~~~~~~~~~
 
@@ -449,8 +505,9 @@ The first synthesis of the complete RTL gave about 177,000 cells, more than
 five times the specification's 32,000. The synthesizer, solver, builder and
 demodulator were then made smaller without changing what they compute
 (``runs/001_size.rst``), and ``LANES`` took its smallest accepted value. The
-synthesis of the current RTL (``runs/synth_cells.csv``, written by ``make
-synth``) gives these counts:
+changes for the first-row latency then added about 12,000 cells to the
+synthesizer. The synthesis of the released RTL (commit ca7394a,
+``runs/synth_cells.csv``, written by ``make synth``) gives these counts:
 
 .. list-table::
    :header-rows: 1
@@ -459,28 +516,29 @@ synth``) gives these counts:
      - Cells
      - Main contents
    * - ``mei_synth``
-     - 52,940
-     - six lanes, each a 24x24 multiplier with rounding and a register file
+     - 64,590
+     - six lanes, each a 24x24 multiplier with rounding and a register file,
+       four table interpolators
    * - ``mei_solver``
-     - 43,129
+     - 42,983
      - two FP32 multiply-add units, a reciprocal, two FP32 systems in flops
    * - ``mei_cfg``
-     - 18,750
-     - three copies of 1,185 configuration bits with voters
+     - 19,800
+     - three copies of 1,186 configuration bits with voters
    * - ``mei_nmb`` (LANES = 1)
-     - 15,712
+     - 15,593
      - five-row buffer, pre-scale multiplier, one lane, 45 sums of 48 bits
    * - ``mei_demod``
-     - 7,551
+     - 7,445
      - two 32x16 multiply-accumulates
    * - ``mei_accum``
-     - 3,828
+     - 3,796
      - four read-modify-write paths with bypass
    * - others
-     - 2,796
+     - 2,811
      - sequencer, front end, result register, wrappers' tie cells
    * - Total
-     - 144,706
+     - 157,018
      -
 
 The specification estimated about 32,000 cells and the first review of this
@@ -515,9 +573,9 @@ the ``clk_reg`` flops and chains 1 to 7 the ``clk_core`` flops. No chain ends
 on the first stage of a synchronizer. The clock trees are built after
 placement with leaf clusters of at most 8 sinks, the kit's fanout limit, and a
 skew bound of 0.25 ns, with the SRAM clock pins on the register tree, and the
-constraints are read again behind them. On run r03 the ``clk_core`` tree
-reaches the registers 2.05 to 2.32 ns after the port and the SRAM clock pins
-1.95 to 2.09 ns after it at the slow corner, with 0.134 ns of spread over the
+constraints are read again behind them. On run r05 the ``clk_core`` tree
+reaches the registers 1.72 to 1.94 ns after the port and the SRAM clock pins
+1.65 to 1.78 ns after it at the slow corner, with 0.127 ns of spread over the
 registers on port paths (``make clock_report``). No useful skew is used.
 
 The block is flat, so its own static timing covers every path, and flat

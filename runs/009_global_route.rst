@@ -115,8 +115,9 @@ routes; slack is the worst setup slack in ns at the slow corner, maximum RC.
      - 10
      - 5
      - +0.368
-   * - r04
-     - as h3, edge slots 1 um clear of the stacks (released layout)
+   * - r04, r05
+     - as h3, edge slots 1 um clear of the stacks (the released layout,
+       from clean checkouts)
      - 7
      - 8
      - +0.336
@@ -162,10 +163,10 @@ What the maps showed, and what was done:
   route stage repairs antennas on the routed nets and routes them again until
   none remains.
 
-What remains is open. The released layout (r04) ends global routing with 8
-tracks of overflow on 8 edges, each one track over its reduced capacity, all
-in the column at x = 756 um between y = 972 and 1,584 um, where the solver's
-west-east traffic crosses. The router stops there because every edge still
+What remains is open. The released layout (r05, the same as r04 up to
+global routing) ends global routing with 8 tracks of overflow on 8 edges,
+each one track over its reduced capacity, all in the column at x = 756 um
+between y = 972 and 1,584 um, where the solver's west-east traffic crosses. The router stops there because every edge still
 has real tracks, and more rounds do not change that. The flow starts detailed
 routing with this residue (``route_overflow_limit`` in
 ``flow/settings.tcl``), and detailed routing ends with no violation. The

@@ -22,3 +22,5 @@ f1,2ced376,global route,157018,3047 x 2185,-0.290,,0.053,78,,,"as e5 in the froz
 g2,2ced376,global route,157018,3047 x 2185,0.175,,0.054,24,,,"repair buffers of placement spread again by an incremental global placement"
 h1,2ced376,global route,157018,3047 x 2185,0.337,,0.036,11,,,"padding kept while the repair buffers are spread"
 h3,2ced376,global route,157018,3047 x 2185,0.368,,,5,,,"via stacks of one cut column"
+r04,ca7394a,sign-off run (clean checkout),157010,3047 x 2185,,,,8,0,,"first release run: 8 tracks of global-route overflow at the limit; sign-off failed electrical on one SRAM data pin (1.785 ns of slew on a net led round the Voigt table), stopped there"
+r05,48c01aa,sign-off run (clean checkout),157010,3047 x 2185,0.610,0.000,0.017,8,0,3855759,"release 1.0: ECO stage added; SIGNOFF OPEN, 28 checks pass, mutant bar open (24 of 30); IR 0.40%, 87.7 mW; router and DRC violations 0; utilization 59.0% after the repairs"

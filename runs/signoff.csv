@@ -1,19 +1,21 @@
 name,figure,value
 rainier_mei,bench_accum_cycles_per_word,1
-rainier_mei,bench_iteration_cycles,1344
-rainier_mei,bench_jrow_latency_cycles,82
+rainier_mei,bench_iteration_cycles,1322
+rainier_mei,bench_iteration_passes_checked,71
+rainier_mei,bench_jrow_latency_cycles,60
 rainier_mei,bench_lanes,1
-rainier_mei,cell_area_um2,2.6961e+06
+rainier_mei,bench_latency_passes_checked,75
+rainier_mei,cell_area_um2,2.87028e+06
 rainier_mei,core_area_um2,6.54356e+06
 rainier_mei,die_area_um2,6.65625e+06
-rainier_mei,excepted_endpoints,9706
+rainier_mei,excepted_endpoints,9692
 rainier_mei,exceptions,16
-rainier_mei,hold_slack_ns,0.055051
-rainier_mei,iteration_cycles_over_target,-6
+rainier_mei,hold_slack_ns,0.017011
+rainier_mei,iteration_cycles_over_target,-28
 rainier_mei,max_delays_ns,32.333
 rainier_mei,period_ns,8.333
-rainier_mei,power_mw,75.7344
-rainier_mei,setup_slack_ns,0.237055
-rainier_mei,synth_cells,145013
-rainier_mei,timed_endpoints,93382
-rainier_mei,wire_length_um,1.07051e+07
+rainier_mei,power_mw,87.7344
+rainier_mei,setup_slack_ns,0.610015
+rainier_mei,synth_cells,157010
+rainier_mei,timed_endpoints,97444
+rainier_mei,wire_length_um,1.16375e+07

@@ -1,0 +1,226 @@
+Rainier-MEI integration notes
+=============================
+
+Rainier-MEI (``rainier_mei``) is one flat IHP SG13G2 block with eight SRAM
+macros. It takes image tiles from the frame-memory controller on its west
+edge, demodulates them into Stokes profiles and fits a Milne-Eddington
+atmosphere to every pixel, and it sends the results out on its east edge. The
+chip carries four copies. What the ports do is specified in
+``interface.rst``.
+
+Measured figures come from the routed layout of run r05 and the whole
+sign-off run on it from a clean checkout of commit 48c01aa
+(``runs/013_signoff.rst``), release 1.0. They stand in tables with their
+run. The block is not signed off (see Open items).
+
+Outline and placement
+---------------------
+
+We deliver the block in R0 as drawn, with its origin at the lower-left corner
+of the die. The outline is fixed at RTL freeze, and the core is a whole
+number of 3.78 um rows high and 0.48 um sites wide.
+
+=====================  ==============================================
+Item                   Coordinates (um)
+=====================  ==============================================
+Die                    (0, 0) to (3,046.56, 2,184.84), 1.39:1
+Core                   (10.08, 11.34) to (3,036.48, 2,173.50)
+Keep-out               (2,866.56, 2,004.84) to (3,046.56, 2,184.84)
+=====================  ==============================================
+
+The eight macros stand in four stacks at the corners, two macros to a stack
+with an 80 um channel between them. Every macro has its pins on one edge in
+Metal2, and both macros of a stack face their pins toward the middle of the
+die. The positions below follow from ``flow/floorplan.tcl`` and agree with the
+placed DEF. Each wrapper instance holds its macro as ``u_macro``. The 256x32
+macros measure 702.83 x 136.97 um and the 512x64 macros 784.48 x 191.34 um.
+
+================  ===================================  ======  ======================
+Instance          Macro                                Orient  Lower left (um)
+================  ===================================  ======  ======================
+u_acc_bank0       RM_IHPSG13_2P_256x32_c2_bm_bist      R0      (10.08, 2,036.53)
+u_acc_bank1       RM_IHPSG13_2P_256x32_c2_bm_bist      R0      (10.08, 1,819.56)
+u_acc_bank2       RM_IHPSG13_2P_256x32_c2_bm_bist      MX      (10.08, 228.31)
+u_acc_bank3       RM_IHPSG13_2P_256x32_c2_bm_bist      MX      (10.08, 11.34)
+u_stokes_bank0    RM_IHPSG13_1P_512x64_c2_bm_bist      R0      (2,071.68, 1,982.16)
+u_stokes_bank1    RM_IHPSG13_1P_512x64_c2_bm_bist      R0      (2,071.68, 1,710.82)
+u_stokes_bank2    RM_IHPSG13_1P_512x64_c2_bm_bist      MX      (2,251.68, 11.34)
+u_vf_table        RM_IHPSG13_1P_512x64_c2_bm_bist      MX      (2,251.68, 282.68)
+================  ===================================  ======  ======================
+
+Keep-out
+~~~~~~~~
+
+The 180 x 180 um square at the north-east corner of the die belongs to the
+chip, which places its process and temperature monitor there. The block has
+no cell, no row and no shape on Metal1 to Metal5 inside it, and the grid's
+TopMetal1 straps and their vias stop at its edge, so the block draws nothing
+there on any layer. No block pin lies on its edges, the east pins end 20 um
+below it, and ``u_stokes_bank0`` ends 10.4 um west of it.
+
+The chip may use every layer inside the square for the monitor. Its wires
+leave the square over the die's north or east edge, or on TopMetal2 over the
+block, because Metal1 to TopMetal1 outside the square are the block's.
+
+Signal pins
+-----------
+
+The block has 331 signal pins, all on three edges. Pins on the west and east
+edges are on Metal3 and pins on the south edge on Metal2. The layout tool
+places them at least 2 um apart within the spans below, which keep 20 um
+clear of the macro stacks and the keep-out. Exact positions change from run
+to run and are taken from the LEF. ``clk_core`` and ``rst_core_n`` are fixed
+at the middle of the south edge as 0.3 x 1.0 um shapes.
+
+======  =============================================  =====  ======  ==========================
+Edge    Ports                                          Pins   Layer   Span (um)
+======  =============================================  =====  ======  ==========================
+west    ``pix_*``                                      72     Metal3  y = 385.28 to 1,799.56
+east    ``res_*``                                      162    Metal3  y = 494.02 to 1,984.84
+south   ``reg_*``, ``clk_reg``, ``rst_reg_n``,         95     Metal2  x = 732.91 to 2,231.68
+        ``scan_*``
+south   ``clk_core``, ``rst_core_n``                   2      Metal2  x = 1,518.24 and 1,528.32
+======  =============================================  =====  ======  ==========================
+
+Every port except the two clocks has its own buffer at the pin (126 inputs
+and 203 outputs in run r05). Pin capacitances are in the Liberty views.
+
+Supply and layers
+-----------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
+pins are its TopMetal1 straps, upright and 5.0 um wide over the whole core:
+20 for each net, each net at a pitch of 151.2 um, so that ``VDD`` and
+``VSS`` alternate 75.6 um apart (run r05). The straps in the columns of the
+keep-out end at its lower edge (y = 2,004.84 um), so those pins are shorter.
+Below TopMetal1 the cell rows take their supply through the Metal1 rails, and
+the macros through Metal5 straps over each macro. The macros' ``VDD!`` and
+``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the block.
+
+The chip grid runs on TopMetal2 and must connect to every TopMetal1 strap.
+The static IR-drop limit is 3% per rail, and it is shared between the chip
+grid and the block because their drops add. Sign-off feeds each rail at all
+20 of its pins at once, so the block's share is its own measured drop, and the chip
+grid must hold every pin within the rest.
+
+====  =====  ====================  ======================
+Rail  Limit  Block drop, run r05   Left for the chip grid
+====  =====  ====================  ======================
+VDD   3%     0.40% (4.8 mV)        2.60%
+VSS   3%     0.38% (4.5 mV)        2.62%
+====  =====  ====================  ======================
+
+The block's drop is the sign-off figure of ``runs/013_signoff.rst``, taken at
+the power of the sustained workload (see Power). The current per pin is not
+recorded in the runs.
+
+Metal1 to TopMetal1 over the whole block are the block's. Signals route on
+Metal2 to Metal5 and the grid uses Metal1, Metal5 and TopMetal1. The chip may
+route over the block on TopMetal2 only.
+
+Clocks
+------
+
+=============  ========================  =================  ================================
+Clock          Functional (``func``)     Shift (``shift``)  Use
+=============  ========================  =================  ================================
+``clk_core``   8.333 ns (120 MHz)        50 ns (20 MHz)     clocks every unit and the SRAMs
+``clk_reg``    40 ns (25 MHz)            50 ns (20 MHz)     asynchronous to ``clk_core``
+=============  ========================  =================  ================================
+
+Both modes use a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
+and derates of 5% early and late on cells and nets. The clocks meet only in
+the register front end, through two-flop synchronizers with the data held
+while it crosses, and every path between them is bounded at 8.333 ns without
+a hold check. The chip needs no phase relation between them, and in shift
+mode the tester may drive them apart.
+
+The clock trees were measured by ``make clock_report`` on run r05 at the slow
+corner (1.08 V, 125 C, maximum RC) in functional mode. Insertion delay is
+counted from the clock port.
+
+=============  ====================  ======  =======  ========  =======  ==========
+Clock          Group                 Pins    Min ns   Mean ns   Max ns   Spread ns
+=============  ====================  ======  =======  ========  =======  ==========
+``clk_core``   port registers        326     1.746    1.811     1.873    0.127
+``clk_core``   all registers         21,703  1.717    1.813     1.940    0.223
+``clk_core``   SRAM clock pins       12      1.651    1.701     1.780    0.129
+``clk_reg``    port registers        75      0.315    0.318     0.321    0.006
+=============  ====================  ======  =======  ========  =======  ==========
+
+``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
+not timed. The SRAMs are not reached by scan, and their BIST pins are tied
+inactive in the wrappers, so the block offers no memory test. Test patterns
+are not part of the hand-off.
+
+Power
+-----
+
+========================================  =========  ============================
+Figure                                    Value      Source
+========================================  =========  ============================
+One block at the sustained workload       87.7 mW    ``runs/013_signoff.rst``
+                                                     (``power_mw=87.734``), r05
+Four blocks at the same activity          350.9 mW   four times the figure above
+========================================  =========  ============================
+
+The activity comes from the testbench's sustained workload run. Of the
+87.7 mW, 56.2 mW are in sequential cells, 23.8 mW in the clock trees,
+6.5 mW in combinational cells, 1.2 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r05 give them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` and compares them
+with the final DEF and with each other (``tests/own/views/check_views.py``):
+outline, every signal pin with its layer and edge, the keep-out obstructions
+on Metal1 to Metal5, the supply pins on TopMetal1 only, nothing on
+TopMetal2, Liberty pins and arcs against the LEF, every arc faster in the
+fast view, and netlist ports against the LEF.
+
+* GDS (``rainier_mei.gds``) is the routed layout merged with the kit's cell
+  and SRAM layouts, with fill cells in the rows. It has no metal fill, so
+  density is unchecked.
+* LEF (``rainier_mei.lef``) is an abstract with the outline, the pins and
+  obstructions on the occupied layers, bloated. It carries no internal shape.
+* Liberty (``rainier_mei_slow.lib`` at 1.08 V and 125 C with maximum RC,
+  ``rainier_mei_fast.lib`` at 1.32 V with minimum RC, cells at -40 C and SRAMs
+  at -55 C) holds the port arcs from the functional constraints without port
+  drivers. It has no internal path, including those between the clocks, and
+  no shift mode.
+* The netlist (``rainier_mei.v``) is the routed netlist with scan chains,
+  clock trees and port buffers, written without supply pins.
+* SPEF (``rainier_mei.spef``) is the nominal extraction. Sign-off and the
+  Liberty views read its capacitance times 1.12 at the slow corner and 0.88
+  at the fast one, and the chip must apply the same scaling.
+* SDC (``rainier_mei_func.sdc``, ``rainier_mei_shift.sdc``) holds the
+  block's constraints by mode, written by ``flow/handoff_sdc.tcl`` from the
+  routed block. The clock edge of the port budgets is written as numbers: the
+  late arrival at the register nearest the mean at the slow corner goes into
+  every ``-max`` delay, the early arrival at the fast corner into every
+  ``-min`` delay, so the files hold for setup at the slow corner and hold at
+  the fast one; at the other two pairings they are off by up to 1.05 ns. They
+  read without warnings in a fresh session without the sign-off scripts
+  (``tests/own/views/check_handoff_sdc.tcl``).
+
+Open items
+----------
+
+* The block is not signed off. The whole sign-off run of the release
+  (``runs/013_signoff.rst``) gives SIGNOFF OPEN on one item in
+  ``signoff/pending``: 24 of 30 drawn mutants are caught against 26. It
+  changes nothing at the ports.
+* Global routing ends with 8 tracks of overflow against the reduced
+  capacities, one track on each of 8 edges at the solver's seam, and
+  detailed routing ends clean (``runs/009_global_route.rst``).
+* DRC ran the kit's main rules only. The extra rules and density were not
+  checked, and the GDS has no metal fill. LVS took the SRAMs as black boxes.
+* Metal5 straps over the standard cells are left out of the grid, and the
+  rows take their supply straight from TopMetal1.
+* The LEF obstructs Metal1 to TopMetal1 over the whole block, the keep-out
+  included, as the block's abstract asks; the chip's monitor in that corner
+  needs the chip's own view of the corner.
+* The fast-corner insertion delay is not measured, and capture is not timed.
+* LANES = 3 misses its iteration budget (639 against 616 cycles); the block
+  is built with LANES = 1, which meets it.

@@ -9,66 +9,87 @@ Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 
 ![Routed block](doc/figures/routed.png)
 
-The picture is the routed block of run r03 (commit fdadde3, RTL of e48803b),
-drawn by `make figure`: accumulator banks at the west corners, Stokes banks
-and the Voigt table at the east corners, the keep-out at the north-east
-corner.
+The picture is the routed block of run r05 (commit 48c01aa), drawn by
+`make figure`: accumulator banks at the west corners, Stokes banks and the
+Voigt table at the east corners, the keep-out at the north-east corner.
+
+## Release 1.0
+
+Release 1.0 is commit 48c01aa, the design and flow that the whole sign-off
+of `runs/013_signoff.rst` rebuilt from a clean checkout; the commits after it
+add only that run's records, the generated stage table and these documents.
+The verdict of that run is **SIGNOFF OPEN**: 28 checks pass and the mutant
+bar is open. The block is therefore not signed off. One item stands in
+`signoff/pending` (the mutant bar, below), so the release run with
+`signoff run --release` was not made, and the release goes on from this
+routed database.
 
 ## Targets
 
-Figures from the whole sign-off run of commit 186472f from a clean checkout
-(`make signoff`, `runs/008_signoff.rst`), on the routed block of run r03,
-which that checkout rebuilt identically.
+Figures from the whole sign-off run of commit 48c01aa from a clean checkout
+(`make signoff`, `runs/013_signoff.rst`, run r05) unless the row names
+another run.
 
 | Target | Requirement | Measured | State |
 |---|---|---|---|
-| Core clock, setup at the slow corner, maximum RC | 8.333 ns | worst slack +0.237 ns | met |
-| Hold at the fast corner, minimum RC | no violation | worst slack +0.055 ns | met |
-| Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,344 (bench and routed netlist) | met |
-| First Jacobian row at the lanes | at most 60 cycles | 82 | missed |
+| Core clock, setup at the slow corner, maximum RC | 8.333 ns | worst slack +0.610 ns | met |
+| Hold at the fast corner, minimum RC | no violation | worst slack +0.017 ns | met |
+| First Jacobian row at the lanes | at most 60 cycles | 60, in every pass of the bench on RTL and both netlists | met |
+| Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,322 | met |
+| Iteration at LANES = 2 and 3 (model) | 800 and 616 | 772 and 639 | met at 2, missed at 3 |
 | Accumulation | one word per cycle | 1.0 cycles per word | met |
-| Cells | about 32,000; sign-off bound 96,000 | 135,310 without buffers and ties (145,021 in all) | missed |
-| Outline | 1.4:1 at 53% | 3,046.56 x 2,184.84 um, 1.39:1, 53.0% of the scan netlist | proposed for the freeze |
-| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.061% on VDD, 0.040% on VSS, at 75.7 mW | met |
-| DRC, LVS | no marker; clean | kit's main rules pass; LVS 11 of 11 | met |
-| Per-stage worst slack, routed | table | `build/flow/reports/stage_slack.txt`, excerpt in `runs/008_signoff.rst` | made |
-| Clock insertion and skew at port registers and SRAMs | measured | 2.19 ns mean, 0.134 ns spread at port registers; SRAM pins 1.95 to 2.09 ns | measured |
+| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 183,740 placed) | met |
+| Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 1.39:1; 55.5% utilization of the scan netlist | met |
+| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.40% on VDD (4.8 mV), 0.38% on VSS, at 87.7 mW | met |
+| Power at the sustained workload | measured | 87.7 mW | measured |
+| DRC, LVS | no marker; clean | kit's main rules pass, no marker; LVS 11 of 11 | met |
+| Global routing before detailed routing | no overflow | 8 tracks on 8 edges, one each, at the solver's seam (1,899 in run r03) | open |
+| Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r05) | made |
 | Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | met |
-| Coverage | 90% of lines and branches | 98.7% and 97.7%, in CI | met |
-| Mutants | caught, or a better test | 26 of 30, and 19 of 20 in control | sign-off passes; the five survivors are listed below |
+| Coverage | 90% of lines and branches | 99.3% and 98.6%, in CI | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control | 24 of 30, and 20 of 20 in control | open |
 
 ## What is closed and what is open
 
-Sign-off verdict: SIGNOFF OPEN. Every check passes except the two items in
-`signoff/pending`:
+Signed off by the command, in run r05: every check but the mutant bar. The
+first-row latency, which the first full pass missed (82 cycles), now meets
+60 cycles after three reviewed changes of the synthesizer
+(`runs/010_latency_table_words.rst` to `runs/012_latency_fold.rst`).
 
-- The cell count is about 1.4 times the sign-off bound (`runs/001_size.rst`).
-  The six forward-difference lanes of the synthesizer and the solver's FP32
-  systems set it, and LANES = 1 is already the smallest.
-- The first Jacobian row reaches the lanes after 82 cycles against 60
-  (`doc/plan.rst`, Cycle budget).
+Open, with its row in `signoff/pending`:
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-tables (`doc/design_review.rst`), the bit-exact model (`model/`), the RTL
-(`rtl/`), the testbench (`tb/`), unit benches and own checks (`tests/`),
-constraints for both modes (`constraints/`), and the flow from synthesis
-through scan, clock trees, routing, fill and the GDS merge (`flow/`), with
-the hand-off views (`make views`), checked against the layout.
+- Mutants: 24 of 30 drawn mutants are caught, against 26. The synthesizer's
+  new lane moved the draw. Of the six survivors, two change only results that
+  no output uses (lane 5's Doppler-width exponent, and one bit of the
+  data-shift compare for a code that the step table never holds), one is the
+  builder's valid flag without reset, which the next pass overwrites before
+  any read, two are out of reach within the specification's ranges (a
+  conversion constant above 2^46, shown by a bench assertion, and the FP32
+  sticky bit, which only the unit bench drives), and one, the saturation
+  threshold of lane 0, has no top-level case yet.
 
-Also open or left out, and written down:
+Open or left out, without a row, and written down:
 
-- DRC runs the kit's main rules. Its extra rules are left out, as a release
-  run leaves them out for a block of over 10,000 cells, and density is not
-  checked.
+- Global routing ends with 8 tracks of overflow on 8 edges, each one track
+  over the reduced capacity, all at the solver's west-east seam; the flow
+  starts detailed routing from there (`runs/009_global_route.rst`).
+- At LANES = 3 the synthesizer's wavelength program sets the pass, so that
+  configuration misses its iteration budget (639 against 616 cycles). The
+  block is built at LANES = 1.
+- DRC runs the kit's main rules; the extra rules are left out, as a release
+  run leaves them out above 10,000 cells, and density is not checked.
 - Metal5 straps over the standard cells are left out of the grid, and the
   rows take their supply from TopMetal1 (`doc/units/floorplan.rst`).
-- Four mutants survive the bench: a sticky bit in one FP32 multiply-add, a
-  builder flag without reset whose effect is overwritten by the next pass,
-  a leading-zero constant of the sum conversion that only sums above 2^46
-  would show, and an SRAM read enable held on, which changes no output. A
-  mutant that never disables the macros before a core reset survives the
-  bench too, and `tests/own/reset_assert` catches it.
-- The upset check (`tests/own`) runs on the RTL only.
+- The cell count (146,807 logic cells) is about 4.4 times the first estimate of
+  32,000: forward differences keep six multipliers busy, and the solver's
+  FP32 systems sit in flops (`runs/001_size.rst`, `doc/plan.rst`, Size).
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
+integration notes (`doc/integration.rst`), the review tables
+(`doc/design_review.rst`), the bit-exact model (`model/`), the RTL (`rtl/`),
+the testbench (`tb/`), unit benches and own checks (`tests/`), constraints
+for both modes (`constraints/`), the flow from synthesis to the merged GDS
+(`flow/`), and the hand-off views (`make views`), checked against the layout.
 
 ## Use
 
@@ -79,18 +100,20 @@ The test command, which CI runs:
 It runs `signoff` on the bench (lock, design, bench, coverage, mutants), the
 macro-pin check against core resets, the flow from synthesis to the placed
 design, the floorplan check, equivalence of the netlists with the RTL, and
-the early sign-off on the placed DEF, in about 16 minutes. Other targets:
-`make synth`, `make place`, `make final` (routed block and GDS, about 8
-minutes), `make views` (LEF, Liberty at the slow and fast corners, netlist,
-SPEF, GDS, SDC, and their check), `make signoff` (the whole sign-off, about
-an hour, then the own checks: scan flush, four-state reset, per-stage slack,
-clock report), `make picture`, `make figure`, `make units` (unit benches),
-`python3 -m model.make_cases` (regenerates `tests/cases/`), `tb/run.sh` (the
-bench outside sign-off).
+the early sign-off on the placed DEF. Other targets: `make synth`,
+`make place`, `make global_route`, `make final` (routed block and GDS),
+`make views` (LEF, Liberty at the slow and fast corners, netlist, SPEF, GDS,
+SDC of each mode, and their checks), `make signoff` (the whole sign-off,
+then the own checks: scan flush, four-state reset, upset check on the
+netlists, per-stage slack, clock report), `make picture`, `make figure`,
+`make units` (unit benches), `python3 -m model.make_cases` (regenerates
+`tests/cases/`), `python3 -m model.synth_steps` (writes the synthesizer's
+step table), `tb/run.sh` (the bench outside sign-off).
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, with Verilator, OpenROAD, Python 3 with NumPy and
-ImageMagick. `build/` holds every result and can be a link to a cache folder.
+`tools/README.rst`, with Verilator, OpenROAD, KLayout's Python module,
+Python 3 with NumPy and ImageMagick. `build/` holds every result and can be a
+link to a cache folder.
