@@ -148,6 +148,81 @@ Clock          Group                 Pins    Min ns   Mean ns   Max ns   Spread 
 ``clk_reg``    port registers        75      0.315    0.318     0.321    0.006
 =============  ====================  ======  =======  ========  =======  ==========
 
+The insertion delay at the fast corner is not measured by this report. The
+Liberty views are written with the propagated trees, so their arcs from the
+clock ports include it at each corner.
+
+Port budgets count from the clock edge at the block's registers, not at its
+clock port. The constraints take the edge at the register whose arrival lies
+nearest the mean arrival of its clock, at every corner; the hand-off SDC
+holds that edge as numbers. At the slow corner it comes about one mean
+insertion delay after the edge at the port. The chip should therefore treat
+the block's clock pin as a sink with that insertion delay and bring the edge
+to the port early by it, so that the block's registers switch with the
+neighbours' registers. If the chip balances its tree to the port instead,
+the outputs lose the insertion delay from their budgets and the inputs need
+that much more minimum delay for hold, while their setup budget grows by as
+much.
+
+Resets
+------
+
+Each reset can be asserted alone; ``interface.rst`` (Requests that meet)
+gives every case.
+
+* ``rst_core_n`` is sampled by ``clk_core`` and must stay low for at least
+  two cycles with the clock running. ``pix_ready`` and ``res_valid`` fall
+  from the third edge that samples it low, the macros are disabled from the
+  fourth and the other flops are reset at the fifth. The partial tile and a
+  presented result are lost. After the release the accumulator banks are
+  cleared, and ``pix_ready`` stays low until the host sets ``STREAM_EN``;
+  words up to the next ``pix_sof`` are then taken and dropped, so the
+  controller must restart at the first frame of a tile. At power-up both
+  outputs are undefined until three edges have sampled the reset.
+* ``rst_reg_n`` resets the register front end on ``clk_reg``. It asserts at
+  once and is released through a two-flop synchronizer. A request during it
+  is not taken, and the front end waits three cycles after the release
+  before it takes one.
+* A register request during a core reset is carried out after the release,
+  against the reset values. An access that the core accepted before the
+  third edge of a core reset is acknowledged, and the reset then returns the
+  configuration to its reset values (a table entry stays written).
+
+Port budgets
+------------
+
+The budgets come from ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+and the hand-off SDC carries them with the clock edge resolved. Each input
+is driven by a ``sg13g2_buf_4`` and each output drives 20 fF.
+
+===========================  =========  ===============  ===============
+Ports                        Clock      Input delay      Output delay
+===========================  =========  ===============  ===============
+``pix_*`` (stream)           clk_core   3.3 ns max, 0    3.3 ns max, 0
+``res_*`` (results)          clk_core   4.2 ns max, 0    4.2 ns max, 0
+``reg_*`` (register port)    clk_reg    18 ns max, 0     18 ns max, 0
+``scan_in/out[1..7]``        clk_core   3.3 ns max, 0    3.3 ns max, 0
+``scan_in/out[0]``           clk_reg    3.3 ns max, 0    3.3 ns max, 0
+===========================  =========  ===============  ===============
+
+The minimum delays are 0, so the chip must hold every input at least its
+own hold requirement after the clock edge at the block's registers. In
+``shift`` the scan ports take the shift clock of 50 ns and the functional
+ports keep their budgets.
+
+Scan
+----
+
+Every flop is a scan flop, 21,786 in run r05, on eight chains stitched by
+location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
+``clk_core`` flops, about 3,100 each. ``scan_in[i]`` feeds chain *i* and a
+buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
+clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
+reset path. Sign-off
+times ``func`` with both held at 0 and ``shift`` with both at 1, at 20 MHz.
+``make scan_shift`` flushed every chain of the routed netlist of run r05
+(``runs/013_signoff.rst``).
+
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
 not timed. The SRAMs are not reached by scan, and their BIST pins are tied
 inactive in the wrappers, so the block offers no memory test. Test patterns
