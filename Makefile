@@ -68,7 +68,7 @@ PYTHON_EXE ?= python3
 $(eval $(call stage,cts,flow/cts.tcl,$(FLOW_BUILD)/3_place.def $(LATE_COMMON),$(FLOW_BUILD)/4_cts.def))
 $(eval $(call stage,global_route,flow/global_route.tcl,$(FLOW_BUILD)/4_cts.def $(LATE_COMMON),$(FLOW_BUILD)/5_1_global_route.def))
 $(eval $(call stage,route,flow/route.tcl,$(FLOW_BUILD)/5_1_global_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_route.def))
-$(eval $(call stage,eco,flow/eco.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_2_eco.def))
+$(eval $(call stage,eco,tools/eco.tcl,$(FLOW_BUILD)/5_route.def $(LATE_COMMON),$(FLOW_BUILD)/5_2_eco.def))
 $(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_2_eco.def $(LATE_COMMON),$(FLOW_BUILD)/6_final.def))
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py

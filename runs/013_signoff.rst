@@ -25,7 +25,9 @@ The net from a hold buffer above the Voigt table to that pin of
 detailed routing round the table's west end and back through the stack
 channel, about 1.3 mm, where its global route had been short; no repair had
 seen the routed net. The run was stopped there. The flow now has an ECO
-stage on the routed database (``flow/eco.tcl``): it extracts the routed
+stage on the routed database (``flow/eco.tcl`` at the release, moved to
+``tools/eco.tcl`` afterwards because it calls the layout tool's own repair
+command): it extracts the routed
 design, repairs slew and capacitance where they break, and routes the touched
 nets again. On r04's routed database it found 4 slew violations, inserted 3
 buffers and left setup at +0.60 ns; the pin's slew fell to 0.12 ns.
