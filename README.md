@@ -17,8 +17,9 @@ Voigt table at the east corners, the keep-out at the north-east corner.
 
 Release 1.0 is commit 48c01aa, the design and flow that the whole sign-off
 of `runs/013_signoff.rst` rebuilt from a clean checkout. The commits after it
-name the router's antenna diodes in the stage-slack script (70fdb03) and add
-that run's records, the generated stage table and these documents.
+name the router's antenna diodes in the stage-slack script (70fdb03), move
+the ECO script unchanged into `tools/` (e70f173), and add that run's records,
+the generated stage table and these documents.
 The verdict of that run is **SIGNOFF OPEN**: 28 checks pass and the mutant
 bar is open. The block is therefore not signed off. One item stands in
 `signoff/pending` (the mutant bar, below), so the release run with
