@@ -53,7 +53,7 @@ another run.
 
 ## What is closed and what is open
 
-Signed off by the command, in run r05: every check but the mutant bar. The
+Passed in the sign-off run r05: every check but the mutant bar. The
 first-row latency, which the first full pass missed (82 cycles), now meets
 60 cycles after three reviewed changes of the synthesizer
 (`runs/010_latency_table_words.rst` to `runs/012_latency_fold.rst`).
