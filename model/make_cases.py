@@ -859,6 +859,13 @@ def ranges(setup):
             invert(0x40, 0x41, [(A_WEIGHT_IQ, weights[1] << 16 | weights[0]),
                                 (A_WEIGHT_UV, weights[3] << 16 | weights[2])] + start_point(**values))
 
+    # S0 at the bottom of its range and no line, so that Stokes I of the first pass is S0 alone,
+    # 3 LSB above negative full scale. The synthesizer must pass it without saturating, or the I
+    # rows of every stepped column change by those 3 LSB.
+    invert(0x40, 0x40, [(A_WEIGHT_IQ, 0xFFFFFFFF), (A_WEIGHT_UV, 0xFFFFFFFF)]
+           + start_point(b=1000.0, incl=60.0, azi=30.0, vlos=0.0, dopw=30.0, eta0=10.0,
+                         s0=-8.0 + 3 * 2.0 ** -20, s1=0.0))
+
     # far wings, where the determinant is near one
     far = [-400.0, -320.0, -240.0, 240.0, 320.0, 400.0]
     case.configure([(A_WAVE_X + w, int(round(x * 2 ** 12)) & 0xFFFFFF) for w, x in enumerate(far)])

@@ -830,6 +830,11 @@ captured shifts and idle cycles. Without the range flag the lane bench fails
 with 10,468 errors, while the synthesizer bench still passes. With 2k decoded
 as k it fails with 878 errors, and with the top bit of 2k dropped with 876.
 
+The top-level run ``ranges`` starts one fit with S0 at 3 LSB above -8 and S1
+at 0, so that Stokes I of the first pass lies just inside negative full scale
+in every lane. If lane 0 saturates it, the I rows of every stepped column
+change by 3 LSB, and the fit ends with a different result.
+
 ``model.synth.timed_check`` runs the model's own step table cycle by cycle on
 the lane registers and must agree with the model. The RTL step table is
 written from the model, so a change to the program means running
