@@ -43,9 +43,11 @@ addition:
 * gradient entries ``g[i] += rne(u[i] * r, 5)``,
 * chi-square ``chi += rne(u[8] * r, 5)``.
 
-A product of two 24-bit values is below 2^46 in magnitude, so after the 5-bit
-rounding 24 products stay below 2^46 and saturation only acts on values that
-the formats cannot represent. Sum number *n* is, in order, A[0][0] to A[0][7],
+The weighted value is at most (2^16 - 1) * 2^7 = 2^23 - 2^7 in magnitude,
+because the weight is below 1, so a rounded product is
+at most (2^23 - 2^7) * 2^23 / 2^5 = 2^41 - 2^25. The 24 products of a pass
+therefore stay at or below 24 * (2^41 - 2^25), three quarters of 2^46, for
+any row values, and saturation never acts within a pass. Sum number *n* is, in order, A[0][0] to A[0][7],
 A[1][1] to A[1][7] and so on to A[7][7] (36 sums), then g[0] to g[7].
 
 Solver input and output
