@@ -121,6 +121,28 @@ routes; slack is the worst setup slack in ns at the slow corner, maximum RC.
      - 7
      - 8
      - +0.336
+   * - k1
+     - as r05, TopMetal1 straps at 302.4 um
+     - (not read)
+     - 12
+     - -1.310
+   * - k2
+     - as r05, TopMetal1 straps at 226.8 um
+     - (not read)
+     - 7
+     - -0.240
+   * - k3
+     - r05 from the tree on, capacity cut by a further 0.1 a round on the
+       overflowing edges and their neighbours, then routed again
+     - 8
+     - 339, then 2,600
+     - (not read)
+   * - k4
+     - r05 from the tree on, cells around the overflowing edges padded one
+       site each side and legalized, then routed again, three rounds
+     - 8
+     - 9, 15, 7
+     - (not read)
 
 What the maps showed, and what was done:
 
@@ -171,3 +193,21 @@ has real tracks, and more rounds do not change that. The flow starts detailed
 routing with this residue (``route_overflow_limit`` in
 ``flow/settings.tcl``), and detailed routing ends with no violation. The
 adjustments were not lowered.
+
+Four later trials (k1 to k4, on commit 5677483) did not remove the residue
+either. Horizontal overflow sat next to the VDD straps at x = 766 and
+2,429 um, whose rail via stacks take tracks from Metal3 and Metal5, so k1 and
+k2 thinned the straps. The overflow then moved to other edges of the same
+area, and at 302.4 um a scan-enable net to the south-east read registers was
+rerouted long enough to miss setup by 1.3 ns. Cutting the capacity of the
+overflowing edges (k3) pushed their nets into edges that were just as full,
+and the overflow grew with each round. Padding the cells around them (k4)
+moved the overflow by a few edges each round without lowering it. Every
+trial reports the same tightest area, about 112% of what detailed routing can
+fill, at x = 700 to 770 um and y = 960 to 1,600 um inside the solver, where
+the nets on the overflowing edges are bits of the working entries and of
+the solver's operand multiplexers (``work[31][24]``, ``accepted[0][24][24]``
+and the like in the congestion report). The residue is set by the solver's wiring in that
+area rather than by one edge, so the released layout keeps
+``route_overflow_limit`` at 8.
+
