@@ -24,3 +24,7 @@ h1,2ced376,global route,157018,3047 x 2185,0.337,,0.036,11,,,"padding kept while
 h3,2ced376,global route,157018,3047 x 2185,0.368,,,5,,,"via stacks of one cut column"
 r04,ca7394a,sign-off run (clean checkout),157010,3047 x 2185,,,,8,0,,"first release run: 8 tracks of global-route overflow at the limit; sign-off failed electrical on one SRAM data pin (1.785 ns of slew on a net led round the Voigt table), stopped there"
 r05,48c01aa,sign-off run (clean checkout),157010,3047 x 2185,0.610,0.000,0.017,8,0,3855759,"release 1.0: ECO stage added; SIGNOFF OPEN, 28 checks pass, mutant bar open (24 of 30); IR 0.40%, 87.7 mW; router and DRC violations 0; utilization 59.0% after the repairs"
+k1,5677483,global route,157010,3047 x 2185,-1.310,-8.074,-0.062,12,,,"TopMetal1 straps at 302.4 um; a scan-enable net to the south-east read registers rerouted long"
+k2,5677483,global route,157010,3047 x 2185,-0.240,-2.839,-0.015,7,,,"TopMetal1 straps at 226.8 um"
+k3,5677483,global route,157010,3047 x 2185,,,,2600,,,"r05 from the tree on; capacity of the overflowing edges cut by 0.1 a round: 339 then 2600 tracks"
+k4,5677483,global route,157010,3047 x 2185,,,,7,,,"r05 from the tree on; cells around the overflowing edges padded and legalized, three rounds: 9, 15, 7 tracks"
