@@ -460,6 +460,9 @@ PROFILE_ETA1 = 4
 PROFILE_ETA20 = 5
 PROFILE_UNPOLARIZED = 6
 EXTREME_START = [8069317, 4072769, 2513198, 4764060, -5923081, -1837395, -2298438, -2096270]
+WIDE_MIN = [0, -(1 << 23), -(1 << 23), -(1 << 23), 1 << 12, 1 << 12, -(1 << 23), -(1 << 23)]
+WIDE_MAX = [(1 << 23) - 1 - (1 << shift) for shift in synth.FD_SHIFT]
+WIDE_MAX[5] = (32 << 16) - 1 - (1 << synth.FD_SHIFT[5])
 
 # weights of I, Q, U and V with a start point
 RANGE_STARTS = [
@@ -809,6 +812,22 @@ def lm_cases(setup):
     case.write(A_CMD, CMD_RUN, model=False)
     case.invert()
     case.expect()
+
+    # Damping with a short mantissa. After two rejected trials the damping is 5 * 2**-9, so a damped
+    # diagonal entry is its integer sum times 517 / 512, which for a sum of 15 bits or more often
+    # ends on an exact tie. On the unpolarized pixel entry 0 (37649) of the fourth solve does, and
+    # its rounding moves the accepted step by one to three LSB, which the rest of the fit carries
+    # to the result.
+    case.write(A_ITER_LIMIT, 20)
+    case.write(A_DAMP_START, 0x3A800000)
+    case.write(A_PIX_RANGE, 0x4343)
+    for k, value in enumerate(physical(**RANGE_STARTS[0][1])):
+        case.write(A_P_MIN + k, WIDE_MIN[k] & 0xFFFFFF)
+        case.write(A_P_MAX + k, WIDE_MAX[k] & 0xFFFFFF)
+        case.write(A_P_INIT + k, value & 0xFFFFFF)
+    case.write(A_CMD, CMD_RUN, model=False)
+    case.invert()
+    case.expect()
     case.figures(case.results, show=False)
     return case
 
@@ -844,12 +863,9 @@ def ranges(setup):
 
     # full fits from the ends of the parameter ranges, on normal, weak and saturated signals
     case.write(A_ITER_LIMIT, 8)
-    wide_min = [0, -(1 << 23), -(1 << 23), -(1 << 23), 1 << 12, 1 << 12, -(1 << 23), -(1 << 23)]
-    wide_max = [(1 << 23) - 1 - (1 << shift) for shift in synth.FD_SHIFT]
-    wide_max[5] = (32 << 16) - 1 - (1 << synth.FD_SHIFT[5])
     for k in range(8):
-        case.write(A_P_MIN + k, wide_min[k] & 0xFFFFFF)
-        case.write(A_P_MAX + k, wide_max[k] & 0xFFFFFF)
+        case.write(A_P_MIN + k, WIDE_MIN[k] & 0xFFFFFF)
+        case.write(A_P_MAX + k, WIDE_MAX[k] & 0xFFFFFF)
     for shift in (14, 19, 9):
         if shift != 14:
             case.write(A_DEMOD_SHIFT, shift)
