@@ -206,3 +206,17 @@ Storage
      - 2 x 32
    * - ``p_cur``, ``p_acc``, ``chi_acc``
      - 2 x 8 x 24 + 48
+
+Verification
+~~~~~~~~~~~~
+
+The unit bench (``tests/unit/solver``) holds the arithmetic to the model with
+directed and random operands. Exact ties of the rounding are rare with
+full-width sums, so the bench run ``lm_cases`` ends with one fit whose
+damping has a one-bit mantissa (``DAMP_START`` = 0x3A800000, 2^-10). After
+one acceptance and two rejections the damping is 5 * 2^-9, and a damped
+diagonal entry is its sum times 517/512. On the unpolarized pixel, entry 0 of
+the fourth solve (37,649) then ends on an exact tie in the second multiply-add
+unit. Its rounding moves the accepted step by one to three LSB in four
+parameters, and the fit ends with different results if ties are not rounded
+to even.
