@@ -828,6 +828,16 @@ def lm_cases(setup):
     case.write(A_CMD, CMD_RUN, model=False)
     case.invert()
     case.expect()
+
+    # A threshold of odd bits only (42 / 2**16). The convergence product takes STOP_THRESH two
+    # bits a cycle, and the example threshold 0x1000 has none of these bits set.
+    case.write(A_DAMP_START, 0x3C23D70A)
+    case.write(A_STOP_THRESH, 0x002A)
+    case.write(A_PIX_RANGE, 0x4240)
+    case.write(A_CMD, CMD_RUN, model=False)
+    results = case.invert()
+    assert any(result["converged"] for result in results)
+    case.expect()
     case.figures(case.results, show=False)
     return case
 
