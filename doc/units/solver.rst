@@ -220,3 +220,8 @@ the fourth solve (37,649) then ends on an exact tie in the second multiply-add
 unit. Its rounding moves the accepted step by one to three LSB in four
 parameters, and the fit ends with different results if ties are not rounded
 to even.
+
+The convergence product takes ``STOP_THRESH`` two bits a cycle. The example
+threshold 0x1000 has only bit 12 set, so the same run also fits three pixels
+at 0x002A, whose set bits are all odd, and at least one of them converges
+before the iteration limit.
