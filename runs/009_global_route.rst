@@ -143,6 +143,23 @@ routes; slack is the worst setup slack in ns at the slow corner, maximum RC.
      - 8
      - 9, 15, 7
      - (not read)
+   * - k5
+     - as r05, the solver's a22oi_1, nand4_1 and and4_1 cells padded one
+       site left and two right in global placement
+     - 67
+     - 82
+     - +0.330
+   * - k6
+     - as k5 with two sites each side
+     - 2
+     - 5
+     - +0.318
+   * - k7
+     - as k6, soft placement blockages at the core-facing corners of the
+       inner macros of each stack
+     - 0
+     - 4
+     - +0.100
 
 What the maps showed, and what was done:
 
@@ -210,4 +227,20 @@ the solver's operand multiplexers (``work[31][24]``, ``accepted[0][24][24]``
 and the like in the congestion report). The residue is set by the solver's wiring in that
 area rather than by one edge, so the released layout keeps
 ``route_overflow_limit`` at 8.
+
+Three more trials (k5 to k7, on commit a51acc3) went after the area itself.
+It holds about 3,500 cells, 1,400 of them ``sg13g2_a22oi_1``: the one-hot
+operand multiplexers of the solver, whose inputs are the bits of the working
+entries, with 740 rebuffer cells on their select nets. Padding only those
+multiplexer cells of the solver by two sites each side (k6) spread them
+without spreading the register file, and the area was no longer the
+tightest: the overflow fell to 2 tracks on the first routes and 5 after the
+repairs, at the core-facing corners of the inner macros, where the channel
+wires turn. Soft blockages within 25 um of those corners (k7) gave the first
+routes without overflow, and the repairs on the global routes then added 4
+tracks at new places, with setup at +0.100 ns instead of +0.336 ns. One site
+left and two right (k5) made the overflow worse (82), so the result is not
+monotonic in the padding. None of these reached zero after the repairs, and
+none was taken into the released flow, which would have needed another whole
+sign-off run; k6 and k7 are the starting point for the next layout.
 

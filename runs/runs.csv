@@ -28,3 +28,6 @@ k1,5677483,global route,157010,3047 x 2185,-1.310,-8.074,-0.062,12,,,"TopMetal1 
 k2,5677483,global route,157010,3047 x 2185,-0.240,-2.839,-0.015,7,,,"TopMetal1 straps at 226.8 um"
 k3,5677483,global route,157010,3047 x 2185,,,,2600,,,"r05 from the tree on; capacity of the overflowing edges cut by 0.1 a round: 339 then 2600 tracks"
 k4,5677483,global route,157010,3047 x 2185,,,,7,,,"r05 from the tree on; cells around the overflowing edges padded and legalized, three rounds: 9, 15, 7 tracks"
+k5,a51acc3,global route,157010,3047 x 2185,0.330,0.000,0.055,82,,,"solver multiplexer cells (a22oi_1 nand4_1 and4_1) padded 1 left 2 right; first routes 67"
+k6,a51acc3,global route,157010,3047 x 2185,0.318,0.000,0.000,5,,,"solver multiplexer cells padded 2 each side; first routes 2, then 5 at inner macro corners"
+k7,a51acc3,global route,157010,3047 x 2185,0.100,0.000,0.058,4,,,"as k6 with soft blockages at the inner macros' core-facing corners; first routes 0, 4 after the repairs"
