@@ -362,7 +362,7 @@ each read in the pass whose figure the register held at the time, and fails
 on any difference and on any pass that no read reached. The cases give the
 model's figures per pass (``tests/cases/*_passes.hex``). It uses only the
 ports, so the same check runs on the netlists. Passes compared in each run of
-the RTL bench (sign-off bench group of commit ca7394a):
+the RTL bench (sign-off bench group of commit 0f7d118):
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +389,11 @@ the RTL bench (sign-off bench group of commit ca7394a):
      - 24
      - 20
    * - ``lm_cases``
-     - 92
-     - 81
+     - 102
+     - 90
    * - ``ranges``
-     - 80
-     - 44
+     - 88
+     - 51
    * - ``stall``
      - 24
      - 13
@@ -401,14 +401,14 @@ the RTL bench (sign-off bench group of commit ca7394a):
      - 60
      - 40
    * - All runs
-     - 463
-     - 355
+     - 481
+     - 371
 
-The sign-off's gate-level simulation of run r05 (``runs/013_signoff.rst``)
+The sign-off's gate-level simulation of run r06 (``runs/014_signoff.rst``)
 ran the same bench on the synthesized and on the routed netlist, each test
 from four start states (all ones and three random seeds), 40 runs a netlist.
-Every run compared the same passes as the RTL bench, 1,852 first-row figures
-and 1,420 iteration figures a netlist, with no difference; the workload runs
+Every run compared the same passes as the RTL bench, 1,924 first-row figures
+and 1,484 iteration figures a netlist, with no difference; the workload runs
 printed a first row of 60 cycles and an iteration of 1,322 cycles.
 
 Cycle budget

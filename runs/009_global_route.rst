@@ -231,7 +231,8 @@ area rather than by one edge, so the released layout keeps
 Three more trials (k5 to k7, on commit a51acc3) went after the area itself.
 It holds about 3,500 cells, 1,400 of them ``sg13g2_a22oi_1``: the one-hot
 operand multiplexers of the solver, whose inputs are the bits of the working
-entries, with 740 rebuffer cells on their select nets. Padding only those
+entries, with 740 rebuffer and 430 remap cells of the timing repair among
+them. Padding only those
 multiplexer cells of the solver by two sites each side (k6) spread them
 without spreading the register file, and the area was no longer the
 tightest: the overflow fell to 2 tracks on the first routes and 5 after the

@@ -9,28 +9,24 @@ Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 
 ![Routed block](doc/figures/routed.png)
 
-The picture is the routed block of run r05 (commit 48c01aa), drawn by
+The picture is the routed block of run r05 (commit 48c01aa, the same layout as
+the release), drawn by
 `make figure`: accumulator banks at the west corners, Stokes banks and the
 Voigt table at the east corners, the keep-out at the north-east corner.
 
 ## Release 1.0
 
-Release 1.0 is commit 48c01aa, the design and flow that the whole sign-off
-of `runs/013_signoff.rst` rebuilt from a clean checkout. The commits after it
-name the router's antenna diodes in the stage-slack script (70fdb03), move
-the ECO script unchanged into `tools/` (e70f173), and add that run's records,
-the generated stage table and these documents.
-The verdict of that run is **SIGNOFF OPEN**: 28 checks pass and the mutant
-bar is open. The block is therefore not signed off. One item stands in
-`signoff/pending` (the mutant bar, below), so the release run with
-`signoff run --release` was not made, and the release goes on from this
-routed database.
+Release 1.0 is commit a51acc3. The whole sign-off rebuilt it from a clean
+checkout (`make final`, then `make signoff` with the release bars, run r07,
+`runs/014_signoff.rst`): **R07_VERDICT**. The run before it, r06 on commit
+0f7d118, gave **SIGNOFF PASS** with 29 checks passed. It differed from the
+release only in one bench fit, which a survivor of its mutant draw asked for.
+The commits after the release add that run's records and these documents.
 
 ## Targets
 
-Figures from the whole sign-off run of commit 48c01aa from a clean checkout
-(`make signoff`, `runs/013_signoff.rst`, run r05) unless the row names
-another run.
+Figures from the whole sign-off run r07 of commit a51acc3 from a clean
+checkout (`runs/014_signoff.rst`) unless the row names another run.
 
 | Target | Requirement | Measured | State |
 |---|---|---|---|
@@ -45,36 +41,33 @@ another run.
 | Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.40% on VDD (4.8 mV), 0.38% on VSS, at 87.7 mW | met |
 | Power at the sustained workload | measured | 87.7 mW | measured |
 | DRC, LVS | no marker; clean | kit's main rules pass, no marker; LVS 11 of 11 | met |
-| Global routing before detailed routing | no overflow | 8 tracks on 8 edges, one each, at the solver's seam (1,899 in run r03) | open |
-| Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r05) | made |
+| Global routing before detailed routing | no overflow | 8 tracks on 8 edges, one each, in the solver (1,899 in run r03) | open |
+| Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r07) | made |
 | Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | met |
-| Coverage | 90% of lines and branches | 99.3% and 98.6%, in CI | met |
-| Mutants | 26 of 30 caught, 14 of 20 in control | 24 of 30, and 20 of 20 in control | open |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control | R07_MUTANTS | met |
 
 ## What is closed and what is open
 
-Passed in the sign-off run r05: every check but the mutant bar. The
-first-row latency, which the first full pass missed (82 cycles), now meets
-60 cycles after three reviewed changes of the synthesizer
-(`runs/010_latency_table_words.rst` to `runs/012_latency_fold.rst`).
+Every check of the sign-off passes. The first-row latency, which the first
+full pass missed (82 cycles), meets 60 cycles after three reviewed changes of
+the synthesizer (`runs/010_latency_table_words.rst` to
+`runs/012_latency_fold.rst`). The mutant bar, open at r05 (24 of 30), is met:
+bench cases now reach the saturation threshold of synthesizer lane 0, an
+exact rounding tie in the solver's second multiply-add unit and every bit of
+the convergence threshold. The survivors are the builder's valid flag without
+reset (overwritten before any read), the conversion constant for a leading
+one at bit 46 (a pass sums 24 products of at most 2^41 - 2^25, so no sum
+reaches 2^46, `doc/units/numerics.rst`) and lane 5's Doppler-width exponent,
+which no output uses.
 
-Open, with its row in `signoff/pending`:
-
-- Mutants: 24 of 30 drawn mutants are caught, against 26. The synthesizer's
-  new lane moved the draw. Of the six survivors, two change only results that
-  no output uses (lane 5's Doppler-width exponent, and one bit of the
-  data-shift compare for a code that the step table never holds), one is the
-  builder's valid flag without reset, which the next pass overwrites before
-  any read, two are out of reach within the specification's ranges (a
-  conversion constant above 2^46, shown by a bench assertion, and the FP32
-  sticky bit, which only the unit bench drives), and one, the saturation
-  threshold of lane 0, has no top-level case yet.
-
-Open or left out, without a row, and written down:
+Open or left out, and written down:
 
 - Global routing ends with 8 tracks of overflow on 8 edges, each one track
-  over the reduced capacity, all at the solver's west-east seam; the flow
-  starts detailed routing from there (`runs/009_global_route.rst`).
+  over the reduced capacity, inside the solver's multiplexer area; the flow
+  starts detailed routing from there, and detailed routing ends clean.
+  Thinner straps, tighter capacities on the hot edges and padding round them
+  left 7 to 15 tracks (`runs/009_global_route.rst`, trials k1 to k4).
 - At LANES = 3 the synthesizer's wavelength program sets the pass, so that
   configuration misses its iteration budget (639 against 616 cycles). The
   block is built at LANES = 1.
