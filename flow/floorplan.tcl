@@ -227,6 +227,30 @@ foreach {stack names orient} $macro_stacks {
   create_blockage -region [list [expr {min($ox0, $ix0)}] $bottom [expr {max($ox1, $ix1)}] $top]
 }
 
+# INNER CORNERS
+# Wires from a stack's channel and from the core turn round the corners of
+# the inner macro that face the core, and global routing overflowed there
+# by a track or two. Global placement puts no cell within
+# macro_corner_clearance of those corners, so that the turning wires find
+# free tracks. The blockage is soft, because the read registers along the pin
+# edge are placed there before it acts.
+foreach {stack names orient} $macro_stacks {
+  lassign [split $stack _] side edge
+  lassign [dict get $macro_boxes [lindex $names 1]] x0 y0 x1 y1
+  set corner_y [expr {$edge eq "north" ? $y0 : $y1}]
+  foreach corner_x [list $x0 $x1] {
+    if {$corner_x - $core_left < $macro_halo || $core_right - $corner_x < $macro_halo} {
+      continue
+    }
+    set bx0 [expr {$corner_x == $x0 ? $x0 - $macro_corner_clearance : $x1 - $macro_halo}]
+    set bx1 [expr {$corner_x == $x0 ? $x0 + $macro_halo : $x1 + $macro_corner_clearance}]
+    set by0 [expr {$edge eq "north" ? $y0 - $macro_corner_clearance : $y1 - $macro_halo}]
+    set by1 [expr {$edge eq "north" ? $y0 + $macro_halo : $y1 + $macro_corner_clearance}]
+    create_blockage -soft -region [list $bx0 $by0 $bx1 $by1]
+    puts "floorplan: corner blockage [list $bx0 $by0 $bx1 $by1]"
+  }
+}
+
 # EDGE SLOTS
 # Between a stack's outer side and the die edge lies a slot about as wide
 # as the core margin, with room for only 7 to 20 tracks a layer. The read data of

@@ -18,8 +18,10 @@ report_stage global_route
 # REPAIR ON GLOBAL ROUTES
 # The repaired design is routed again in full: incremental routing of the
 # new buffers left twice the overflow of a full route.
+# Setup repair here only sizes cells: its new buffers landed in crowded
+# gcells and left overflow that the first routes did not have.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set first_report $flow_dir/reports/global_route_congestion.rpt

@@ -51,6 +51,19 @@ proc pad_units {on} {
     }
     set_placement_padding -instances $padded -left [expr {$on * $left}] -right [expr {$on * $right}]
   }
+  foreach {unit master left right} $::padded_masters {
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $unit.* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+        lappend padded $inst
+      }
+    }
+    if {[llength $padded] == 0} {
+      error "padding: no $master in $unit"
+    }
+    puts "padding: [llength $padded] $master cells of $unit"
+    set_placement_padding -instances $padded -left [expr {$on * $left}] -right [expr {$on * $right}]
+  }
 }
 
 # Each corner's wire values: the platform's nominal ones with the capacitance

@@ -32,6 +32,7 @@ set keepout_size 180.0          ;# north-east corner of the die
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_channel 80.0          ;# between the two macros of a stack
 set macro_halo 10.0             ;# placement halo around every macro
+set macro_corner_clearance 25.0 ;# soft blockage at the inner macros' core-facing corners
 set read_register_rows 4        ;# rows kept free of it at the outer macro's pins
 set pin_corner_clearance 20.0
 
@@ -89,6 +90,14 @@ set padded_units {
   u_solver 0 1
   u_synth 0 1
 }
+# The solver's one-hot operand multiplexers gather the bits of all 44
+# working entries, and their area was the tightest of global routing (112%
+# of what detailed routing can fill) with the unit padding alone.
+set padded_masters {
+  u_solver sg13g2_a22oi_1 2 2
+  u_solver sg13g2_nand4_1 2 2
+  u_solver sg13g2_and4_1 2 2
+}
 set read_register_levels 2      ;# cells between a macro output and its read register
 set setup_margin 0.05
 set hold_margin 0.06
@@ -111,6 +120,7 @@ set route_layer_adjustments {
 # about 50 tracks a round; a given round limit keeps it going.
 set route_congestion_rounds 100
 # Overflow left after the repairs that detailed routing may start from.
-# Eight edges at the solver's west-east seam stay one track over their
-# reduced capacity (runs/009_global_route.rst); this is open, not a target.
-set route_overflow_limit 8
+# One edge at the south-east corner of u_stokes_bank1 stays one track over
+# its reduced capacity (runs/009_global_route.rst); this is open, not a
+# target.
+set route_overflow_limit 1
