@@ -160,6 +160,11 @@ routes; slack is the worst setup slack in ns at the slow corner, maximum RC.
      - 0
      - 4
      - +0.100
+   * - k8
+     - as k7, setup repair on the global routes by sizing only
+     - 0
+     - 1
+     - +0.392
 
 What the maps showed, and what was done:
 
@@ -241,7 +246,15 @@ wires turn. Soft blockages within 25 um of those corners (k7) gave the first
 routes without overflow, and the repairs on the global routes then added 4
 tracks at new places, with setup at +0.100 ns instead of +0.336 ns. One site
 left and two right (k5) made the overflow worse (82), so the result is not
-monotonic in the padding. None of these reached zero after the repairs, and
-none was taken into the released flow, which would have needed another whole
-sign-off run; k6 and k7 are the starting point for the next layout.
+monotonic in the padding. Neither k6 nor k7 reached zero after the repairs.
+The new overflow of k7 came with the repairs on the global routes, whose
+setup repair also inserts buffers. With that repair limited to sizing (k8),
+the repaired routes kept one track of overflow, on one edge at the
+south-east corner of ``u_stokes_bank1``, and setup rose to +0.392 ns. A whole
+flow of k8 routed with no violation and no antenna violation, at +0.669 ns of
+setup and +0.043 ns of hold with the 0.1 ns SRAM margin (+0.073 ns under
+the constraints alone) in the flow's own reading, against +0.604, -0.056 and
+-0.006 ns for r05. Its stages ran with their thread count lowered to 3 to
+share the machine. The flow now has the settings of k8 (commit e32db04), and
+``route_overflow_limit`` is 1.
 

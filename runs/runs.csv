@@ -31,3 +31,4 @@ k4,5677483,global route,157010,3047 x 2185,,,,7,,,"r05 from the tree on; cells a
 k5,a51acc3,global route,157010,3047 x 2185,0.330,0.000,0.055,82,,,"solver multiplexer cells (a22oi_1 nand4_1 and4_1) padded 1 left 2 right; first routes 67"
 k6,a51acc3,global route,157010,3047 x 2185,0.318,0.000,0.000,5,,,"solver multiplexer cells padded 2 each side; first routes 2, then 5 at inner macro corners"
 k7,a51acc3,global route,157010,3047 x 2185,0.100,0.000,0.058,4,,,"as k6 with soft blockages at the inner macros' core-facing corners; first routes 0, 4 after the repairs"
+k8,a51acc3,routed (flow),157010,3047 x 2185,0.669,0.000,0.043,1,0,3871089,"as k7 with setup repair on the global routes by sizing only: first routes 0 overflow, 1 track after the repairs, +0.392 ns there; router and antenna violations 0; hold with the SRAM margin"
