@@ -8,12 +8,10 @@ atmosphere to every pixel, and it sends the results out on its east edge. The
 chip carries four copies. What the ports do is specified in
 ``interface.rst``.
 
-Measured figures come from the routed layout of run r05 and the whole
-sign-off run on it from a clean checkout of commit 48c01aa
-(``runs/013_signoff.rst``). They stand in tables with their run. The
-release, commit a51acc3, changed only the bench after that, and its whole
-sign-off from a clean checkout (run r07, ``runs/014_signoff.rst``) rebuilt
-the same layout with the same figures.
+Measured figures come from the routed layout of run r08 and the whole
+sign-off run on it from a clean checkout of commit e32db04
+(``runs/014_signoff.rst``), release 1.0, which gave SIGNOFF PASS. They stand
+in tables with their run.
 
 Outline and placement
 ---------------------
@@ -85,7 +83,7 @@ south   ``clk_core``, ``rst_core_n``                   2      Metal2  x = 1,518.
 ======  =============================================  =====  ======  ==========================
 
 Every port except the two clocks has its own buffer at the pin (126 inputs
-and 203 outputs in run r05). Pin capacitances are in the Liberty views.
+and 203 outputs in run r08). Pin capacitances are in the Liberty views.
 
 Supply and layers
 -----------------
@@ -93,7 +91,7 @@ Supply and layers
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
 pins are its TopMetal1 straps, upright and 5.0 um wide over the whole core:
 20 for each net, each net at a pitch of 151.2 um, so that ``VDD`` and
-``VSS`` alternate 75.6 um apart (run r05). The straps in the columns of the
+``VSS`` alternate 75.6 um apart (run r08). The straps in the columns of the
 keep-out end at its lower edge (y = 2,004.84 um), so those pins are shorter.
 Below TopMetal1 the cell rows take their supply through the Metal1 rails, and
 the macros through Metal5 straps over each macro. The macros' ``VDD!`` and
@@ -106,10 +104,10 @@ grid and the block because their drops add. Sign-off feeds each rail at all
 grid must hold every pin within the rest.
 
 ====  =====  ====================  ======================
-Rail  Limit  Block drop, run r05   Left for the chip grid
+Rail  Limit  Block drop, run r08   Left for the chip grid
 ====  =====  ====================  ======================
-VDD   3%     0.40% (4.8 mV)        2.60%
-VSS   3%     0.38% (4.5 mV)        2.62%
+VDD   3%     0.49% (5.9 mV)        2.51%
+VSS   3%     0.50% (6.0 mV)        2.50%
 ====  =====  ====================  ======================
 
 The block's drop is the sign-off figure of ``runs/013_signoff.rst``, taken at
@@ -137,17 +135,17 @@ while it crosses, and every path between them is bounded at 8.333 ns without
 a hold check. The chip needs no phase relation between them, and in shift
 mode the tester may drive them apart.
 
-The clock trees were measured by ``make clock_report`` on run r05 at the slow
+The clock trees were measured by ``make clock_report`` on run r08 at the slow
 corner (1.08 V, 125 C, maximum RC) in functional mode. Insertion delay is
 counted from the clock port.
 
 =============  ====================  ======  =======  ========  =======  ==========
 Clock          Group                 Pins    Min ns   Mean ns   Max ns   Spread ns
 =============  ====================  ======  =======  ========  =======  ==========
-``clk_core``   port registers        326     1.746    1.811     1.873    0.127
-``clk_core``   all registers         21,703  1.717    1.813     1.940    0.223
-``clk_core``   SRAM clock pins       12      1.651    1.701     1.780    0.129
-``clk_reg``    port registers        75      0.315    0.318     0.321    0.006
+``clk_core``   port registers        326     2.164    2.253     2.291    0.127
+``clk_core``   all registers         21,703  2.084    2.234     2.347    0.264
+``clk_core``   SRAM clock pins       12      2.012    2.039     2.046    0.034
+``clk_reg``    port registers        75      0.429    0.436     0.439    0.010
 =============  ====================  ======  =======  ========  =======  ==========
 
 The insertion delay at the fast corner is not measured by this report. The
@@ -215,15 +213,15 @@ ports keep their budgets.
 Scan
 ----
 
-Every flop is a scan flop, 21,786 in run r05, on eight chains stitched by
+Every flop is a scan flop, 21,786 in run r08, on eight chains stitched by
 location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
 ``clk_core`` flops, about 3,100 each. ``scan_in[i]`` feeds chain *i* and a
 buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
 clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
 reset path. Sign-off
 times ``func`` with both held at 0 and ``shift`` with both at 1, at 20 MHz.
-``make scan_shift`` flushed every chain of the routed netlist of run r05
-(``runs/013_signoff.rst``).
+``make scan_shift`` flushed every chain of the routed netlist of run r08
+(``runs/014_signoff.rst``).
 
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
 not timed. The SRAMs are not reached by scan, and their BIST pins are tied
@@ -236,15 +234,15 @@ Power
 ========================================  =========  ============================
 Figure                                    Value      Source
 ========================================  =========  ============================
-One block at the sustained workload       87.7 mW    ``runs/013_signoff.rst``
-                                                     (``power_mw=87.734``), r05
-Four blocks at the same activity          350.9 mW   four times the figure above
+One block at the sustained workload       87.4 mW    ``runs/014_signoff.rst``
+                                                     (``power_mw=87.428``), r08
+Four blocks at the same activity          349.7 mW   four times the figure above
 ========================================  =========  ============================
 
 The activity comes from the testbench's sustained workload run. Of the
-87.7 mW, 56.2 mW are in sequential cells, 23.8 mW in the clock trees,
-6.5 mW in combinational cells, 1.2 mW in the SRAMs and 0.04 mW leakage, as
-the sign-off command's figures of run r05 give them.
+87.4 mW, 56.1 mW are in sequential cells, 23.5 mW in the clock trees,
+6.6 mW in combinational cells, 1.2 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r08 give them.
 
 Hand-off views
 --------------
@@ -284,13 +282,9 @@ fast view, and netlist ports against the LEF.
 Open items
 ----------
 
-* The sign-off's mutant bar is met (26 of 30 in run r06) with the extra
-  bench, whose checker bound into the SRAM macros catches a read enable held
-  on. That mutant shows at no port, so the design bench alone catches one
-  fewer.
-* Global routing ends with 8 tracks of overflow against the reduced
-  capacities, one track on each of 8 edges inside the solver, and detailed
-  routing ends clean (``runs/009_global_route.rst``).
+* Global routing ends with one track of overflow against the reduced
+  capacities, on one edge at the south-east corner of ``u_stokes_bank1``,
+  and detailed routing ends clean (``runs/009_global_route.rst``).
 * DRC ran the kit's main rules only. The extra rules and density were not
   checked, and the GDS has no metal fill. LVS took the SRAMs as black boxes.
 * Metal5 straps over the standard cells are left out of the grid, and the

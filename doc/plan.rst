@@ -362,7 +362,7 @@ each read in the pass whose figure the register held at the time, and fails
 on any difference and on any pass that no read reached. The cases give the
 model's figures per pass (``tests/cases/*_passes.hex``). It uses only the
 ports, so the same check runs on the netlists. Passes compared in each run of
-the RTL bench (sign-off bench group of commit 0f7d118):
+the RTL bench (sign-off bench group of commit a51acc3):
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +389,8 @@ the RTL bench (sign-off bench group of commit 0f7d118):
      - 24
      - 20
    * - ``lm_cases``
-     - 102
-     - 90
+     - 128
+     - 113
    * - ``ranges``
      - 88
      - 51
@@ -401,14 +401,14 @@ the RTL bench (sign-off bench group of commit 0f7d118):
      - 60
      - 40
    * - All runs
-     - 481
-     - 371
+     - 507
+     - 394
 
-The sign-off's gate-level simulation of run r06 (``runs/014_signoff.rst``)
+The sign-off's gate-level simulation of run r08 (``runs/014_signoff.rst``)
 ran the same bench on the synthesized and on the routed netlist, each test
 from four start states (all ones and three random seeds), 40 runs a netlist.
-Every run compared the same passes as the RTL bench, 1,924 first-row figures
-and 1,484 iteration figures a netlist, with no difference; the workload runs
+Every run compared the same passes as the RTL bench, 2,028 first-row figures
+and 1,576 iteration figures a netlist, with no difference; the workload runs
 printed a first row of 60 cycles and an iteration of 1,322 cycles.
 
 Cycle budget
@@ -573,9 +573,9 @@ the ``clk_reg`` flops and chains 1 to 7 the ``clk_core`` flops. No chain ends
 on the first stage of a synchronizer. The clock trees are built after
 placement with leaf clusters of at most 8 sinks, the kit's fanout limit, and a
 skew bound of 0.25 ns, with the SRAM clock pins on the register tree, and the
-constraints are read again behind them. On run r05 the ``clk_core`` tree
-reaches the registers 1.72 to 1.94 ns after the port and the SRAM clock pins
-1.65 to 1.78 ns after it at the slow corner, with 0.127 ns of spread over the
+constraints are read again behind them. On run r08 the ``clk_core`` tree
+reaches the registers 2.08 to 2.35 ns after the port and the SRAM clock pins
+2.01 to 2.05 ns after it at the slow corner, with 0.127 ns of spread over the
 registers on port paths (``make clock_report``). No useful skew is used.
 
 The block is flat, so its own static timing covers every path, and flat

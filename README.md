@@ -9,65 +9,65 @@ Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 
 ![Routed block](doc/figures/routed.png)
 
-The picture is the routed block of run r05 (commit 48c01aa, the same layout as
-the release), drawn by
+The picture is the routed block of run r08 (commit e32db04), drawn by
 `make figure`: accumulator banks at the west corners, Stokes banks and the
 Voigt table at the east corners, the keep-out at the north-east corner.
 
 ## Release 1.0
 
-Release 1.0 is commit a51acc3. The whole sign-off rebuilt it from a clean
-checkout (`make final`, then `make signoff` with the release bars, run r07,
-`runs/014_signoff.rst`): **R07_VERDICT**. The run before it, r06 on commit
-0f7d118, gave **SIGNOFF PASS** with 29 checks passed. It differed from the
-release only in one bench fit, which a survivor of its mutant draw asked for.
-The commits after the release add that run's records and these documents.
+Release 1.0 is commit e32db04. The whole sign-off rebuilt it from a clean
+checkout (`make final`, then `make signoff`, run r08,
+`runs/014_signoff.rst`) and gave **SIGNOFF PASS**: 29 checks passed, and
+nothing stands in `signoff/pending`. The project's own checks and the
+hand-off views passed on the same database. The commits after the release add
+that run's records and these documents.
 
 ## Targets
 
-Figures from the whole sign-off run r07 of commit a51acc3 from a clean
+Figures from the whole sign-off run r08 of commit e32db04 from a clean
 checkout (`runs/014_signoff.rst`) unless the row names another run.
 
 | Target | Requirement | Measured | State |
 |---|---|---|---|
-| Core clock, setup at the slow corner, maximum RC | 8.333 ns | worst slack +0.610 ns | met |
-| Hold at the fast corner, minimum RC | no violation | worst slack +0.017 ns | met |
+| Core clock, setup at the slow corner, maximum RC | 8.333 ns | worst slack +0.655 ns | met |
+| Hold at the fast corner, minimum RC | no violation | worst slack +0.059 ns | met |
 | First Jacobian row at the lanes | at most 60 cycles | 60, in every pass of the bench on RTL and both netlists | met |
 | Iteration cycles | 1,100/LANES + 250 = 1,350 at LANES = 1 | 1,322 | met |
 | Iteration at LANES = 2 and 3 (model) | 800 and 616 | 772 and 639 | met at 2, missed at 3 |
 | Accumulation | one word per cycle | 1.0 cycles per word | met |
-| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 183,740 placed) | met |
+| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | met |
 | Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 1.39:1; 55.5% utilization of the scan netlist | met |
-| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.40% on VDD (4.8 mV), 0.38% on VSS, at 87.7 mW | met |
-| Power at the sustained workload | measured | 87.7 mW | measured |
+| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.49% on VDD (5.9 mV), 0.50% on VSS (6.0 mV), at 87.4 mW | met |
+| Power at the sustained workload | measured | 87.4 mW | measured |
 | DRC, LVS | no marker; clean | kit's main rules pass, no marker; LVS 11 of 11 | met |
-| Global routing before detailed routing | no overflow | 8 tracks on 8 edges, one each, in the solver (1,899 in run r03) | open |
-| Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r07) | made |
+| Global routing before detailed routing | no overflow | 1 track on 1 edge (8 in run r05, 1,899 in run r03) | open |
+| Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r08) | made |
 | Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | met |
 | Coverage | 90% of lines and branches | 99.3% and 98.6% | met |
-| Mutants | 26 of 30 caught, 14 of 20 in control | R07_MUTANTS | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 (26 by the design bench alone), 20 of 20 in control | met |
 
 ## What is closed and what is open
 
 Every check of the sign-off passes. The first-row latency, which the first
 full pass missed (82 cycles), meets 60 cycles after three reviewed changes of
 the synthesizer (`runs/010_latency_table_words.rst` to
-`runs/012_latency_fold.rst`). The mutant bar, open at r05 (24 of 30), is met:
-bench cases now reach the saturation threshold of synthesizer lane 0, an
+`runs/012_latency_fold.rst`). The mutant bar, open at r05 (24 of 30), is met.
+Bench cases now reach the saturation threshold of synthesizer lane 0, an
 exact rounding tie in the solver's second multiply-add unit and every bit of
-the convergence threshold. The survivors are the builder's valid flag without
-reset (overwritten before any read), the conversion constant for a leading
-one at bit 46 (a pass sums 24 products of at most 2^41 - 2^25, so no sum
-reaches 2^46, `doc/units/numerics.rst`) and lane 5's Doppler-width exponent,
-which no output uses.
+the convergence threshold. The three survivors of r08 cannot change an
+output. The builder's valid flag without reset is overwritten before any
+read. No sum reaches the conversion constant for a leading one at bit 46,
+since a pass sums 24 products of at most 2^41 - 2^25
+(`doc/units/numerics.rst`). No output uses lane 5's Doppler-width exponent.
 
 Open or left out, and written down:
 
-- Global routing ends with 8 tracks of overflow on 8 edges, each one track
-  over the reduced capacity, inside the solver's multiplexer area; the flow
-  starts detailed routing from there, and detailed routing ends clean.
-  Thinner straps, tighter capacities on the hot edges and padding round them
-  left 7 to 15 tracks (`runs/009_global_route.rst`, trials k1 to k4).
+- Global routing ends with one track of overflow on one edge, at the
+  south-east corner of `u_stokes_bank1`; the flow starts detailed routing
+  from there, and detailed routing ends clean. Padding of the solver's
+  multiplexer cells, soft blockages at the inner macro corners and setup
+  repair by sizing alone on the global routes took it from 8 tracks (r05)
+  to 1 (`runs/009_global_route.rst`, trials k1 to k8).
 - At LANES = 3 the synthesizer's wavelength program sets the pass, so that
   configuration misses its iteration budget (639 against 616 cycles). The
   block is built at LANES = 1.
