@@ -32,3 +32,6 @@ k5,a51acc3,global route,157010,3047 x 2185,0.330,0.000,0.055,82,,,"solver multip
 k6,a51acc3,global route,157010,3047 x 2185,0.318,0.000,0.000,5,,,"solver multiplexer cells padded 2 each side; first routes 2, then 5 at inner macro corners"
 k7,a51acc3,global route,157010,3047 x 2185,0.100,0.000,0.058,4,,,"as k6 with soft blockages at the inner macros' core-facing corners; first routes 0, 4 after the repairs"
 k8,a51acc3,routed (flow),157010,3047 x 2185,0.669,0.000,0.043,1,0,3871089,"as k7 with setup repair on the global routes by sizing only: first routes 0 overflow, 1 track after the repairs, +0.392 ns there; router and antenna violations 0; hold with the SRAM margin"
+r06,0f7d118,sign-off run (clean checkout),157010,3047 x 2185,0.610,0.000,0.017,8,0,3855759,"bench fits for the lane-0 saturation and the FP32 tie; SIGNOFF PASS, 29 checks; mutants 26 of 30 (25 by the design bench alone)"
+r07,a51acc3,sign-off run (clean checkout),157010,3047 x 2185,,,,8,,,"stopped after 16 passing checks once the flow took the settings of trial k8"
+r08,e32db04,sign-off run (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"release 1.0: SIGNOFF PASS, 29 checks; mutants 27 of 30 (26 by the design bench alone), 20 of 20 in control; IR 0.50%, 87.4 mW; router and DRC violations 0; utilization 59.2% after the repairs"
