@@ -29,9 +29,9 @@ Bench changes
   0x2FFF_CFD0_0018, and the bench's bound on the sums read by the solver now
   also covers the last sum of each read-out, which it had missed.
 
-Each new fit was run against the sign-off's mutated design with only its
+Both fits were run against the sign-off's mutated design with only their
 mutant on, and failed (21 and 44 result and figure errors), while the same
-build with no mutant on passed.
+build with no mutant on passed. A third fit followed from run r06.
 
 Run r06 (commit 0f7d118)
 ------------------------
@@ -62,7 +62,7 @@ that passes through that position. The macro-enable checker of the extra
 bench caught one more mutant that no port shows (a read enable of a Stokes
 bank held on), so the design bench alone caught 25. ``lm_cases`` now also
 fits three pixels at a threshold of 0x002A, odd bits only, and at least one
-converges; with the mutant on, the run fails.
+converges; with the mutant on, the run fails with 3 errors.
 
 Run r07 (commit a51acc3)
 ------------------------
