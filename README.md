@@ -19,8 +19,10 @@ Release 1.0 is commit e32db04. The whole sign-off rebuilt it from a clean
 checkout (`make final`, then `make signoff`, run r08,
 `runs/014_signoff.rst`) and gave **SIGNOFF PASS**: 29 checks passed, and
 nothing stands in `signoff/pending`. The project's own checks and the
-hand-off views passed on the same database. The commits after the release add
-that run's records and these documents.
+hand-off views passed on the same database. The release bars
+(`signoff run --release`) were not run; r08 reports 26 of 30 mutants caught
+by the design bench alone, the figure that binds there. The commits after
+the release add that run's records and these documents.
 
 ## Targets
 
@@ -54,11 +56,12 @@ the synthesizer (`runs/010_latency_table_words.rst` to
 `runs/012_latency_fold.rst`). The mutant bar, open at r05 (24 of 30), is met.
 Bench cases now reach the saturation threshold of synthesizer lane 0, an
 exact rounding tie in the solver's second multiply-add unit and every bit of
-the convergence threshold. The three survivors of r08 cannot change an
-output. The builder's valid flag without reset is overwritten before any
-read. No sum reaches the conversion constant for a leading one at bit 46,
-since a pass sums 24 products of at most 2^41 - 2^25
-(`doc/units/numerics.rst`). No output uses lane 5's Doppler-width exponent.
+the convergence threshold. For each of the three survivors of r08 we have
+an argument that no output can show it, not a proof. The builder's valid
+flag without reset is overwritten before any read. No sum reaches the
+conversion constant for a leading one at bit 46, since a pass sums 24
+products of at most 2^41 - 2^25 (`doc/units/numerics.rst`). Lane 5 never
+uses its own Doppler-width exponent.
 
 Open or left out, and written down:
 
