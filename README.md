@@ -60,8 +60,8 @@ the convergence threshold. For each of the three survivors of r08 we have
 an argument that no output can show it, not a proof. The builder's valid
 flag without reset is overwritten before any read. No sum reaches the
 conversion constant for a leading one at bit 46, since a pass sums 24
-products of at most 2^41 - 2^25 (`doc/units/numerics.rst`). Lane 5 never
-uses its own Doppler-width exponent.
+products of at most 2^41 - 2^25 (`doc/units/numerics.rst`). Lane 5's
+Doppler-width exponent only reaches values that no output uses.
 
 Open or left out, and written down:
 
