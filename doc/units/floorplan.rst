@@ -113,6 +113,16 @@ there on Metal2 to Metal5, so that the channels empty through their inner
 ends; the read data of the outer macros overflowed global routing in these
 slots before.
 
+Wires from the channels and from the core turn round the two corners of each
+inner macro that face the core, and global routing overflowed there by a
+track or two. Global placement keeps a 25 um square at each of those corners
+free of cells by a soft blockage, which leaves the read registers placed
+before it where they are. In the same step the solver's operand multiplexer
+cells (``sg13g2_a22oi_1``, ``sg13g2_nand4_1``, ``sg13g2_and4_1``) get two
+empty sites on each side, since their inputs gather the bits of all 44
+working entries and their area was the tightest of global routing
+(``runs/009_global_route.rst``, trials k5 to k8).
+
 Keep-out
 ~~~~~~~~
 
@@ -175,13 +185,14 @@ over the cell rows were tried and left rail segments without a via to
 TopMetal1, so the rails take their supply straight from TopMetal1. The flow
 stops if any supply pin of a cell or macro is left without its net.
 
-The via stacks from the rails to the TopMetal1 straps have two columns of
+The via stacks from the rails to the TopMetal1 straps have one column of
 cuts. With stacks as wide as the strap, every rail drew 5 um pads on Metal2
 to Metal5 under every strap, which closed the upright tracks there: global
 routing overflowed in columns of 4 or 5 tracks instead of about 20 under
 each strap. Narrow stacks and straps at twice the first pitch took the
-overflow from 257 tracks to 15 (``runs/009_global_route.rst``), and the
-static drop stays far below its limit.
+overflow from 257 tracks to 15, and one column instead of two took a later
+layout from 11 to 5 (``runs/009_global_route.rst``); the static drop stays
+far below its limit.
 
 Scan chains
 ~~~~~~~~~~~
