@@ -115,8 +115,8 @@ slots before.
 
 Wires from the channels and from the core turn round the two corners of each
 inner macro that face the core, and global routing overflowed there by a
-track or two. Global placement keeps a 25 um square at each of those corners
-free of cells by a soft blockage, which leaves the read registers placed
+track or two. Global placement keeps a square from 10 um inside to 25 um
+beyond each of those corners free of cells by a soft blockage, which leaves the read registers placed
 before it where they are. In the same step the solver's operand multiplexer
 cells (``sg13g2_a22oi_1``, ``sg13g2_nand4_1``, ``sg13g2_and4_1``) get two
 empty sites on each side, since their inputs gather the bits of all 44
