@@ -85,32 +85,49 @@ final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
 # HAND-OFF VIEWS
 # One session a corner for the timing models; the netlist, parasitics, GDS
-# and constraints go beside them.
+# and constraints go beside them. Every view is written at the three sign-off
+# corners, each in a session with only that corner loaded.
 VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_COMMON := flow/settings.tcl flow/corners.tcl
 
-$(VIEWS)/rainier_mei_slow.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/settings.tcl constraints/func.sdc
-	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
+$(VIEWS)/rainier_mei_%.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl $(VIEW_COMMON) constraints/func.sdc
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
 
-$(VIEWS)/rainier_mei_fast.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl flow/settings.tcl constraints/func.sdc
-	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
+# Constraints of each mode at each corner with the port budgets' clock
+# arrival at that corner taken from the routed block, so that they read
+# without the sign-off installation; then each read in a fresh session at its
+# corner and its port paths timed against the sign-off constraints.
+define view_sdc
+$(VIEWS)/rainier_mei_$(1)_$(2).sdc: $(FLOW_BUILD)/6_final.def constraints/$(1).sdc flow/handoff_sdc.tcl $(VIEW_COMMON)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) openroad -threads 4 -no_init -no_splash -exit flow/handoff_sdc.tcl > $(LOGS)/views_sdc_$(1)_$(2).log 2>&1
 
-# Constraints of each mode with the port budgets' clock arrival taken from
-# the routed block, so that they read without the sign-off installation
-$(VIEWS)/rainier_mei_%.sdc: $(FLOW_BUILD)/6_final.def constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
-	VIEW_MODE=$* openroad -threads 4 -no_init -no_splash -exit flow/handoff_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+$(REPORTS)/views_sdc_$(1)_$(2).txt: $(VIEWS)/rainier_mei_$(1)_$(2).sdc tests/own/views/check_handoff_sdc.tcl
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_SDC=$$< \
+	  openroad -threads 4 -no_init -no_splash -exit tests/own/views/check_handoff_sdc.tcl > $(LOGS)/views_sdc_check_$(1)_$(2).log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|VIEWS|Error)' $(LOGS)/views_sdc_check_$(1)_$(2).log; exit 1; }
+	grep -E '^(PASS|FAIL|VIEWS)' $(LOGS)/views_sdc_check_$(1)_$(2).log | tee $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
-# Each hand-off SDC read in a fresh session, and its port paths timed
-# against the reference register
-$(REPORTS)/views_sdc_%.txt: $(VIEWS)/rainier_mei_%.sdc tests/own/views/check_handoff_sdc.tcl
-	VIEW_MODE=$* HANDOFF_SDC=$< REFERENCE_SDC=$(FLOW_BUILD)/handoff/rainier_mei_$*_reference.sdc \
-	  openroad -threads 4 -no_init -no_splash -exit tests/own/views/check_handoff_sdc.tcl > $(LOGS)/views_sdc_check_$*.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL|INFO|VIEWS|Error)' $(LOGS)/views_sdc_check_$*.log; exit 1; }
-	grep -E '^(PASS|FAIL|INFO|VIEWS)' $(LOGS)/views_sdc_check_$*.log | tee $@
+VIEWS_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rainier_mei_$(corner).lib)
+VIEWS_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rainier_mei_$(mode)_$(corner).sdc))
+VIEWS_SDC_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_sdc_$(mode)_$(corner).txt))
 
-VIEWS_SDC := $(VIEWS)/rainier_mei_func.sdc $(VIEWS)/rainier_mei_shift.sdc
+# The same check must fail on a file written for another corner: the fast
+# functional file read at the slow corner.
+$(REPORTS)/views_sdc_wrong_corner.txt: $(VIEWS)/rainier_mei_func_fast.sdc tests/own/views/check_handoff_sdc.tcl
+	if VIEW_MODE=func VIEW_CORNER=slow HANDOFF_SDC=$< \
+	  openroad -threads 4 -no_init -no_splash -exit tests/own/views/check_handoff_sdc.tcl > $(LOGS)/views_sdc_wrong_corner.log 2>&1; then \
+	  echo "views: the fast functional SDC passed the check at the slow corner"; exit 1; fi
+	grep -E '^FAIL func slow: [0-9]+ port paths, setup .* largest difference' $(LOGS)/views_sdc_wrong_corner.log
+	grep -E '^FAIL func slow: [0-9]+ port paths, hold .* largest difference' $(LOGS)/views_sdc_wrong_corner.log
+	(echo "Expected failure: the fast functional SDC read at the slow corner"; \
+	  grep -E '^(PASS|FAIL|VIEWS)' $(LOGS)/views_sdc_wrong_corner.log) | tee $@
 
-views: $(VIEWS)/rainier_mei_slow.lib $(VIEWS)/rainier_mei_fast.lib $(VIEWS_SDC) $(REPORTS)/views_sdc_func.txt $(REPORTS)/views_sdc_shift.txt $(FLOW_BUILD)/6_final.gds
-	rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_no_drivers.sdc
+views: $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_SDC_CHECKS) $(REPORTS)/views_sdc_wrong_corner.txt $(FLOW_BUILD)/6_final.gds
+	rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_no_drivers.sdc $(VIEWS)/rainier_mei_func.sdc $(VIEWS)/rainier_mei_shift.sdc
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/rainier_mei.v
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/rainier_mei.spef
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rainier_mei.gds
@@ -172,10 +189,11 @@ $(REPORTS)/stage_slack.txt: $(FLOW_BUILD)/6_final.def flow/stage_slack.tcl flow/
 stage_slack: $(REPORTS)/stage_slack.txt
 	if [ -n "$${STAGE_SLACK_RUN}$${STAGE_SLACK_COMMIT}" ]; then $(PYTHON_EXE) flow/stage_slack_doc.py; fi
 
-$(REPORTS)/clock_report.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl flow/settings.tcl constraints/func.sdc
-	openroad -no_init -no_splash -exit flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -n 30 $(LOGS)/clock_report.log; exit 1; }
+# One session a corner
+$(REPORTS)/clock_report_%.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc
+	CLOCK_REPORT_CORNER=$* openroad -threads 4 -no_init -no_splash -exit flow/clock_report.tcl > $(LOGS)/clock_report_$*.log 2>&1 || { tail -n 30 $(LOGS)/clock_report_$*.log; exit 1; }
 
-clock_report: $(REPORTS)/clock_report.txt
+clock_report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_typ.txt $(REPORTS)/clock_report_fast.txt
 
 own_checks: scan_shift x_reset upset_netlist stage_slack clock_report
 

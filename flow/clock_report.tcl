@@ -1,6 +1,8 @@
 # Insertion delay and skew of the clock trees at the port registers, the SRAM
-# clock pins and all registers, with the utilization, at the slow corner in
-# functional mode, from the routed and extracted design.
+# clock pins and all registers, with the utilization, at one sign-off corner
+# (CLOCK_REPORT_CORNER: slow, typ or fast; slow by default) in functional
+# mode, from the routed and extracted design. One corner is loaded per
+# session.
 foreach {name value} [list \
     PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2 \
     SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
@@ -10,9 +12,15 @@ foreach {name value} [list \
   }
 }
 source flow/settings.tcl
+source flow/corners.tcl
 
+set corner slow
+if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
+  set corner $::env(CLOCK_REPORT_CORNER)
+}
+set corner_libs [corner_libs $corner]
 set def_file $flow_dir/6_final.def
-set spef_file $flow_dir/6_final_slow.spef
+set spef_file [corner_spef $corner]
 if {[info exists ::env(CLOCK_REPORT_DEF)]} {
   set def_file $::env(CLOCK_REPORT_DEF)
 }
@@ -26,19 +34,19 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $def_file $spef_file $sdc_file $tech_lef $cell_lef {*}$macro_lefs {*}$slow_libs] {
+foreach file [list $def_file $spef_file $sdc_file $tech_lef $cell_lef {*}$macro_lefs {*}$corner_libs] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
 
-# DESIGN AT THE SLOW CORNER
+# DESIGN AT THE CORNER
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
+foreach lib $corner_libs {
   read_liberty $lib
 }
 if {[catch {read_def $def_file} message]} {
@@ -138,10 +146,10 @@ if {![regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area_report -
 
 # REPORT
 set lines {}
-lappend lines "Clock arrival at slow_1p08V_125C, func mode, from [file tail $def_file] and [file tail $spef_file]"
+lappend lines "Clock arrival at [corner_full_name $corner], func mode, from [file tail $def_file] and [file tail $spef_file]"
 lappend lines ""
 lappend lines [format "%-9s %-16s %6s %9s %9s %9s %9s  %s" clock group pins min_ns mean_ns max_ns skew_ns "latest pin"]
-set csv [open $report_dir/clock_report.csv w]
+set csv [open $report_dir/clock_report_$corner.csv w]
 puts $csv "clock,group,pins,min_ns,mean_ns,max_ns,skew_ns,latest_pin,earliest_pin"
 foreach key [lsort [array names samples]] {
   lassign $key clock
@@ -162,7 +170,7 @@ foreach key [lsort [array names samples]] {
 close $csv
 lappend lines ""
 lappend lines [format "Design area %.0f um2, utilization %.1f%%" $design_area $utilization]
-set table [open $report_dir/clock_report.txt w]
+set table [open $report_dir/clock_report_$corner.txt w]
 puts $table [join $lines \n]
 close $table
 puts [join $lines \n]

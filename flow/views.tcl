@@ -2,6 +2,7 @@
 # one corner per session, since with both corners loaded the fast model gets
 # the slow clock-to-output and hides hold misses at the top.
 source flow/settings.tcl
+source flow/corners.tcl
 set corner $::env(VIEW_CORNER)
 set views_dir $flow_dir/views
 set work_dir $flow_dir/handoff
@@ -12,14 +13,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-if {$corner eq "slow"} {
-  set corner_libs $slow_libs
-} elseif {$corner eq "fast"} {
-  set corner_libs $fast_libs
-} else {
-  error "views: unknown corner $corner"
-}
-foreach lib $corner_libs {
+foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $flow_dir/6_final.odb
@@ -53,7 +47,7 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
   error "views: $view_sdc gave warnings:\n$sdc_messages"
 }
 source $platform_dir/setRC.tcl
-read_spef $flow_dir/6_final_$corner.spef
+read_spef [corner_spef $corner]
 
 # VIEWS
 write_timing_model -library_name rainier_mei_$corner $views_dir/rainier_mei_$corner.lib

@@ -1,7 +1,17 @@
+# One hand-off SDC against the sign-off constraints at one corner. The
+# hand-off file is read in a fresh session with only that corner loaded and
+# every port path is timed for setup and hold; the mode's own constraints,
+# which take the clock edge from the sign-off clock arrival script as
+# sign-off reads them, are then read on the same database and the same paths
+# timed again. Every port path must be present in both readings, and their
+# slacks must agree within TOLERANCE.
 source flow/settings.tcl
+source flow/corners.tcl
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set handoff_sdc $::env(HANDOFF_SDC)
-set reference_sdc $::env(REFERENCE_SDC)
+set signoff_sdc constraints/$mode.sdc
+set tolerance 0.001   ;# ns; the hand-off file writes delays to 0.1 ps
 
 set failures 0
 proc result {ok text} {
@@ -13,30 +23,30 @@ proc result {ok text} {
     incr ::failures
   }
 }
+proc finish {} {
+  if {$::failures} {
+    puts "VIEWS FAIL: $::failures problems"
+    exit 1
+  }
+}
 
 # A plain SDC sources nothing and calls nothing of the sign-off installation.
 set source [open $handoff_sdc]
 set text [read $source]
 close $source
 set outside [regexp -all -line -inline {^.*(?:\msource\M|at_mean_arrival|mean_clock_arrival|/opt/signoff|clock_arrival).*$} $text]
-result [expr {[llength $outside] == 0}] "$mode: $handoff_sdc needs no sign-off script [join $outside { | }]"
+result [expr {[llength $outside] == 0}] "$mode $corner: [file tail $handoff_sdc] needs no sign-off script [join $outside { | }]"
 
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
 }
 read_def $flow_dir/6_final.def
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final_$corner.spef
-}
+read_spef [corner_spef $corner]
 
 # READ IN A FRESH SESSION
 if {[llength [info commands at_mean_arrival]] || [llength [info commands mean_clock_arrival]]} {
@@ -47,22 +57,20 @@ if {$read_failed} {
   set messages "$read_error"
 }
 result [expr {!$read_failed && ![regexp -nocase {warning|error} $messages]}] \
-  "$mode: $handoff_sdc reads without a message [string trim $messages]"
+  "$mode $corner: [file tail $handoff_sdc] reads without a message [string trim $messages]"
 if {$read_failed} {
-  puts "VIEWS FAIL: $failures problems"
-  exit 1
+  finish
 }
 tee -quiet -variable gaps {check_setup -verbose}
-result [expr {[string trim $gaps] eq ""}] "$mode: check_setup is clean [string trim $gaps]"
+result [expr {[string trim $gaps] eq ""}] "$mode $corner: check_setup is clean [string trim $gaps]"
 
-# PORT PATHS AGAINST THE REFERENCE PIN
-# The plain figures must time every port path as the reference register
-# does: setup at the slow corner and hold at the fast one. The other two
-# checks differ by the spread of that register's arrival between corners.
-proc port_slacks {scene side} {
+# PORT PATH SLACKS
+# {kind endpoint} -> worst slack, for paths from the data inputs and to the
+# outputs, on the late (setup) or early (hold) side.
+proc port_slacks {side} {
   set slacks {}
   foreach {kind option ports} [list from -from [all_inputs -no_clocks] to -to [all_outputs]] {
-    with_output_to_variable text [list report_checks $option $ports -path_delay $side -scenes $scene \
+    with_output_to_variable text [list report_checks $option $ports -path_delay $side \
       -group_path_count 100000 -format end -digits 4]
     foreach line [split $text \n] {
       if {[regexp {^\s*(\S+)(?: \(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> endpoint required arrival slack]} {
@@ -70,48 +78,56 @@ proc port_slacks {scene side} {
         if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
           dict set slacks $key $slack
         }
+      } elseif {[regexp {\((?:MET|VIOLATED)\)} $line]} {
+        error "views: cannot read the path line '$line'"
       }
     }
   }
   return $slacks
 }
 
-set checks {{slow max} {fast min} {fast max} {slow min}}
-foreach check $checks {
-  set plain($check) [port_slacks {*}$check]
+foreach side {max min} {
+  set handoff($side) [port_slacks $side]
 }
 
-# Clocks are created afresh, and every port delay is replaced by one with
-# the reference pin. No delay with a reference pin is removed after.
-tee -quiet -variable reference_messages [list read_sdc $reference_sdc]
-result [expr {![regexp -nocase {warning|error} $reference_messages]}] \
-  "$mode: $reference_sdc reads without a message [string trim $reference_messages]"
-foreach check $checks {
-  set pinned($check) [port_slacks {*}$check]
+# THE SIGN-OFF CONSTRAINTS ON THE SAME DATABASE
+# Clocks are created afresh, and every port delay is replaced by one with the
+# reference pin that the sign-off clock arrival script picks at this corner.
+set ::clock_tree_built 1
+tee -quiet -variable signoff_messages [list read_sdc $signoff_sdc]
+result [expr {![regexp -nocase {warning|error} $signoff_messages]}] \
+  "$mode $corner: $signoff_sdc reads without a message [string trim $signoff_messages]"
+foreach side {max min} {
+  set signoff($side) [port_slacks $side]
 }
 
-foreach check $checks {
+foreach side {max min} {
   set worst 0.0
-  set missing 0
-  dict for {endpoint slack} $pinned($check) {
-    if {![dict exists $plain($check) $endpoint]} {
-      incr missing
+  set worst_key ""
+  set missing {}
+  dict for {endpoint slack} $signoff($side) {
+    if {![dict exists $handoff($side) $endpoint]} {
+      lappend missing $endpoint
       continue
     }
-    set worst [expr {max($worst, abs([dict get $plain($check) $endpoint] - $slack))}]
+    set gap [expr {abs([dict get $handoff($side) $endpoint] - $slack)}]
+    if {$gap > $worst} {
+      set worst $gap
+      set worst_key $endpoint
+    }
   }
-  set count [dict size $pinned($check)]
-  set summary [format "%s: %d port paths, %s %s, largest difference %.4f ns, %d missing" \
-    $mode $count [lindex $check 1] [lindex $check 0] $worst $missing]
-  if {$check in {{slow max} {fast min}}} {
-    result [expr {$count > 0 && $missing == 0 && $count == [dict size $plain($check)] && $worst <= 0.002}] $summary
-  } else {
-    puts "INFO $summary"
+  set extra 0
+  foreach endpoint [dict keys $handoff($side)] {
+    if {![dict exists $signoff($side) $endpoint]} {
+      incr extra
+    }
   }
+  set count [dict size $signoff($side)]
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  result [expr {$count > 0 && [llength $missing] == 0 && $extra == 0 && $worst <= $tolerance}] \
+    [format "%s %s: %d port paths, %s against the sign-off constraints, largest difference %.4f ns%s, %d missing, %d extra" \
+      $mode $corner $count $check $worst [expr {$worst_key eq "" ? "" : " at $worst_key"}] [llength $missing] $extra]
 }
 
-if {$failures} {
-  puts "VIEWS FAIL: $failures problems"
-  exit 1
-}
-puts "VIEWS PASS: $mode hand-off SDC"
+finish
+puts "VIEWS PASS: $mode hand-off SDC at $corner"

@@ -12,7 +12,9 @@ CLOCKED = [
     (r"pix_ready|res_(valid|params|info)", "output", "clk_core"),
     (r"reg_(ack|rdata)", "output", "clk_reg"),
 ]
-VOLTAGES = {"slow": 1.08, "fast": 1.32}
+VOLTAGES = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
+# Each corner's delays must lie below the one before it.
+CORNER_ORDER = ["slow", "typ", "fast"]
 
 # Die edge of each port and the pin layer on that edge
 EDGES = [
@@ -28,6 +30,7 @@ SUPPLY_LAYER = "TopMetal1"
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 MODES = ["func", "shift"]
+CORNERS = CORNER_ORDER
 TOLERANCE = 0.005               # um
 
 failures = []
@@ -425,24 +428,29 @@ def main():
             fail(f"{corner} Liberty: no data port checked")
 
     # A fast view written with the slow corner loaded would carry slow
-    # clock-to-output delays, so every delay must be lower there.
+    # clock-to-output delays, so every delay must be lower at each faster
+    # corner: typical below slow, fast below typical.
     compared = 0
-    for name in sorted(set(libraries["slow"]) & set(libraries["fast"])):
-        slow_arcs, fast_arcs = libraries["slow"][name][1], libraries["fast"][name][1]
-        for arc in sorted(set(slow_arcs) ^ set(fast_arcs)):
-            fail(f"pin {name}: arc {arc} is in one corner's Liberty only")
-        for arc in sorted(set(slow_arcs) & set(fast_arcs)):
-            for table in sorted(set(slow_arcs[arc]) | set(fast_arcs[arc])):
-                if table not in slow_arcs[arc] or table not in fast_arcs[arc]:
-                    fail(f"pin {name}: {table} of arc {arc} is in one corner's Liberty only")
-                    continue
-                slower, points = slower_points(slow_arcs[arc][table], fast_arcs[arc][table])
-                if slower is None or points == 0:
-                    fail(f"pin {name}: {table} of arc {arc} has no point to compare between the corners")
-                elif slower:
-                    fail(f"pin {name}: {table} of arc {arc} is not lower at the fast corner at {slower[:2]}")
-                else:
-                    compared += 1
+    for slower_corner, faster_corner in zip(CORNER_ORDER, CORNER_ORDER[1:]):
+        for name in sorted(set(libraries[slower_corner]) & set(libraries[faster_corner])):
+            slow_arcs, fast_arcs = libraries[slower_corner][name][1], libraries[faster_corner][name][1]
+            for arc in sorted(set(slow_arcs) ^ set(fast_arcs)):
+                fail(f"pin {name}: arc {arc} is in only one of the {slower_corner} and {faster_corner} Liberty views")
+            for arc in sorted(set(slow_arcs) & set(fast_arcs)):
+                for table in sorted(set(slow_arcs[arc]) | set(fast_arcs[arc])):
+                    if table not in slow_arcs[arc] or table not in fast_arcs[arc]:
+                        fail(f"pin {name}: {table} of arc {arc} is in only one of the {slower_corner} "
+                             f"and {faster_corner} Liberty views")
+                        continue
+                    slower, points = slower_points(slow_arcs[arc][table], fast_arcs[arc][table])
+                    if slower is None or points == 0:
+                        fail(f"pin {name}: {table} of arc {arc} has no point to compare between "
+                             f"{slower_corner} and {faster_corner}")
+                    elif slower:
+                        fail(f"pin {name}: {table} of arc {arc} is not lower at {faster_corner} than at "
+                             f"{slower_corner} at {slower[:2]}")
+                    else:
+                        compared += 1
     if compared == 0:
         fail("no delay table to compare between the corners")
 
@@ -456,10 +464,16 @@ def main():
 
     # CONSTRAINTS
     # Every SDC here must read without the sign-off installation.
-    for mode in MODES:
-        if not (views / f"rainier_mei_{mode}.sdc").is_file():
-            fail(f"no hand-off SDC for mode {mode}")
+    expected = {f"rainier_mei_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS}
+    present = {sdc.name for sdc in views.glob("*.sdc")}
+    for name in sorted(expected - present):
+        fail(f"no hand-off SDC {name}")
+    for name in sorted(present - expected):
+        fail(f"{name} is not a hand-off SDC of one mode and corner")
     for sdc in sorted(views.glob("*.sdc")):
+        corner = sdc.stem.rsplit("_", 1)[-1]
+        if corner in VOLTAGES and f"corner {corner}_" not in sdc.read_text().splitlines()[0]:
+            fail(f"{sdc.name} does not name its corner in its first line")
         for number, line in enumerate(sdc.read_text().splitlines(), 1):
             if re.search(r"^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival", line):
                 fail(f"{sdc.name}:{number} needs the sign-off installation: {line.strip()}")
@@ -471,8 +485,8 @@ def main():
         sys.exit(1)
     print(f"VIEWS PASS: {len(ports)} ports, LEF {size[0]} x {size[1]} um with pins on their edges, "
           f"keep-out blocked on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}, supplies on {SUPPLY_LAYER}, "
-          f"nothing on TopMetal2; Liberty at {sorted(VOLTAGES)} with {compared} delay tables lower at the fast corner; "
-          f"netlist ports match; SDC of {', '.join(MODES)} stand alone")
+          f"nothing on TopMetal2; Liberty at {', '.join(CORNER_ORDER)} with {compared} delay tables lower at each "
+          f"faster corner; netlist ports match; SDC of {', '.join(MODES)} at {', '.join(CORNERS)} stand alone")
 
 
 if __name__ == "__main__":
