@@ -35,3 +35,6 @@ k8,a51acc3,routed (flow),157010,3047 x 2185,0.669,0.000,0.043,1,0,3871089,"as k7
 r06,0f7d118,sign-off run (clean checkout),157010,3047 x 2185,0.610,0.000,0.017,8,0,3855759,"bench fits for the lane-0 saturation and the FP32 tie; SIGNOFF PASS, 29 checks; mutants 26 of 30 (25 by the design bench alone)"
 r07,a51acc3,sign-off run (clean checkout),157010,3047 x 2185,,,,8,,,"stopped after 16 passing checks once the flow took the settings of trial k8"
 r08,e32db04,sign-off run (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"release 1.0: SIGNOFF PASS, 29 checks; mutants 27 of 30 (26 by the design bench alone), 20 of 20 in control; IR 0.50%, 87.4 mW; router and DRC violations 0; utilization 59.2% after the repairs"
+r09,e32db04,release bars (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"SIGNOFF FAIL on the mutant bar alone: 25 of 30 by the design bench (at least 26), mutant 2 undecided while other jobs shared the machine; record 22 of 22; every figure equal to r08's"
+r10,e32db04,release bars (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"release 1.0: SIGNOFF PASS with the release bars, 30 checks; mutants 26 of 30 by the design bench, 19 of 20 in control; record 22 of 22; machine otherwise idle"
+v01,720aca8,hand-off views of r08's database,,,,,,,,,"Liberty at slow, typical and fast; six hand-off SDC files, each within 0.1 ps of the sign-off constraints at its corner; the fast file fails at slow by 1.30 ns; clock insertion at three corners"
