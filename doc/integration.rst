@@ -10,8 +10,9 @@ chip carries four copies. What the ports do is specified in
 
 Measured figures come from the routed layout of run r08 and the whole
 sign-off run on it from a clean checkout of commit e32db04
-(``runs/014_signoff.rst``), release 1.0, which gave SIGNOFF PASS. They stand
-in tables with their run.
+(``runs/014_signoff.rst``), release 1.0, which gave SIGNOFF PASS and then
+passed the release bars in run r10 (``runs/015_release_bars.rst``). They
+stand in tables with their run.
 
 Outline and placement
 ---------------------
@@ -110,7 +111,7 @@ VDD   3%     0.49% (5.9 mV)        2.51%
 VSS   3%     0.50% (6.0 mV)        2.50%
 ====  =====  ====================  ======================
 
-The block's drop is the sign-off figure of ``runs/013_signoff.rst``, taken at
+The block's drop is the sign-off figure of ``runs/014_signoff.rst``, taken at
 the power of the sustained workload (see Power). The current per pin is not
 recorded in the runs.
 
@@ -135,28 +136,51 @@ while it crosses, and every path between them is bounded at 8.333 ns without
 a hold check. The chip needs no phase relation between them, and in shift
 mode the tester may drive them apart.
 
-The clock trees were measured by ``make clock_report`` on run r08 at the slow
-corner (1.08 V, 125 C, maximum RC) in functional mode. Insertion delay is
-counted from the clock port.
+The clock trees were measured by ``make clock_report`` on the routed database
+of run r08 at each sign-off corner in functional mode, with one corner loaded
+in each session. Insertion delay is the late arrival at a clock pin, counted
+from the clock port, and the spread is the latest less the earliest pin of
+the group. The slow corner is 1.08 V and 125 C with maximum RC, the typical
+corner 1.20 V and 25 C with nominal RC, and the fast corner 1.32 V and -40 C
+(SRAMs -55 C) with minimum RC. The parasitics are the flow's extraction,
+which the hand-off SPEF carries.
 
-=============  ====================  ======  =======  ========  =======  ==========
-Clock          Group                 Pins    Min ns   Mean ns   Max ns   Spread ns
-=============  ====================  ======  =======  ========  =======  ==========
-``clk_core``   port registers        326     2.164    2.253     2.291    0.127
-``clk_core``   all registers         21,703  2.084    2.234     2.347    0.264
-``clk_core``   SRAM clock pins       12      2.012    2.039     2.046    0.034
-``clk_reg``    port registers        75      0.429    0.436     0.439    0.010
-=============  ====================  ======  =======  ========  =======  ==========
+=============  ===============  ======  =======  ========  =======  ========  ==========
+Clock          Group            Pins    Corner   Min ns    Mean ns  Max ns    Spread ns
+=============  ===============  ======  =======  ========  =======  ========  ==========
+``clk_core``   port registers   326     slow     2.164     2.253    2.291     0.127
+``clk_core``   port registers   326     typical  1.366     1.418    1.447     0.081
+``clk_core``   port registers   326     fast     0.900     0.939    0.964     0.063
+``clk_core``   all registers    21,703  slow     2.084     2.234    2.347     0.264
+``clk_core``   all registers    21,703  typical  1.304     1.407    1.464     0.160
+``clk_core``   all registers    21,703  fast     0.868     0.934    0.977     0.108
+``clk_core``   SRAM clock pins  12      slow     2.012     2.039    2.046     0.034
+``clk_core``   SRAM clock pins  12      typical  1.270     1.275    1.283     0.013
+``clk_core``   SRAM clock pins  12      fast     0.832     0.842    0.856     0.024
+``clk_reg``    port registers   75      slow     0.429     0.436    0.439     0.010
+``clk_reg``    port registers   75      typical  0.270     0.274    0.277     0.007
+``clk_reg``    port registers   75      fast     0.182     0.184    0.187     0.005
+=============  ===============  ======  =======  ========  =======  ========  ==========
 
-The insertion delay at the fast corner is not measured by this report. The
-Liberty views are written with the propagated trees, so their arcs from the
-clock ports include it at each corner.
+The ``clk_reg`` tree reaches all 83 of its registers with the same figures as
+its port registers. The insertion delay scales with the cell delay of each
+corner, so the fast figures are about 0.42 times the slow ones, and the
+spread at the registers shrinks with them.
+
+Sign-off extracts the layout afresh with the kit's extraction rules and its
+own via resistances, and there the clocks arrive about 0.1 ns later at every
+corner. The same report on the sign-off parasitics of run r09 gives a mean
+insertion of 2.337, 1.516 and 1.039 ns at all ``clk_core`` registers at the
+slow, typical and fast corners, with spreads of 0.224, 0.149 and 0.121 ns,
+and 0.442, 0.282 and 0.193 ns at the ``clk_reg`` registers. The hand-off
+views all come from the flow's extraction, so they agree with each other,
+but they put the block's registers up to 0.11 ns earlier than sign-off does.
 
 Port budgets count from the clock edge at the block's registers, not at its
 clock port. The constraints take the edge at the register whose arrival lies
-nearest the mean arrival of its clock, at every corner; the hand-off SDC
-holds that edge as numbers. At the slow corner it comes about one mean
-insertion delay after the edge at the port. The chip should therefore treat
+nearest the mean arrival of its clock, at every corner, and the hand-off SDC
+of each corner holds that corner's edge as numbers. The edge comes about one
+mean insertion delay after the edge at the port. The chip should therefore treat
 the block's clock pin as a sink with that insertion delay and bring the edge
 to the port early by it, so that the block's registers switch with the
 neighbours' registers. If the chip balances its tree to the port instead,
@@ -251,8 +275,10 @@ Hand-off views
 with the final DEF and with each other (``tests/own/views/check_views.py``):
 outline, every signal pin with its layer and edge, the keep-out obstructions
 on Metal1 to Metal5, the supply pins on TopMetal1 only, nothing on
-TopMetal2, Liberty pins and arcs against the LEF, every arc faster in the
-fast view, and netlist ports against the LEF.
+TopMetal2, Liberty pins and arcs against the LEF, every delay table lower
+at each faster corner (typical below slow, fast below typical), netlist
+ports against the LEF, and one hand-off SDC for each mode and corner that
+names its corner and needs no sign-off script.
 
 * GDS (``rainier_mei.gds``) is the routed layout merged with the kit's cell
   and SRAM layouts, with fill cells in the rows. It has no metal fill, so
@@ -260,24 +286,40 @@ fast view, and netlist ports against the LEF.
 * LEF (``rainier_mei.lef``) is an abstract with the outline, the pins and
   obstructions on the occupied layers, bloated. It carries no internal shape.
 * Liberty (``rainier_mei_slow.lib`` at 1.08 V and 125 C with maximum RC,
-  ``rainier_mei_fast.lib`` at 1.32 V with minimum RC, cells at -40 C and SRAMs
-  at -55 C) holds the port arcs from the functional constraints without port
-  drivers. It has no internal path, including those between the clocks, and
-  no shift mode.
+  ``rainier_mei_typ.lib`` at 1.20 V and 25 C with nominal RC,
+  ``rainier_mei_fast.lib`` at 1.32 V with minimum RC, cells at -40 C and
+  SRAMs at -55 C) holds the port arcs from the functional constraints
+  without port drivers. Each view is written in a session with only its own
+  corner loaded. It has no internal path, including those between the
+  clocks, and no shift mode.
 * The netlist (``rainier_mei.v``) is the routed netlist with scan chains,
   clock trees and port buffers, written without supply pins.
-* SPEF (``rainier_mei.spef``) is the nominal extraction. Sign-off and the
-  Liberty views read its capacitance times 1.12 at the slow corner and 0.88
-  at the fast one, and the chip must apply the same scaling.
-* SDC (``rainier_mei_func.sdc``, ``rainier_mei_shift.sdc``) holds the
-  block's constraints by mode, written by ``flow/handoff_sdc.tcl`` from the
+* SPEF (``rainier_mei.spef``) is the flow's nominal extraction. The Liberty
+  views and the hand-off SDC read its capacitance times 1.12 at the slow
+  corner and 0.88 at the fast one, as sign-off scales its own extraction,
+  and the chip must apply the same scaling.
+* SDC holds the block's constraints for each mode and corner:
+  ``rainier_mei_MODE_CORNER.sdc`` with MODE ``func`` or ``shift`` and CORNER
+  ``slow``, ``typ`` or ``fast``, written by ``flow/handoff_sdc.tcl`` from the
   routed block. The clock edge of the port budgets is written as numbers: the
-  late arrival at the register nearest the mean at the slow corner goes into
-  every ``-max`` delay, the early arrival at the fast corner into every
-  ``-min`` delay, so the files hold for setup at the slow corner and hold at
-  the fast one; at the other two pairings they are off by up to 1.05 ns. They
-  read without warnings in a fresh session without the sign-off scripts
-  (``tests/own/views/check_handoff_sdc.tcl``).
+  reference register is the one that the constraints pick at that corner,
+  its late arrival goes into every ``-max`` delay and its early arrival into
+  every ``-min`` delay. Each file is therefore exact for setup and hold at its
+  own corner and only there. Read at the slow corner, the fast functional
+  file is off by 1.30 ns for setup and 1.18 ns for hold. The first line of
+  each file names its mode and corner.
+
+``tests/own/views/check_handoff_sdc.tcl`` reads each file in a fresh session
+with only its corner loaded and without the sign-off scripts, checks that it
+reads without a message and that ``check_setup`` is clean, and times every
+port path for setup and hold. It then reads the mode's own constraints,
+which take the clock edge from the sign-off clock arrival script, on the same
+database and times the same paths again. Every path must be found in both
+readings and the slacks must agree within 1 ps. On run r08 all twelve
+comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
+``func`` and 5,112 setup and 421 hold paths in ``shift``. ``make views`` also
+runs the same check on the fast functional file at the slow corner, which
+must fail, and stops if it passes.
 
 Open items
 ----------
@@ -292,6 +334,9 @@ Open items
 * The LEF obstructs Metal1 to TopMetal1 over the whole block, the keep-out
   included, as the block's abstract asks; the chip's monitor in that corner
   needs the chip's own view of the corner.
-* The fast-corner insertion delay is not measured, and capture is not timed.
+* Scan capture (``scan_mode`` at 1 with ``scan_en`` at 0) is not timed.
+* The hand-off SPEF, and the Liberty views and SDC built on it, come from the
+  flow's extraction, in which the clocks reach the registers about 0.1 ns
+  earlier than in sign-off's extraction of the same layout (see Clocks).
 * LANES = 3 misses its iteration budget (639 against 616 cycles); the block
   is built with LANES = 1, which meets it.

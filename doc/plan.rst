@@ -576,7 +576,10 @@ skew bound of 0.25 ns, with the SRAM clock pins on the register tree, and the
 constraints are read again behind them. On run r08 the ``clk_core`` tree
 reaches the registers 2.08 to 2.35 ns after the port and the SRAM clock pins
 2.01 to 2.05 ns after it at the slow corner, with 0.127 ns of spread over the
-registers on port paths (``make clock_report``). No useful skew is used.
+registers on port paths (``make clock_report``). At the typical and fast
+corners the register arrivals are 1.30 to 1.46 ns and 0.87 to 0.98 ns, and
+``doc/integration.rst`` gives every group at all three corners. No useful
+skew is used.
 
 The block is flat, so its own static timing covers every path, and flat
 timing across a hierarchy does not apply to it.
