@@ -15,14 +15,25 @@ Voigt table at the east corners, the keep-out at the north-east corner.
 
 ## Release 1.0
 
-Release 1.0 is commit e32db04. The whole sign-off rebuilt it from a clean
-checkout (`make final`, then `make signoff`, run r08,
-`runs/014_signoff.rst`) and gave **SIGNOFF PASS**: 29 checks passed, and
-nothing stands in `signoff/pending`. The project's own checks and the
-hand-off views passed on the same database. The release bars
-(`signoff run --release`) were not run; r08 reports 26 of 30 mutants caught
-by the design bench alone, the figure that binds there. The commits after
-the release add that run's records and these documents.
+Release 1.0 is commit e32db04. Two runs from clean checkouts, each in an
+empty folder with an empty build folder, judged it:
+
+| Run | Command | Verdict |
+|---|---|---|
+| r08 (`runs/014_signoff.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks, nothing pending; the own checks and the hand-off views passed on the same database |
+| r10 (`runs/015_release_bars.rst`) | `make final`, then `signoff run signoff/rainier_mei.toml --release`, in a run of its own beside the locked limits | **SIGNOFF PASS**, 30 checks, with the record check against `runs/signoff.csv` and 26 of 30 mutants caught by the design bench alone |
+
+The first release-bar run, r09, failed on the mutant bar alone with 25 of
+30, because the prover did not settle mutant 2 while other jobs shared the
+machine. Run r10 repeated it on an idle machine. The design bench meets that
+bar with no margin (`runs/015_release_bars.rst`).
+
+The commits after e32db04 add run records, documents, and hand-off views and
+clock figures at all three corners. They leave the RTL, the constraints, the
+bench and every layout stage as they were, so `make final` on a later commit
+rebuilds the database of release 1.0, and `make views` then writes its
+views. To build the release from its own commit, check out e32db04 and run
+`make final`, then `make signoff`.
 
 ## Targets
 
@@ -41,23 +52,28 @@ checkout (`runs/014_signoff.rst`) unless the row names another run.
 | Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 1.39:1; 55.5% utilization of the scan netlist | met |
 | Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.49% on VDD (5.9 mV), 0.50% on VSS (6.0 mV), at 87.4 mW | met |
 | Power at the sustained workload | measured | 87.4 mW | measured |
+| Clock insertion at the `clk_core` registers (run v01 on the r08 database) | measured at every corner | mean 2.234, 1.407 and 0.934 ns, spread 0.264, 0.160 and 0.108 ns at slow, typical and fast | measured |
 | DRC, LVS | no marker; clean | kit's main rules pass, no marker; LVS 11 of 11 | met |
 | Global routing before detailed routing | no overflow | 1 track on 1 edge (8 in run r05, 1,899 in run r03) | open |
 | Per-stage worst slack, routed | table | `doc/stage_slack.rst` (generated from run r08) | made |
 | Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | met |
 | Coverage | 90% of lines and branches | 99.3% and 98.6% | met |
-| Mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 (26 by the design bench alone), 20 of 20 in control | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 (26 by the design bench alone), 20 of 20 in control; at the release bars (r10), by the design bench alone, 26 of 30 and 19 of 20 | met |
 
 ## What is closed and what is open
 
-Every check of the sign-off passes. The first-row latency, which the first
+Every check of the sign-off passes, and so do the release bars. The
+first-row latency, which the first
 full pass missed (82 cycles), meets 60 cycles after three reviewed changes of
 the synthesizer (`runs/010_latency_table_words.rst` to
 `runs/012_latency_fold.rst`). The mutant bar, open at r05 (24 of 30), is met.
 Bench cases now reach the saturation threshold of synthesizer lane 0, an
 exact rounding tie in the solver's second multiply-add unit and every bit of
 the convergence threshold. For each of the three survivors of r08 we have
-an argument that no output can show it, not a proof. The builder's valid
+an argument that no output can show it, not a proof. At a release only the
+design bench counts, and a fourth survivor, a read enable of a Stokes bank
+held on, shows only at the macro pins, so the bench meets the bar with no
+margin. The builder's valid
 flag without reset is overwritten before any read. No sum reaches the
 conversion constant for a leading one at bit 46, since a pass sums 24
 products of at most 2^41 - 2^25 (`doc/units/numerics.rst`). Lane 5's
@@ -76,6 +92,9 @@ Open or left out, and written down:
   block is built at LANES = 1.
 - DRC runs the kit's main rules; the extra rules are left out, as a release
   run leaves them out above 10,000 cells, and density is not checked.
+- The hand-off SPEF, Liberty and SDC come from the flow's extraction. In
+  sign-off's extraction of the same layout the clocks reach the registers
+  about 0.1 ns later at every corner (`doc/integration.rst`, Clocks).
 - Metal5 straps over the standard cells are left out of the grid, and the
   rows take their supply from TopMetal1 (`doc/units/floorplan.rst`).
 - The cell count (146,807 logic cells) is about 4.4 times the first estimate of
@@ -87,7 +106,11 @@ integration notes (`doc/integration.rst`), the review tables
 (`doc/design_review.rst`), the bit-exact model (`model/`), the RTL (`rtl/`),
 the testbench (`tb/`), unit benches and own checks (`tests/`), constraints
 for both modes (`constraints/`), the flow from synthesis to the merged GDS
-(`flow/`), and the hand-off views (`make views`), checked against the layout.
+(`flow/`), and the hand-off views (`make views`) with Liberty and SDC at the
+slow, typical and fast corners, checked against the layout and, for each SDC,
+against the sign-off constraints at its corner (`runs/016_corner_views.rst`).
+The clock insertion and spread at the three corners are in
+`doc/integration.rst`.
 
 ## Use
 
@@ -100,10 +123,11 @@ macro-pin check against core resets, the flow from synthesis to the placed
 design, the floorplan check, equivalence of the netlists with the RTL, and
 the early sign-off on the placed DEF. Other targets: `make synth`,
 `make place`, `make global_route`, `make final` (routed block and GDS),
-`make views` (LEF, Liberty at the slow and fast corners, netlist, SPEF, GDS,
-SDC of each mode, and their checks), `make signoff` (the whole sign-off,
-then the own checks: scan flush, four-state reset, upset check on the
-netlists, per-stage slack, clock report), `make picture`, `make figure`,
+`make views` (LEF, Liberty at the slow, typical and fast corners, netlist,
+SPEF, GDS, SDC of each mode at each corner, and their checks),
+`make signoff` (the whole sign-off, then the own checks: scan flush,
+four-state reset, upset check on the netlists, per-stage slack, clock report
+at the three corners), `make picture`, `make figure`,
 `make units` (unit benches), `python3 -m model.make_cases` (regenerates
 `tests/cases/`), `python3 -m model.synth_steps` (writes the synthesizer's
 step table), `tb/run.sh` (the bench outside sign-off).
