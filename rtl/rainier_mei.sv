@@ -1,6 +1,6 @@
 // Stokes demodulation and Milne-Eddington inversion engine, top level.
 module rainier_mei #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic clk_core,
   input  logic rst_core_n,
