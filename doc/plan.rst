@@ -251,10 +251,11 @@ The synthesizer is specified in ``units/synth.rst``.
 Normal-matrix builder
 ~~~~~~~~~~~~~~~~~~~~~
 
-``mei_nmb`` has the parameter ``LANES`` (1 to 3). ``pass_start`` clears its
-sums. It takes rows, pulses ``first_row`` in the cycle that it takes the first
-row of a pass, and pulses ``pass_done`` once the last row's products are in all
-sums. The sums then stay until the next ``pass_start``. Sum *n* (see the
+``mei_nmb`` has the parameter ``LANES`` (1 to 3). It takes rows, pulses
+``first_row`` in the cycle in which its lanes start the first row of a pass,
+and pulses ``pass_done`` once the last row's products are in all sums. The
+first row after ``pass_start`` is added to zero, so a pass never sees the sums
+of the one before. The sums stay until the solver reads them out. Sum *n* (see the
 numerics section for the order) sits in lane ``n % LANES`` at chain position
 ``n / LANES``. ``sum_head[LANES-1:0][47:0]`` shows the chain heads; each
 ``sum_shift`` pulse advances every chain by one position, so after *k* pulses
@@ -495,8 +496,9 @@ Any step added to that path misses the requirement.
 
 At three lanes the synthesizer's 67 cycles a wavelength, not the lanes, set
 the pass, so LANES = 3 misses its budget (639 against 616). The block is
-built with LANES = 1, where the budget holds; the three-lane configuration is
-listed as a miss of that configuration.
+built with LANES = 2, the planned configuration, whose iteration of 772
+cycles meets 800. Release 1.0 was built with LANES = 1 (1,322 against 1,350).
+The three-lane configuration is listed as a miss of that configuration.
 
 Size
 ~~~~
@@ -504,42 +506,61 @@ Size
 The first synthesis of the complete RTL gave about 177,000 cells, more than
 five times the specification's 32,000. The synthesizer, solver, builder and
 demodulator were then made smaller without changing what they compute
-(``runs/001_size.rst``), and ``LANES`` took its smallest accepted value. The
-changes for the first-row latency then added about 12,000 cells to the
-synthesizer. The synthesis of the released RTL (commit ca7394a,
-``runs/synth_cells.csv``, written by ``make synth``) gives these counts:
+(``runs/001_size.rst``), and ``LANES`` took its smallest accepted value for
+release 1.0. The changes for the first-row latency then added about 12,000
+cells to the synthesizer. Release 1.1 returns to the planned two lanes. The
+synthesis at LANES = 2 (``runs/synth_cells.csv``, written by ``make synth``)
+gives these counts, with release 1.0's beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
+     - At LANES = 1
      - Main contents
    * - ``mei_synth``
+     - 64,792
      - 64,590
      - six lanes, each a 24x24 multiplier with rounding and a register file,
        four table interpolators
    * - ``mei_solver``
+     - 44,457
      - 42,983
-     - two FP32 multiply-add units, a reciprocal, two FP32 systems in flops
+     - two FP32 multiply-add units, a reciprocal, two FP32 systems in flops,
+       one conversion and chain per lane
+   * - ``mei_nmb``
+     - 19,365
+     - 15,593
+     - five-row buffer, pre-scale multiplier, two lanes with 22 sums of
+       48 bits each, chi-square
    * - ``mei_cfg``
+     - 18,702
      - 19,800
      - three copies of 1,186 configuration bits with voters
-   * - ``mei_nmb`` (LANES = 1)
-     - 15,593
-     - five-row buffer, pre-scale multiplier, one lane, 45 sums of 48 bits
    * - ``mei_demod``
+     - 7,607
      - 7,445
      - two 32x16 multiply-accumulates
    * - ``mei_accum``
+     - 3,843
      - 3,796
      - four read-modify-write paths with bypass
    * - others
+     - 2,825
      - 2,811
      - sequencer, front end, result register, wrappers' tie cells
    * - Total
+     - 161,591
      - 157,018
      -
+
+The second lane costs 4,573 cells, 2.9% of the block. The builder grows by
+3,772 cells and the solver's conversion and chains by 1,474, and the rest of
+the block comes out 673 cells smaller. The configuration unit came
+out 1,098 cells smaller, although its RTL differs only in the lane count that
+its identification register shows. That is synthesis's own choice and not a
+change of function.
 
 The specification estimated about 32,000 cells and the first review of this
 plan 44,000. Both counted a synthesizer of one evaluation with a shared
@@ -548,8 +569,9 @@ function as specified needs more: the Jacobian of eight parameters by
 forward differences keeps six multipliers busy for 81 of every 88 cycles, so
 they cannot be shared, and the two FP32 systems of the solve sit in flops
 because the eight macros of the plan are all in use. One lane instead of two
-saves only about 3,400 cells. The planned size was therefore corrected to
-140,000 cells from the synthesis of the whole function at ``LANES`` = 1, and
+saved only about 3,400 cells (4,573 in the synthesis of release 1.1). The
+planned size was therefore corrected to 140,000 cells from the synthesis of
+the whole function at ``LANES`` = 1, and
 the locked ceiling to twice that, 280,000. The sign-off command counts the
 synthesized cells without buffers and ties against 1.5 times the ceiling.
 The 32,000 stays in the documents as the first estimate, and

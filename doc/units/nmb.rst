@@ -21,16 +21,17 @@ its last product.
 ``row_ready`` is a register. It is high in a cycle when the buffer holds fewer
 than five rows at the start of that cycle, counting a row that the lanes
 release in the cycle before. A row is therefore taken in the first cycle in
-which it is valid and the buffer has room, and ``first_row`` is high in the
-cycle in which the first row after ``pass_start`` is taken.
+which it is valid and the buffer has room. ``first_row`` is high in the
+cycle in which the lanes start the first row after ``pass_start``, three
+cycles after that row is taken.
 
-Five rows are enough for the synthesizer's row schedule at two and three
-lanes: with it, the builder never holds ``row_ready`` low when a row is
-offered. If the synthesizer delivers a wavelength sooner, the rows wait in
-its own output registers, and the lanes still never idle within a pass as
-long as a wavelength's four rows leave it before the next wavelength's rows
-are ready. At one lane the lanes are slower than the synthesizer, so rows
-wait at any buffer size.
+At three lanes five rows are enough for the synthesizer's row schedule, and
+the builder never holds ``row_ready`` low when a row is offered. At one and
+two lanes the lanes are slower than the synthesizer, so rows wait in its
+output registers at any buffer size. At two lanes 8 of the 24 rows of a pass
+wait, the first of them the fourth row of wavelength 3, offered in cycle 287
+and taken in cycle 303. The lanes never idle within a pass, because a full
+buffer always holds the next row.
 
 Front multiplier
 ~~~~~~~~~~~~~~~~
@@ -121,10 +122,10 @@ after the lanes issued the last product of the row with ``row_last``.
 
 With rows ready in the buffer the lanes never wait between rows. From the cycle
 of ``first_row`` to the cycle of ``pass_done`` a pass then takes the lane cycles of
-the table above and six more. The front starts the first row in the cycle
-after it is taken, and the lanes issue its first product three cycles later,
-so four cycles after ``first_row``. ``pass_done`` follows the last issue by
-three cycles. At two lanes that is 534 cycles. Rows that arrive later add their delay, and
+the table above and three more. The front starts the first row in the cycle
+in which it is taken, and the lanes start it in the third cycle after, once
+the front has issued three of its products. ``pass_done`` follows the last
+issue by three cycles. At two lanes that is 531 cycles. Rows that arrive later add their delay, and
 ``model.nmb.timing`` gives the exact cycles for any arrival pattern.
 
 Clocking

@@ -85,9 +85,8 @@ two bits a cycle in cycles 1 to 8 and compared with ``(chi_old - chi) *
      - 15
      - 16
 
-The plan's budget of 12 cycles for drain and conversion at two lanes cannot
-hold, because each lane delivers one sum a cycle. The solve below is shorter
-than its budget by more than the difference.
+Drain and conversion take 23 cycles at two lanes, because each lane
+delivers one sum a cycle. The cycle budget of the plan counts them so.
 
 Solve arithmetic
 ~~~~~~~~~~~~~~~~

@@ -428,7 +428,7 @@ hold step stalls the sequencer, and the lanes never wait within a pass. At
    * - 3
      - 60
      - 639
-     - 617
+     - 616
 
 The first row is set by the chain below, taken from the scheduled program A.
 An issue wait is a cycle in which an op of the chain had its operands but its
