@@ -8,21 +8,96 @@ set_routing_layers -signal $signal_layers
 # chain sees a single known load and drive whatever lies behind the pin.
 buffer_ports -inputs -outputs
 
+# CORE RESET TREE
+source flow/reset_tree.tcl
+
 # REPAIR
-# The shift enable, the resets and other wide nets get their buffer trees
-# here, then setup is repaired at the slow corner with both corners loaded.
+# The shift enable, the register-port reset and other wide nets get their
+# buffer trees here, then setup is repaired at the slow corner with both
+# corners loaded.
 estimate_parasitics -placement
 repair_design
+
 # The placer spreads the 13,000 new buffers with the other cells again, with
 # the padding of global placement, where legalization alone piled them into
 # the solver and overflowed global routing.
 pad_units 1
 global_placement -incremental -density $place_density -skip_io
 pad_units 0
+
+# TIE CELLS AT THE MACRO PINS
+# The repair gives each constant macro pin a tie cell of its own, about 200
+# per macro on the mask and test pins. Left to the placer, those of an outer
+# macro were pushed out of the full register band to the channel's open end,
+# and their wires, up to 260 um long, overflowed global routing there. Each
+# tie is put into the band's middle row at its pin before legalization, which
+# moves it to the nearest free site, and then stays there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set held_ties {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set ties {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set pin_box [$iterm getBBox]
+        lappend ties [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$other getInst]]
+      }
+    }
+  }
+  set macro_box [$macro getBBox]
+  set depth [expr {round($macro_halo * $dbu) + $row_step * ($read_register_rows / 2 - 1)}]
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {[$macro_box yMin] - $depth - $row_step}]
+    set y [expr {[$core yMin] + $row_step * (($y - [$core yMin]) / $row_step)}]
+  } else {
+    set y [expr {[$macro_box yMax] + $depth}]
+    set y [expr {[$core yMin] + $row_step * (($y - [$core yMin] + $row_step - 1) / $row_step)}]
+  }
+  if {![dict exists $row_orients $y]} {
+    error "tie cells: no row starts at [expr {double($y) / $dbu}] um beside [$macro getName]"
+  }
+  set free_x [$core xMin]
+  foreach entry [lsort -integer -index 0 $ties] {
+    lassign $entry pin_x tie
+    set width [[$tie getMaster] getWidth]
+    set x [expr {max($pin_x - $width / 2, $free_x)}]
+    set x [expr {$x + (-($x - [$core xMin])) % $site_step}]
+    set x [expr {min($x, [$core xMax] - $width)}]
+    $tie setOrient [dict get $row_orients $y]
+    $tie setLocation $x $y
+    set box [$tie getBBox]
+    $tie setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+    $tie setPlacementStatus PLACED
+    set free_x [expr {$x + $width}]
+    lappend held_ties [$tie getName]
+  }
+}
+set_dont_touch [get_cells $held_ties]
+puts "placement: [llength $held_ties] tie cells moved to their macro pins"
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
 detailed_placement
+foreach name $held_ties {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 check_placement -verbose
 
 # REPORTS
