@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -195,7 +195,13 @@ $(REPORTS)/clock_report_%.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl f
 
 clock_report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_typ.txt $(REPORTS)/clock_report_fast.txt
 
-own_checks: scan_shift x_reset upset_netlist stage_slack clock_report
+# Levels, cells and the longest branches of the clk_core tree behind the tree
+# stage, with placement estimates
+$(REPORTS)/clock_tree_clk_core.txt: $(FLOW_BUILD)/4_cts.def flow/clock_tree_report.tcl
+	$(LAYOUT) flow/clock_tree_report.tcl > $(LOGS)/clock_tree_report.log 2>&1
+clock_tree: $(REPORTS)/clock_tree_clk_core.txt
+
+own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree
 
 # The whole sign-off, about 45 minutes and 36 GB, then the own checks.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.

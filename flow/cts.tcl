@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers
 # is bounded so that no skew is spent on data paths.
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -buf_list $clock_tree_cells \
   -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew \
   -useful_skew 0

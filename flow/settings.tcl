@@ -106,6 +106,13 @@ set hold_margin 0.06
 set clock_cluster_size 8        ;# the Liberty fanout limit holds for clock nets
 set clock_max_skew 0.25         ;# 3% of the core period, the port limit with macros
 set sram_hold_margin 0.1        ;# extra hold uncertainty at the SRAM clock pins
+# The tree is built from buffers and inverters together. Left to choose,
+# the builder took buffers alone on release 1.0's placement, and its
+# insertion at the slow corner came out about 0.6 ns later than with both.
+set clock_tree_cells {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
 
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
