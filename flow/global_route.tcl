@@ -22,7 +22,7 @@ report_stage global_route
 # gcells and left overflow that the first routes did not have.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 set first_report $flow_dir/reports/global_route_congestion.rpt
 if {[file exists $first_report]} {

@@ -10,6 +10,15 @@ proc constrain_after_tree {} {
   set_clock_uncertainty -hold $::sram_hold_margin $clock_pins
 }
 
+# Hold repair with the delay cells, which the other repairs may not use.
+# With buffers alone, a hold miss at an SRAM data pin took chains of up to
+# eight small buffers, which piled up at the ends of the macros' pin edges.
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+}
+
 # Worst hold slack over both corners.
 proc worst_hold {} {
   tee -quiet -variable text {report_worst_slack -min -digits 3}
