@@ -13,8 +13,12 @@ set_routing_layers -signal $signal_layers
 # and no repair had seen it. The routed design is extracted, its slew and
 # capacitance limits are repaired where they break, and the touched nets are
 # routed again. Hold was met at sign-off, so hold is left as it is.
+# With setup met, -level still upsizes the worst paths: at two lanes one
+# synthesizer path kept only 0.09 ns after routing, with weak cells at 1 ns of
+# slew, and -level took the routed slack to 0.69 ns.
 repair_routed_timing \
   -skip_hold \
+  -level \
   -setup_margin $setup_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
