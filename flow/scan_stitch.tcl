@@ -72,23 +72,28 @@ proc loop_order {flops} {
 # A synchronizer's first stage is followed at once by its second stage, so
 # that no chain ends on a first stage.
 proc keep_stages_together {chain} {
-  set ordered {}
-  set placed [dict create]
+  set second_stages [dict create]
   foreach inst $chain {
-    if {[dict exists $placed $inst]} {
-      continue
-    }
-    lappend ordered $inst
-    dict set placed $inst 1
     if {![string match $::first_stage_pattern [$inst getName]]} {
       continue
     }
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
       set next [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "D" && $next in $chain && ![dict exists $placed $next]} {
-        lappend ordered $next
-        dict set placed $next 1
+      if {[[$iterm getMTerm] getName] eq "D" && $next in $chain} {
+        dict lappend second_stages $inst $next
+        dict set second_stages $next {}
       }
+    }
+  }
+  set ordered {}
+  foreach inst $chain {
+    # A second stage is taken only behind its first stage.
+    if {[dict exists $second_stages $inst] && [dict get $second_stages $inst] eq {}} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $second_stages $inst]} {
+      lappend ordered {*}[dict get $second_stages $inst]
     }
   }
   return $ordered
@@ -98,10 +103,37 @@ set chains [list [keep_stages_together [loop_order $register_flops]]]
 set core_chains [expr {$scan_chain_count - 1}]
 set sorted [lsort -command by_x $core_flops]
 set total [llength $sorted]
+set slices {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [keep_stages_together [loop_order [lrange $sorted $first $last]]]
+  lappend slices [lrange $sorted $first $last]
+}
+
+# A synchronizer whose two stages fell into neighbouring slices would end a
+# chain on its first stage, so its second stage joins the first one's slice.
+for {set index 0} {$index < $core_chains} {incr index} {
+  foreach inst [lindex $slices $index] {
+    if {![string match $::first_stage_pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      set next [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "D" || $next in [lindex $slices $index]} {
+        continue
+      }
+      for {set other 0} {$other < $core_chains} {incr other} {
+        set position [lsearch -exact [lindex $slices $other] $next]
+        if {$position >= 0} {
+          lset slices $other [lreplace [lindex $slices $other] $position $position]
+          lset slices $index [concat [lindex $slices $index] [list $next]]
+        }
+      }
+    }
+  }
+}
+foreach slice $slices {
+  lappend chains [keep_stages_together [loop_order $slice]]
 }
 
 # STITCH
