@@ -227,27 +227,55 @@ foreach {stack names orient} $macro_stacks {
   create_blockage -region [list [expr {min($ox0, $ix0)}] $bottom [expr {max($ox1, $ix1)}] $top]
 }
 
-# INNER CORNERS
-# Wires from a stack's channel and from the core turn round the corners of
-# the inner macro that face the core, and global routing overflowed there
-# by a track or two. Global placement puts no cell within
-# macro_corner_clearance of those corners, so that the turning wires find
-# free tracks. The blockage is soft, because the read registers along the pin
+# INNER MACRO ENDS
+# Wires that leave a stack's channel at an open end turn round the inner
+# macro toward the core, and global routing overflowed by a track or two
+# along that end and at the corner that faces the core. Global placement
+# puts no cell within macro_corner_clearance of the inner macro's open ends,
+# from the channel to past that corner, so that the turning wires find free
+# tracks. The blockage is soft, because the read registers along the pin
 # edge are placed there before it acts.
 foreach {stack names orient} $macro_stacks {
   lassign [split $stack _] side edge
   lassign [dict get $macro_boxes [lindex $names 1]] x0 y0 x1 y1
-  set corner_y [expr {$edge eq "north" ? $y0 : $y1}]
   foreach corner_x [list $x0 $x1] {
     if {$corner_x - $core_left < $macro_halo || $core_right - $corner_x < $macro_halo} {
       continue
     }
     set bx0 [expr {$corner_x == $x0 ? $x0 - $macro_corner_clearance : $x1 - $macro_halo}]
     set bx1 [expr {$corner_x == $x0 ? $x0 + $macro_halo : $x1 + $macro_corner_clearance}]
-    set by0 [expr {$edge eq "north" ? $y0 - $macro_corner_clearance : $y1 - $macro_halo}]
-    set by1 [expr {$edge eq "north" ? $y0 + $macro_halo : $y1 + $macro_corner_clearance}]
+    set by0 [expr {$edge eq "north" ? $y0 - $macro_corner_clearance : $y0 - $macro_halo}]
+    set by1 [expr {$edge eq "north" ? $y1 + $macro_halo : $y1 + $macro_corner_clearance}]
     create_blockage -soft -region [list $bx0 $by0 $bx1 $by1]
-    puts "floorplan: corner blockage [list $bx0 $by0 $bx1 $by1]"
+    puts "floorplan: end blockage [list $bx0 $by0 $bx1 $by1]"
+  }
+}
+
+# CHANNEL MOUTHS
+# The logic that drives an outer macro, its hold buffers and the loads of its
+# read registers gathered in front of the channel's open end, as densely as
+# the placement target allows, and global routing overflowed there by a
+# track or two. In front of each open end the cell density is held to
+# mouth_density, so that the wires entering the channel find tracks.
+foreach {stack names orient} $macro_stacks {
+  lassign $names outer inner
+  lassign [dict get $macro_boxes $outer] ox0 oy0 ox1 oy1
+  lassign [dict get $macro_boxes $inner] ix0 iy0 ix1 iy1
+  set my0 [expr {min($oy1, $iy1) - $macro_channel / 2}]
+  set my1 [expr {max($oy0, $iy0) + $macro_channel / 2}]
+  set x0 [expr {min($ox0, $ix0)}]
+  set x1 [expr {max($ox1, $ix1)}]
+  set mouths {}
+  if {$x0 - $core_left >= $macro_halo} {
+    lappend mouths [list [expr {$x0 - $macro_halo - $mouth_depth}] [expr {$x0 - $macro_halo}]]
+  }
+  if {$core_right - $x1 >= $macro_halo} {
+    lappend mouths [list [expr {$x1 + $macro_halo}] [expr {min($x1 + $macro_halo + $mouth_depth, $core_right)}]]
+  }
+  foreach mouth $mouths {
+    lassign $mouth mx0 mx1
+    create_blockage -region [list $mx0 $my0 $mx1 $my1] -max_density $mouth_density
+    puts "floorplan: mouth blockage [list $mx0 $my0 $mx1 $my1] at $mouth_density%"
   }
 }
 

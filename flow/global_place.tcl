@@ -110,10 +110,12 @@ puts "placement: [llength $anchored] read registers held at their macro pins"
 # up to 270 um to make room and broke the paths of the moved cells.
 pad_units 1
 
-# Wire length alone places the cells. A trial that let the placer time the
-# paths (with the pins held) pulled logic to the exits of the stack channels,
-# and global routing overflowed there (2,033 tracks against 491).
-global_placement -density $place_density -skip_io
+# Wire length and routing demand place the cells, not timing. A trial that
+# let the placer time the paths pulled logic to the exits of the stack
+# channels, and global routing overflowed there (2,033 tracks against 491).
+# The routing estimate spreads the crowded areas at the macro corners, and
+# it needs the placed pins, so the ports are not left to float.
+global_placement -density $place_density -routability_driven
 
 # The read registers stay FIRM through repair and legalization, which
 # otherwise pushed some of them out of the crowded stack channels, up to

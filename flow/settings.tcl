@@ -32,8 +32,10 @@ set keepout_size 180.0          ;# north-east corner of the die
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_channel 80.0          ;# between the two macros of a stack
 set macro_halo 10.0             ;# placement halo around every macro
-set macro_corner_clearance 25.0 ;# soft blockage at the inner macros' core-facing corners
-set read_register_rows 4        ;# rows kept free of it at the outer macro's pins
+set macro_corner_clearance 50.0 ;# soft blockage along the inner macros' open ends
+set mouth_depth 100.0           ;# partial blockage in front of each open channel end
+set mouth_density 40            ;# its cell density limit, percent
+set read_register_rows 5        ;# rows kept free of it at the outer macro's pins
 set pin_corner_clearance 20.0
 
 # Each stack lists its macros from the die edge inwards.
@@ -94,7 +96,7 @@ set padded_units {
 # working entries, and their area was the tightest of global routing (112%
 # of what detailed routing can fill) with the unit padding alone.
 set padded_masters {
-  u_solver sg13g2_a22oi_1 2 2
+  u_solver sg13g2_a22oi_1 3 3
   u_solver sg13g2_nand4_1 2 2
   u_solver sg13g2_and4_1 2 2
 }

@@ -100,12 +100,20 @@ toward the middle of the die. A north stack is in R0 and a south stack in MX.
      - 80 um above ``u_stokes_bank2``, beside the synthesizer
 
 Rows are cut 10 um around every macro. The channel of each stack carries the
-pins of its outer macro. It holds only that macro's read-data registers, in a
-band of four rows at the pins, because a 512x64 read leaves about 1 ns of the
-cycle at the slow corner; the rest of the channel has a hard placement
-blockage. A partial blockage of 40% was tried first: global placement filled
-it with logic that legalization then pushed up to 270 um away, and the wires
-of that logic crowded the channel ends.
+pins of its outer macro. It holds only that macro's read-data registers and
+tie cells, in a band of five rows at the pins, because a 512x64 read leaves
+about 1 ns of the cycle at the slow corner; the rest of the channel has a
+hard placement blockage. A partial blockage of 40% was tried first: global
+placement filled it with logic that legalization then pushed up to 270 um
+away, and the wires of that logic crowded the channel ends.
+
+Each macro has about 200 constant pins (bit masks and test inputs), and the
+repair gives each a tie cell of its own. The placement stage moves every tie
+to its pin, in the middle row of the band, and holds it there; left to the
+placer, the ties of the outer macros were pushed out of the band to the
+channel ends with wires of up to 260 um (``runs/017_two_lanes.rst``). The
+fifth row leaves room in the band for the hold cells and buffers that the
+repairs put at the pins, which otherwise landed across the inner macro.
 
 The slot between each stack's outer side and the die edge is about as wide
 as the core margin and holds only 7 to 20 tracks a layer. Routing is blocked
@@ -113,15 +121,21 @@ there on Metal2 to Metal5, so that the channels empty through their inner
 ends; the read data of the outer macros overflowed global routing in these
 slots before.
 
-Wires from the channels and from the core turn round the two corners of each
-inner macro that face the core, and global routing overflowed there by a
-track or two. Global placement keeps a square from 10 um inside to 25 um
-beyond each of those corners free of cells by a soft blockage, which leaves the read registers placed
-before it where they are. In the same step the solver's operand multiplexer
-cells (``sg13g2_a22oi_1``, ``sg13g2_nand4_1``, ``sg13g2_and4_1``) get two
-empty sites on each side, since their inputs gather the bits of all 44
-working entries and their area was the tightest of global routing
-(``runs/009_global_route.rst``, trials k5 to k8).
+Wires that leave a channel turn round the inner macro toward the core, and
+global routing overflowed by a track or two along the inner macro's open ends
+and at its corners that face the core. Global placement keeps a strip 50 um
+wide along each open end of the inner macro, from the channel to 50 um
+beyond the corner, free of cells by a soft blockage, which leaves the read
+registers placed before it where they are. In front of each channel's open
+end a partial blockage holds the cell density to 40% over 100 um, so that
+the logic that drives the outer macro does not gather where the channel's
+wires leave. Global placement also weighs its routing estimate and spreads
+the crowded areas. In the same step the solver's operand multiplexer
+cells get empty sites on each side, three for ``sg13g2_a22oi_1`` and two for
+``sg13g2_nand4_1`` and ``sg13g2_and4_1``, since their inputs gather the bits
+of all 44 working entries and their area was the tightest of global routing
+(``runs/009_global_route.rst``, trials k5 to k8; the third site at two
+lanes, ``runs/017_two_lanes.rst``).
 
 Keep-out
 ~~~~~~~~
