@@ -507,3 +507,87 @@ into the products.
      - low
      - All taken again from the model's scheduler.
      - ``units/synth.rst``; ``plan.rst``, Cycle budget.
+
+Review of two lanes
+-------------------
+
+Release 1.1 sets the top level's ``LANES`` to 2, the planned configuration.
+The changed plan (``plan.rst`` with the unit sections as of commit 302dab8)
+was read against the requirements alone, with nothing run, and concrete cases
+were worked through it: the split of the 44 sums, row timing with the
+five-row buffer, the first row, the iteration budget, the drain into the
+solver, chi-square, stalls, a core reset within a pass and the size. The
+model and the runs then settled each finding. The cases that held include
+the sum split (22 and 22, 528 lane cycles a pass), the drain and conversion
+in 23 cycles, chi-square final at ``pass_done``, and the iteration of
+60 + 528 + 3 + 23 + 155 + 3 = 772 cycles against 800.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The builder section put ``first_row`` in the cycle that takes the
+       first row (cycle 57) and the first product four cycles later, while
+       the latency section puts it where the lanes start the row (cycle 60),
+       so the two readings give 57 or 61 cycles and an iteration of 772 or
+       775.
+     - high
+     - None in the design: the model and the RTL pulse ``first_row`` when
+       the lanes start the first row, three cycles after it is taken, and
+       the builder section now says so (commit a5dcf53).
+     - Bench, every pass on RTL and both netlists against the model's
+       figure (60 cycles, iteration 772); unit ``nmb`` at 1 to 3 lanes.
+   * - LR-2
+     - The configuration unit came out 1,098 cells smaller at two lanes; a
+       merge of its three copies would pass simulation and equivalence.
+     - medium
+     - None needed: the synthesized netlist still holds 3,558 copy flops,
+       three for each of the 1,186 bits. The lane-cost sentence of the size
+       section was corrected.
+     - ``make upset_netlist`` on both netlists of the release run (copies
+       and voters).
+   * - LR-3
+     - The plan gave no utilization in the frozen outline at two lanes.
+     - medium
+     - The release run's placement figures are given in the README and the
+       run record.
+     - Floorplan check (``make check``) and the release run.
+   * - LR-4
+     - The gate-level evidence was from one lane only.
+     - medium
+     - The release run repeats the bench on both netlists at two lanes.
+     - Sign-off's gate simulation of the release run; unit ``solver`` and
+       ``nmb`` at 1, 2 and 3 lanes.
+   * - LR-5
+     - The builder section said rows never wait at two lanes; at two lanes
+       the fourth row of wavelength 3 is offered in cycle 287 and taken in
+       cycle 303, and 8 of 24 rows wait.
+     - low
+     - Text corrected from ``model.nmb.timing``; the lanes never idle, so
+       the budget holds.
+     - Bench, pass timing against the model in every pass.
+   * - LR-6
+     - The size table said 45 sums split 23 and 22.
+     - low
+     - Corrected to 22 sums a lane, with chi-square apart.
+     - ``units/nmb.rst``, MAC lanes.
+   * - LR-7
+     - Older text disagreed with the units: a 12-cycle drain budget, sums
+       cleared at ``pass_start``, and a three-lane limit of 617.
+     - low
+     - Texts brought into line (23 cycles, the first row added to zero,
+       616).
+     - ``plan.rst`` and ``units/``.
+   * - LR-8
+     - At three lanes lane 2 holds 14 sums against a chain of 15, so a
+       fifteenth read would misalign the accepted chain.
+     - low
+     - None in the design: the solver enters a lane's value only while its
+       conversion count is below that lane's sum count.
+     - Unit ``solver`` at three lanes.
