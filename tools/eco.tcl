@@ -11,15 +11,16 @@ set_routing_layers -signal $signal_layers
 # A net that detailed routing led round a macro came out far longer than its
 # global route (1.8 ns of slew at an SRAM data pin in the first release run),
 # and no repair had seen it. The routed design is extracted, its slew and
-# capacitance limits are repaired where they break, and the touched nets are
-# routed again. Hold was met at sign-off, so hold is left as it is.
+# capacitance limits, setup and hold are repaired where they break, and the
+# touched nets are routed again. At two lanes the routes after the repairs on
+# the global routes left an SRAM data pin 0.08 ns short of hold.
 # With setup met, -level still upsizes the worst paths: at two lanes one
 # synthesizer path kept only 0.09 ns after routing, with weak cells at 1 ns of
 # slew, and -level took the routed slack to 0.69 ns.
 repair_routed_timing \
-  -skip_hold \
   -level \
   -setup_margin $setup_margin \
+  -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 write_db $flow_dir/5_2_eco.odb
