@@ -125,7 +125,7 @@ proc buffer_groups {groups master level} {
 
     set name rst_core_tree_${level}_[incr index]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach member $group {
       set iterm [lindex $member 0]
@@ -134,7 +134,7 @@ proc buffer_groups {groups master level} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend ::reset_tree_nets $name
+    lappend ::reset_tree_nets ${name}_out
     lappend ::reset_tree_cells $name
     lappend inputs [list [$buffer findITerm A] $x $y]
   }
@@ -162,7 +162,7 @@ while {[llength $inputs] > $fanout_limit} {
 # ROOT
 # The root buffer sits on the synchronizer's output cell and drives the top
 # branches.
-set root_net [odb::dbNet_create $block rst_core_tree_root]
+set root_net [odb::dbNet_create $block rst_core_tree_root_out]
 set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] rst_core_tree_root]
 foreach input $inputs {
   [lindex $input 0] connect $root_net
@@ -175,7 +175,7 @@ foreach iterm [$reset_net getITerms] {
   }
 }
 $root setPlacementStatus PLACED
-lappend reset_tree_nets rst_core_tree_root
+lappend reset_tree_nets rst_core_tree_root_out
 lappend reset_tree_cells rst_core_tree_root
 puts "reset tree: [llength $reset_tree_cells] buffers, [expr {$level + 2}] levels"
 
