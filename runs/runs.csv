@@ -38,3 +38,21 @@ r08,e32db04,sign-off run (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1
 r09,e32db04,release bars (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"SIGNOFF FAIL on the mutant bar alone: 25 of 30 by the design bench (at least 26), mutant 2 undecided while other jobs shared the machine; record 22 of 22; every figure equal to r08's"
 r10,e32db04,release bars (clean checkout),157010,3047 x 2185,0.655,0.000,0.059,1,0,3871089,"release 1.0: SIGNOFF PASS with the release bars, 30 checks; mutants 26 of 30 by the design bench, 19 of 20 in control; record 22 of 22; machine otherwise idle"
 v01,720aca8,hand-off views of r08's database,,,,,,,,,"Liberty at slow, typical and fast; six hand-off SDC files, each within 0.1 ps of the sign-off constraints at its corner; the fast file fails at slow by 1.30 ns; clock insertion at three corners"
+m0,302dab8,global route,161591,3047 x 2185,,,,318,,,"LANES = 2 with release 1.0's flow; 18 tracks on the first routes; Stokes banks' tie cells pushed to the channel ends"
+m1,302dab8,global route,161591,3047 x 2185,,,,,,,"soft blockage in front of the channel ends; 60 tracks on the first routes; not kept"
+m2,302dab8,global route,161591,3047 x 2185,0.112,,,17,,,"tie cells held at their macro pins, core reset as a planned tree; 14 tracks first"
+m3,302dab8,global route,161591,3047 x 2185,0.009,,,15,,,"as m2, soft blockage along the inner macros' open ends, clock tree of buffers and inverters; 12 first"
+m4a,302dab8,global route,161591,3047 x 2185,-0.583,-27.205,,12,,,"as m3 without design repair on the global routes; reciprocal unit misses; not kept"
+m4b,302dab8,global route,161591,3047 x 2185,,,,,,,"as m3 with the north-east channel's east end closed to routing; global routing failed in the channel; not kept"
+m5,302dab8,global route,161591,3047 x 2185,,,,,,,"as m3 with 50 um along the inner macros' ends; 12 first; not kept then"
+m6,302dab8,global route,161591,3047 x 2185,0.355,0.000,0.040,11,,,"as m3 with routability-driven global placement; 4 first"
+m7,302dab8,global route,161591,3047 x 2185,0.178,0.000,-0.018,36,,,"as m6 with sizing and pin swaps only in setup repair on the global routes; 339 hold buffers; not kept"
+m8,302dab8,global route,161591,3047 x 2185,0.046,0.000,0.044,8,,,"as m6 with 40% cell density in front of each channel end; 8 first"
+m9,302dab8,routed (flow),161591,3047 x 2185,0.090,0.000,-0.005,7,0,3888616,"as m8 with hold repair by delay cells (274 hold cells in the tree stage against 2,203); routed with the gate set aside: no router violation, +0.694 ns after the routed repair with -level"
+m10,302dab8,global route,161591,3047 x 2185,,,,4,,,"as m9 with 50 um along the inner macros' ends; first routes without overflow"
+m11,302dab8,global route,161591,3047 x 2185,0.164,0.000,0.034,1,,,"as m10 with a fifth row in the register band; first routes without overflow; the track in the solver's multiplexers"
+m12,302dab8,global route,161591,3047 x 2185,,,,2,,,"as m11 with scan stitching that keeps a synchronizer's stages together; 2 first"
+m13,302dab8,global route,161591,3047 x 2185,,,,1,,,"as m12 with three free sites beside the solver's a22oi_1 cells; 2 first; the released settings"
+m14,302dab8,global route,161591,3047 x 2185,0.019,0.000,-0.001,,,,"as m13 with the repaired design routed without timing; congestion report and overflow count disagree; not kept"
+r11,c2dc4d9,sign-off run (clean checkout),161583,3047 x 2185,0.561,0.000,0.078,1,0,3908699,"release 1.1 at LANES = 2: SIGNOFF PASS with --record, 29 checks; mutants 27 of 30 (26 by the design bench alone), 20 of 20 in control; IR 0.41%, 81.1 mW; router and DRC violations 0; utilization 59.7% after the repairs; own checks passed"
+r12,c2dc4d9,release bars (same checkout as r11),161583,3047 x 2185,0.561,0.000,0.078,1,0,3908699,"release 1.1: SIGNOFF PASS with the release bars, 30 checks; mutants 26 of 30 by the design bench alone, 19 of 20 in control; record 22 of 22; machine otherwise idle"
