@@ -8,11 +8,11 @@ atmosphere to every pixel, and it sends the results out on its east edge. The
 chip carries four copies. What the ports do is specified in
 ``interface.rst``.
 
-Measured figures come from the routed layout of run r08 and the whole
-sign-off run on it from a clean checkout of commit e32db04
-(``runs/014_signoff.rst``), release 1.0, which gave SIGNOFF PASS and then
-passed the release bars in run r10 (``runs/015_release_bars.rst``). They
-stand in tables with their run.
+Measured figures come from the routed layout of run r11 and the whole
+sign-off run on it from a clean checkout of commit c2dc4d9
+(``runs/018_release_1_1.rst``), release 1.1, built with two multiply-add
+lanes. They stand in tables with their run. Release 1.0 (commit e32db04,
+one lane) has the same ports, outline, pins and supply straps.
 
 Outline and placement
 ---------------------
@@ -84,7 +84,7 @@ south   ``clk_core``, ``rst_core_n``                   2      Metal2  x = 1,518.
 ======  =============================================  =====  ======  ==========================
 
 Every port except the two clocks has its own buffer at the pin (126 inputs
-and 203 outputs in run r08). Pin capacitances are in the Liberty views.
+and 203 outputs in runs r08 and r11). Pin capacitances are in the Liberty views.
 
 Supply and layers
 -----------------
@@ -92,7 +92,7 @@ Supply and layers
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
 pins are its TopMetal1 straps, upright and 5.0 um wide over the whole core:
 20 for each net, each net at a pitch of 151.2 um, so that ``VDD`` and
-``VSS`` alternate 75.6 um apart (run r08). The straps in the columns of the
+``VSS`` alternate 75.6 um apart. The straps in the columns of the
 keep-out end at its lower edge (y = 2,004.84 um), so those pins are shorter.
 Below TopMetal1 the cell rows take their supply through the Metal1 rails, and
 the macros through Metal5 straps over each macro. The macros' ``VDD!`` and
@@ -105,13 +105,13 @@ grid and the block because their drops add. Sign-off feeds each rail at all
 grid must hold every pin within the rest.
 
 ====  =====  ====================  ======================
-Rail  Limit  Block drop, run r08   Left for the chip grid
+Rail  Limit  Block drop, run r11   Left for the chip grid
 ====  =====  ====================  ======================
-VDD   3%     0.49% (5.9 mV)        2.51%
-VSS   3%     0.50% (6.0 mV)        2.50%
+VDD   3%     0.41% (4.9 mV)        2.59%
+VSS   3%     0.33% (4.0 mV)        2.67%
 ====  =====  ====================  ======================
 
-The block's drop is the sign-off figure of ``runs/014_signoff.rst``, taken at
+The block's drop is the sign-off figure of ``runs/018_release_1_1.rst``, taken at
 the power of the sustained workload (see Power). The current per pin is not
 recorded in the runs.
 
@@ -137,7 +137,7 @@ a hold check. The chip needs no phase relation between them, and in shift
 mode the tester may drive them apart.
 
 The clock trees were measured by ``make clock_report`` on the routed database
-of run r08 at each sign-off corner in functional mode, with one corner loaded
+of run r11 at each sign-off corner in functional mode, with one corner loaded
 in each session. Insertion delay is the late arrival at a clock pin, counted
 from the clock port, and the spread is the latest less the earliest pin of
 the group. The slow corner is 1.08 V and 125 C with maximum RC, the typical
@@ -148,33 +148,42 @@ which the hand-off SPEF carries.
 =============  ===============  ======  =======  ========  =======  ========  ==========
 Clock          Group            Pins    Corner   Min ns    Mean ns  Max ns    Spread ns
 =============  ===============  ======  =======  ========  =======  ========  ==========
-``clk_core``   port registers   326     slow     2.164     2.253    2.291     0.127
-``clk_core``   port registers   326     typical  1.366     1.418    1.447     0.081
-``clk_core``   port registers   326     fast     0.900     0.939    0.964     0.063
-``clk_core``   all registers    21,703  slow     2.084     2.234    2.347     0.264
-``clk_core``   all registers    21,703  typical  1.304     1.407    1.464     0.160
-``clk_core``   all registers    21,703  fast     0.868     0.934    0.977     0.108
-``clk_core``   SRAM clock pins  12      slow     2.012     2.039    2.046     0.034
-``clk_core``   SRAM clock pins  12      typical  1.270     1.275    1.283     0.013
-``clk_core``   SRAM clock pins  12      fast     0.832     0.842    0.856     0.024
-``clk_reg``    port registers   75      slow     0.429     0.436    0.439     0.010
-``clk_reg``    port registers   75      typical  0.270     0.274    0.277     0.007
-``clk_reg``    port registers   75      fast     0.182     0.184    0.187     0.005
+``clk_core``   port registers   326     slow     1.756     1.822    1.845     0.089
+``clk_core``   port registers   326     typical  1.108     1.151    1.164     0.056
+``clk_core``   port registers   326     fast     0.753     0.777    0.789     0.035
+``clk_core``   all registers    21,881  slow     1.721     1.810    1.885     0.164
+``clk_core``   all registers    21,881  typical  1.102     1.150    1.197     0.095
+``clk_core``   all registers    21,881  fast     0.740     0.778    0.815     0.075
+``clk_core``   SRAM clock pins  12      slow     1.610     1.654    1.729     0.119
+``clk_core``   SRAM clock pins  12      typical  1.016     1.046    1.085     0.069
+``clk_core``   SRAM clock pins  12      fast     0.690     0.711    0.727     0.037
+``clk_reg``    port registers   75      slow     0.334     0.335    0.338     0.003
+``clk_reg``    port registers   75      typical  0.212     0.212    0.213     0.001
+``clk_reg``    port registers   75      fast     0.141     0.143    0.144     0.003
 =============  ===============  ======  =======  ========  =======  ========  ==========
 
 The ``clk_reg`` tree reaches all 83 of its registers with the same figures as
 its port registers. The insertion delay scales with the cell delay of each
-corner, so the fast figures are about 0.42 times the slow ones, and the
+corner, so the fast figures are about 0.43 times the slow ones, and the
 spread at the registers shrinks with them.
 
+The ``clk_core`` tree is built from buffers and inverters. Release 1.0's
+tree (run r08) used buffers alone and reached the registers 0.42 ns later
+at the slow corner, with a mean of 2.234, 1.407 and 0.934 ns and a spread of
+0.264, 0.160 and 0.108 ns at the three corners. ``make clock_tree`` lists
+the tree's levels, its cells, the clock gates and the longest branches
+behind the tree stage (``runs/017_two_lanes.rst``, Clock tree).
+
 Sign-off extracts the layout afresh with the kit's extraction rules and its
-own via resistances, and there the clocks arrive about 0.1 ns later at every
-corner. The same report on the sign-off parasitics of run r09 gives a mean
-insertion of 2.337, 1.516 and 1.039 ns at all ``clk_core`` registers at the
-slow, typical and fast corners, with spreads of 0.224, 0.149 and 0.121 ns,
-and 0.442, 0.282 and 0.193 ns at the ``clk_reg`` registers. The hand-off
-views all come from the flow's extraction, so they agree with each other,
-but they put the block's registers up to 0.11 ns earlier than sign-off does.
+own via resistances, and there the clocks arrive later. In run r11 its
+reference arrival at the ``clk_core`` registers is 1.838, 1.218 and
+0.861 ns at the slow, typical and fast corners, against port-register means
+of 1.822, 1.151 and 0.777 ns in the flow's extraction, and 0.327, 0.211 and
+0.146 ns at the ``clk_reg`` registers. On release 1.0 the same report on the
+sign-off parasitics (run r09) put the ``clk_core`` registers about 0.1 ns
+later than the flow at every corner. The hand-off views all come from the
+flow's extraction, so they agree with each other, but they put the block's
+registers up to about 0.1 ns earlier than sign-off does.
 
 Port budgets count from the clock edge at the block's registers, not at its
 clock port. The constraints take the edge at the register whose arrival lies
@@ -202,7 +211,10 @@ gives every case.
   cleared, and ``pix_ready`` stays low until the host sets ``STREAM_EN``;
   words up to the next ``pix_sof`` are then taken and dropped, so the
   controller must restart at the first frame of a tile. At power-up both
-  outputs are undefined until three edges have sampled the reset.
+  outputs are undefined until three edges have sampled the reset. Inside
+  the block the synchronizer's last flop drives the 4,650 reset pins
+  through a buffer tree of five levels, and in run r11 the release reaches
+  every pin with at least 5.38 ns of recovery slack at the slow corner.
 * ``rst_reg_n`` resets the register front end on ``clk_reg``. It asserts at
   once and is released through a two-flop synchronizer. A request during it
   is not taken, and the front end waits three cycles after the release
@@ -237,15 +249,15 @@ ports keep their budgets.
 Scan
 ----
 
-Every flop is a scan flop, 21,786 in run r08, on eight chains stitched by
+Every flop is a scan flop, 21,964 in run r11, on eight chains stitched by
 location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
 ``clk_core`` flops, about 3,100 each. ``scan_in[i]`` feeds chain *i* and a
 buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
 clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
 reset path. Sign-off
 times ``func`` with both held at 0 and ``shift`` with both at 1, at 20 MHz.
-``make scan_shift`` flushed every chain of the routed netlist of run r08
-(``runs/014_signoff.rst``).
+``make scan_shift`` flushed every chain of the routed netlist of run r11
+(``runs/018_release_1_1.rst``).
 
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
 not timed. The SRAMs are not reached by scan, and their BIST pins are tied
@@ -258,15 +270,17 @@ Power
 ========================================  =========  ============================
 Figure                                    Value      Source
 ========================================  =========  ============================
-One block at the sustained workload       87.4 mW    ``runs/014_signoff.rst``
-                                                     (``power_mw=87.428``), r08
-Four blocks at the same activity          349.7 mW   four times the figure above
+One block at the sustained workload       81.1 mW    ``runs/018_release_1_1.rst``
+                                                     (``power_mw=81.136``), r11
+Four blocks at the same activity          324.5 mW   four times the figure above
 ========================================  =========  ============================
 
 The activity comes from the testbench's sustained workload run. Of the
-87.4 mW, 56.1 mW are in sequential cells, 23.5 mW in the clock trees,
-6.6 mW in combinational cells, 1.2 mW in the SRAMs and 0.04 mW leakage, as
-the sign-off command's figures of run r08 give them.
+81.1 mW, 51.1 mW are in sequential cells, 19.7 mW in the clock trees,
+8.8 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r11 give them. Release 1.0 took
+87.4 mW (run r08); the second lane adds logic, and the clock tree of
+buffers and inverters takes 3.8 mW less.
 
 Hand-off views
 --------------
@@ -338,5 +352,6 @@ Open items
 * The hand-off SPEF, and the Liberty views and SDC built on it, come from the
   flow's extraction, in which the clocks reach the registers about 0.1 ns
   earlier than in sign-off's extraction of the same layout (see Clocks).
-* LANES = 3 misses its iteration budget (639 against 616 cycles); the block
-  is built with LANES = 1, which meets it.
+* LANES = 3 misses its iteration budget (639 against 616 cycles). The block
+  is built with LANES = 2, which meets it (772 against 800 cycles); release
+  1.0 was built with LANES = 1 (1,322 against 1,350).

@@ -584,7 +584,7 @@ Clocking and test
 of ``mei_regport``. Each unit's datapath registers sit behind one
 ``mei_clock_gate`` enabled while the unit works: the accumulator, the
 demodulator, the synthesizer, the builder (one gate for the unit and one for
-its lane's sum chain), the solver (one for the unit and one for the accepted
+each lane's sum chain), the solver (one for the unit and one for the accepted
 system) and the result register. The configuration copies, the sequencer and
 the front end run on the ungated clock. In ``shift`` every gate is forced on
 by ``scan_en``.
@@ -593,15 +593,23 @@ Every flop becomes a scan flop after the floorplan, and the flops are
 stitched by location into eight chains after global placement. Chain 0 holds
 the ``clk_reg`` flops and chains 1 to 7 the ``clk_core`` flops. No chain ends
 on the first stage of a synchronizer. The clock trees are built after
-placement with leaf clusters of at most 8 sinks, the kit's fanout limit, and a
-skew bound of 0.25 ns, with the SRAM clock pins on the register tree, and the
-constraints are read again behind them. On run r08 the ``clk_core`` tree
-reaches the registers 2.08 to 2.35 ns after the port and the SRAM clock pins
-2.01 to 2.05 ns after it at the slow corner, with 0.127 ns of spread over the
-registers on port paths (``make clock_report``). At the typical and fast
-corners the register arrivals are 1.30 to 1.46 ns and 0.87 to 0.98 ns, and
+placement from buffers and inverters, with leaf clusters of at most 8 sinks,
+the kit's fanout limit, and a skew bound of 0.25 ns, with the SRAM clock
+pins on the register tree, and the constraints are read again behind them.
+On run r11 the ``clk_core`` tree reaches the registers 1.72 to 1.89 ns after
+the port and the SRAM clock pins 1.61 to 1.73 ns after it at the slow
+corner, with 0.089 ns of spread over the registers on port paths
+(``make clock_report``). At the typical and fast corners the register
+arrivals are 1.10 to 1.20 ns and 0.74 to 0.82 ns, and
 ``doc/integration.rst`` gives every group at all three corners. No useful
 skew is used.
+
+The synchronized core reset reaches its 4,650 reset pins through a tree
+that the placement stage builds before any repair: one ``sg13g2_buf_4`` for
+each cluster of at most eight pins, three levels of branch buffers above
+them (``sg13g2_buf_8``, then ``sg13g2_buf_16``) and a ``sg13g2_buf_16`` root
+at the synchronizer, so every pin sits five buffers deep. The repairs leave
+the tree as it is.
 
 The block is flat, so its own static timing covers every path, and flat
 timing across a hierarchy does not apply to it.
