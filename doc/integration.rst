@@ -320,7 +320,7 @@ names its corner and needs no sign-off script.
   its late arrival goes into every ``-max`` delay and its early arrival into
   every ``-min`` delay. Each file is therefore exact for setup and hold at its
   own corner and only there. Read at the slow corner, the fast functional
-  file is off by 1.30 ns for setup and 1.18 ns for hold. The first line of
+  file is off by 1.03 ns for setup and 0.93 ns for hold (run r11). The first line of
   each file names its mode and corner.
 
 ``tests/own/views/check_handoff_sdc.tcl`` reads each file in a fresh session
@@ -329,11 +329,12 @@ reads without a message and that ``check_setup`` is clean, and times every
 port path for setup and hold. It then reads the mode's own constraints,
 which take the clock edge from the sign-off clock arrival script, on the same
 database and times the same paths again. Every path must be found in both
-readings and the slacks must agree within 1 ps. On run r08 all twelve
+readings and the slacks must agree within 1 ps. On run r11 all twelve
 comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
-``func`` and 5,112 setup and 421 hold paths in ``shift``. ``make views`` also
-runs the same check on the fast functional file at the slow corner, which
-must fail, and stops if it passes.
+``func`` and 5,114 setup and 421 hold paths in ``shift``, and
+``check_views.py`` passed on the same views. ``make views`` also runs the
+same check on the fast functional file at the slow corner, which must fail,
+and it failed as it should.
 
 Open items
 ----------

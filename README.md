@@ -22,7 +22,7 @@ in an empty folder with an empty build folder, judged it:
 
 | Run | Command | Verdict |
 |---|---|---|
-| r11 (`runs/018_release_1_1.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks, nothing pending; the own checks passed on the same database |
+| r11 (`runs/018_release_1_1.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks, nothing pending; the own checks and, after r12, the hand-off views passed on the same database |
 | r12 (`runs/018_release_1_1.rst`) | `signoff run signoff/rainier_mei.toml --release`, in a run of its own on the same checkout, beside the locked limits | **SIGNOFF PASS**, 30 checks, with the record check (22 of 22 figures within 2% of r11's) and 26 of 30 mutants caught by the design bench alone |
 
 The model's cases were regenerated at two lanes with every results file
