@@ -5,6 +5,7 @@
     "rtl/mei_synth_pkg.sv",
     "rtl/mei_accum.sv",
     "rtl/mei_cfg.sv",
+    "rtl/mei_cfg_copy.sv",
     "rtl/mei_clock_gate.sv",
     "rtl/mei_demod.sv",
     "rtl/mei_fp32_fma.sv",

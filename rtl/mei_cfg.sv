@@ -4,6 +4,7 @@ module mei_cfg #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic access,
   input  logic access_we,
@@ -55,6 +56,34 @@ module mei_cfg #(
   logic table_armed;                      // TABLE_PTR written since the core reset
   logic [31:0] table_lo;
   logic [31:0] status;
+
+  // Widths of the five field groups of a copy
+  localparam int W_CONTROL = 3 + 6 + 6 + 8 + 6 + 16 * 16 + 8 + 8;
+  localparam int W_SYNTHESIS = NWAVE * VW + 2 * VW;
+  localparam int W_SOLVER = 4 * 16 + 5 + 32 + 16;
+  localparam int W_START = NPAR * VW;
+  localparam int W_RANGE = 2 * NPAR * VW;
+
+  logic hit_control;
+  logic hit_synthesis;
+  logic hit_solver;
+  logic hit_start;
+  logic hit_range;
+  logic [W_CONTROL-1:0] written_control;
+  logic [W_CONTROL-1:0] voted_control;
+  logic [W_SYNTHESIS-1:0] written_synthesis;
+  logic [W_SYNTHESIS-1:0] voted_synthesis;
+  logic [W_SOLVER-1:0] written_solver;
+  logic [W_SOLVER-1:0] voted_solver;
+  logic [W_START-1:0] written_start;
+  logic [W_START-1:0] voted_start;
+  logic [W_RANGE-1:0] written_range;
+  logic [W_RANGE-1:0] voted_range;
+  logic [W_CONTROL-1:0] control_q [3];
+  logic [W_SYNTHESIS-1:0] synthesis_q [3];
+  logic [W_SOLVER-1:0] solver_q [3];
+  logic [W_START-1:0] start_q [3];
+  logic [W_RANGE-1:0] range_q [3];
 
   // VOTE
   assign voted = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
@@ -142,38 +171,133 @@ module mei_cfg #(
   end
 
   // CONFIGURATION COPIES
-  // Each copy reloads the voted value unless its own strobe writes it, so an
-  // upset in one copy lasts one cycle. The three must stay separate flops.
+  // Each copy is kept in five groups of fields, each behind a clock gate of
+  // its own (mei_cfg_copy), so no gate clocks two copies. A group of a copy
+  // loads the written value when its own strobe writes the group, and the
+  // voted value while it differs from the vote, so an upset in one copy
+  // lasts one cycle. The three copies must stay separate flops.
   assign cfg_write = ~refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_a <= '0;
-    end else if (copy_we[0] & cfg_write) begin
-      copy_a <= written;
-    end else begin
-      copy_a <= voted;
-    end
+  // Which group an address writes
+  assign hit_control = (access_addr == A_CTRL) | (access_addr == A_WINDOW) | (access_addr == A_DEMOD_SHIFT)
+                     | ((access_addr >= A_DEMOD_M) & (access_addr <= A_DEMOD_M + 8'd7)) | (access_addr == A_PIX_RANGE);
+  assign hit_synthesis = ((access_addr >= A_WAVE_X) & (access_addr <= A_WAVE_X + 8'(NWAVE - 1)))
+                       | (access_addr == A_LINE_KB) | (access_addr == A_LINE_KV);
+  assign hit_solver = (access_addr == A_WEIGHT_IQ) | (access_addr == A_WEIGHT_UV) | (access_addr == A_ITER_LIMIT)
+                    | (access_addr == A_DAMP_START) | (access_addr == A_STOP_THRESH);
+  assign hit_start = (access_addr >= A_P_INIT) & (access_addr <= A_P_INIT + 8'(NPAR - 1));
+  assign hit_range = (access_addr >= A_P_MIN) & (access_addr <= A_P_MAX + 8'(NPAR - 1));
+
+  // Fields of each group, in record order
+  assign written_control = {written.auto_run, written.shift_wait, written.stream_en, written.win_width, written.win_height,
+                            written.frames_per_wave, written.demod_shift, written.demod_m, written.pix_first, written.pix_last};
+  assign voted_control = {voted.auto_run, voted.shift_wait, voted.stream_en, voted.win_width, voted.win_height,
+                          voted.frames_per_wave, voted.demod_shift, voted.demod_m, voted.pix_first, voted.pix_last};
+  assign written_synthesis = {written.wave_x, written.line_kb, written.line_kv};
+  assign voted_synthesis = {voted.wave_x, voted.line_kb, voted.line_kv};
+  assign written_solver = {written.weight, written.iter_limit, written.damp_start, written.stop_thresh};
+  assign voted_solver = {voted.weight, voted.iter_limit, voted.damp_start, voted.stop_thresh};
+  assign written_start = written.p_init;
+  assign voted_start = voted.p_init;
+  assign written_range = {written.p_min, written.p_max};
+  assign voted_range = {voted.p_min, voted.p_max};
+
+  for (genvar k = 0; k < 3; k++) begin : g_copy
+    mei_cfg_copy #(
+      .WIDTH(W_CONTROL)
+    ) u_control (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .open(copy_we[k] & hit_control),
+      .accept(cfg_write),
+      .written(written_control),
+      .voted(voted_control),
+      .q(control_q[k])
+    );
+
+    mei_cfg_copy #(
+      .WIDTH(W_SYNTHESIS)
+    ) u_synthesis (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .open(copy_we[k] & hit_synthesis),
+      .accept(cfg_write),
+      .written(written_synthesis),
+      .voted(voted_synthesis),
+      .q(synthesis_q[k])
+    );
+
+    mei_cfg_copy #(
+      .WIDTH(W_SOLVER)
+    ) u_solver (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .open(copy_we[k] & hit_solver),
+      .accept(cfg_write),
+      .written(written_solver),
+      .voted(voted_solver),
+      .q(solver_q[k])
+    );
+
+    mei_cfg_copy #(
+      .WIDTH(W_START)
+    ) u_start (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .open(copy_we[k] & hit_start),
+      .accept(cfg_write),
+      .written(written_start),
+      .voted(voted_start),
+      .q(start_q[k])
+    );
+
+    mei_cfg_copy #(
+      .WIDTH(W_RANGE)
+    ) u_range (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .open(copy_we[k] & hit_range),
+      .accept(cfg_write),
+      .written(written_range),
+      .voted(voted_range),
+      .q(range_q[k])
+    );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_b <= '0;
-    end else if (copy_we[1] & cfg_write) begin
-      copy_b <= written;
-    end else begin
-      copy_b <= voted;
-    end
+  // Each copy as a record, for the vote
+  always_comb begin
+    copy_a = '0;
+    {copy_a.auto_run, copy_a.shift_wait, copy_a.stream_en, copy_a.win_width, copy_a.win_height,
+     copy_a.frames_per_wave, copy_a.demod_shift, copy_a.demod_m, copy_a.pix_first, copy_a.pix_last} = control_q[0];
+    {copy_a.wave_x, copy_a.line_kb, copy_a.line_kv} = synthesis_q[0];
+    {copy_a.weight, copy_a.iter_limit, copy_a.damp_start, copy_a.stop_thresh} = solver_q[0];
+    copy_a.p_init = start_q[0];
+    {copy_a.p_min, copy_a.p_max} = range_q[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_c <= '0;
-    end else if (copy_we[2] & cfg_write) begin
-      copy_c <= written;
-    end else begin
-      copy_c <= voted;
-    end
+  always_comb begin
+    copy_b = '0;
+    {copy_b.auto_run, copy_b.shift_wait, copy_b.stream_en, copy_b.win_width, copy_b.win_height,
+     copy_b.frames_per_wave, copy_b.demod_shift, copy_b.demod_m, copy_b.pix_first, copy_b.pix_last} = control_q[1];
+    {copy_b.wave_x, copy_b.line_kb, copy_b.line_kv} = synthesis_q[1];
+    {copy_b.weight, copy_b.iter_limit, copy_b.damp_start, copy_b.stop_thresh} = solver_q[1];
+    copy_b.p_init = start_q[1];
+    {copy_b.p_min, copy_b.p_max} = range_q[1];
+  end
+
+  always_comb begin
+    copy_c = '0;
+    {copy_c.auto_run, copy_c.shift_wait, copy_c.stream_en, copy_c.win_width, copy_c.win_height,
+     copy_c.frames_per_wave, copy_c.demod_shift, copy_c.demod_m, copy_c.pix_first, copy_c.pix_last} = control_q[2];
+    {copy_c.wave_x, copy_c.line_kb, copy_c.line_kv} = synthesis_q[2];
+    {copy_c.weight, copy_c.iter_limit, copy_c.damp_start, copy_c.stop_thresh} = solver_q[2];
+    copy_c.p_init = start_q[2];
+    {copy_c.p_min, copy_c.p_max} = range_q[2];
   end
 
   // COMMANDS

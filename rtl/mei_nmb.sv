@@ -193,9 +193,25 @@ module mei_nmb #(
     buffer_up[DEPTH-1] = buffer[DEPTH-1];
   end
 
-  always_ff @(posedge gclk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push & (count - COUNT_BITS'(pop) == COUNT_BITS'(e))) begin
+  // Each position sits behind a clock gate of its own, under the unit's
+  // gate, that opens only when a row arrives there or the rows move up.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_position
+    logic position_load;
+    logic position_we;
+    logic position_clk;
+
+    assign position_load = push & (count - COUNT_BITS'(pop) == COUNT_BITS'(e));
+    assign position_we = position_load | pop;
+
+    mei_clock_gate u_position_gate (
+      .clk(gclk),
+      .enable(position_we),
+      .test_enable(scan_en),
+      .gclk(position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      if (position_load) begin
         buffer[e] <= row_in;
       end else if (pop) begin
         buffer[e] <= buffer_up[e];

@@ -195,6 +195,7 @@ module mei_synth (
       ) u_lane (
         .clk(gclk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .start(start),
         .params(params),
         .issue(issue),

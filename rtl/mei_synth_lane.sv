@@ -5,6 +5,7 @@ module mei_synth_lane #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic start,
   input  logic [7:0][23:0] params,
   input  logic issue,
@@ -325,13 +326,27 @@ module mei_synth_lane #(
   end
 
   // REGISTER FILE
-  // The table terms arrive from the front end, which takes precedence.
+  // The table terms arrive from the front end, which takes precedence. Each
+  // register the lane owns sits behind a clock gate of its own, under the
+  // unit's gate, that opens only in the cycles that write it.
   generate
     for (genvar r = 0; r < NR; r++) begin : g_reg
       if (!lane_owns(LANE, r)) begin : g_base
         assign st03_reg[r] = base_regs[r];
       end else if (r < R_XI) begin : g_table
-        always_ff @(posedge clk) begin
+        logic row_we;
+        logic row_clk;
+
+        assign row_we = fe_we | (st02_valid & (st02_dst == 6'(r)));
+
+        mei_clock_gate u_row_gate (
+          .clk(clk),
+          .enable(row_we),
+          .test_enable(scan_en),
+          .gclk(row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
           if (fe_we) begin
             st03_reg[r] <= fe_data[r];
           end else if (st02_valid && st02_dst == 6'(r)) begin
@@ -339,7 +354,19 @@ module mei_synth_lane #(
           end
         end
       end else begin : g_own
-        always_ff @(posedge clk) begin
+        logic row_we;
+        logic row_clk;
+
+        assign row_we = st02_valid & (st02_dst == 6'(r));
+
+        mei_clock_gate u_row_gate (
+          .clk(clk),
+          .enable(row_we),
+          .test_enable(scan_en),
+          .gclk(row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
           if (st02_valid && st02_dst == 6'(r)) begin
             st03_reg[r] <= result;
           end

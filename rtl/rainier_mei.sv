@@ -199,6 +199,7 @@ module rainier_mei #(
   ) u_cfg (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),

@@ -4,6 +4,7 @@ rtl/mei_reset_sync.sv
 rtl/mei_clock_gate.sv
 rtl/mei_regport.sv
 rtl/mei_cfg.sv
+rtl/mei_cfg_copy.sv
 rtl/mei_result.sv
 tests/unit/control/sg13g2_slgcp_1.sv
 tests/unit/control/tb_regs.sv
