@@ -585,9 +585,32 @@ of ``mei_regport``. Each unit's datapath registers sit behind one
 ``mei_clock_gate`` enabled while the unit works: the accumulator, the
 demodulator, the synthesizer, the builder (one gate for the unit and one for
 each lane's sum chain), the solver (one for the unit and one for the accepted
-system) and the result register. The configuration copies, the sequencer and
-the front end run on the ungated clock. In ``shift`` every gate is forced on
-by ``scan_en``.
+system) and the result register. In ``shift`` every gate is forced on by
+``scan_en``.
+
+Release 1.2 gates the registers that hold through most of the workload,
+chosen from the power of run r11 by register group
+(``runs/019_clock_gating.rst``). Each is a ``mei_clock_gate`` placed with
+its registers, at most two levels under the root:
+
+* The configuration copies. Each copy is kept in five groups of fields
+  (control and accumulation, synthesis, solver, start vector, ranges), each
+  behind a gate of its own, 15 gates in all, on the root clock. A group's gate
+  opens when that copy's write strobe hits the group, or while the group
+  differs from the vote, so an upset still lasts one cycle and no gate clocks
+  two copies.
+* Each register of a synthesizer lane, behind a row gate under the
+  synthesizer's gate that opens only in the cycles that write it (160 gates).
+* Each position of the builder's row buffer, behind a gate under the
+  builder's gate that opens when a row arrives there or the rows move up
+  (5 gates).
+
+The flops keep their own load multiplexers, so a gate that opens in a cycle
+without a write loads the value that the register holds. The sequencer, the
+front end, the table pointer and the SRAM read registers stay on the
+ungated clock. A gate's enable has less time than its registers' data,
+since the gate sits earlier in the tree, and the run record gives the worst
+enable path of each mode.
 
 Every flop becomes a scan flop after the floorplan, and the flops are
 stitched by location into eight chains after global placement. Chain 0 holds

@@ -117,17 +117,30 @@ Configuration
 ~~~~~~~~~~~~~
 
 The configuration record ``cfg_t`` (1,186 bits) is held in three copies,
-``copy_a``, ``copy_b`` and ``copy_c``, on the ungated clock. The record seen by
-the units is the bitwise majority of the three. Every cycle each copy loads the
-majority, or the written value when its own write strobe is high, so an upset
-in one copy lasts one cycle. The three strobes come from three separate accept
-flops in ``mei_regport``. The copies and the accept flops are identical in
-function and must be kept apart by synthesis.
+``copy_a``, ``copy_b`` and ``copy_c``. The record seen by the units is the
+bitwise majority of the three. Each copy is stored in five groups of fields
+(``mei_cfg_copy``): control and accumulation (``CTRL``, ``WINDOW``,
+``DEMOD_SHIFT``, ``DEMOD_M``, ``PIX_RANGE``, 301 bits), synthesis
+(``WAVE_X``, ``LINE_KB``, ``LINE_KV``, 192), solver (``WEIGHT_*``,
+``ITER_LIMIT``, ``DAMP_START``, ``STOP_THRESH``, 117), start vector
+(``P_INIT``, 192) and ranges (``P_MIN``, ``P_MAX``, 384). Each group of each
+copy has its own clock gate, which opens when that copy's write strobe hits
+the group or while the group differs from the majority. When open, the group
+loads the written value if its own strobe writes it and the write is not
+refused, and the majority otherwise. An upset in one copy therefore lasts one
+cycle, as on an ungated clock, and one gate never clocks two copies. The
+three strobes come from three separate accept flops in ``mei_regport``. The
+copies and the accept flops are identical in function and must be kept apart
+by synthesis.
 
 With one upset in the write path the configuration stays as it is:
 
-* one accept flop set alone loads one copy, which takes the majority again in
-  the next cycle,
+* one accept flop set alone loads one copy, which then differs from the
+  majority, opens its gate and takes the majority again in the next cycle,
+* an upset in a gate's enable opens one copy's group for one cycle, which
+  loads the majority it already holds, and a gate held shut through a write
+  leaves its copy behind until the next edge, when it differs from the
+  majority and is repaired,
 * a synchronized request high for a single cycle is never accepted,
 * an upset in the core copy of the address, flag or data changes nothing until
   the next access, which loads them again,

@@ -135,7 +135,9 @@ The buffer, the front and lane pipelines and chi-square run on the unit's gated
 clock, enabled while a row is offered or held, while a product is in flight and
 at ``pass_start``. Each lane's chain has a clock gate of its own, enabled for a
 product at the accumulate stage or for ``sum_shift``, so the 2,112 chain
-registers need no hold multiplexer.
+registers need no hold multiplexer. Each of the five buffer positions has a
+gate under the unit's gate, enabled when a row is pushed into that position
+or the rows move up on a pop.
 
 Verification
 ~~~~~~~~~~~~

@@ -549,6 +549,12 @@ routed database by name.
      - ``row_*``
      - differences, residual, saturation
 
+The whole unit runs behind the synthesizer's clock gate, open from ``start``
+while it is busy. Within it, each 24-bit register of a lane's register file
+has a row gate of its own, opened by the front end's table write or by a
+stage-3 result addressed to that register, so a register is clocked only in
+the cycles that write it (160 row gates over the six lanes).
+
 Accuracy
 ~~~~~~~~
 
