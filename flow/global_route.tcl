@@ -18,15 +18,31 @@ report_stage global_route
 # REPAIR ON GLOBAL ROUTES
 # The repaired design is routed again in full: incremental routing of the
 # new buffers left twice the overflow of a full route.
+# The design repair runs only where the global routes break a slew,
+# capacitance or fanout limit. Run on every net, it split 2,159 nets of seven
+# or eight loads that broke none, and setup fell from -0.21 to -0.76 ns.
+tee -quiet -variable limit_violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[string trim $limit_violators] ne ""} {
+  repair_design
+}
+
 # Setup repair here only sizes cells: its new buffers landed in crowded
-# gcells and left overflow that the first routes did not have.
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+# gcells and left overflow that the first routes did not have. Buffer
+# removal is barred too, because with it the repair took buffers out and put
+# others in their place.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_hold
 detailed_placement
+
+# The markers of the first routes are dropped with their report, so that
+# a repaired route without overflow leaves no markers behind.
 set first_report $flow_dir/reports/global_route_congestion.rpt
 if {[file exists $first_report]} {
   file rename -force $first_report $flow_dir/reports/global_route_first_congestion.rpt
+}
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
 }
 tee -variable repaired_routes [list global_route -congestion_iterations $route_congestion_rounds -congestion_report_file $flow_dir/reports/global_route_congestion.rpt -verbose]
 check_placement -verbose
