@@ -65,6 +65,11 @@ module mei_cfg #(
   localparam int W_RANGE = 2 * NPAR * VW;
 
   logic hit_control;
+  logic disagree_control;
+  logic disagree_synthesis;
+  logic disagree_solver;
+  logic disagree_start;
+  logic disagree_range;
   logic hit_synthesis;
   logic hit_solver;
   logic hit_start;
@@ -174,8 +179,8 @@ module mei_cfg #(
   // Each copy is kept in five groups of fields, each behind a clock gate of
   // its own (mei_cfg_copy), so no gate clocks two copies. A group of a copy
   // loads the written value when its own strobe writes the group, and the
-  // voted value while it differs from the vote, so an upset in one copy
-  // lasts one cycle. The three copies must stay separate flops.
+  // voted value while the three copies of the group disagree, so an upset in
+  // one copy lasts one cycle. The three copies must stay separate flops.
   assign cfg_write = ~refused;
 
   // Which group an address writes
@@ -202,6 +207,13 @@ module mei_cfg #(
   assign written_range = {written.p_min, written.p_max};
   assign voted_range = {voted.p_min, voted.p_max};
 
+  // Groups whose copies disagree; every copy of such a group reloads the vote
+  assign disagree_control = |((control_q[0] ^ control_q[1]) | (control_q[1] ^ control_q[2]));
+  assign disagree_synthesis = |((synthesis_q[0] ^ synthesis_q[1]) | (synthesis_q[1] ^ synthesis_q[2]));
+  assign disagree_solver = |((solver_q[0] ^ solver_q[1]) | (solver_q[1] ^ solver_q[2]));
+  assign disagree_start = |((start_q[0] ^ start_q[1]) | (start_q[1] ^ start_q[2]));
+  assign disagree_range = |((range_q[0] ^ range_q[1]) | (range_q[1] ^ range_q[2]));
+
   for (genvar k = 0; k < 3; k++) begin : g_copy
     mei_cfg_copy #(
       .WIDTH(W_CONTROL)
@@ -210,6 +222,7 @@ module mei_cfg #(
       .rst_n(rst_n),
       .test_enable(scan_en),
       .open(copy_we[k] & hit_control),
+      .repair(disagree_control),
       .accept(cfg_write),
       .written(written_control),
       .voted(voted_control),
@@ -223,6 +236,7 @@ module mei_cfg #(
       .rst_n(rst_n),
       .test_enable(scan_en),
       .open(copy_we[k] & hit_synthesis),
+      .repair(disagree_synthesis),
       .accept(cfg_write),
       .written(written_synthesis),
       .voted(voted_synthesis),
@@ -236,6 +250,7 @@ module mei_cfg #(
       .rst_n(rst_n),
       .test_enable(scan_en),
       .open(copy_we[k] & hit_solver),
+      .repair(disagree_solver),
       .accept(cfg_write),
       .written(written_solver),
       .voted(voted_solver),
@@ -249,6 +264,7 @@ module mei_cfg #(
       .rst_n(rst_n),
       .test_enable(scan_en),
       .open(copy_we[k] & hit_start),
+      .repair(disagree_start),
       .accept(cfg_write),
       .written(written_start),
       .voted(voted_start),
@@ -262,6 +278,7 @@ module mei_cfg #(
       .rst_n(rst_n),
       .test_enable(scan_en),
       .open(copy_we[k] & hit_range),
+      .repair(disagree_range),
       .accept(cfg_write),
       .written(written_range),
       .voted(voted_range),

@@ -1,6 +1,6 @@
 // One group of fields of one configuration copy, behind its own clock gate.
-// The gate opens for a write of this copy to the group, or while the copy
-// differs from the voted value, so an upset is repaired at the next edge.
+// The gate opens for a write of this copy to the group, or while the three
+// copies of the group disagree, so an upset is repaired at the next edge.
 module mei_cfg_copy #(
   parameter int WIDTH = 8
 ) (
@@ -8,18 +8,17 @@ module mei_cfg_copy #(
   input  logic rst_n,
   input  logic test_enable,
   input  logic open,                      // this copy's write strobe hits the group
+  input  logic repair,                    // the copies of the group disagree
   input  logic accept,                    // the write is not refused
   input  logic [WIDTH-1:0] written,
   input  logic [WIDTH-1:0] voted,
   output logic [WIDTH-1:0] q
 );
 
-  logic differs;
   logic enable;
   logic gclk;
 
-  assign differs = |(q ^ voted);
-  assign enable = open | differs;
+  assign enable = open | repair;
 
   mei_clock_gate u_gate (
     .clk(clk),

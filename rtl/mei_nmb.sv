@@ -194,7 +194,8 @@ module mei_nmb #(
   end
 
   // Each position sits behind a clock gate of its own, under the unit's
-  // gate, that opens only when a row arrives there or the rows move up.
+  // gate, that opens only when a row arrives there or the rows move up, so
+  // the positions need no hold multiplexer.
   for (genvar e = 0; e < DEPTH; e++) begin : g_position
     logic position_load;
     logic position_we;
@@ -213,7 +214,7 @@ module mei_nmb #(
     always_ff @(posedge position_clk) begin
       if (position_load) begin
         buffer[e] <= row_in;
-      end else if (pop) begin
+      end else begin
         buffer[e] <= buffer_up[e];
       end
     end

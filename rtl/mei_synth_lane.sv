@@ -328,7 +328,8 @@ module mei_synth_lane #(
   // REGISTER FILE
   // The table terms arrive from the front end, which takes precedence. Each
   // register the lane owns sits behind a clock gate of its own, under the
-  // unit's gate, that opens only in the cycles that write it.
+  // unit's gate, that opens only in the cycles that write it, so the
+  // registers need no hold multiplexer.
   generate
     for (genvar r = 0; r < NR; r++) begin : g_reg
       if (!lane_owns(LANE, r)) begin : g_base
@@ -349,7 +350,7 @@ module mei_synth_lane #(
         always_ff @(posedge row_clk) begin
           if (fe_we) begin
             st03_reg[r] <= fe_data[r];
-          end else if (st02_valid && st02_dst == 6'(r)) begin
+          end else begin
             st03_reg[r] <= result;
           end
         end
@@ -367,9 +368,7 @@ module mei_synth_lane #(
         );
 
         always_ff @(posedge row_clk) begin
-          if (st02_valid && st02_dst == 6'(r)) begin
-            st03_reg[r] <= result;
-          end
+          st03_reg[r] <= result;
         end
       end
     end
