@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -195,13 +195,20 @@ $(REPORTS)/clock_report_%.txt: $(FLOW_BUILD)/6_final.def flow/clock_report.tcl f
 
 clock_report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_typ.txt $(REPORTS)/clock_report_fast.txt
 
+# Worst setup path into the clock gates' enables in each mode, slow corner
+$(REPORTS)/enable_paths_%.txt: $(FLOW_BUILD)/6_final.def flow/enable_paths.tcl flow/settings.tcl flow/corners.tcl constraints/%.sdc
+	ENABLE_PATHS_MODE=$* openroad -threads 4 -no_init -no_splash -exit flow/enable_paths.tcl > $(LOGS)/enable_paths_$*.log 2>&1 || { tail -n 30 $(LOGS)/enable_paths_$*.log; exit 1; }
+	grep -q "^ENABLE PATHS PASS" $(LOGS)/enable_paths_$*.log
+
+enable_paths: $(REPORTS)/enable_paths_func.txt $(REPORTS)/enable_paths_shift.txt
+
 # Levels, cells and the longest branches of the clk_core tree behind the tree
 # stage, with placement estimates
 $(REPORTS)/clock_tree_clk_core.txt: $(FLOW_BUILD)/4_cts.def flow/clock_tree_report.tcl
 	$(LAYOUT) flow/clock_tree_report.tcl > $(LOGS)/clock_tree_report.log 2>&1
 clock_tree: $(REPORTS)/clock_tree_clk_core.txt
 
-own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree
+own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths
 
 # The whole sign-off, about 45 minutes and 36 GB, then the own checks.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.

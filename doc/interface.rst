@@ -463,10 +463,16 @@ Requests that meet
 Upsets
 ------
 
-The configuration registers are triplicated. Each copy reloads the voted value
-every cycle, so an upset in one copy lasts one cycle. Each copy has its own
-write enable, and a request is only taken after two cycles of high request
-level, so one upset in the shared write path loads at most one copy. The
-table, the Stokes and accumulator banks, the datapath and the status registers
-are not protected. An upset in a table entry biases every fit that reads it
-until the host loads the table again.
+The configuration registers are triplicated and voted. Where the copies of
+a group of registers disagree, the clock gates of that group open and every
+copy reloads the voted value at the next edge, or at the one after if the upset comes after the gate's enable has
+settled, so an upset in one copy lasts at most two cycles. Each copy has its
+own write enable, and a request is only taken after two cycles of high
+request level, so one upset in the request or accept path loads at most one
+copy. The address, flag and data of an access are held once for the three
+copies: an upset in them in the cycle between their load and the write
+reaches all three copies, as an error on the host's bus would, and the host
+finds it by reading the register back. The table, the Stokes and accumulator
+banks, the datapath and the status registers are not protected. An upset in
+a table entry biases every fit that reads it until the host loads the table
+again.

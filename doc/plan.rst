@@ -596,18 +596,21 @@ its registers, at most two levels under the root:
 * The configuration copies. Each copy is kept in five groups of fields
   (control and accumulation, synthesis, solver, start vector, ranges), each
   behind a gate of its own, 15 gates in all, on the root clock. A group's gate
-  opens when that copy's write strobe hits the group, or while the group
-  differs from the vote, so an upset still lasts one cycle and no gate clocks
-  two copies.
+  opens when that copy's write strobe hits the group, or while the three
+  copies of the group disagree, and the copy then loads the vote, so an upset
+  still lasts one cycle and no gate clocks two copies.
 * Each register of a synthesizer lane, behind a row gate under the
   synthesizer's gate that opens only in the cycles that write it (160 gates).
 * Each position of the builder's row buffer, behind a gate under the
   builder's gate that opens when a row arrives there or the rows move up
   (5 gates).
 
-The flops keep their own load multiplexers, so a gate that opens in a cycle
-without a write loads the value that the register holds. The sequencer, the
-front end, the table pointer and the SRAM read registers stay on the
+A lane register or a buffer position is clocked only when it loads, so it
+has no hold multiplexer, and a gate held open would load a wrong value. A
+configuration copy loads the vote whenever it is not written, so a gate that
+opens without need loads the value it holds. The sequencer, the
+register front end, the table pointer, the synthesizer's table write port,
+the accumulator's bank clear and the SRAM read registers stay on the
 ungated clock. A gate's enable has less time than its registers' data,
 since the gate sits earlier in the tree, and the run record gives the worst
 enable path of each mode.

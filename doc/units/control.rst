@@ -125,25 +125,29 @@ bitwise majority of the three. Each copy is stored in five groups of fields
 ``ITER_LIMIT``, ``DAMP_START``, ``STOP_THRESH``, 117), start vector
 (``P_INIT``, 192) and ranges (``P_MIN``, ``P_MAX``, 384). Each group of each
 copy has its own clock gate, which opens when that copy's write strobe hits
-the group or while the group differs from the majority. When open, the group
+the group or while the three copies of the group disagree. When open, the group
 loads the written value if its own strobe writes it and the write is not
 refused, and the majority otherwise. An upset in one copy therefore lasts one
-cycle, as on an ungated clock, and one gate never clocks two copies. The
+cycle, or two if it comes after the gate's enable has settled, and one gate
+never clocks two copies. The
 three strobes come from three separate accept flops in ``mei_regport``. The
 copies and the accept flops are identical in function and must be kept apart
 by synthesis.
 
 With one upset in the write path the configuration stays as it is:
 
-* one accept flop set alone loads one copy, which then differs from the
-  majority, opens its gate and takes the majority again in the next cycle,
+* one accept flop set alone loads one copy, after which the copies disagree,
+  every gate of the group opens and the copy takes the majority again in the
+  next cycle,
 * an upset in a gate's enable opens one copy's group for one cycle, which
   loads the majority it already holds, and a gate held shut through a write
-  leaves its copy behind until the next edge, when it differs from the
-  majority and is repaired,
+  leaves its copy behind until the next edge, when the copies disagree and it
+  is repaired,
 * a synchronized request high for a single cycle is never accepted,
-* an upset in the core copy of the address, flag or data changes nothing until
-  the next access, which loads them again,
+* an upset in the core copy of the address, flag or data outside the cycle of
+  a write changes nothing until the next access, which loads them again, and
+  in that cycle it reaches all three copies, since the three share it (read
+  back by the host, as the interface document says),
 * an upset in the acknowledge level while the request is still high repeats the
   last write with the same data, which leaves the configuration unchanged (a
   repeated ``TABLE_HI`` writes the next entry as well, since the table is not

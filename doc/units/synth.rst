@@ -549,11 +549,14 @@ routed database by name.
      - ``row_*``
      - differences, residual, saturation
 
-The whole unit runs behind the synthesizer's clock gate, open from ``start``
-while it is busy. Within it, each 24-bit register of a lane's register file
-has a row gate of its own, opened by the front end's table write or by a
-stage-3 result addressed to that register, so a register is clocked only in
-the cycles that write it (160 row gates over the six lanes).
+The datapath runs behind the synthesizer's clock gate, open from ``start``
+while the unit is busy. The table write port (``tbl_men``, ``tbl_wen``,
+``tbl_addr``, ``tbl_din``) stays on the ungated clock, since the host writes
+the table while the inverter is idle. Under the unit's gate, each 24-bit
+register of a lane's register file has a row gate of its own, opened by a
+table-term write from fe05 or by a stage-3 result addressed to that register,
+so a register is clocked only in the cycles that write it (160 row gates over
+the six lanes).
 
 Accuracy
 ~~~~~~~~
