@@ -84,7 +84,10 @@ set first_stage_pattern {*stage1*}  ;# first flop of every synchronizer
 set rc_corner_scales {slow 1.12 fast 0.88}
 
 # PLACEMENT AND REPAIR
-set place_density 0.62
+# With the configuration copies gated, their voters, reload multiplexers and
+# group compares pack the area around the solver's parameter logic, and
+# global routing overflowed at its west edge at 0.62 (3 to 8 tracks).
+set place_density 0.60
 # Empty sites left and right of every cell of these units in global
 # placement. Their storage and operand multiplexers crowded global routing
 # at the common density.
@@ -94,11 +97,14 @@ set padded_units {
 }
 # The solver's one-hot operand multiplexers gather the bits of all 44
 # working entries, and their area was the tightest of global routing (112%
-# of what detailed routing can fill) with the unit padding alone.
+# of what detailed routing can fill) with the unit padding alone. The
+# configuration copies' reload multiplexers (a22oi_1, one for each of 3,558
+# bits) filled the same edge of the solver's parameter logic.
 set padded_masters {
   u_solver sg13g2_a22oi_1 3 3
   u_solver sg13g2_nand4_1 2 2
   u_solver sg13g2_and4_1 2 2
+  u_cfg sg13g2_a22oi_1 2 2
 }
 set read_register_levels 2      ;# cells between a macro output and its read register
 set setup_margin 0.05
