@@ -98,7 +98,7 @@ set padded_units {
 # The solver's one-hot operand multiplexers gather the bits of all 44
 # working entries, and their area was the tightest of global routing (112%
 # of what detailed routing can fill) with the unit padding alone. The
-# configuration copies' reload multiplexers (a22oi_1, one for each of 3,558
+# configuration copies' reload multiplexers (3,290 a22oi_1 cells for 3,558
 # bits) filled the same edge of the solver's parameter logic.
 set padded_masters {
   u_solver sg13g2_a22oi_1 3 3
