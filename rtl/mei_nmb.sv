@@ -195,7 +195,8 @@ module mei_nmb #(
 
   // Each position sits behind a clock gate of its own, under the unit's
   // gate, that opens only when a row arrives there or the rows move up, so
-  // the positions need no hold multiplexer.
+  // the positions need no hold multiplexer. Each is a variable of its own, as
+  // in the synthesizer's lanes.
   for (genvar e = 0; e < DEPTH; e++) begin : g_position
     logic position_load;
     logic position_we;
@@ -211,13 +212,17 @@ module mei_nmb #(
       .gclk(position_clk)
     );
 
+    row_t position;
+
     always_ff @(posedge position_clk) begin
       if (position_load) begin
-        buffer[e] <= row_in;
+        position <= row_in;
       end else begin
-        buffer[e] <= buffer_up[e];
+        position <= buffer_up[e];
       end
     end
+
+    assign buffer[e] = position;
   end
 
   // FRONT MULTIPLIER

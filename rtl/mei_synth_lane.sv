@@ -329,7 +329,9 @@ module mei_synth_lane #(
   // The table terms arrive from the front end, which takes precedence. Each
   // register the lane owns sits behind a clock gate of its own, under the
   // unit's gate, that opens only in the cycles that write it, so the
-  // registers need no hold multiplexer.
+  // registers need no hold multiplexer. Each is a variable of its own, since
+  // an array with a clock for each element is not read as a memory by the
+  // equivalence prover.
   generate
     for (genvar r = 0; r < NR; r++) begin : g_reg
       if (!lane_owns(LANE, r)) begin : g_base
@@ -347,13 +349,17 @@ module mei_synth_lane #(
           .gclk(row_clk)
         );
 
+        logic [23:0] value;
+
         always_ff @(posedge row_clk) begin
           if (fe_we) begin
-            st03_reg[r] <= fe_data[r];
+            value <= fe_data[r];
           end else begin
-            st03_reg[r] <= result;
+            value <= result;
           end
         end
+
+        assign st03_reg[r] = value;
       end else begin : g_own
         logic row_we;
         logic row_clk;
@@ -367,9 +373,13 @@ module mei_synth_lane #(
           .gclk(row_clk)
         );
 
+        logic [23:0] value;
+
         always_ff @(posedge row_clk) begin
-          st03_reg[r] <= result;
+          value <= result;
         end
+
+        assign st03_reg[r] = value;
       end
     end
     for (genvar r = 0; r < NFIXED; r++) begin : g_fixed
