@@ -45,7 +45,7 @@ set stage_groups {
   u_regport {front end} {req_in req_level wait_low settle reg_ack reg_rdata hold_we hold_addr hold_wdata}
   u_regport synchronizers {u_ack_sync.* u_req_sync.*}
   u_regport {core side} {req_prev accept_a accept_b accept_c access_we access_addr access_wdata ack_level rdata_hold}
-  u_cfg copies {copy_a copy_b copy_c}
+  u_cfg copies {g_copy.*.q}
   u_cfg {table and flags} {table_ptr table_armed table_lo refused_flag}
 
   u_accum input {in_word}
@@ -73,7 +73,7 @@ set stage_groups {
   u_synth pert_value {g_lane.u_lane.pert_value}
   u_synth st01 {st01_c g_lane.u_lane.st01_*}
   u_synth st02 {g_lane.u_lane.st02_*}
-  u_synth st03 {g_lane.u_lane.st03_reg g_lane.u_lane.k_source g_lane.u_lane.shift_ed g_lane.u_lane.shift_ld}
+  u_synth st03 {g_lane.u_lane.g_reg.*.value g_lane.u_lane.k_source g_lane.u_lane.shift_ed g_lane.u_lane.shift_ld}
   u_synth {table port} {fe_active fe_count tbl_men tbl_wen tbl_ren tbl_addr tbl_din}
   u_synth fe01 {fe01_*}
   u_synth fe02 {fe02_*}
@@ -87,7 +87,7 @@ set stage_groups {
   u_vf_table dout {dout}
 
   u_nmb control {count row_ready pre_rows front_busy front_slot front_src front_bank lanes_busy lane_cycle lane_bank first_pending done_pipe row_end_pipe fresh pass_done front_valid lane_valid_a lane_valid_b}
-  u_nmb buffer {buffer}
+  u_nmb buffer {g_position.position}
   u_nmb {front s1} {front_a front_b slot_a bank_a}
   u_nmb {front s2} {front_lo front_hi slot_b bank_b}
   u_nmb weighted {weighted weighted_res chi_low chi_round}
