@@ -17,21 +17,64 @@ set_routing_layers -signal $signal_layers
 # With setup met, -level still upsizes the worst paths: at two lanes one
 # synthesizer path kept only 0.09 ns after routing, with weak cells at 1 ns of
 # slew, and -level took the routed slack to 0.69 ns.
-repair_routed_timing \
+set repair_args [list \
   -level \
   -setup_margin $setup_margin \
   -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]]
+repair_routed_timing {*}$repair_args
+
+# LIMITS AT THE CORNERS
+# The repair extracts at the nominal corner, while the flow's corners scale
+# the capacitance by up to 1.12, as sign-off reads it. A buffer at 0.30 pF,
+# its limit, passed the repair and broke the limit at the slow corner. Each
+# pin that breaks a limit with the corner parasitics gets its limit lowered
+# by the corner's scale for one more repair, which then sees it too.
+proc corner_limit_violators {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/5_2_eco.spef
+  read_corner_parasitics $::flow_dir/5_2_eco.spef
+  tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -violators}
+  set violators {}
+  set kind ""
+  foreach line [split $limits "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+      if {$kind eq ""} {
+        error "eco: limit violation without its kind: $line"
+      }
+      lappend violators [list $kind $pin $limit]
+    }
+  }
+  if {[regexp {VIOLATED} $limits] && [llength $violators] == 0} {
+    error "eco: limit report not understood:\n$limits"
+  }
+  return $violators
+}
+
+set scale [dict get $rc_corner_scales slow]
+set violators [corner_limit_violators]
+if {[llength $violators] > 0} {
+  foreach violator $violators {
+    lassign $violator kind pin limit
+    puts "eco: $kind limit of $pin lowered from $limit by $scale for the repair"
+    if {$kind eq "capacitance"} {
+      set_max_capacitance [expr {$limit / $scale}] [get_pins $pin]
+    } else {
+      set_max_transition [expr {$limit / $scale}] [get_pins $pin]
+    }
+  }
+  repair_routed_timing {*}$repair_args
+  set violators [corner_limit_violators]
+}
 
 write_db $flow_dir/5_2_eco.odb
 write_def $flow_dir/5_2_eco.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_2_eco.spef
-read_corner_parasitics $flow_dir/5_2_eco.spef
 report_stage eco
-tee -variable limits {report_check_types -max_slew -max_capacitance -violators}
-if {[regexp {slew|capacitance} $limits] && [regexp {VIOLATED|violat} $limits]} {
-  error "eco: limits still broken after the repair:\n$limits"
+if {[llength $violators] > 0} {
+  error "eco: limits still broken after the repair: $violators"
 }
