@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -209,6 +209,13 @@ $(REPORTS)/clock_tree_clk_core.txt: $(FLOW_BUILD)/4_cts.def flow/clock_tree_repo
 clock_tree: $(REPORTS)/clock_tree_clk_core.txt
 
 own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths
+
+# Power by unit and register group from a sign-off output folder, written to
+# runs/power_$(POWER_RUN).rst. POWER_COMMIT is the commit that the run was
+# built from.
+POWER_SIGNOFF ?= build/signoff/full
+power_table:
+	$(PYTHON_EXE) flow/power_table.py $(POWER_SIGNOFF) --run $(POWER_RUN) --commit $(POWER_COMMIT)
 
 # The whole sign-off, about 45 minutes and 36 GB, then the own checks.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
