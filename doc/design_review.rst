@@ -591,3 +591,91 @@ in 23 cycles, chi-square final at ``pass_done``, and the iteration of
      - None in the design: the solver enters a lane's value only while its
        conversion count is below that lane's sum count.
      - Unit ``solver`` at three lanes.
+
+Review of the clock gates
+-------------------------
+
+Release 1.2 gates the configuration copies, the synthesizer's lane registers
+and the builder's row-buffer positions. The changed plan (``plan.rst`` with
+the unit sections and ``interface.rst`` as of commit eb71389) was read
+against the requirements alone, with nothing run, and concrete cases were
+worked through it: scan shift and capture, a core reset held, released and
+in the middle of a write, an upset in a copy, a gate's enable, an accept flop
+and the held address and data, writes to each group, refused and
+back-to-back writes, the lane rows and buffer positions, and the enables'
+timing. The cases that held include shift with every gate forced open by
+``scan_en``, capture with a shut gate holding its flops, the five groups
+adding up to 1,186 bits, a refused write loading the vote, the group
+boundaries at 0x0F/0x10, 0x17/0x18, 0x1C/0x1D, 0x28/0x29 and 0x38/0x39, and
+the cycle figures, which no enable touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - The synthesizer section put the whole unit behind its gate, so a
+       ``TABLE_HI`` write with the inverter idle would never reach the table
+       SRAM.
+     - high
+     - None in the design: the table write port (``tbl_men``, ``tbl_wen``,
+       ``tbl_addr``, ``tbl_din``) was and is on the ungated clock. The text
+       was wrong and now names it, and the plan lists every ungated group.
+     - Unit ``synth`` (table loads through ``tbl_we``); bench, every run
+       loads the table through the register port.
+   * - CG-2
+     - Nothing checked the repair term: a copy whose gate never reopened
+       after an upset would keep the wrong bit while the vote stayed right.
+     - medium
+     - The own upset benches force the group flops and check that every copy
+       equals the vote again after each force, with a second force in
+       another copy; the register bench counts every gate's edges on each
+       write.
+     - ``tests/own`` upset bench and the netlist upset check; unit
+       ``control``.
+   * - CG-3
+     - The address, flag and data of an access are held once for the three
+       copies: an upset in them in the cycle between their load and the write
+       reaches all three copies.
+     - medium
+     - Not changed in 1.2; it was so in 1.0 and 1.1 and the gates do not
+       widen it. The interface and unit texts, which said otherwise, now
+       state the one-cycle window, which the host covers by reading the
+       register back. Triplicating the held fields would need three write
+       decoders over 1,186 bits.
+     - ``interface.rst``, Upsets; ``units/control.rst``.
+   * - CG-4
+     - The plan gave no size for the gates and compares, and 1.1 already sat
+       near the outline's utilization.
+     - medium
+     - Synthesis of the gated RTL gives 155,929 cells, fewer than 1.1's
+       161,583, since the gated lane registers and buffer positions lose
+       their hold multiplexers. The run record gives cells and utilization.
+     - ``runs/019_clock_gating.rst``; sign-off cell count.
+   * - CG-5
+     - An upset that comes after a gate's enable has settled is repaired one
+       edge later, so it lasts two cycles, not one.
+     - low
+     - Texts corrected: one cycle, or two.
+     - ``interface.rst``, Upsets; ``units/control.rst``.
+   * - CG-6
+     - The plan gave no power baseline, target or measurement, and its clock
+       figures predated the gates.
+     - low
+     - Power table by unit and group before and after, and the clock figures
+       of the release run.
+     - ``runs/power_r11.rst``, ``runs/019_clock_gating.rst``,
+       ``integration.rst``.
+   * - CG-7
+     - The accumulator's gate is enabled only while words are in flight, so
+       the bank clear after a core reset would get no clock.
+     - low
+     - None in the design: the clear counter and its write port are on the
+       ungated clock. The plan now lists them with the ungated registers.
+     - Bench ``reset_core``: ``STATUS`` shows the clear, and ``pix_ready``
+       rises when it ends.

@@ -257,10 +257,15 @@ Verification
   pointer wrap, the two-cycle acceptance, a core reset and a front-end reset
   swept across the phases of an access with an access in the first cycle after
   each release, a front-end reset while the core clock is stopped, and the
-  result register under random ``res_ready``. The sequencer bench runs the loop
-  against fixed-latency stand-ins of the other units and checks the handshake
-  order, the flags, the iteration limit, ``AUTO_RUN``, ``TILE_READY`` and both
-  figures against the formula above.
+  result register under random ``res_ready``. For each random write it also
+  counts the edges of the fifteen configuration gates: the written field
+  group's gate opens once in each copy, refused or not, and the other twelve
+  stay shut through the write, the read-back and the idle cycles between. The
+  sequencer bench runs the loop against fixed-latency stand-ins of the other
+  units and checks the handshake order, the flags, the iteration limit,
+  ``AUTO_RUN``, ``TILE_READY`` and both figures against the formula above.
 * ``tests/own`` forces one write-path flop for one cycle at a time (each accept
-  flop, the synchronized request, the request history, the held address and one
-  copy) and checks that the voted configuration never changes.
+  flop, the synchronized request, the request history, the held address and the
+  range group of one copy) and checks that the voted configuration never
+  changes. The group's flops are forced, so the repair depends on the group's
+  gates opening while the copies disagree.

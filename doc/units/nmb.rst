@@ -148,3 +148,8 @@ random gaps between rows, full-scale Jacobians with weights of 0xFFFF, and
 three full-scale passes without ``pass_start`` between them, which saturate the
 sums and chi-square. It compares all 44 sums, chi-square and the cycles of
 ``first_row`` and ``pass_done`` with the model.
+
+The bench also follows the row buffer. Each position must see an edge of its
+own gated clock only when a row arrives there or the rows move up, must keep
+its row otherwise, and the positions must hold the taken rows in order. With
+``scan_en`` high for four idle cycles every position must see an edge.

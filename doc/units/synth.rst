@@ -839,6 +839,14 @@ captured shifts and idle cycles. Without the range flag the lane bench fails
 with 10,468 errors, while the synthesizer bench still passes. With 2k decoded
 as k it fails with 878 errors, and with the top bit of 2k dropped with 876.
 
+The lane bench also counts the edges of every register's row clock. A register
+must see one edge at the edge that writes it and none otherwise, and must keep
+its value while its gate is shut. After the stream, front-end writes load the
+five table registers, once alone and once at the same edge as a step that
+writes one of them, and with ``scan_en`` high every row gate must open. A gate
+held open, a gate that never opens for one register, and a gate without its
+test enable each fail the bench.
+
 The top-level run ``ranges`` starts one fit with S0 at 3 LSB above -8 and S1
 at 0, so that Stokes I of the first pass lies just inside negative full scale
 in every lane. If lane 0 saturates it, the I rows of every stepped column

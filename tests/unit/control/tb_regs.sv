@@ -132,6 +132,7 @@ module tb_regs;
   ) u_cfg (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -453,6 +454,59 @@ module tb_regs;
     core_cycles(20);
   endtask
 
+  // CONFIGURATION GATES
+  // Rising edges of the gated clock of each field group of each copy. Only
+  // a write to a group opens its three gates, once each, refused or not;
+  // every other gate stays shut through the write, the read back and the
+  // idle cycles between them.
+  localparam int GROUPS = 5;
+  int gate_edges [3][GROUPS];
+
+  for (genvar k = 0; k < 3; k++) begin : g_gate_watch
+    always @(posedge u_cfg.g_copy[k].u_control.gclk) begin
+      gate_edges[k][0]++;
+    end
+    always @(posedge u_cfg.g_copy[k].u_synthesis.gclk) begin
+      gate_edges[k][1]++;
+    end
+    always @(posedge u_cfg.g_copy[k].u_solver.gclk) begin
+      gate_edges[k][2]++;
+    end
+    always @(posedge u_cfg.g_copy[k].u_start.gclk) begin
+      gate_edges[k][3]++;
+    end
+    always @(posedge u_cfg.g_copy[k].u_range.gclk) begin
+      gate_edges[k][4]++;
+    end
+  end
+
+  function automatic int field_group(input logic [7:0] addr);
+    if (addr == A_CTRL || addr == A_WINDOW || addr == A_DEMOD_SHIFT || addr == A_PIX_RANGE) return 0;
+    if (addr >= A_DEMOD_M && addr <= A_DEMOD_M + 7) return 0;
+    if (addr >= A_WAVE_X && addr <= A_LINE_KV) return 1;
+    if (addr >= A_WEIGHT_IQ && addr <= A_STOP_THRESH) return 2;
+    if (addr >= A_P_INIT && addr <= A_P_INIT + 7) return 3;
+    if (addr >= A_P_MIN && addr <= A_P_MAX + 7) return 4;
+    return -1;
+  endfunction
+
+  task automatic clear_gate_edges();
+    for (int k = 0; k < 3; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        gate_edges[k][g] = 0;
+      end
+    end
+  endtask
+
+  task automatic check_gate_edges(input int group, input string what);
+    for (int k = 0; k < 3; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        check(gate_edges[k][g] == ((g == group) ? 1 : 0),
+              $sformatf("%s: gate of group %0d of copy %0d gave %0d edges", what, g, k, gate_edges[k][g]));
+      end
+    end
+  endtask
+
   // RESULT REFERENCE
   function automatic logic [15:0] round_param(input logic [23:0] p);
     int value;
@@ -547,9 +601,11 @@ module tb_regs;
       @(posedge clk_core);
       inv_busy <= ($urandom_range(0, 3) == 0);
       acc_busy <= ($urandom_range(0, 3) == 0);
+      clear_gate_edges();
       reg_write(addr, value);
       reg_read_check(addr);
       check(cfg == expected_cfg(), $sformatf("configuration after write %0d to %02h", i, addr));
+      check_gate_edges(field_group(addr), $sformatf("write %0d to %02h", i, addr));
       if (i % 50 == 0) begin
         reg_read_check(A_STATUS);
       end

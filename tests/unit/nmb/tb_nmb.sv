@@ -7,9 +7,12 @@ module tb_nmb #(
   localparam int NSUM = 44;
   localparam int MAX_PASSES = 16;
   localparam int ROW_CYCLES = (NSUM + LANES - 1) / LANES;
+  localparam int DEPTH = 5;                 // row buffer positions
+  localparam int SCAN_CYCLES = 4;           // idle cycles with the gates' test enable high
 
   logic clk;
   logic rst_n;
+  logic scan_en;
   mei_pkg::cfg_t cfg;
   logic pass_start;
   logic row_valid;
@@ -27,7 +30,7 @@ module tb_nmb #(
   mei_nmb #(.LANES(LANES)) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .cfg(cfg),
     .pass_start(pass_start),
     .row_valid(row_valid),
@@ -70,6 +73,71 @@ module tb_nmb #(
       $display("FAIL %s", what);
     end
   endtask
+
+  // ROW BUFFER POSITIONS
+  // The bench keeps the rows taken and not yet handed on, and samples one
+  // time unit before each rising edge, after the inputs have settled. A
+  // position must see an edge of its gated clock only when a row arrives
+  // there or the rows move up, hold its row otherwise, and hold the taken
+  // rows in order. With the test enable high every position must see an edge.
+  logic [218:0] held_rows [$];
+  logic [218:0] position_before [DEPTH];
+  int position_edges [DEPTH];
+  bit buffer_checks_on = 1'b0;
+  bit pushed;
+  bit popped;
+  bit tested;
+  int load_position;
+  int buffer_checks = 0;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_position_watch
+    always @(posedge dut.g_position[e].position_clk) begin
+      position_edges[e]++;
+    end
+  end
+
+  always @(negedge clk) begin
+    #4;
+    if (!rst_n) begin
+      held_rows.delete();
+      buffer_checks_on = 1'b0;
+    end else if (buffer_checks_on) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        bit clocked;
+        clocked = popped || (pushed && e == load_position);
+        check(position_edges[e] == ((clocked || tested) ? 1 : 0),
+              $sformatf("position %0d: %0d edges of its gated clock, expected %0d", e, position_edges[e], clocked || tested));
+        if (!clocked) begin
+          check(dut.buffer[e] === position_before[e], $sformatf("position %0d changed without a load or a move", e));
+        end
+        if (e < held_rows.size()) begin
+          check(dut.buffer[e] === held_rows[e], $sformatf("position %0d does not hold row %0d of the buffer", e, e));
+        end
+      end
+      buffer_checks++;
+    end
+    if (rst_n) begin
+      pushed = row_valid && row_ready;
+      popped = dut.pop;
+      tested = scan_en;
+      load_position = held_rows.size() - int'(popped);
+      if (popped) begin
+        if (held_rows.size() == 0) begin
+          check(1'b0, "a row handed on from an empty buffer");
+        end else begin
+          void'(held_rows.pop_front());
+        end
+      end
+      if (pushed) begin
+        held_rows.push_back({row_last, row_stokes, row_res, row_jac});
+      end
+      for (int e = 0; e < DEPTH; e++) begin
+        position_before[e] = dut.buffer[e];
+        position_edges[e] = 0;
+      end
+      buffer_checks_on = 1'b1;
+    end
+  end
 
   // One pass: the origin is the cycle of pass_start (or where it would be). A pass with flag
   // bit 2 is cut off by a reset 20 cycles after it has taken the number of rows in bits 15:8.
@@ -155,6 +223,7 @@ module tb_nmb #(
     pass_start = 1'b0;
     row_valid = 1'b0;
     sum_shift = 1'b0;
+    scan_en = 1'b0;
     {row_last, row_stokes, row_res, row_jac} = '0;
     if (!$value$plusargs("cases=%s", dir)) begin
       $fatal(1, "no +cases=DIR");
@@ -173,7 +242,13 @@ module tb_nmb #(
     for (int p = 0; p < passes; p++) begin
       run_pass(p);
     end
-    $display("LANES=%0d: %0d passed, %0d failed", LANES, passed, failed);
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (SCAN_CYCLES) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    check(buffer_checks > 0, "row buffer positions checked");
+    $display("LANES=%0d: %0d passed, %0d failed, row buffer checked in %0d cycles", LANES, passed, failed, buffer_checks);
     if (failed != 0) begin
       $fatal(1, "builder bench failed");
     end

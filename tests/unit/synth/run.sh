@@ -15,7 +15,9 @@ printf '%s\n' +define+FUNCTIONAL \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   tests/unit/synth/tb_synth.sv > "$build/files.f"
 
-printf '%s\n' rtl/mei_pkg.sv rtl/mei_synth_pkg.sv rtl/mei_synth_lane.sv \
+printf '%s\n' +define+FUNCTIONAL \
+  rtl/mei_pkg.sv rtl/mei_synth_pkg.sv rtl/mei_clock_gate.sv rtl/mei_synth_lane.sv \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   tests/unit/synth/tb_lane.sv > "$build/lane_files.f"
 
 status=0
