@@ -1,4 +1,4 @@
-// Upset check of the configuration write path: one flop forced for one cycle.
+// Upset check of the configuration write path and the copies' clock gates, one upset at a time.
 `timescale 1ps/1ps
 
 module tb_upset;
@@ -6,6 +6,11 @@ module tb_upset;
 
   localparam int CORE_HALF = 4167;
   localparam int REG_HALF = 20000;
+  localparam int CONTROL = 0;
+  localparam int SYNTHESIS = 1;
+  localparam int SOLVER = 2;
+  localparam int START = 3;
+  localparam int RANGE = 4;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -90,6 +95,7 @@ module tb_upset;
   mei_cfg u_cfg (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .access(access),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -147,32 +153,131 @@ module tb_upset;
   endtask
 
   // A flop forced just after a falling edge and released at once keeps the
-  // value until the next rising edge: exactly one sample, as an upset.
+  // value until its next clock edge: exactly one sample, as an upset.
+  // UPSET_GROUP flips the bits of MASK in one group of one copy. The flipped
+  // value goes through a variable, because a force follows its right-hand side.
+  logic [$bits(cfg_t)-1:0] flipped;
+
+  `define UPSET_GROUP(COPY, GROUP, MASK) \
+    @(negedge clk_core); \
+    flipped = u_cfg.g_copy[COPY].GROUP.q ^ (MASK); \
+    force u_cfg.g_copy[COPY].GROUP.q = flipped; \
+    #(1); \
+    release u_cfg.g_copy[COPY].GROUP.q;
+
+  // GATED CLOCK EDGES
+  int edges [3][5];
+
+  for (genvar k = 0; k < 3; k++) begin : g_edges
+    always @(posedge u_cfg.g_copy[k].u_control.gclk) begin
+      edges[k][CONTROL]++;
+    end
+
+    always @(posedge u_cfg.g_copy[k].u_synthesis.gclk) begin
+      edges[k][SYNTHESIS]++;
+    end
+
+    always @(posedge u_cfg.g_copy[k].u_solver.gclk) begin
+      edges[k][SOLVER]++;
+    end
+
+    always @(posedge u_cfg.g_copy[k].u_start.gclk) begin
+      edges[k][START]++;
+    end
+
+    always @(posedge u_cfg.g_copy[k].u_range.gclk) begin
+      edges[k][RANGE]++;
+    end
+  end
+
+  function automatic int edge_total();
+    int total = 0;
+    foreach (edges[k, g]) begin
+      total += edges[k][g];
+    end
+    return total;
+  endfunction
+
+  function automatic bit copies_agree();
+    return u_cfg.copy_a === u_cfg.copy_b && u_cfg.copy_b === u_cfg.copy_c;
+  endfunction
+
+  task automatic clear_edges();
+    foreach (edges[k, g]) begin
+      edges[k][g] = 0;
+    end
+  endtask
+
+  task automatic clocks_stopped(input string what);
+    clear_edges();
+    repeat (4) begin
+      @(negedge clk_core);
+    end
+    check(edge_total() == 0, $sformatf("%s: every copy's clock stopped (%0d edges)", what, edge_total()));
+  endtask
 
   // WATCH THE VOTED CONFIGURATION
+  // The vote is watched on every change, since a flipped copy may last only
+  // half a cycle; the port side is sampled on falling edges.
   cfg_t golden;
   bit watching = 1'b0;
   int changes = 0;
   int side_effects = 0;
 
-  always @(negedge clk_core) begin
-    if (watching && cfg != golden) begin
+  always @(cfg) begin
+    if (watching && cfg !== golden) begin
       changes++;
     end
+  end
+
+  always @(negedge clk_core) begin
     if (watching && (access || tbl_we || shift_we)) begin
       side_effects++;
     end
   end
 
-  task automatic watch(input int cycles, input string what);
+  task automatic arm();
     changes = 0;
     side_effects = 0;
+    clear_edges();
+  endtask
+
+  task automatic watch(input int cycles, input string what);
     repeat (cycles) begin
       @(negedge clk_core);
     end
-    check(changes == 0, $sformatf("%s: voted configuration unchanged (%0d cycles differ)", what, changes));
+    check(changes == 0, $sformatf("%s: voted configuration unchanged (%0d changes)", what, changes));
     check(side_effects == 0, $sformatf("%s: no access, table or shift write", what));
+    check(copies_agree(), $sformatf("%s: every copy back to the vote", what));
   endtask
+
+  // The repair of one copy takes one edge of its own gate. The other copies
+  // of the group may reload the vote at the same edge, and no gate of
+  // another group opens.
+  task automatic repair_edge(input int copy, input int group, input string what);
+    int others = 0;
+    foreach (edges[k, g]) begin
+      if (g != group || (k != copy && edges[k][g] > 1)) begin
+        others += edges[k][g];
+      end
+    end
+    check(edges[copy][group] == 1 && others == 0,
+          $sformatf("%s: one edge of its own gate, none of another group (%0d and %0d)", what, edges[copy][group], others));
+  endtask
+
+  // One group of one copy flipped while its clock is stopped: the copy must
+  // differ at once and be repaired by the single edge that follows.
+  task automatic expect_repair(input int copy, input int group, input string what);
+    check(!copies_agree(), $sformatf("%s: the upset reaches the copy", what));
+    @(posedge clk_core);
+    #(1);
+    check(copies_agree(), $sformatf("%s: repaired at the next edge", what));
+    repair_edge(copy, group, what);
+    watch(8, what);
+    clocks_stopped(what);
+  endtask
+
+  cfg_t previous;
 
   initial begin
     rst_core_n = 1'b0;
@@ -188,6 +293,10 @@ module tb_upset;
 
     reg_write(A_LINE_KB, 32'h00111111);
     reg_write(A_P_MAX + 8'd3, 32'h00333333);
+    reg_write(A_DAMP_START, 32'h3F000000);
+    check(cfg.line_kb == 24'h111111 && cfg.p_max[3] == 24'h333333 && cfg.damp_start == 32'h3F000000, "writes reach the vote");
+    check(copies_agree(), "writes reach every copy");
+    clocks_stopped("after the writes");
 
     // Leave a write that would change the configuration in the held fields:
     // it was refused, so the fields differ from the registers.
@@ -201,7 +310,23 @@ module tb_upset;
     golden = cfg;
     watching = 1'b1;
 
+    // GATE OPENED FOR ONE CYCLE
+    // The held write hits the synthesis group, so a copy that took the
+    // written value on a stray edge would show it.
+    arm();
+    @(negedge clk_core);
+    force u_cfg.g_copy[1].u_synthesis.enable = 1'b1;
+    @(posedge clk_core);
+    #(1);
+    release u_cfg.g_copy[1].u_synthesis.enable;
+    check(edges[1][SYNTHESIS] == 1 && edge_total() == 1,
+          $sformatf("forced enable gives one edge of copy b's synthesis clock (%0d of %0d)", edges[1][SYNTHESIS], edge_total()));
+    check(copies_agree(), "copy b unchanged by the stray edge");
+    watch(20, "enable of copy b's synthesis gate");
+    clocks_stopped("enable of copy b's synthesis gate");
+
     // ONE COPY'S ACCEPT FLOP
+    arm();
     @(negedge clk_core);
     force u_regport.accept_b = 1'b1;
     #(1);
@@ -209,11 +334,14 @@ module tb_upset;
     @(posedge clk_core);
     #(1);
     check(u_cfg.copy_b.line_kb == 24'hEEEEEE, "forced accept loads its own copy");
+    check(edges[1][SYNTHESIS] == 1 && edge_total() == 1, "forced accept opens only the synthesis gate of copy b");
     @(posedge clk_core);
     #(1);
     check(u_cfg.copy_b == u_cfg.copy_a, "copy reloads the voted value a cycle later");
     watch(20, "accept flop of copy b");
+    clocks_stopped("accept flop of copy b");
 
+    arm();
     @(negedge clk_core);
     force u_regport.accept_c = 1'b1;
     #(1);
@@ -221,7 +349,9 @@ module tb_upset;
     @(posedge clk_core);
     #(1);
     watch(20, "accept flop of copy c");
+    clocks_stopped("accept flop of copy c");
 
+    arm();
     @(negedge clk_core);
     force u_regport.accept_a = 1'b1;
     #(1);
@@ -229,8 +359,10 @@ module tb_upset;
     @(posedge clk_core);
     #(1);
     watch(20, "accept flop of copy a");
+    clocks_stopped("accept flop of copy a");
 
     // SYNCHRONIZED REQUEST FOR ONE CYCLE
+    arm();
     @(negedge clk_core);
     force u_regport.u_req_sync.q = 1'b1;
     #(1);
@@ -239,6 +371,7 @@ module tb_upset;
     #(1);
     watch(20, "synchronized request");
 
+    arm();
     @(negedge clk_core);
     force u_regport.req_prev = 1'b1;
     #(1);
@@ -246,8 +379,10 @@ module tb_upset;
     @(posedge clk_core);
     #(1);
     watch(20, "request history flop");
+    clocks_stopped("request flops");
 
     // HELD ADDRESS
+    arm();
     @(negedge clk_core);
     force u_regport.access_addr = A_P_MAX + 8'd3;
     #(1);
@@ -255,22 +390,63 @@ module tb_upset;
     @(posedge clk_core);
     #(1);
     watch(20, "held address");
+    clocks_stopped("held address");
 
-    // ONE CONFIGURATION COPY
-    @(negedge clk_core);
-    force u_cfg.copy_a.p_max[3] = 24'h000000;
-    #(1);
-    release u_cfg.copy_a.p_max[3];
-    @(posedge clk_core);
-    #(1);
-    watch(4, "bits of copy a");
-    check(u_cfg.copy_a == u_cfg.copy_b, "copy a repaired by the vote");
+    // ONE CONFIGURATION COPY, CLOCK STOPPED
+    arm();
+    `UPSET_GROUP(0, u_range, {24{1'b1}} << (3 * 24))
+    expect_repair(0, RANGE, "p_max[3] of copy a");
+
+    arm();
+    `UPSET_GROUP(1, u_range, {24{1'b1}} << (3 * 24))
+    expect_repair(1, RANGE, "p_max[3] of copy b");
+
+    arm();
+    `UPSET_GROUP(2, u_range, {24{1'b1}} << (3 * 24))
+    expect_repair(2, RANGE, "p_max[3] of copy c");
+
+    arm();
+    `UPSET_GROUP(1, u_control, 1'b1)
+    expect_repair(1, CONTROL, "pix_last[0] of copy b");
+
+    arm();
+    `UPSET_GROUP(2, u_synthesis, {24{1'b1}} << 24)
+    expect_repair(2, SYNTHESIS, "line_kb of copy c");
+
+    arm();
+    `UPSET_GROUP(0, u_solver, {32{1'b1}} << 16)
+    expect_repair(0, SOLVER, "damp_start of copy a");
+
+    arm();
+    `UPSET_GROUP(2, u_start, {$bits(cfg_t){1'b1}})
+    expect_repair(2, START, "every p_init bit of copy c");
 
     watching = 1'b0;
 
+    // GATE HELD SHUT THROUGH A WRITE
+    // Copy c misses the write, then differs from the vote, and its gate opens
+    // at the first edge after the force ends.
+    previous = cfg;
+    @(negedge clk_core);
+    force u_cfg.g_copy[2].u_synthesis.gclk = 1'b0;
+    reg_write(A_LINE_KB, 32'h00555555);
+    check(cfg.line_kb == 24'h555555 && u_cfg.copy_a.line_kb == 24'h555555 && u_cfg.copy_b.line_kb == 24'h555555,
+          "write behind a shut gate still reaches copies a and b and the vote");
+    check(u_cfg.copy_c.line_kb == previous.line_kb, "copy c misses the write while its gate is shut");
+    check(u_cfg.g_copy[2].u_synthesis.enable === 1'b1, "copy c's synthesis gate is enabled by the difference");
+    @(negedge clk_core);
+    arm();
+    release u_cfg.g_copy[2].u_synthesis.gclk;
+    @(posedge clk_core);
+    #(1);
+    check(copies_agree(), "copy c repaired at the first edge after its gate opens");
+    repair_edge(2, SYNTHESIS, "repair of copy c");
+    clocks_stopped("after the shut gate");
+
     // A real write still reaches all three copies.
     reg_write(A_LINE_KB, 32'h00222222);
-    check(cfg.line_kb == 24'h222222 && u_cfg.copy_a == u_cfg.copy_b && u_cfg.copy_b == u_cfg.copy_c, "ordinary write loads every copy");
+    check(cfg.line_kb == 24'h222222 && copies_agree(), "ordinary write loads every copy");
+    clocks_stopped("after the last write");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
