@@ -176,8 +176,9 @@ scan_shift: $(FLOW_BUILD)/6_final.def
 x_reset: $(FLOW_BUILD)/6_final.def
 	tests/own/x_reset/run.sh > $(LOGS)/x_reset.log 2>&1 || { tail -n 30 $(LOGS)/x_reset.log; exit 1; }
 
-# Three voted copies of every configuration bit in both netlists, and the
-# upset check on the routed netlist
+# Three voted copies of every configuration bit in both netlists, each copy
+# behind clock gates of its own (a generated netlist with a shared gate must
+# fail), and the upset check on the routed netlist
 upset_netlist: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.def
 	tests/own/upset_netlist/run.sh > $(LOGS)/upset_netlist.log 2>&1 || { tail -n 30 $(LOGS)/upset_netlist.log; exit 1; }
 

@@ -4,7 +4,9 @@ import re
 import sys
 
 COPIES = ("a", "b", "c")
-COPY_FLOP = re.compile(r"u_cfg\.copy_([abc])\[(\d+)\](\$\S*)?")
+COPY_FLOP = re.compile(r"u_cfg\.g_copy\[(\d+)\]\.u_(\w+)\.q\[(\d+)\](\$\S*)?")
+GROUP_FIELDS = re.compile(r"assign\s+voted_(\w+)\s*=\s*(\{[^;]*\}|voted\.\w+)\s*;")
+GATE_CELL = "sg13g2_slgcp_1"              # the cell of mei_clock_gate
 VOTE_DEPTH = 3                            # logic levels, buffers and inverters not counted
 
 PORT = re.compile(r"\.\s*(\w+)\s*\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
@@ -36,7 +38,8 @@ def read_liberty(path, cells):
             name = name.strip().strip('"')
             stack.append(group)
             if group == "cell" and len(stack) == 2:
-                cell = {"inputs": set(), "outputs": set(), "functions": {}, "sequential": False}
+                cell = {"inputs": set(), "outputs": set(), "functions": {}, "clocks": set(),
+                        "sequential": False, "clock_gate": False}
                 cells[name] = cell
             elif cell is not None and group in SEQUENTIAL_GROUPS:
                 cell["sequential"] = True
@@ -50,12 +53,17 @@ def read_liberty(path, cells):
                 cell = None
             elif closed in ("pin", "bus") and len(stack) == 2:
                 pin = None
+        elif cell is not None and pin is None and len(stack) == 2:
+            if attribute == "clock_gating_integrated_cell":
+                cell["clock_gate"] = True
         elif cell is not None and pin is not None and len(stack) == 3:
             value = value.strip().strip('"').strip()
             if attribute == "direction":
                 cell["outputs" if value == "output" else "inputs"].add(pin)
             elif attribute == "function":
                 cell["functions"][pin] = value.replace(" ", "")
+            elif attribute == "clock" and value == "true":
+                cell["clocks"].add(pin)
     if stack:
         raise NetlistError(f"{path}: unbalanced braces")
 
@@ -66,7 +74,8 @@ def is_buffer(cell):
         return False
     (source,) = cell["inputs"]
     (output,) = cell["outputs"]
-    function = cell["functions"].get(output, "").strip("()")
+    # The kit writes an inverter as !(A), so every parenthesis is dropped.
+    function = cell["functions"].get(output, "").replace("(", "").replace(")", "")
     return function in (source, "!" + source, source + "'")
 
 
@@ -194,6 +203,42 @@ def fanout_cone(loads, net, depth):
     return reached
 
 
+def build_drivers(instances, aliases, library):
+    # Map each net to the cell output that drives it, or to the net that an assign copies.
+    drivers = {}
+    for name, (cell_type, pins) in instances.items():
+        for pin in library[cell_type]["outputs"]:
+            for net in pins.get(pin, []):
+                drivers[net] = (name, pin)
+    for source, target in aliases:
+        drivers[target] = (None, source)
+    return drivers
+
+
+def clock_source(net, drivers, instances, library):
+    # Follow a clock net back through buffers and inverters to the cell that drives it.
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            return None, net
+        name, pin = driver
+        if name is None:
+            net = pin
+            continue
+        cell_type, pins = instances[name]
+        cell = library[cell_type]
+        if not is_buffer(cell):
+            return name, net
+        (source,) = cell["inputs"]
+        inputs = pins.get(source, [])
+        if len(inputs) != 1:
+            return name, net
+        net = inputs[0]
+    return None, net
+
+
 # CONFIGURATION RECORD
 def cfg_fields(package):
     with open(package) as handle:
@@ -227,6 +272,32 @@ def cfg_fields(package):
     return placed, total
 
 
+def cfg_groups(source, fields):
+    # Record bit of each flop of each field group, from the group assembly of mei_cfg.
+    with open(source) as handle:
+        text = handle.read()
+    text = re.sub(r"//[^\n]*", "", text)
+    placed = {name: (low, width) for name, low, width in fields}
+    groups = {}
+    for group, members in GROUP_FIELDS.findall(text):
+        bits = []
+        # The last member of a concatenation holds the low bits.
+        for member in reversed(members.strip("{}").split(",")):
+            match = re.fullmatch(r"\s*voted\.(\w+)\s*", member)
+            if match is None or match.group(1) not in placed:
+                raise NetlistError(f"{source}: cannot read member {member.strip()} of group {group}")
+            low, width = placed[match.group(1)]
+            bits.extend(range(low, low + width))
+        groups[group] = bits
+    if not groups:
+        raise NetlistError(f"{source}: no field groups (assign voted_GROUP = ...)")
+    covered = sorted(bit for bits in groups.values() for bit in bits)
+    total = sum(width for _, _, width in fields)
+    if covered != list(range(total)):
+        raise NetlistError(f"{source}: the field groups do not hold every bit of cfg_t exactly once")
+    return groups
+
+
 def evaluate(expression, constants):
     expression = expression.strip()
     if not re.fullmatch(r"[\w\s+\-*/()]+", expression):
@@ -244,6 +315,7 @@ def main():
     parser.add_argument("netlist", nargs="?", default=os.environ.get("NETLIST", "build/flow/6_final.v"))
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--package", default="rtl/mei_pkg.sv")
+    parser.add_argument("--cfg", default="rtl/mei_cfg.sv")
     options = parser.parse_args()
 
     try:
@@ -251,6 +323,7 @@ def main():
         for path in options.liberty:
             read_liberty(path, library)
         fields, total = cfg_fields(options.package)
+        groups = cfg_groups(options.cfg, fields)
         instances, aliases = read_netlist(options.netlist, library)
 
         flops = {}
@@ -260,36 +333,76 @@ def main():
                 continue
             if not library[cell_type]["sequential"]:
                 continue
-            copy, bit = match.group(1), int(match.group(2))
-            if bit >= total:
-                raise NetlistError(f"{name} lies outside the {total} bits of cfg_t")
+            index, group, position = int(match.group(1)), match.group(2), int(match.group(3))
+            if index >= len(COPIES) or group not in groups or position >= len(groups[group]):
+                raise NetlistError(f"{name} is no flop of the three copies of the {len(groups)} field groups")
             outputs = [net for pin in library[cell_type]["outputs"] for net in pins.get(pin, [])]
             if len(outputs) != 1:
                 raise NetlistError(f"{name} has {len(outputs)} connected outputs")
-            flops.setdefault((copy, bit), []).append(outputs[0])
+            clocks = [net for pin in library[cell_type]["clocks"] for net in pins.get(pin, [])]
+            if len(clocks) != 1:
+                raise NetlistError(f"{name} has {len(clocks)} connected clock pins")
+            bit = groups[group][position]
+            flops.setdefault((COPIES[index], bit), []).append((name, outputs[0], clocks[0]))
         if not flops:
-            raise NetlistError("no configuration copy flop matches u_cfg.copy_[abc][N]")
+            raise NetlistError("no configuration copy flop matches u_cfg.g_copy[K].u_GROUP.q[N]")
     except (NetlistError, OSError) as error:
         print(f"CFG COPIES FAIL: {error}")
         return 1
 
     loads = build_graph(instances, aliases, library)
+    drivers = build_drivers(instances, aliases, library)
     problems = []
+    gate_problems = []
     depths = {}
-    print(f"{'field':<16} {'bits':>5} {'copy_a':>7} {'copy_b':>7} {'copy_c':>7} {'voted':>6}")
-    sums = {"bits": 0, "a": 0, "b": 0, "c": 0, "voted": 0}
+
+    # CLOCK GATES
+    # Each copy flop's clock is followed back through buffers and inverters
+    # to its gate. A flop clocked from anything else is a problem too.
+    gate_of = {}
+    gate_copies = {}
+    gate_flops = {}
+    for (copy, bit), found in flops.items():
+        for name, _, clock in found:
+            source, net = clock_source(clock, drivers, instances, library)
+            if source is None:
+                problems.append(f"{name}: clock net {net} has no gate, only buffers from a port or no driver")
+                continue
+            cell_type = instances[source][0]
+            if not library[cell_type]["clock_gate"] or cell_type != GATE_CELL:
+                problems.append(f"{name}: clock comes from {source} ({cell_type}), not a {GATE_CELL}")
+                continue
+            gate_of[name] = source
+            gate_copies.setdefault(source, set()).add(copy)
+            gate_flops[source] = gate_flops.get(source, 0) + 1
+    for gate, copies in sorted(gate_copies.items()):
+        if len(copies) > 1:
+            gate_problems.append(f"gate {gate} clocks flops of copies {', '.join(sorted(copies))}")
+
+    print(f"{'field':<16} {'bits':>5} {'copy_a':>7} {'copy_b':>7} {'copy_c':>7} {'voted':>6} {'gated':>6}")
+    sums = {"bits": 0, "a": 0, "b": 0, "c": 0, "voted": 0, "gated": 0}
     for field, low, width in fields:
         counts = {copy: 0 for copy in COPIES}
         voted = 0
+        gated = 0
         for bit in range(low, low + width):
             nets = {}
+            gates = {}
             for copy in COPIES:
                 found = flops.get((copy, bit), [])
                 counts[copy] += len(found)
                 if len(found) != 1:
                     problems.append(f"{field} bit {bit - low} (record bit {bit}): {len(found)} flops in copy {copy}")
                 else:
-                    nets[copy] = found[0]
+                    nets[copy] = found[0][1]
+                    if found[0][0] in gate_of:
+                        gates[copy] = gate_of[found[0][0]]
+            if len(gates) == 3 and len(set(gates.values())) == 3:
+                gated += 1
+            elif len(gates) == 3:
+                shared = sorted(copy for copy in COPIES if list(gates.values()).count(gates[copy]) > 1)
+                problems.append(f"{field} bit {bit - low} (record bit {bit}): copies {', '.join(shared)} "
+                                f"clocked by one gate")
             if len(nets) != 3:
                 continue
             cones = [fanout_cone(loads, nets[copy], VOTE_DEPTH) for copy in COPIES]
@@ -301,21 +414,31 @@ def main():
             else:
                 problems.append(f"{field} bit {bit - low} (record bit {bit}): no logic within "
                                 f"{VOTE_DEPTH} levels reads all three copies")
-        print(f"{field:<16} {width:>5} {counts['a']:>7} {counts['b']:>7} {counts['c']:>7} {voted:>6}")
+        print(f"{field:<16} {width:>5} {counts['a']:>7} {counts['b']:>7} {counts['c']:>7} {voted:>6} {gated:>6}")
         sums["bits"] += width
         for copy in COPIES:
             sums[copy] += counts[copy]
         sums["voted"] += voted
-    print(f"{'total':<16} {sums['bits']:>5} {sums['a']:>7} {sums['b']:>7} {sums['c']:>7} {sums['voted']:>6}")
+        sums["gated"] += gated
+    print(f"{'total':<16} {sums['bits']:>5} {sums['a']:>7} {sums['b']:>7} {sums['c']:>7} "
+          f"{sums['voted']:>6} {sums['gated']:>6}")
     print("vote reached at level: " + ", ".join(f"{level}: {count} bits" for level, count in sorted(depths.items())))
 
+    print(f"{'gate':<48} {'copies':>6} {'flops':>6}")
+    for gate in sorted(gate_copies):
+        print(f"{gate:<48} {''.join(sorted(gate_copies[gate])):>6} {gate_flops[gate]:>6}")
+    per_copy = {copy: sum(1 for copies in gate_copies.values() if copy in copies) for copy in COPIES}
+    print("gates per copy: " + ", ".join(f"{copy} {per_copy[copy]}" for copy in COPIES))
+
+    problems = gate_problems + problems
     for problem in problems[:20]:
         print(f"  {problem}")
     if problems:
         print(f"CFG COPIES FAIL: {len(problems)} problems in {options.netlist}")
         return 1
     flop_count = sums["a"] + sums["b"] + sums["c"]
-    print(f"CFG COPIES PASS: {flop_count} flops hold the {total} bits of cfg_t three times, every bit voted")
+    print(f"CFG COPIES PASS: {flop_count} flops hold the {total} bits of cfg_t three times, every bit voted, "
+          f"each copy behind gates of its own ({per_copy['a']}, {per_copy['b']} and {per_copy['c']})")
     return 0
 
 

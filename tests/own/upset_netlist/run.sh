@@ -1,5 +1,5 @@
 #!/bin/bash
-# Upset policy on the netlists: three voted copies of every configuration bit, then the upset simulation.
+# Upset policy on the netlists: three voted and separately gated copies of every configuration bit, then the upset simulation.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -18,7 +18,7 @@ liberty=(
 mkdir -p "$build"
 failed=0
 
-# COPIES AND VOTE
+# COPIES, VOTE AND GATES
 # Both netlists are counted in the background while the simulation runs.
 declare -A counting
 for design in synth:"$synth_netlist" routed:"$netlist"; do
@@ -26,6 +26,18 @@ for design in synth:"$synth_netlist" routed:"$netlist"; do
   "$python" tests/own/upset_netlist/cfg_copies.py "${design#*:}" "${liberty[@]}" > "$build/copies_$name.log" 2>&1 &
   counting[$name]=$!
 done
+
+# The same count must fail on a netlist whose copies b and c of one group
+# are clocked by copy a's gate.
+rm -f "$build/shared_gate.v"
+if ! "$python" tests/cases/shared_cfg_gate.py "$synth_netlist" --group range --out "$build/shared_gate.v" \
+    > "$build/shared_gate.log" 2>&1; then
+  cat "$build/shared_gate.log"
+  echo "UPSET NETLIST FAIL (shared gate): the netlist with a shared gate was not generated"
+  failed=1
+fi
+"$python" tests/own/upset_netlist/cfg_copies.py "$build/shared_gate.v" "${liberty[@]}" > "$build/copies_shared_gate.log" 2>&1 &
+shared_check=$!
 
 # FLOPS OF THE ROUTED NETLIST
 status=0
@@ -71,6 +83,17 @@ for name in synth routed; do
     failed=1
   fi
 done
+
+status=0
+wait $shared_check || status=$?
+cat "$build/shared_gate.log"
+grep -E "clocks flops of copies|^CFG COPIES" "$build/copies_shared_gate.log" || true
+if [ $status -ne 1 ] || ! grep -q "^  gate u_cfg.g_copy\[0\].u_range.u_gate.u_cell clocks flops of copies a, b, c$" "$build/copies_shared_gate.log"; then
+  echo "UPSET NETLIST FAIL (shared gate): cfg_copies.py did not reject copies b and c on copy a's gate, exit $status"
+  failed=1
+else
+  echo "Expected failure: copies b and c of the range group on copy a's gate were rejected"
+fi
 
 if [ $failed -eq 0 ]; then
   echo "UPSET NETLIST PASS"

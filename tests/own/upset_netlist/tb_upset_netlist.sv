@@ -1,4 +1,4 @@
-// Upset check of the configuration write path on a netlist: one flop flipped for one cycle.
+// Upset check of the configuration write path and the copies' clock gates on a netlist.
 `timescale 1ns/1ps
 
 module tb_upset_netlist;
@@ -122,7 +122,10 @@ module tb_upset_netlist;
 
   // UPSET
   // Each flop in the list shows its complement from just after one rising
-  // edge until just after the next, so its loads sample it once.
+  // edge until just after the next, so its loads sample it once. A forced
+  // output leaves the stored bit as it was, so for a copy flop the repair
+  // shows only as the single edge of its own gate. The accept and shut-gate
+  // cases below repair a stored bit that really differs.
   task automatic upset(input string points [$]);
     logic previous [$];
     @(posedge clk_core);
@@ -140,6 +143,70 @@ module tb_upset_netlist;
     foreach (points[index]) begin
       upset_release(points[index]);
     end
+  endtask
+
+  // GATED CLOCK EDGES
+  int edges [GATES];
+
+  for (genvar index = 0; index < GATES; index++) begin : g_edges
+    always @(posedge group_clock[index]) begin
+      edges[index]++;
+    end
+  end
+
+  function automatic int gate(input int copy, input int group);
+    return copy * GROUPS + group;
+  endfunction
+
+  function automatic int edge_total();
+    int total = 0;
+    foreach (edges[index]) begin
+      total += edges[index];
+    end
+    return total;
+  endfunction
+
+  task automatic clear_edges();
+    foreach (edges[index]) begin
+      edges[index] = 0;
+    end
+  endtask
+
+  task automatic clocks_stopped(input string what);
+    clear_edges();
+    repeat (4) begin
+      @(negedge clk_core);
+    end
+    check(edge_total() == 0, $sformatf("%s: every copy's clock stopped (edges:%s)", what, edge_list()));
+  endtask
+
+  function automatic string edge_list();
+    string list = "";
+    foreach (edges[index]) begin
+      if (edges[index] != 0) begin
+        list = {list, $sformatf(" gate %0d: %0d", index, edges[index])};
+      end
+    end
+    return list;
+  endfunction
+
+  // One edge of the given gate since the edges were cleared, and none elsewhere
+  task automatic one_edge(input int index, input string what);
+    check(edges[index] == 1 && edge_total() == 1, $sformatf("%s: one edge of gate %0d and none elsewhere (edges:%s)", what, index, edge_list()));
+  endtask
+
+  // The repair of one copy takes one edge of its own gate. The other copies
+  // of the group may reload the vote at the same edge, and no gate of
+  // another group opens.
+  task automatic repair_edge(input int copy, input int group, input string what);
+    int others = 0;
+    foreach (edges[index]) begin
+      if (index % GROUPS != group || (index != gate(copy, group) && edges[index] > 1)) begin
+        others += edges[index];
+      end
+    end
+    check(edges[gate(copy, group)] == 1 && others == 0,
+          $sformatf("%s: one edge of gate %0d, none of another group (edges:%s)", what, gate(copy, group), edge_list()));
   endtask
 
   // WATCH THE VOTED CONFIGURATION
@@ -168,8 +235,22 @@ module tb_upset_netlist;
     check(copy_a === golden && copy_b === golden && copy_c === golden, $sformatf("%s: every copy back to the configuration", what));
   endtask
 
+  // Every bit of one field of one copy flipped for one cycle
+  task automatic upset_field(input int copy, input int group, input int low, input int width, input string what);
+    string names [3] = '{"a", "b", "c"};
+    string points [$];
+    for (int bit_index = 0; bit_index < width; bit_index++) begin
+      points.push_back($sformatf("copy_%s[%0d]", names[copy], low + bit_index));
+    end
+    clear_edges();
+    upset(points);
+    repair_edge(copy, group, what);
+    watch(4, what);
+    clocks_stopped(what);
+  endtask
+
   logic [31:0] data;
-  string points [$];
+  cfg_t previous;
 
   initial begin
     // RESET
@@ -205,14 +286,32 @@ module tb_upset_netlist;
           "held write differs from the configuration");
     golden = voted;
     watching = 1'b1;
+    clocks_stopped("after the core reset");
+
+    // GATE OPENED FOR ONE CYCLE
+    // The held write hits the synthesis group, so a copy that took the
+    // written value on a stray edge would show it.
+    clear_edges();
+    @(negedge clk_core);
+    gate_open(gate(1, SYNTHESIS));
+    @(posedge clk_core);
+    #(0.5);
+    gate_release(gate(1, SYNTHESIS));
+    one_edge(gate(1, SYNTHESIS), "forced enable of copy b's synthesis gate");
+    check(copy_b === golden, "copy b unchanged by the stray edge");
+    watch(WATCH_CYCLES, "enable of copy b's synthesis gate");
+    clocks_stopped("enable of copy b's synthesis gate");
 
     // ONE COPY'S ACCEPT FLOP
+    clear_edges();
     upset('{"accept_b"});
     check(copy_b.line_kb === 24'hEEEEEE && copy_a.line_kb === 24'h0, "forced accept loads its own copy");
+    one_edge(gate(1, SYNTHESIS), "forced accept of copy b");
     @(posedge clk_core);
     #(0.5);
     check(copy_b === copy_a, "copy reloads the voted value a cycle later");
     watch(WATCH_CYCLES, "accept flop of copy b");
+    clocks_stopped("accept flop of copy b");
 
     upset('{"accept_c"});
     check(copy_c.line_kb === 24'hEEEEEE, "forced accept of copy c loads copy c");
@@ -241,29 +340,38 @@ module tb_upset_netlist;
       watch(WATCH_CYCLES, $sformatf("held address bit %0d", index));
     end
 
-    // ONE CONFIGURATION COPY
-    points.delete();
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      points.push_back($sformatf("copy_a[%0d]", 3 * 24 + bit_index));
-    end
-    upset(points);
-    watch(4, "p_max[3] of copy a");
+    clocks_stopped("held fields");
 
-    points.delete();
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      points.push_back($sformatf("copy_b[%0d]", 3 * 24 + bit_index));
-    end
-    upset(points);
-    watch(4, "p_max[3] of copy b");
-
-    points.delete();
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      points.push_back($sformatf("copy_c[%0d]", 3 * 24 + bit_index));
-    end
-    upset(points);
-    watch(4, "p_max[3] of copy c");
+    // ONE CONFIGURATION COPY, CLOCK STOPPED
+    upset_field(0, RANGE, P_MAX_LOW + 3 * 24, 24, "p_max[3] of copy a");
+    upset_field(1, RANGE, P_MAX_LOW + 3 * 24, 24, "p_max[3] of copy b");
+    upset_field(2, RANGE, P_MAX_LOW + 3 * 24, 24, "p_max[3] of copy c");
+    upset_field(1, CONTROL, AUTO_RUN_LOW, 1, "auto_run of copy b");
+    upset_field(2, SYNTHESIS, LINE_KB_LOW, 24, "line_kb of copy c");
+    upset_field(0, SOLVER, DAMP_START_LOW, 32, "damp_start of copy a");
+    upset_field(2, START, P_INIT_LOW, 24, "p_init[0] of copy c");
 
     watching = 1'b0;
+
+    // GATE HELD SHUT THROUGH A WRITE
+    // Copy c misses the write, then differs from the vote, and its gate opens
+    // at the first edge after the force ends.
+    previous = voted;
+    @(negedge clk_core);
+    gate_shut(gate(2, SYNTHESIS));
+    reg_write(A_LINE_KB, 32'h00555555);
+    check(voted.line_kb === 24'h555555 && copy_a.line_kb === 24'h555555 && copy_b.line_kb === 24'h555555,
+          "write behind a shut gate still reaches copies a and b and the vote");
+    check(copy_c.line_kb === previous.line_kb, "copy c misses the write while its gate is shut");
+    check(gate_enable[gate(2, SYNTHESIS)] === 1'b1, "copy c's synthesis gate is enabled by the difference");
+    @(negedge clk_core);
+    clear_edges();
+    gate_release(gate(2, SYNTHESIS));
+    @(posedge clk_core);
+    #(0.5);
+    check(copy_c === copy_a && copy_b === copy_a, "copy c repaired at the first edge after its gate opens");
+    repair_edge(2, SYNTHESIS, "repair of copy c");
+    clocks_stopped("after the shut gate");
 
     // A real write still reaches all three copies.
     reg_write(A_LINE_KB, 32'h00222222);
@@ -274,6 +382,7 @@ module tb_upset_netlist;
     check(data === 32'h00222222, $sformatf("LINE_KB reads back 0x%08h", data));
     reg_read(A_P_MAX + 8'd3, data);
     check(data === 32'h00333333, $sformatf("P_MAX3 reads back 0x%08h", data));
+    clocks_stopped("after the last writes");
 
     if (failed == 0) begin
       $display("UPSET NETLIST PASS: %0d checks", passed);

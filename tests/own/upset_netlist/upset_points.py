@@ -3,9 +3,9 @@ import os
 import re
 import sys
 
-from cfg_copies import NetlistError, cfg_fields, read_liberty, read_netlist
+from cfg_copies import COPIES, GATE_CELL, NetlistError, cfg_fields, cfg_groups, read_liberty, read_netlist
 
-# RTL flop name, testbench name and width (None for a single flop, 0 for the record width)
+# RTL flop name, testbench name and width (None for a single flop)
 POINTS = [
     ("u_regport.accept_a", "accept_a", None),
     ("u_regport.accept_b", "accept_b", None),
@@ -16,9 +16,6 @@ POINTS = [
     ("u_regport.access_we", "access_we", None),
     ("u_regport.access_addr", "access_addr", 8),
     ("u_regport.access_wdata", "access_wdata", 32),
-    ("u_cfg.copy_a", "copy_a", 0),
-    ("u_cfg.copy_b", "copy_b", 0),
-    ("u_cfg.copy_c", "copy_c", 0),
 ]
 
 
@@ -49,6 +46,25 @@ def find_flops(instances, library, rtl_name, width):
     return found
 
 
+def copy_flops(instances, library, groups, index):
+    # The flops of one copy, by record bit: the field groups put together as cfg_t.
+    found = {}
+    for group, bits in groups.items():
+        flops = find_flops(instances, library, f"u_cfg.g_copy[{index}].u_{group}.q", len(bits))
+        for position, bit in enumerate(bits):
+            found[bit] = flops[position]
+    return found
+
+
+def find_gate(instances, index, group):
+    name = f"u_cfg.g_copy[{index}].u_{group}.u_gate.u_cell"
+    if name not in instances:
+        raise NetlistError(f"no clock gate {name}")
+    if instances[name][0] != GATE_CELL:
+        raise NetlistError(f"{name} is a {instances[name][0]}, not a {GATE_CELL}")
+    return name
+
+
 def reference(name, pin):
     return f"u_dut.\\{name} .{pin}"
 
@@ -58,6 +74,7 @@ def main():
     parser.add_argument("netlist", nargs="?", default=os.environ.get("NETLIST", "build/flow/6_final.v"))
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--package", default="rtl/mei_pkg.sv")
+    parser.add_argument("--cfg", default="rtl/mei_cfg.sv")
     parser.add_argument("--out", required=True, help="include file for the testbench")
     options = parser.parse_args()
 
@@ -65,18 +82,30 @@ def main():
         library = {}
         for path in options.liberty:
             read_liberty(path, library)
-        _, record_width = cfg_fields(options.package)
+        fields, record_width = cfg_fields(options.package)
+        groups = cfg_groups(options.cfg, fields)
         instances, _ = read_netlist(options.netlist, library)
         points = []
         for rtl_name, label, width in POINTS:
-            if width == 0:
-                width = record_width
             points.append((label, width, find_flops(instances, library, rtl_name, width)))
+        for index, copy in enumerate(COPIES):
+            points.append((f"copy_{copy}", record_width, copy_flops(instances, library, groups, index)))
+        gates = [find_gate(instances, index, group) for index in range(len(COPIES)) for group in groups]
+        # The clock of each group as its first flop sees it, behind any tree
+        clocks = []
+        for index in range(len(COPIES)):
+            for group in groups:
+                name, _ = find_flops(instances, library, f"u_cfg.g_copy[{index}].u_{group}.q", len(groups[group]))[0]
+                pins = sorted(library[instances[name][0]]["clocks"])
+                if len(pins) != 1:
+                    raise NetlistError(f"{name} has {len(pins)} clock pins")
+                clocks.append((name, pins[0]))
     except (NetlistError, OSError) as error:
         print(f"UPSET POINTS FAIL: {error}")
         return 1
 
-    lines = []
+    lines = [f"localparam int {field.upper()}_LOW = {low};" for field, low, _ in fields]
+    lines.append("")
     for label, width, flops in points:
         if width is None:
             lines.append(f"wire {label}_q = {reference(*flops[0])};")
@@ -119,10 +148,38 @@ def main():
     lines.append("  endcase")
     lines.append("endtask")
 
+    # CLOCK GATES
+    # Gate index is copy * GROUPS + group. The edges are counted at a flop of
+    # the group, so that a flop clocked from another copy's gate shows them. A
+    # force takes no task argument as its value, so opening and shutting are
+    # tasks of their own.
+    lines.append("")
+    for position, group in enumerate(groups):
+        lines.append(f"localparam int {group.upper()} = {position};")
+    lines.append(f"localparam int GROUPS = {len(groups)};")
+    lines.append(f"localparam int GATES = {len(gates)};")
+    lines.append("wire [GATES-1:0] group_clock;")
+    lines.append("wire [GATES-1:0] gate_enable;")
+    for index, gate in enumerate(gates):
+        lines.append(f"assign group_clock[{index}] = {reference(*clocks[index])};")
+        lines.append(f"assign gate_enable[{index}] = {reference(gate, 'GATE')};")
+    for task, statement in (("gate_open", "force {}.GATE = 1'b1;"),
+                            ("gate_shut", "force {}.GCLK = 1'b0;"),
+                            ("gate_release", "begin release {0}.GATE; release {0}.GCLK; end")):
+        lines.append("")
+        lines.append(f"task automatic {task}(input int index);")
+        lines.append("  case (index)")
+        for index, gate in enumerate(gates):
+            lines.append(f"    {index}: " + statement.format(f"u_dut.\\{gate} "))
+        lines.append(f"    default: $fatal(1, \"no clock gate %0d\", index);")
+        lines.append("  endcase")
+        lines.append("endtask")
+
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     total = sum(len(flops) for _, _, flops in points)
-    print(f"UPSET POINTS PASS: {total} flops of {len(points)} signals found in {options.netlist}")
+    print(f"UPSET POINTS PASS: {total} flops of {len(points)} signals and {len(gates)} clock gates "
+          f"found in {options.netlist}")
     return 0
 
 
