@@ -37,6 +37,36 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# VIA RESISTANCE FOR EXTRACTION
+# The platform's wire values also write their via resistance, a tenth of the
+# kit's, into the database, and extraction takes it from there. The kit's
+# values from the technology LEF are put back, as sign-off extracts with
+# them. Estimates keep the platform's values.
+set lef_file [open $tech_lef]
+set lef_lines [split [read $lef_file] \n]
+close $lef_file
+set lef_layer ""
+set via_layers {}
+foreach line $lef_lines {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set lef_layer $name
+    set cut_layer 0
+  } elseif {$lef_layer eq ""} {
+    continue
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut_layer 1
+  } elseif {$cut_layer && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $lef_layer] setResistance $ohms
+    lappend via_layers $lef_layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $lef_layer} {
+    set lef_layer ""
+  }
+}
+if {[llength $via_layers] == 0} {
+  error "parasitics: no via resistance in $tech_lef"
+}
+puts "parasitics: via resistance of the kit, $via_layers"
+
 # Padding of the crowded units in global placement, on or off.
 proc pad_units {on} {
   foreach {unit left right} $::padded_units {
