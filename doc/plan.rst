@@ -510,50 +510,66 @@ demodulator were then made smaller without changing what they compute
 release 1.0. The changes for the first-row latency then added about 12,000
 cells to the synthesizer. Release 1.1 returns to the planned two lanes. The
 synthesis at LANES = 2 (``runs/synth_cells.csv``, written by ``make synth``)
-gives these counts, with release 1.0's beside them:
+gives these counts, with those of releases 1.1 and 1.0 beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - At LANES = 1
+     - Release 1.2
+     - Release 1.1
+     - Release 1.0 (LANES = 1)
      - Main contents
    * - ``mei_synth``
+     - 55,827
      - 64,792
      - 64,590
      - six lanes, each a 24x24 multiplier with rounding and a register file,
        four table interpolators
    * - ``mei_solver``
+     - 44,435
      - 44,457
      - 42,983
      - two FP32 multiply-add units, a reciprocal, two FP32 systems in flops,
        one conversion and chain per lane
    * - ``mei_nmb``
+     - 18,243
      - 19,365
      - 15,593
      - five-row buffer, pre-scale multiplier, two lanes with 22 sums of
        48 bits each, chi-square
    * - ``mei_cfg``
+     - 23,225
      - 18,702
      - 19,800
-     - three copies of 1,186 configuration bits with voters
+     - three copies of 1,186 configuration bits with voters, and from 1.2
+       their gates and group compares
    * - ``mei_demod``
+     - 7,541
      - 7,607
      - 7,445
      - two 32x16 multiply-accumulates
    * - ``mei_accum``
+     - 3,826
      - 3,843
      - 3,796
      - four read-modify-write paths with bypass
    * - others
+     - 2,832
      - 2,825
      - 2,811
      - sequencer, front end, result register, wrappers' tie cells
    * - Total
+     - 155,929
      - 161,591
      - 157,018
      -
+
+Release 1.2 gates the registers that hold (Clocking and test). The
+configuration unit grows by 4,523 cells for its 15 gates and the test of
+each group's three copies, while the synthesizer's 3,840 gated lane register
+bits and the builder's 1,095 buffer bits lose their hold multiplexers, so the
+block comes out 5,662 cells smaller than release 1.1.
 
 The second lane costs 4,573 cells, 2.9% of the block. The builder grows by
 3,772 cells and the solver's conversion and chains by 1,474, and the rest of
