@@ -54,8 +54,104 @@ proc corner_limit_violators {} {
   return $violators
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 150 ps at the typical corner, which the
+# flow does not time; at the slow corner the same pins read about 1.6 times
+# that. In the first build of release 1.2 an inv_4 at the leaf of the
+# accumulator's gated tree drove a sink 220 um away, 0.26 ns at slow and
+# 163 ps at typical, while every other clock pin stayed under 0.10 ns at
+# slow. A leaf driver whose sinks read over clock_pin_slew_slow at the slow
+# corner takes the largest cell of its kind.
+proc slow_clock_drivers {} {
+  set gates [get_cells -quiet -hierarchical * -filter "ref_name == $::clock_gate_cell"]
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "name == CLK"]]
+  set drivers {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    if {$slew <= $::clock_pin_slew_slow} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco: [get_full_name $pin] has [llength $driver] drivers"
+    }
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns, driven by [get_full_name $driver]"
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+  return [lsort -unique $drivers]
+}
+
+# The larger cells move their neighbours, so the nets of every moved or
+# resized cell lose their wires and are routed again from incremental
+# global routes.
+proc upsize_clock_drivers {names} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(sg13g2_(?:buf|inv))_[0-9]+$} $master -> kind] || $master ni $::clock_tree_cells} {
+      error "eco: clock driver $name is a $master, not a clock tree cell"
+    }
+    if {$master eq "${kind}_16"} {
+      error "eco: clock driver $name is already a ${kind}_16"
+    }
+    puts "eco: clock driver $name from $master to ${kind}_16"
+    replace_cell $name ${kind}_16
+  }
+  detailed_placement
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && [string map {\\ {}} $name] ni $names} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $::flow_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer $::top_signal_layer \
+    -verbose 1
+  tee -variable report {check_antennas -verbose}
+  if {![regexp {Found 0 net violations} $report]} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route \
+      -output_drc $::flow_dir/reports/eco_drc.rpt \
+      -bottom_routing_layer Metal2 \
+      -top_routing_layer $::top_signal_layer \
+      -verbose 1
+  }
+}
+
 set scale [dict get $rc_corner_scales slow]
 set violators [corner_limit_violators]
+set clock_drivers [slow_clock_drivers]
+if {[llength $clock_drivers] > 0} {
+  upsize_clock_drivers $clock_drivers
+  set violators [corner_limit_violators]
+  set clock_drivers [slow_clock_drivers]
+}
 if {[llength $violators] > 0} {
   foreach violator $violators {
     lassign $violator kind pin limit
@@ -68,6 +164,7 @@ if {[llength $violators] > 0} {
   }
   repair_routed_timing {*}$repair_args
   set violators [corner_limit_violators]
+  set clock_drivers [slow_clock_drivers]
 }
 
 write_db $flow_dir/5_2_eco.odb
@@ -77,4 +174,7 @@ write_def $flow_dir/5_2_eco.def
 report_stage eco
 if {[llength $violators] > 0} {
   error "eco: limits still broken after the repair: $violators"
+}
+if {[llength $clock_drivers] > 0} {
+  error "eco: clock pins still over $clock_pin_slew_slow ns at the slow corner behind $clock_drivers"
 }
