@@ -20,7 +20,6 @@ if {[info exists ::env(ENABLE_PATHS_MODE)]} {
 }
 set mode_sdc constraints/$mode.sdc
 set corner slow
-set clock_gate_cell sg13g2_slgcp_1
 set def_file $flow_dir/6_final.def
 set spef_file [corner_spef $corner]
 set report_file $flow_dir/reports/enable_paths_$mode.txt

@@ -121,6 +121,9 @@ set clock_tree_cells {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 }
+set clock_gate_cell sg13g2_slgcp_1
+set clock_pin_slew_slow 0.15    ;# slow-corner clock pin slew that the routed repair keeps under
+
 
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
