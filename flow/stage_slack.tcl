@@ -46,6 +46,7 @@ set stage_groups {
   u_regport synchronizers {u_ack_sync.* u_req_sync.*}
   u_regport {core side} {req_prev accept_a accept_b accept_c access_we access_addr access_wdata ack_level rdata_hold}
   u_cfg copies {g_copy.*.q}
+  u_cfg {clock gates} {g_copy.*.u_gate.*}
   u_cfg {table and flags} {table_ptr table_armed table_lo refused_flag}
 
   u_accum input {in_word}
@@ -82,7 +83,7 @@ set stage_groups {
   u_synth fe05 {fe05_*}
   u_synth observed {st_rd_en st_rd_wave st_rd_pix obs_d obs_out}
   u_synth rows {emit_index avail out_wave busy row_valid row_stokes row_last row_res row_jac}
-  u_synth {clock gate} {u_clock_gate.*}
+  u_synth {clock gates} {u_clock_gate.* g_lane.u_lane.g_reg.*.u_row_gate.*}
   u_vf_table macro {u_macro}
   u_vf_table dout {dout}
 
@@ -95,7 +96,7 @@ set stage_groups {
   u_nmb {lane operands} {g_lane.mac_a g_lane.mac_b}
   u_nmb {lane products} {g_lane.mac_lo g_lane.mac_hi}
   u_nmb {lane sums} {g_lane.chain}
-  u_nmb {clock gates} {u_clock_gate.* g_lane.u_chain_gate.*}
+  u_nmb {clock gates} {u_clock_gate.* g_lane.u_chain_gate.* g_position.u_position_gate.*}
 
   u_solver {fma operands} {g_unit.u_fma.*_q}
   u_solver {fma s1} {g_unit.u_fma.*_s1}
