@@ -8,11 +8,12 @@ atmosphere to every pixel, and it sends the results out on its east edge. The
 chip carries four copies. What the ports do is specified in
 ``interface.rst``.
 
-Measured figures come from the routed layout of run r11 and the whole
-sign-off run on it from a clean checkout of commit c2dc4d9
-(``runs/018_release_1_1.rst``), release 1.1, built with two multiply-add
-lanes. They stand in tables with their run. Release 1.0 (commit e32db04,
-one lane) has the same ports, outline, pins and supply straps.
+Measured figures come from the routed layout of run r14 and the whole
+sign-off run on it from a clean checkout of commit c3847cb
+(``runs/020_release_1_2.rst``), release 1.2, built with two multiply-add
+lanes and the clock gates of registers that hold. They stand in tables with
+their run. Releases 1.0 (commit e32db04, one lane) and 1.1 (commit c2dc4d9)
+have the same ports, outline, pins and supply straps.
 
 Outline and placement
 ---------------------
@@ -105,13 +106,13 @@ grid and the block because their drops add. Sign-off feeds each rail at all
 grid must hold every pin within the rest.
 
 ====  =====  ====================  ======================
-Rail  Limit  Block drop, run r11   Left for the chip grid
+Rail  Limit  Block drop, run r14   Left for the chip grid
 ====  =====  ====================  ======================
-VDD   3%     0.41% (4.9 mV)        2.59%
-VSS   3%     0.33% (4.0 mV)        2.67%
+VDD   3%     0.47% (5.7 mV)        2.53%
+VSS   3%     0.40% (4.8 mV)        2.60%
 ====  =====  ====================  ======================
 
-The block's drop is the sign-off figure of ``runs/018_release_1_1.rst``, taken at
+The block's drop is the sign-off figure of ``runs/020_release_1_2.rst``, taken at
 the power of the sustained workload (see Power). The current per pin is not
 recorded in the runs.
 
@@ -137,53 +138,46 @@ a hold check. The chip needs no phase relation between them, and in shift
 mode the tester may drive them apart.
 
 The clock trees were measured by ``make clock_report`` on the routed database
-of run r11 at each sign-off corner in functional mode, with one corner loaded
-in each session. Insertion delay is the late arrival at a clock pin, counted
-from the clock port, and the spread is the latest less the earliest pin of
-the group. The slow corner is 1.08 V and 125 C with maximum RC, the typical
-corner 1.20 V and 25 C with nominal RC, and the fast corner 1.32 V and -40 C
-(SRAMs -55 C) with minimum RC. The parasitics are the flow's extraction,
-which the hand-off SPEF carries.
+of run r14 at each sign-off corner in functional mode, with one corner loaded
+in each session. Insertion delay is the late arrival at a clock pin, with the
+5% late derate, counted from the clock port, and the spread is the latest
+less the earliest pin of the group. The slow corner is 1.08 V and 125 C with
+maximum RC, the typical corner 1.20 V and 25 C with nominal RC, and the fast
+corner 1.32 V and -40 C (SRAMs -55 C) with minimum RC. The parasitics are
+the flow's extraction, which the hand-off SPEF carries.
 
 =============  ===============  ======  =======  ========  =======  ========  ==========
 Clock          Group            Pins    Corner   Min ns    Mean ns  Max ns    Spread ns
 =============  ===============  ======  =======  ========  =======  ========  ==========
-``clk_core``   port registers   326     slow     1.756     1.822    1.845     0.089
-``clk_core``   port registers   326     typical  1.108     1.151    1.164     0.056
-``clk_core``   port registers   326     fast     0.753     0.777    0.789     0.035
-``clk_core``   all registers    21,881  slow     1.721     1.810    1.885     0.164
-``clk_core``   all registers    21,881  typical  1.102     1.150    1.197     0.095
-``clk_core``   all registers    21,881  fast     0.740     0.778    0.815     0.075
-``clk_core``   SRAM clock pins  12      slow     1.610     1.654    1.729     0.119
-``clk_core``   SRAM clock pins  12      typical  1.016     1.046    1.085     0.069
-``clk_core``   SRAM clock pins  12      fast     0.690     0.711    0.727     0.037
-``clk_reg``    port registers   75      slow     0.334     0.335    0.338     0.003
-``clk_reg``    port registers   75      typical  0.212     0.212    0.213     0.001
-``clk_reg``    port registers   75      fast     0.141     0.143    0.144     0.003
+``clk_core``   port registers   326     slow     2.471     2.491    2.532     0.060
+``clk_core``   port registers   326     typical  1.599     1.610    1.638     0.039
+``clk_core``   port registers   326     fast     1.099     1.109    1.133     0.034
+``clk_core``   all registers    21,881  slow     2.411     2.498    2.679     0.268
+``clk_core``   all registers    21,881  typical  1.553     1.626    1.748     0.195
+``clk_core``   all registers    21,881  fast     1.068     1.128    1.230     0.162
+``clk_core``   SRAM clock pins  12      slow     2.318     2.376    2.484     0.166
+``clk_core``   SRAM clock pins  12      typical  1.497     1.541    1.625     0.128
+``clk_core``   SRAM clock pins  12      fast     1.033     1.070    1.140     0.107
+``clk_reg``    port registers   75      slow     0.312     0.314    0.315     0.003
+``clk_reg``    port registers   75      typical  0.203     0.204    0.206     0.003
+``clk_reg``    port registers   75      fast     0.142     0.144    0.145     0.004
 =============  ===============  ======  =======  ========  =======  ========  ==========
 
 The ``clk_reg`` tree reaches all 83 of its registers with the same figures as
-its port registers. The insertion delay scales with the cell delay of each
-corner, so the fast figures are about 0.43 times the slow ones, and the
-spread at the registers shrinks with them.
+its port registers. The ``clk_core`` tree is built from buffers and
+inverters around 189 clock gates, which sit up to two levels under the root
+(``make clock_tree``). The gates of release 1.2 lengthen the tree: the
+sign-off's reference arrival at the ``clk_core`` registers is 2.385, 1.554
+and 1.078 ns at the slow, typical and fast corners, against 1.838, 1.218 and
+0.861 ns in release 1.1 (run r11), and 0.297, 0.193 and 0.136 ns at the
+``clk_reg`` registers.
 
-The ``clk_core`` tree is built from buffers and inverters. Release 1.0's
-tree (run r08) used buffers alone and reached the registers 0.42 ns later
-at the slow corner, with a mean of 2.234, 1.407 and 0.934 ns and a spread of
-0.264, 0.160 and 0.108 ns at the three corners. ``make clock_tree`` lists
-the tree's levels, its cells, the clock gates and the longest branches
-behind the tree stage (``runs/017_two_lanes.rst``, Clock tree).
-
-Sign-off extracts the layout afresh with the kit's extraction rules and its
-own via resistances, and there the clocks arrive later. In run r11 its
-reference arrival at the ``clk_core`` registers is 1.838, 1.218 and
-0.861 ns at the slow, typical and fast corners, against port-register means
-of 1.822, 1.151 and 0.777 ns in the flow's extraction, and 0.327, 0.211 and
-0.146 ns at the ``clk_reg`` registers. On release 1.0 the same report on the
-sign-off parasitics (run r09) put the ``clk_core`` registers about 0.1 ns
-later than the flow at every corner. The hand-off views all come from the
-flow's extraction, so they agree with each other, but they put the block's
-registers up to about 0.1 ns earlier than sign-off does.
+Since release 1.2 the flow's extraction takes the kit's via resistances, as
+sign-off's does; until then it read a tenth of them, and its clocks arrived
+about 0.1 ns early (``runs/019_clock_gating.rst``, Extraction). The hand-off
+SDC takes the reference register's early and late arrival with their
+derates, and the mean of the two lies 6.3, 5.1 and 3.6 ps before sign-off's
+reference arrival at the slow, typical and fast corners.
 
 Port budgets count from the clock edge at the block's registers, not at its
 clock port. The constraints take the edge at the register whose arrival lies
@@ -213,8 +207,8 @@ gives every case.
   controller must restart at the first frame of a tile. At power-up both
   outputs are undefined until three edges have sampled the reset. Inside
   the block the synchronizer's last flop drives the 4,650 reset pins
-  through a buffer tree of five levels, and in run r11 the release reaches
-  every pin with at least 5.38 ns of recovery slack at the slow corner.
+  through a buffer tree of five levels, and in run r14 the release reaches
+  every pin with at least 5.12 ns of recovery slack at the slow corner.
 * ``rst_reg_n`` resets the register front end on ``clk_reg``. It asserts at
   once and is released through a two-flop synchronizer. A request during it
   is not taken, and the front end waits three cycles after the release
@@ -249,15 +243,17 @@ ports keep their budgets.
 Scan
 ----
 
-Every flop is a scan flop, 21,964 in run r11, on eight chains stitched by
+Every flop is a scan flop, 21,964 in run r14, on eight chains stitched by
 location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
 ``clk_core`` flops, about 3,100 each. ``scan_in[i]`` feeds chain *i* and a
 buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
 clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
 reset path. Sign-off
 times ``func`` with both held at 0 and ``shift`` with both at 1, at 20 MHz.
-``make scan_shift`` flushed every chain of the routed netlist of run r11
-(``runs/018_release_1_1.rst``).
+``make scan_shift`` flushed every chain of the routed netlist of run r14
+(``runs/020_release_1_2.rst``). Every clock gate, the 180 of release 1.2
+with the others, takes ``scan_en`` on its test enable, so shift clocks every
+flop.
 
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
 not timed. The SRAMs are not reached by scan, and their BIST pins are tied
@@ -270,17 +266,21 @@ Power
 ========================================  =========  ============================
 Figure                                    Value      Source
 ========================================  =========  ============================
-One block at the sustained workload       81.1 mW    ``runs/018_release_1_1.rst``
-                                                     (``power_mw=81.136``), r11
-Four blocks at the same activity          324.5 mW   four times the figure above
+One block at the sustained workload       49.1 mW    ``runs/020_release_1_2.rst``
+                                                     (``power_mw=49.104``), r14
+Energy of the workload run (842 us)       41.4 uJ    ``workload_energy_nj``, r14
+Four blocks at the same activity          196.4 mW   four times the figure above
 ========================================  =========  ============================
 
 The activity comes from the testbench's sustained workload run. Of the
-81.1 mW, 51.1 mW are in sequential cells, 19.7 mW in the clock trees,
-8.8 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
-the sign-off command's figures of run r11 give them. Release 1.0 took
-87.4 mW (run r08); the second lane adds logic, and the clock tree of
-buffers and inverters takes 3.8 mW less.
+49.1 mW, 27.5 mW are in sequential cells, 11.7 mW in the clock trees,
+8.4 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r14 give them. Release 1.1 took
+81.1 mW (run r11) and release 1.0 87.4 mW (run r08). The configuration
+copies, clocked in every cycle until 1.1, now sit behind gates that open
+only on writes, and the lane registers and the row buffer behind gates that
+open only when they load; ``runs/power_r11.rst`` and ``runs/power_r14.rst``
+give the power of each unit and register group before and after.
 
 Hand-off views
 --------------
@@ -308,7 +308,8 @@ names its corner and needs no sign-off script.
   clocks, and no shift mode.
 * The netlist (``rainier_mei.v``) is the routed netlist with scan chains,
   clock trees and port buffers, written without supply pins.
-* SPEF (``rainier_mei.spef``) is the flow's nominal extraction. The Liberty
+* SPEF (``rainier_mei.spef``) is the flow's nominal extraction, with the
+  kit's via resistances as sign-off takes them. The Liberty
   views and the hand-off SDC read its capacitance times 1.12 at the slow
   corner and 0.88 at the fast one, as sign-off scales its own extraction,
   and the chip must apply the same scaling.
@@ -319,9 +320,10 @@ names its corner and needs no sign-off script.
   reference register is the one that the constraints pick at that corner,
   its late arrival goes into every ``-max`` delay and its early arrival into
   every ``-min`` delay. Each file is therefore exact for setup and hold at its
-  own corner and only there. Read at the slow corner, the fast functional
-  file is off by 1.03 ns for setup and 0.93 ns for hold (run r11). The first line of
-  each file names its mode and corner.
+  own corner and only there. The first line of each file names its mode and
+  corner. In run r14 the reference arrival of each functional file, the mean
+  of its early and late figures, lies 6.3, 5.1 and 3.6 ps before sign-off's
+  reference arrival at the slow, typical and fast corners.
 
 ``tests/own/views/check_handoff_sdc.tcl`` reads each file in a fresh session
 with only its corner loaded and without the sign-off scripts, checks that it
@@ -329,19 +331,23 @@ reads without a message and that ``check_setup`` is clean, and times every
 port path for setup and hold. It then reads the mode's own constraints,
 which take the clock edge from the sign-off clock arrival script, on the same
 database and times the same paths again. Every path must be found in both
-readings and the slacks must agree within 1 ps. On run r11 all twelve
+readings and the slacks must agree within 1 ps. On run r14 all twelve
 comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
 ``func`` and 5,114 setup and 421 hold paths in ``shift``, and
 ``check_views.py`` passed on the same views. ``make views`` also runs the
 same check on the fast functional file at the slow corner, which must fail,
-and it failed as it should.
+and it failed as it should, by 1.37 ns for setup and 1.24 ns for hold.
 
 Open items
 ----------
 
 * Global routing ends with one track of overflow against the reduced
-  capacities, on one edge at the south-east corner of ``u_stokes_bank1``,
-  and detailed routing ends clean (``runs/009_global_route.rst``).
+  capacities, on one edge after the repairs, and detailed routing ends clean
+  (``runs/020_release_1_2.rst``).
+* An upset in the held address, flag or data of a register access, in the
+  cycle of a write, reaches all three configuration copies
+  (``doc/design_review.rst``, CG-3). The host should read a written register
+  back.
 * DRC ran the kit's main rules only. The extra rules and density were not
   checked, and the GDS has no metal fill. LVS took the SRAMs as black boxes.
 * Metal5 straps over the standard cells are left out of the grid, and the
@@ -350,9 +356,6 @@ Open items
   included, as the block's abstract asks; the chip's monitor in that corner
   needs the chip's own view of the corner.
 * Scan capture (``scan_mode`` at 1 with ``scan_en`` at 0) is not timed.
-* The hand-off SPEF, and the Liberty views and SDC built on it, come from the
-  flow's extraction, in which the clocks reach the registers about 0.1 ns
-  earlier than in sign-off's extraction of the same layout (see Clocks).
 * LANES = 3 misses its iteration budget (639 against 616 cycles). The block
   is built with LANES = 2, which meets it (772 against 800 cycles); release
   1.0 was built with LANES = 1 (1,322 against 1,350).

@@ -638,11 +638,12 @@ on the first stage of a synchronizer. The clock trees are built after
 placement from buffers and inverters, with leaf clusters of at most 8 sinks,
 the kit's fanout limit, and a skew bound of 0.25 ns, with the SRAM clock
 pins on the register tree, and the constraints are read again behind them.
-On run r11 the ``clk_core`` tree reaches the registers 1.72 to 1.89 ns after
-the port and the SRAM clock pins 1.61 to 1.73 ns after it at the slow
-corner, with 0.089 ns of spread over the registers on port paths
-(``make clock_report``). At the typical and fast corners the register
-arrivals are 1.10 to 1.20 ns and 0.74 to 0.82 ns, and
+On run r14 the ``clk_core`` tree reaches the registers 2.41 to 2.68 ns after
+the port and the SRAM clock pins 2.32 to 2.48 ns after it at the slow corner,
+with 0.060 ns of spread over the registers on port paths
+(``make clock_report``), about 0.55 ns later than in release 1.1 since the
+gates add a cell and a subtree. At the typical and fast corners the register
+arrivals are 1.55 to 1.75 ns and 1.07 to 1.23 ns, and
 ``doc/integration.rst`` gives every group at all three corners. No useful
 skew is used.
 

@@ -56,3 +56,18 @@ m13,302dab8,global route,161591,3047 x 2185,,,,1,,,"as m12 with three free sites
 m14,302dab8,global route,161591,3047 x 2185,0.019,0.000,-0.001,,,,"as m13 with the repaired design routed without timing; congestion report and overflow count disagree; not kept"
 r11,c2dc4d9,sign-off run (clean checkout),161583,3047 x 2185,0.561,0.000,0.078,1,0,3908699,"release 1.1 at LANES = 2: SIGNOFF PASS with --record, 29 checks; mutants 27 of 30 (26 by the design bench alone), 20 of 20 in control; IR 0.41%, 81.1 mW; router and DRC violations 0; utilization 59.7% after the repairs; own checks passed"
 r12,c2dc4d9,release bars (same checkout as r11),161583,3047 x 2185,0.561,0.000,0.078,1,0,3908699,"release 1.1: SIGNOFF PASS with the release bars, 30 checks; mutants 26 of 30 by the design bench alone, 19 of 20 in control; record 22 of 22; machine otherwise idle"
+t1,1ffe7d5,global route,,3047 x 2185,-1.219,,,3,,,clock gates with hold multiplexers and a compare per copy; setup repair taken back for its hold cost; overflow at the west edge of the solver's parameter logic; not kept
+p1,1ffe7d5,global route,,3047 x 2185,,,,30,,,t1 with 4 padding sites on the solver's a22oi_1 (4 threads); worse
+p2,1ffe7d5,global route,,3047 x 2185,,,,19,,,t1 with one padding site on every configuration cell (4 threads); worse
+t2,70736e4,global route,155929,3047 x 2185,0.244,,0.032,8,,,"no hold multiplexers behind row and position gates, one disagree test per group; 57% placed; overflow at the same edge and in the synthesizer"
+q1,70736e4,global route,155929,3047 x 2185,0.134,,-0.061,3,,,t2 with design repair only on broken limits and setup repair without buffer removal (4 threads)
+q2,70736e4,global route,155929,3047 x 2185,0.268,,0.006,8,,,q1 with a routing target of 0.9 in global placement (4 threads); no gain
+q3,70736e4,global route,155929,3047 x 2185,0.177,,-0.051,3,,,q1 at a density of 0.60 (4 threads)
+r1,70736e4,global route,155929,3047 x 2185,0.407,,-0.053,1,,,q3 with two padding sites beside the configuration unit's a22oi_1 (4 threads); kept
+r2,70736e4,global route,155929,3047 x 2185,0.432,,0.052,9,,,that padding at 0.62 (4 threads)
+r3,70736e4,global route,155929,3047 x 2185,0.129,,0.032,4,,,one padding site at 0.60 (4 threads)
+t3,1491f98,routed repair,155929,3047 x 2185,0.666,,0.076,1,,,r1's settings at 8 threads; the routed repair stopped on a buffer at its 0.30 pF limit at the slow corner
+t3c,c00a49d,final,155929,3047 x 2185,0.656,0.000,0.079,0,0,,gated registers as separate variables; routed repair with the corner limits; no overflow; worst enable path +0.994 ns
+r13,3630adb,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880202,"first build of release 1.2: SIGNOFF FAIL in clocks alone, one clock pin at 162.7 ps at the typical corner (limit 150) behind an inv_4 leaf of the accumulator's gated tree; 49.1 mW; release bars not run"
+r14,c3847cb,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"release 1.2: SIGNOFF PASS with --record, 29 checks; 49.1 mW (41,362 nJ), IR 0.47%; mutants 26 of 30 (25 by the design bench alone), 20 of 20 (19); 189 clock gates; utilization 59.1%; views passed; own checks passed with the stage slack groups of d84aa24"
+r15,c3847cb,release bars (same checkout as r14),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"release 1.2: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26; 29 other checks passed, record 22 of 22; machine otherwise idle"
