@@ -201,7 +201,19 @@ $(REPORTS)/enable_paths_%.txt: $(FLOW_BUILD)/6_final.def flow/enable_paths.tcl f
 	ENABLE_PATHS_MODE=$* openroad -threads 4 -no_init -no_splash -exit flow/enable_paths.tcl > $(LOGS)/enable_paths_$*.log 2>&1 || { tail -n 30 $(LOGS)/enable_paths_$*.log; exit 1; }
 	grep -q "^ENABLE PATHS PASS" $(LOGS)/enable_paths_$*.log
 
-enable_paths: $(REPORTS)/enable_paths_func.txt $(REPORTS)/enable_paths_shift.txt
+# The check's own bad input: the functional constraints with clk_core at
+# 7.0 ns, which the worst enable path (+1.013 ns at 8.333 ns in run r14)
+# misses. The check must fail on it.
+ENABLE_BAD_SDC := build/own/enable_paths/func_7p0.sdc
+$(REPORTS)/enable_paths_bad_input.txt: $(FLOW_BUILD)/6_final.def flow/enable_paths.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc
+	mkdir -p $(dir $(ENABLE_BAD_SDC))
+	sed 's/^create_clock -name clk_core -period 8.333 \[get_ports clk_core\]$$/create_clock -name clk_core -period 7.0 [get_ports clk_core]/' constraints/func.sdc > $(ENABLE_BAD_SDC)
+	grep -q '^create_clock -name clk_core -period 7.0 \[get_ports clk_core\]$$' $(ENABLE_BAD_SDC)
+	if ENABLE_PATHS_MODE=tight ENABLE_PATHS_SDC=$(ENABLE_BAD_SDC) openroad -threads 4 -no_init -no_splash -exit flow/enable_paths.tcl > $(LOGS)/enable_paths_tight.log 2>&1; then \
+	  echo "enable paths: the check passed the constraints with clk_core at 7.0 ns"; exit 1; fi
+	grep -E '^ENABLE PATHS FAIL: enable path misses setup by -[0-9.]+ ns in mode tight$$' $(LOGS)/enable_paths_tight.log | tee $@
+
+enable_paths: $(REPORTS)/enable_paths_func.txt $(REPORTS)/enable_paths_shift.txt $(REPORTS)/enable_paths_bad_input.txt
 
 # Levels, cells and the longest branches of the clk_core tree behind the tree
 # stage, with placement estimates

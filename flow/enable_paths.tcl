@@ -2,7 +2,8 @@
 # (ENABLE_PATHS_MODE: func or shift) at the slow corner, from the routed and
 # extracted design with the mode's constraints, derates and uncertainty. A
 # gate sits earlier in the tree than its registers, so its enable has less
-# time than their data.
+# time than their data. ENABLE_PATHS_SDC replaces the mode's constraints,
+# for the check's own bad input; the mode then only names the report.
 foreach {name value} [list \
     PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2 \
     SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
@@ -19,6 +20,9 @@ if {[info exists ::env(ENABLE_PATHS_MODE)]} {
   set mode $::env(ENABLE_PATHS_MODE)
 }
 set mode_sdc constraints/$mode.sdc
+if {[info exists ::env(ENABLE_PATHS_SDC)]} {
+  set mode_sdc $::env(ENABLE_PATHS_SDC)
+}
 set corner slow
 set def_file $flow_dir/6_final.def
 set spef_file [corner_spef $corner]
