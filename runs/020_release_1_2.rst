@@ -190,3 +190,93 @@ The configuration copies fell from 18.4 mW in their flops to 0.2 mW, the
 synthesizer's lane registers from 6.0 mW to the share that their writes
 clock, and the builder's row buffer likewise, and the tree lost the branches
 that fed them on every edge. The 180 new gates draw 0.15 mW.
+
+Run r16: the last commit of release 1.2 built again, commit 6bed5ce
+-------------------------------------------------------------------
+
+The build folders of r14 and r15 were lost with their machine. To show that
+the commits after c3847cb rebuild the same block, one clean checkout of
+6bed5ce in an empty folder beside a copy of the locked limits, with an
+empty build folder, ran ``make final`` (11 minutes), then ``make signoff
+SIGNOFF_FLAGS="-j 12"`` without ``--record``, so that the record check
+compares every figure with r14's rows of ``runs/signoff.csv``::
+
+    PASS  lock, design, size, bench, placement, structure, grid, antenna,
+          crossings, coverage, equiv, parasitics, electrical, slack,
+          corners, macros, gatesim, power, exceptions, constrained, clocks,
+          sdc, mutants, ir, routing, lvs, rtl, drc, goals
+    PASS  record       22 of 22 items passed
+    N/A   frozen, rebuilt, levels, faults
+    SIGNOFF PASS rainier_mei: 30 passed
+
+The sign-off command ran for 56 minutes. Its figures equal r14's: setup
++0.628 ns, hold +0.077 ns, 49.104 mW (sequential 27.450, clock 11.729,
+combinational 8.410, SRAM 1.514, leakage 0.039), 41,362 nJ, IR drop 0.474%,
+145,959 logic cells. The flow read +0.548 ns and +0.078 ns after the routed
+repair, which again took the two accumulator leaves to ``inv_16``; global
+routing again had one track on one Metal5 edge after the repairs, against
+u_cfg nets at (1663, 389) um. The own checks passed on the same database::
+
+    CHAINS PASS: 21964 scan flops on 8 chains
+    SCAN SHIFT PASS
+    X RESET PASS: 389 checks (RTL and routed netlist)
+    CFG COPIES PASS: ... each copy behind gates of its own (5, 5 and 5)
+    CFG COPIES FAIL: 385 problems in build/own/upset_netlist/shared_gate.v
+    UPSET NETLIST PASS
+    STAGE SLACK PASS: worst slack 0.549 ns over 77 groups
+    ENABLE PATHS: 189 gates, mode func, worst enable slack 1.013 ns
+    ENABLE PATHS: 189 gates, mode shift, worst enable slack 42.680 ns
+
+The shared-gate netlist is the upset check's bad input, which it must
+reject. The enable path check now has a bad input of its own as well
+(commit 23188f0): the functional constraints with ``clk_core`` at 7.0 ns.
+On r16's database ``make enable_paths`` gave +1.013 ns in ``func`` and
++42.680 ns in ``shift`` again, and on the bad input -0.320 ns and
+``ENABLE PATHS FAIL``, as it must.
+
+``make views`` then passed on the same database: Liberty at the three
+corners with every one of 1,640 delay tables lower at each faster corner,
+the twelve SDC comparisons (two modes, three corners, setup and hold) within
+0.1 ps of the sign-off constraints with no path missing or extra, and the
+fast functional file checked at the slow corner failing by 1.370 ns
+(setup) and 1.239 ns (hold), as it must. Each timing view is written in a
+session with only its corner loaded.
+
+Mutant survivors and the prover's time
+--------------------------------------
+
+A separate run of ``--only lock,design,bench,coverage,mutants -j 4`` on
+6bed5ce repeated r15's draw and verdicts: 25 of 30 by the design bench, the
+survivors 6, 7, 23 and 34 undecided by the prover, 16 caught by the
+macro-pin bench alone. Each survivor's proof is a job under a fixed CPU
+limit of 20 s, and its second search one of 34 s. A probe (mp1) on a
+scratch copy with ``patience = 4`` in the sign-off configuration left both
+limits and all four verdicts unchanged; the setting stretches the run
+time-outs, not the proofs. The probe was not committed.
+
+Each survivor was read again against the case scripts that the locked bench
+takes:
+
+* 6, ``u_nmb.lane_valid_b`` without reset: its input ``lane_valid_a`` is
+  reset, so the first clock edge inside a core reset clears it, and the
+  core reset leaves its synchronizer only after clock edges.
+* 7, ``u_synth.pc[3]`` on the arm that holds the step counter: the arm is
+  taken only while a hold step waits for the builder. At two lanes the
+  builder takes every row at a fixed rate that no input changes, and each
+  hold step comes after the previous rows have left.
+* 23, lane 5's ``shift_ed``: the step table gives lane 5 no step that reads
+  the Doppler-width shift, so the register is written and never read.
+* 34, ``u_solver.cnv_count`` without reset: it is read only through
+  ``cnv_fire``, which needs ``solve_active``, and ``solve_active`` is set
+  only by a solve start, which clears the count in the same cycle.
+* 16, a Stokes bank's read enable held on: with the bank's enable low the
+  pin has no effect, and during the bank's writes it turns the write into a
+  write-through, whose output no reader samples: the demodulator starts
+  only while the banks hold no tile for the inversion (its ``start`` needs
+  the sequencer's ``stokes_hold`` low, which an inversion keeps high), and
+  only the inversion's synthesizer reads the banks.
+
+These are arguments, not proofs. No case at the ports reaches any of them,
+the bench may not reach inside the block, and neither the design nor the
+draw may change for a mutant, so the release bar of 26 of 30 stays missed
+by one.

@@ -71,3 +71,5 @@ t3c,c00a49d,final,155929,3047 x 2185,0.656,0.000,0.079,0,0,,gated registers as s
 r13,3630adb,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880202,"first build of release 1.2: SIGNOFF FAIL in clocks alone, one clock pin at 162.7 ps at the typical corner (limit 150) behind an inv_4 leaf of the accumulator's gated tree; 49.1 mW; release bars not run"
 r14,c3847cb,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"release 1.2: SIGNOFF PASS with --record, 29 checks; 49.1 mW (41,362 nJ), IR 0.47%; mutants 26 of 30 (25 by the design bench alone), 20 of 20 (19); 189 clock gates; utilization 59.1%; views passed; own checks passed with the stage slack groups of d84aa24"
 r15,c3847cb,release bars (same checkout as r14),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"release 1.2: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26; 29 other checks passed, record 22 of 22; machine otherwise idle"
+r16,6bed5ce,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"the last commit of release 1.2 built again after r14's database was lost: SIGNOFF PASS without --record, 30 checks, record 22 of 22 against r14; every figure equal to r14's; own checks passed"
+mp1,6bed5ce,mutant probe (scratch copy),,,,,,,,,"patience = 4 in the sign-off configuration, not committed: the proofs keep their 20 s and 34 s CPU limits and survivors 6, 7, 23 and 34 stay undecided; 25 of 30 by the design bench as in r15"

@@ -31,6 +31,7 @@ empty folder with an empty build folder:
 |---|---|---|
 | r14 (`runs/020_release_1_2.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks, nothing pending; `make views` passed on the same database |
 | r15 (`runs/020_release_1_2.rst`) | `signoff run signoff/rainier_mei.toml --release`, in a run of its own on the same checkout, beside the locked limits | **SIGNOFF FAIL** in the mutant bar alone: 25 of 30 by the design bench against 26; the other 29 checks passed, the record check with 22 of 22 figures |
+| r16 (`runs/020_release_1_2.rst`) | `make final`, then `make signoff` without `--record`, on one clean checkout of commit 6bed5ce | **SIGNOFF PASS**, 30 checks, the record check with 22 of 22 figures against r14; every figure equal to r14's; the own checks and `make views` passed |
 
 Release 1.2 is therefore signed off with `--record` and missed at the
 release bars by one mutant (below, and `runs/020_release_1_2.rst`). The
@@ -42,9 +43,11 @@ those of d84aa24, after the first stage slack run had stopped on the new
 gates' enables, which fit no group.
 
 The commits after c3847cb change only the stage slack groups, tool notes and
-documents, so `make final` on them rebuilds r14's database unchanged. To
-build release 1.2, check out d84aa24 or a later commit of this release and
-run `make final`, then `make signoff`.
+documents, so `make final` on them rebuilds r14's database unchanged. Run
+r16 did so from a clean checkout of 6bed5ce, after r14's build folder had
+been lost, and sign-off gave the same figures. To build release 1.2, check
+out d84aa24 or a later commit of this release and run `make final`, then
+`make signoff`.
 
 The first build of the same flow, run r13 of commit 3630adb, failed only the
 150 ps clock-pin slew at the typical corner, on one pin behind a small leaf
@@ -124,18 +127,20 @@ two aside, among them the write term of one copy's group, which the vote
 masks, and a row gate's test enable. One of their replacements is the
 solver's conversion count without reset, which no port shows, since every
 solve start clears it and only an active solve reads it. Release 1.1 met the
-same bar with no margin. Until a case or a proof settles one of the
-survivors, release 1.2 is signed off with `--record` but not at the release
-bars.
+same bar with no margin. Each proof runs under a fixed CPU limit, which a
+probe with a larger `patience` in the sign-off configuration left unchanged,
+with the same four survivors (mp1). Until a case or a proof settles one of
+the survivors, release 1.2 is signed off with `--record` but not at the
+release bars.
 
 Open or left out, and written down:
 
 - The release bar for mutants by the design bench alone: 25 of 30 against 26
   (above). The survivors are the builder's valid flag without reset, the
   synthesizer's step counter on its hold arm, lane 5's Doppler-width
-  exponent and the solver's conversion count without reset; for each we
-  have an argument that no output can show it, not a proof
-  (`runs/019_clock_gating.rst`, Mutant draw). A fifth, a read enable of a
+  exponent and the solver's conversion count without reset; each has an
+  argument that no output can show it, not a proof
+  (`runs/020_release_1_2.rst`, Mutant survivors and the prover's time). A fifth, a read enable of a
   Stokes bank held on, shows only at the macro pins, where the extra bench
   catches it. No case reaches them, and neither the design nor the draw was
   changed for them.
