@@ -192,7 +192,7 @@ SPEF, GDS, SDC of each mode at each corner, and their checks),
 four-state reset, upset check on the netlists, per-stage slack, clock report
 at the three corners, clock tree report, enable paths), `make clock_tree`
 (levels, cells, clock gates and longest branches of the tree),
-`make enable_paths` (worst path into the clock gates' enables in each mode),
+`make enable_paths` (worst path into the clock gates' enables in each mode, and the check on its bad input, which must fail),
 `make power_table POWER_SIGNOFF=build/signoff/full POWER_RUN=NAME
 POWER_COMMIT=COMMIT` (power by unit and register group), `make picture`,
 `make figure`,
