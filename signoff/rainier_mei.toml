@@ -1,21 +1,16 @@
-include = "signoff/rainier_mei.limits.toml"
+include = ["signoff/rainier_mei.limits.toml", "signoff/variant_$variant.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+# The released block, the same block with the kit's extra DRC rules, or a
+# metal-only change on a copy of it (signoff run ... -D variant=NAME).
+[vars]
+variant = "release"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# The kit's main DRC rules run on every check; its extra rules are left out,
-# as a release run leaves them out for a block of over 10,000 cells.
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"
