@@ -120,11 +120,15 @@ core's acknowledge level and read data change only after the core has seen the
 request level low. The front end's request level, address, write flag and data
 hold until its acknowledge synchronizer shows the acknowledge low.
 
-The block has two modes. In ``func`` both clocks run at their own rates. In
+The block has three modes. In ``func`` both clocks run at their own rates. In
 ``shift``, ``scan_mode`` and ``scan_en`` are 1, both clock ports run at 20 MHz
 from the tester, every clock gate is forced on through its test enable, both
 reset synchronizers are bypassed so that the reset ports act directly, and the
-SRAM enables are held low.
+SRAM enables are held low. In ``capture``, ``scan_mode`` is 1 and ``scan_en``
+is 0: the flops take their functional inputs, the clock gates follow their
+enables, the SRAMs run, and the reset synchronizers stay bypassed. The tester
+pulses one clock port per capture cycle at the 20 MHz of shift and holds both
+resets inactive.
 
 Unit interfaces
 ---------------
@@ -646,6 +650,16 @@ gates add a cell and a subtree. At the typical and fast corners the register
 arrivals are 1.55 to 1.75 ns and 1.07 to 1.23 ns, and
 ``doc/integration.rst`` gives every group at all three corners. No useful
 skew is used.
+
+A capture cycle pulses ``clk_core`` or ``clk_reg``, never both, so a path
+between the clocks is launched by an earlier edge (the last shift edge or an
+earlier capture) and never launched and captured by one pulse. Capture
+therefore times hold within each clock only, and paths between the clocks
+keep the functional bound of one core period. The resets reach their flops
+straight from the ports, and the tester holds them still while it clocks, as
+in shift. Capture hold is repaired in the flow together with the functional
+paths. At-speed capture would need clock control on the block, which it does
+not have, so capture runs at the tester's rate only.
 
 The synchronized core reset reaches its 4,650 reset pins through a tree
 that the placement stage builds before any repair: one ``sg13g2_buf_4`` for

@@ -147,6 +147,11 @@ that they still cover the via stacks on the rail just below it, and the
 supply pins on them are cut back to where the straps end. No pin lies on its
 edges.
 
+The hand-off LEF obstructs Metal1 to TopMetal1 over the block except in the
+keep-out, which it leaves open on Metal1 to Metal5 and TopMetal1, so that the
+chip can place its monitor there and route to it. The block draws nothing in
+the square on those layers, so the abstract stays true of the layout.
+
 Pins
 ~~~~
 
@@ -208,6 +213,45 @@ overflow from 257 tracks to 15, and one column instead of two took a later
 layout from 11 to 5 (``runs/009_global_route.rst``); the static drop stays
 far below its limit.
 
+Current density on the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off writes the current of every supply segment and cut at the workload's
+power. An own check holds each against the DC current-density limit that the
+technology LEF gives for its layer or cut layer, and gives the worst ratio of
+each and the workload power at which the first of them would reach its limit.
+The rails take their supply through one-column via stacks from the TopMetal1
+straps 151.2 um apart, so the stacks next to the straps carry the most
+current per cut. Signal and clock nets are not checked for current density.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells wait in the base layers for a fix made in metal alone.
+A group holds two nand2, two nor2, two inverters, one each of and2, or2,
+xor2, mux2, a21oi and o21ai, one ``sg13g2_buf_2`` and one
+``sg13g2_sdfrbpq_1``, the scan flop that every register of the block becomes.
+The cells of a group abut in one row. Every input, the flop's clock and reset
+included, is tied low through tie cells of the group's own, at most eight
+inputs to a tie cell because the kit's fanout limit of 8 binds tie outputs
+too, so a group has four. Outputs are left open. Instance and net names
+start with ``spare_``.
+
+The groups stand on a staggered lattice over the standard-cell area, outside
+the keep-out, the macro halos and the blockages in and in front of the macro
+channels, with further groups wherever a row site would still lie more than
+100 um from the nearest cell of a group (Euclidean distance). They are placed
+and fixed before global placement. The repairs may not touch them, the scan
+chains leave the spare flops out, and no clock reaches them. The spare cells
+make up 1 to 3% of the logic cells, and the integration notes give the count
+and a map.
+
+A metal-only fix is a patch file that names which spare pins join which
+nets and which tie connections are cut. A scripted stage applies it to the
+routed database, reroutes only the touched nets, and writes a database, GDS
+and netlist of its own variant. Its sign-off holds the base layers to the
+released database.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -233,8 +277,10 @@ The sign-off modes hold ``scan_en`` and ``scan_mode`` by case analysis
 flow reads ``constraints/func.sdc`` with both ports free and timed at the core
 rate, so that the shift paths between neighbouring flops get repaired
 together with the functional paths. In that reading the reset bypass, which
-only shift mode uses, takes the shift bound of 20 ns, and only the wire from
-each reset port to its synchronizer keeps the functional bound of 4 ns.
+only the test modes use, takes the shift bound of 20 ns, and only the wire
+from each reset port to its synchronizer keeps the functional bound of 4 ns.
+Each stage that repairs hold then times hold under ``constraints/capture.sdc``
+as well and repairs what capture alone would miss.
 
 Checks
 ~~~~~~
@@ -245,4 +291,7 @@ one point of 53%, the aspect ratio within 0.05 of 1.4, the keep-out holds no
 cell and no Metal1 to Metal5 shape and carries its blockages, every pin lies
 on its edge, every macro has its orientation and its place in its stack, the
 eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with chain 0 on
-``clk_reg`` alone and every flop on a chain, and signal routing ends at Metal5.
+``clk_reg`` alone and every flop but the spare flops on a chain, and signal
+routing ends at Metal5. ``make spares`` holds the spare groups of the routed
+block to the spares stage: each cell in its place and unchanged, its inputs
+on its own group's ties, its outputs open, and the 100 um rule met.
