@@ -95,6 +95,12 @@ VIEW_COMMON := flow/settings.tcl flow/corners.tcl
 $(VIEWS)/rainier_mei_%.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl $(VIEW_COMMON) constraints/func.sdc
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
 
+# The abstract, with the keep-out open on Metal1 to Metal5 and TopMetal1 for
+# the chip's monitor. The script stops if the layout has anything there.
+$(VIEWS)/rainier_mei.lef: $(FLOW_BUILD)/6_final.def flow/abstract.tcl flow/settings.tcl
+	$(LAYOUT) flow/abstract.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -n 20 $(LOGS)/views_lef.log; exit 1; }
+	grep -E '^abstract:' $(LOGS)/views_lef.log
+
 # Constraints of each mode at each corner with the port budgets' clock
 # arrival at that corner taken from the routed block, so that they read
 # without the sign-off installation; then each read in a fresh session at its
@@ -126,9 +132,21 @@ $(REPORTS)/views_sdc_wrong_corner.txt: $(VIEWS)/rainier_mei_func_fast.sdc tests/
 	(echo "Expected failure: the fast functional SDC read at the slow corner"; \
 	  grep -E '^(PASS|FAIL|VIEWS)' $(LOGS)/views_sdc_wrong_corner.log) | tee $@
 
-views: $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_SDC_CHECKS) $(REPORTS)/views_sdc_wrong_corner.txt $(FLOW_BUILD)/6_final.gds
+# The views check must fail on the abstract as written before the cut, whose
+# obstructions cover the keep-out.
+$(VIEWS)/rainier_mei.v: $(FLOW_BUILD)/6_final.def
+	cp $(FLOW_BUILD)/6_final.v $@
+
+$(REPORTS)/views_lef_uncut.txt: $(VIEWS)/rainier_mei.lef tests/own/views/check_views.py $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS)/rainier_mei.v
+	if $(PYTHON_EXE) tests/own/views/check_views.py $(VIEWS) $(FLOW_BUILD)/6_final.def \
+	  --lef $(FLOW_BUILD)/handoff/rainier_mei_uncut.lef > $(LOGS)/views_lef_uncut.log 2>&1; then \
+	  echo "views: the uncut abstract passed the check"; exit 1; fi
+	grep -E '^VIEWS FAIL: LEF obstruction on Metal1 at .* reaches into the keep-out' $(LOGS)/views_lef_uncut.log
+	(echo "Expected failure: the abstract with its obstructions uncut"; \
+	  grep -E '^VIEWS FAIL' $(LOGS)/views_lef_uncut.log) | tee $@
+
+views: $(VIEWS_LIB) $(VIEWS)/rainier_mei.lef $(VIEWS)/rainier_mei.v $(VIEWS_SDC) $(VIEWS_SDC_CHECKS) $(REPORTS)/views_sdc_wrong_corner.txt $(REPORTS)/views_lef_uncut.txt $(FLOW_BUILD)/6_final.gds
 	rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_no_drivers.sdc $(VIEWS)/rainier_mei_func.sdc $(VIEWS)/rainier_mei_shift.sdc
-	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/rainier_mei.v
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/rainier_mei.spef
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rainier_mei.gds
 	$(PYTHON_EXE) tests/own/views/check_views.py $(VIEWS) $(FLOW_BUILD)/6_final.def | tee $(REPORTS)/views_check.txt

@@ -1,6 +1,6 @@
-# Hand-off views of the final block: the LEF abstract and the timing model of
-# one corner per session, since with both corners loaded the fast model gets
-# the slow clock-to-output and hides hold misses at the top.
+# Timing model of the final block, one corner per session, since with both
+# corners loaded the fast model gets the slow clock-to-output and hides hold
+# misses at the top. The LEF abstract comes from flow/abstract.tcl.
 source flow/settings.tcl
 source flow/corners.tcl
 set corner $::env(VIEW_CORNER)
@@ -51,6 +51,3 @@ read_spef [corner_spef $corner]
 
 # VIEWS
 write_timing_model -library_name rainier_mei_$corner $views_dir/rainier_mei_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/rainier_mei.lef
-}

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Hand-off views against the final layout and against each other."""
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -24,8 +25,7 @@ EDGES = [
 ]
 EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2"}
 
-KEEPOUT = 180.0                 # north-east corner of the die
-BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+KEEPOUT = 180.0                 # north-east corner of the die, open on every layer
 SUPPLY_LAYER = "TopMetal1"
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
@@ -65,6 +65,10 @@ def def_layout(path):
     if not (die and units and section):
         stop(f"{path} has no DIEAREA at the origin, UNITS or PINS section")
     scale = int(units.group(1))
+    routing = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not routing:
+        stop(f"{path} has no SPECIALNETS and NETS sections")
+    metal_layers = set(re.findall(r"(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW) (\w+)", routing.group(1)))
     pins = {}
     for entry in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
         head = re.match(r"(\S+) \+ NET \S+.*?\+ DIRECTION (\w+)(?: \+ USE (\w+))?", entry, re.S)
@@ -88,7 +92,9 @@ def def_layout(path):
                 shapes.append((layer, box((x0 + int(x1)) / scale, (y0 + int(y1)) / scale,
                                           (x0 + int(x2)) / scale, (y0 + int(y2)) / scale)))
         pins[name] = {"direction": direction, "use": use, "shapes": shapes}
-    return (int(die.group(1)) / scale, int(die.group(2)) / scale), pins
+    for pin in pins.values():
+        metal_layers.update(layer for layer, _ in pin["shapes"])
+    return (int(die.group(1)) / scale, int(die.group(2)) / scale), pins, metal_layers
 
 
 # LEF
@@ -327,17 +333,24 @@ def netlist_ports(path):
     return ports
 
 
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_views.py VIEWS_DIR FINAL_DEF")
-    views = Path(sys.argv[1])
-    die, layout_pins = def_layout(Path(sys.argv[2]))
+    parser = argparse.ArgumentParser(description="Hand-off views against the final layout and against each other.")
+    parser.add_argument("views", help="folder of the hand-off views")
+    parser.add_argument("final_def", help="DEF of the final layout")
+    parser.add_argument("--lef", help="abstract to check in place of VIEWS/rainier_mei.lef")
+    args = parser.parse_args()
+    views = Path(args.views)
+    die, layout_pins, metal_layers = def_layout(Path(args.final_def))
     ports = {name: pin["direction"] for name, pin in layout_pins.items() if pin["use"] == "signal"}
     if not ports:
         stop("no signal port in the DEF")
 
     # LEF OUTLINE
-    size, origin, lef, obstructions = lef_abstract(views / "rainier_mei.lef")
+    size, origin, lef, obstructions = lef_abstract(Path(args.lef) if args.lef else views / "rainier_mei.lef")
     if abs(size[0] - die[0]) > TOLERANCE or abs(size[1] - die[1]) > TOLERANCE:
         fail(f"LEF size {size} differs from the die {die}")
     if origin != (0.0, 0.0):
@@ -389,12 +402,21 @@ def main():
             fail(f"LEF supply pin {name} has {len(pin['shapes'])} shapes that differ from the layout's")
 
     # LEF OBSTRUCTIONS
-    for layer in BLOCKED_LAYERS:
+    # The chip places its monitor in the keep-out and routes to it, so no
+    # obstruction may reach into it. The rest of the die is covered on every
+    # layer on which the layout has routing, special routing or pins.
+    for layer, rect in obstructions:
+        if overlaps(rect, keepout):
+            fail(f"LEF obstruction on {layer} at {rect} reaches into the keep-out {keepout}")
+    outside = [(0.0, 0.0, keepout[0], die[1]), (keepout[0], 0.0, die[0], keepout[1])]
+    blocked_layers = sorted(metal_layers - CHIP_LAYERS)
+    if not blocked_layers:
+        fail("the DEF has no routing layer to check the obstructions against")
+    for layer in blocked_layers:
         rects = [rect for shape_layer, rect in obstructions if shape_layer == layer]
-        if not rects:
-            fail(f"LEF has no obstruction on {layer}")
-        elif not covers(rects, keepout):
-            fail(f"LEF obstruction on {layer} leaves part of the keep-out {keepout} open")
+        for part in outside:
+            if not covers(rects, part):
+                fail(f"LEF obstruction on {layer} leaves part of {part} open, where the layout has metal")
     for name, pin in lef.items():
         for layer, rect in pin["shapes"]:
             if layer in CHIP_LAYERS:
@@ -484,7 +506,7 @@ def main():
         print(f"VIEWS FAIL: {len(failures)} problems")
         sys.exit(1)
     print(f"VIEWS PASS: {len(ports)} ports, LEF {size[0]} x {size[1]} um with pins on their edges, "
-          f"keep-out blocked on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}, supplies on {SUPPLY_LAYER}, "
+          f"keep-out open and the rest obstructed on {', '.join(blocked_layers)}, supplies on {SUPPLY_LAYER}, "
           f"nothing on TopMetal2; Liberty at {', '.join(CORNER_ORDER)} with {compared} delay tables lower at each "
           f"faster corner; netlist ports match; SDC of {', '.join(MODES)} at {', '.join(CORNERS)} stand alone")
 
