@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -239,12 +239,48 @@ $(REPORTS)/clock_tree_clk_core.txt: $(FLOW_BUILD)/4_cts.def flow/clock_tree_repo
 	$(LAYOUT) flow/clock_tree_report.tcl > $(LOGS)/clock_tree_report.log 2>&1
 clock_tree: $(REPORTS)/clock_tree_clk_core.txt
 
-own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths
+# Supply current density of a sign-off run against the technology LEF's DC
+# limits: the solver's currents of every grid segment and via, with the
+# widths and cuts taken from the sign-off's database
+POWER_SIGNOFF ?= build/signoff/full
+CURRENT_DENSITY_DIR = build/own/current_density/$(notdir $(POWER_SIGNOFF))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+$(CURRENT_DENSITY_DIR)/supply_shapes.txt: $(POWER_SIGNOFF)/layout/final.odb tests/own/current_density/supply_shapes.tcl
+	mkdir -p $(CURRENT_DENSITY_DIR)
+	CURRENT_DENSITY_ODB=$< CURRENT_DENSITY_SHAPES=$@ \
+	  openroad -threads 4 -no_init -no_splash -exit tests/own/current_density/supply_shapes.tcl > $(LOGS)/supply_shapes.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/supply_shapes.log; exit 1; }
+
+current_density_check: $(CURRENT_DENSITY_DIR)/supply_shapes.txt
+	$(PYTHON_EXE) tests/own/current_density/check_current_density.py $(POWER_SIGNOFF) --shapes $< \
+	  --tech-lef $(TECH_LEF) --table $(CURRENT_DENSITY_DIR)/current_density.tsv | tee $(REPORTS)/current_density.txt
+
+# The check's own bad input: the technology LEF with every limit divided by
+# 1,000, which the grid of any run breaks.
+CURRENT_DENSITY_BAD_LEF := $(CURRENT_DENSITY_DIR)/sg13g2_tech_milli.lef
+current_density_bad_input: $(CURRENT_DENSITY_DIR)/supply_shapes.txt
+	awk '$$1 == "DCCURRENTDENSITY" && $$2 == "AVERAGE" && $$4 == ";" { $$3 = $$3 / 1000 } { print }' $(TECH_LEF) > $(CURRENT_DENSITY_BAD_LEF)
+	test "$$(grep -c 'DCCURRENTDENSITY AVERAGE 0\.0' $(CURRENT_DENSITY_BAD_LEF))" -eq "$$(grep -c DCCURRENTDENSITY $(TECH_LEF))"
+	if $(PYTHON_EXE) tests/own/current_density/check_current_density.py $(POWER_SIGNOFF) --shapes $< \
+	  --tech-lef $(CURRENT_DENSITY_BAD_LEF) > $(LOGS)/current_density_bad_input.log 2>&1; then \
+	  echo "current density: the check passed the limits divided by 1,000"; exit 1; fi
+	grep -E '^CURRENT DENSITY FAIL: VDD on Metal1 at .* times its limit of 0.001' $(LOGS)/current_density_bad_input.log \
+	  | tee $(REPORTS)/current_density_bad_input.txt
+
+current_density: current_density_check current_density_bad_input
+
+# The table of the last check as reStructuredText, written to
+# runs/current_density_$(POWER_RUN).rst
+current_density_table:
+	$(PYTHON_EXE) flow/current_density_table.py $(CURRENT_DENSITY_DIR)/current_density.tsv --signoff $(POWER_SIGNOFF) \
+	  --run $(POWER_RUN) --commit $(POWER_COMMIT)
+
+own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density
 
 # Power by unit and register group from a sign-off output folder, written to
 # runs/power_$(POWER_RUN).rst. POWER_COMMIT is the commit that the run was
 # built from.
-POWER_SIGNOFF ?= build/signoff/full
 power_table:
 	$(PYTHON_EXE) flow/power_table.py $(POWER_SIGNOFF) --run $(POWER_RUN) --commit $(POWER_COMMIT)
 
