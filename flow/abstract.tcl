@@ -170,6 +170,21 @@ if {$cut == 0} {
   error "abstract: no obstruction of $work_dir/rainier_mei_uncut.lef reaches into the keep-out"
 }
 
+# FOOTPRINT
+# The outline stays the full rectangle, so the block's footprint is given on
+# the OVERLAP layer without the corner. Without it a chip placer takes a
+# monitor in the keep-out for an overlap with the block.
+set obstruction_end [lsearch -exact -all [lmap line $output {string trim $line}] END]
+set obstruction_start [lsearch -exact [lmap line $output {string trim $line}] OBS]
+if {$obstruction_start < 0} {
+  error "abstract: $work_dir/rainier_mei_uncut.lef has no obstruction section"
+}
+set obstruction_end [lindex [lmap index $obstruction_end {expr {$index > $obstruction_start ? $index : [continue]}}] 0]
+set footprint [list "    LAYER OVERLAP ;" \
+  [format "      RECT %.3f %.3f %.3f %.3f ;" 0.0 0.0 [expr {double($keepout_left) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($keepout_left) / $dbu}] 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double($keepout_bottom) / $dbu}]]]
+set output [linsert $output $obstruction_end {*}$footprint]
+
 set lef [open $views_dir/rainier_mei.lef w]
 puts -nonewline $lef [join $output \n]
 close $lef

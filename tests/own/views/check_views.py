@@ -409,6 +409,12 @@ def main():
         if overlaps(rect, keepout):
             fail(f"LEF obstruction on {layer} at {rect} reaches into the keep-out {keepout}")
     outside = [(0.0, 0.0, keepout[0], die[1]), (keepout[0], 0.0, die[0], keepout[1])]
+    footprint = [rect for layer, rect in obstructions if layer == "OVERLAP"]
+    if not footprint:
+        fail("LEF has no footprint on OVERLAP, so a chip placer takes the keep-out for part of the block")
+    for part in outside:
+        if not covers(footprint, part):
+            fail(f"LEF footprint on OVERLAP leaves part of {part} out")
     blocked_layers = sorted(metal_layers - CHIP_LAYERS)
     if not blocked_layers:
         fail("the DEF has no routing layer to check the obstructions against")
