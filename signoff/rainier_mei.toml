@@ -20,6 +20,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -37,9 +41,18 @@ defines = ["MEI_MACRO_PINS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=reset_core"]
 
+# CAPTURE CLOCKS
+# Scan capture runs on the tester's clocks, as shift does.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
 # PORTS IN THE MODES THAT THE LOCKED LIMITS LEAVE OPEN
-# Outside shift, the scan ports keep the pixel port's budget; in shift, the
-# functional ports keep their own. Clocks and resets only need their driver.
+# In func the scan ports keep the pixel port's budget. In shift and capture
+# the functional ports keep their own, and in capture the scan ports keep
+# the shift budget. Clocks and resets only need their driver.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -73,12 +86,51 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pix_*"
+modes = ["capture"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["capture"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 # CROSSINGS
 # The register front end is the only place where clk_reg and clk_core meet.
+# In capture, scan_mode hands both reset ports straight to their flops.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["capture"]
+reason = "scan capture bypasses both reset synchronizers; the tester holds the resets inactive while it pulses the clocks and drives them only with the clocks stopped"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.req_level", "u_regport.ack_level"]
