@@ -11,6 +11,12 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # Layout: runs one flow/ stage script and exits with its status.
 LAYOUT = $(LAYPNR) -exit
 
+# Warnings of the router while constraints are read as a named mode, which
+# the stages let pass: the first named mode replaces the default one
+# (STA-3451), and the sign-off clock arrival script times the first of a
+# mode's scenes (STA-1556).
+export LAYOUT_MODE_MESSAGES := STA-3451 STA-1556
+
 # Equivalence: the reference of the RTL and the job that proves a netlist.
 EQ_REFERENCE = $(GATESYN) ref --top rainier_mei
 EQ_PROVE = tools/eqcheck.sh
