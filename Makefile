@@ -62,7 +62,7 @@ place: $(FLOW_BUILD)/3_place.def
 
 # CLOCK TREES, ROUTING AND GDS
 # The stages behind the tree share their constraints and reports.
-LATE_COMMON := flow/stage_common.tcl
+LATE_COMMON := flow/stage_common.tcl constraints/capture.sdc
 PYTHON_EXE ?= python3
 
 $(eval $(call stage,cts,flow/cts.tcl,$(FLOW_BUILD)/3_place.def $(LATE_COMMON),$(FLOW_BUILD)/4_cts.def))

@@ -33,6 +33,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+
+# SCAN CAPTURE
+time_capture
+estimate_parasitics -placement
+set ::capture_hold_before_repair [capture_hold]
+repair_hold
+
 detailed_placement
 check_placement -verbose
 

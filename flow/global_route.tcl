@@ -32,6 +32,13 @@ if {[string trim $limit_violators] ne ""} {
 # others in their place.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_hold
+
+# SCAN CAPTURE
+time_capture
+estimate_parasitics -global_routing
+set ::capture_hold_before_repair [capture_hold]
+repair_hold
+
 detailed_placement
 
 # The markers of the first routes are dropped with their report, so that
