@@ -167,6 +167,20 @@ if {[llength $violators] > 0} {
   set clock_drivers [slow_clock_drivers]
 }
 
+# SCAN CAPTURE
+# Capture hold is timed on the routed nets beside the functional constraints,
+# and where it misses the hold margin the routed repair runs again, now over
+# both modes.
+time_capture
+read_capture_parasitics $flow_dir/5_2_eco.spef
+set ::capture_hold_before_repair [capture_hold]
+if {$::capture_hold_before_repair < $hold_margin} {
+  repair_routed_timing {*}$repair_args
+  set violators [corner_limit_violators]
+  read_capture_parasitics $flow_dir/5_2_eco.spef
+  set clock_drivers [slow_clock_drivers]
+}
+
 write_db $flow_dir/5_2_eco.odb
 write_def $flow_dir/5_2_eco.def
 
