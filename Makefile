@@ -89,7 +89,7 @@ final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 # corners, each in a session with only that corner loaded.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 VIEW_COMMON := flow/settings.tcl flow/corners.tcl
 
 $(VIEWS)/rainier_mei_%.lib: $(FLOW_BUILD)/6_final.def flow/views.tcl $(VIEW_COMMON) constraints/func.sdc
@@ -231,7 +231,7 @@ $(REPORTS)/enable_paths_bad_input.txt: $(FLOW_BUILD)/6_final.def flow/enable_pat
 	  echo "enable paths: the check passed the constraints with clk_core at 7.0 ns"; exit 1; fi
 	grep -E '^ENABLE PATHS FAIL: enable path misses setup by -[0-9.]+ ns in mode tight$$' $(LOGS)/enable_paths_tight.log | tee $@
 
-enable_paths: $(REPORTS)/enable_paths_func.txt $(REPORTS)/enable_paths_shift.txt $(REPORTS)/enable_paths_bad_input.txt
+enable_paths: $(REPORTS)/enable_paths_func.txt $(REPORTS)/enable_paths_shift.txt $(REPORTS)/enable_paths_capture.txt $(REPORTS)/enable_paths_bad_input.txt
 
 # Levels, cells and the longest branches of the clk_core tree behind the tree
 # stage, with placement estimates

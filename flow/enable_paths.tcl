@@ -1,5 +1,5 @@
 # Worst setup path into the enable of each clock gate, in one mode
-# (ENABLE_PATHS_MODE: func or shift) at the slow corner, from the routed and
+# (ENABLE_PATHS_MODE: func, shift or capture) at the slow corner, from the routed and
 # extracted design with the mode's constraints, derates and uncertainty. A
 # gate sits earlier in the tree than its registers, so its enable has less
 # time than their data. ENABLE_PATHS_SDC replaces the mode's constraints,

@@ -29,7 +29,7 @@ KEEPOUT = 180.0                 # north-east corner of the die, open on every la
 SUPPLY_LAYER = "TopMetal1"
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 CORNERS = CORNER_ORDER
 TOLERANCE = 0.005               # um
 
