@@ -53,11 +53,12 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/2_1_floorplan.def))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(FLOW_BUILD)/2_1_floorplan.def,$(FLOW_BUILD)/2_2_scan.def))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(FLOW_BUILD)/2_2_scan.def,$(FLOW_BUILD)/2_3_pdn.def))
-$(eval $(call stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/2_3_pdn.def,$(FLOW_BUILD)/3_1_global_place.def))
+$(eval $(call stage,spares,flow/spares.tcl,$(FLOW_BUILD)/2_3_pdn.def,$(FLOW_BUILD)/2_4_spares.def))
+$(eval $(call stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/2_4_spares.def,$(FLOW_BUILD)/3_1_global_place.def))
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/3_1_global_place.def,$(FLOW_BUILD)/3_2_scan_chains.def))
 $(eval $(call stage,place,flow/place.tcl,$(FLOW_BUILD)/3_2_scan_chains.def flow/reset_tree.tcl,$(FLOW_BUILD)/3_place.def))
 
-floorplan: $(FLOW_BUILD)/2_3_pdn.def
+floorplan: $(FLOW_BUILD)/2_4_spares.def
 place: $(FLOW_BUILD)/3_place.def
 
 # CLOCK TREES, ROUTING AND GDS

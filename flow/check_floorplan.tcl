@@ -317,9 +317,10 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   result $domain_ok "chain $index holds only [expr {$index == 0 ? {clk_reg} : {clk_core}}] flops"
   result [expr {![string match $first_stage_pattern $last]}] "chain $index ends on $last, not on a synchronizer's first stage"
 }
+# Spare flops belong on no chain, as their clock and reset are tied low.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

@@ -1,4 +1,4 @@
-set stage_input $::env(FLOW_BUILD)/2_3_pdn.odb
+set stage_input $::env(FLOW_BUILD)/2_4_spares.odb
 source flow/open.tcl
 
 # The first flop that a net reaches through at most levels cells, or none.

@@ -37,6 +37,15 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# SPARE CELLS
+# The spare groups and their tie nets are held as placed through every
+# stage, out of repair, resizing, buffer removal and the trees.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+  set_dont_touch $spare_cells
+  set_dont_touch [get_nets spare_*]
+}
+
 # VIA RESISTANCE FOR EXTRACTION
 # The platform's wire values also write their via resistance, a tenth of the
 # kit's, into the database, and extraction takes it from there. The kit's
@@ -119,9 +128,31 @@ proc read_corner_parasitics {spef} {
   }
 }
 
+# The spare flops have their clock pins tied low and count as unclocked
+# registers. Those pins are dropped from the report, and a gap is left only
+# where another pin remains under its heading.
 proc check_constraints {} {
   tee -variable messages {check_setup -verbose}
-  if {[string trim $messages] ne ""} {
-    error "constraints: check_setup found gaps:\n$messages"
+  set gaps {}
+  set heading ""
+  set pins {}
+  foreach line [concat [split $messages \n] [list "end of report"]] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![string match spare_* $pin]} {
+        lappend pins $pin
+      }
+      continue
+    }
+    if {$heading ne "" && ([llength $pins] || ![regexp {unclocked register} $heading])} {
+      lappend gaps $heading {*}[lmap pin $pins {string cat "  " $pin}]
+    }
+    set heading [string trim $line]
+    set pins {}
+    if {$line eq "end of report"} {
+      break
+    }
+  }
+  if {[llength $gaps]} {
+    error "constraints: check_setup found gaps:\n[join $gaps \n]"
   }
 }

@@ -38,9 +38,10 @@ proc clock_sinks {net} {
 }
 set register_flops [clock_sinks [[$block findBTerm clk_reg] getNet]]
 set core_flops [clock_sinks [[$block findBTerm clk_core] getNet]]
+# Spare flops stay off the chains, with their clock and reset tied low.
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     incr flop_count
   }
 }

@@ -125,6 +125,36 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_pin_slew_slow 0.15    ;# slow-corner clock pin slew that the routed repair keeps under
 
 
+# SPARE CELLS
+# Each group lies in one row, its cells abutting in this order. The number
+# after a gate names the tie cell of its group that holds its inputs low,
+# eight inputs at most for each tie.
+set spare_group {
+  nand2_0 sg13g2_nand2_1 0
+  nand2_1 sg13g2_nand2_1 0
+  tie_0 sg13g2_tielo -
+  nor2_0 sg13g2_nor2_1 0
+  inv_0 sg13g2_inv_1 0
+  inv_1 sg13g2_inv_1 0
+  nor2_1 sg13g2_nor2_1 1
+  and2_0 sg13g2_and2_1 1
+  tie_1 sg13g2_tielo -
+  or2_0 sg13g2_or2_1 1
+  xor2_0 sg13g2_xor2_1 1
+  mux2_0 sg13g2_mux2_1 2
+  tie_2 sg13g2_tielo -
+  a21oi_0 sg13g2_a21oi_1 2
+  buf_0 sg13g2_buf_2 2
+  o21ai_0 sg13g2_o21ai_1 3
+  tie_3 sg13g2_tielo -
+  flop_0 sg13g2_sdfrbpq_1 3
+}
+set spare_tie_loads 8           ;# the Liberty default fanout limit
+set spare_reach 100.0           ;# from every row site to the nearest group
+set spare_pitch {384.0 86.0}    ;# staggered lattice, each row shifted by half
+set spare_shift_limit 43.0      ;# lattice group moved further than this is dropped
+set spare_gap 9.6               ;# free space between groups in a row
+
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
 # to keep detailed routing short.
