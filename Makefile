@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -179,9 +179,11 @@ units:
 reset_assert:
 	mkdir -p build && tests/own/reset_assert/run.sh > build/reset_assert.log 2>&1 || { tail -n 20 build/reset_assert.log; exit 1; }
 
-# The README's picture, a reduced copy of the routed block's
-figure: $(FLOW_BUILD)/6_final.png
+# The README's picture, a reduced copy of the routed block's, and the map of
+# the spare groups
+figure: $(FLOW_BUILD)/6_final.png $(REPORTS)/spares_map.png
 	convert $(FLOW_BUILD)/6_final.png -resize 560x -colors 32 PNG8:doc/figures/routed.png
+	cp $(REPORTS)/spares_map.png doc/figures/spares_map.png
 
 ci: bench reset_assert check eq early
 
@@ -240,6 +242,47 @@ $(REPORTS)/clock_tree_clk_core.txt: $(FLOW_BUILD)/4_cts.def flow/clock_tree_repo
 	$(LAYOUT) flow/clock_tree_report.tcl > $(LOGS)/clock_tree_report.log 2>&1
 clock_tree: $(REPORTS)/clock_tree_clk_core.txt
 
+# Spare groups of the routed block against the spares stage: the same cells
+# in the same places, inputs on their own group's ties, outputs open, no
+# group in a closed area, every row site within reach, their share of the
+# logic cells; then the map and the table of cells by kind.
+SPARES_LEFS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SPARES_CHECK = $(PYTHON_EXE) tests/own/spares/check_spares.py
+SPARES_SOURCES := tests/own/spares/check_spares.py tests/own/spares/layout.py flow/settings.tcl
+
+$(REPORTS)/spares_check.txt: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/2_4_spares.def $(SPARES_SOURCES)
+	$(SPARES_CHECK) $< $(FLOW_BUILD)/2_4_spares.def $(SPARES_LEFS) --settings flow/settings.tcl \
+	  --report $(REPORTS)/spares_cells.txt > $(LOGS)/spares_check.log 2>&1 || { grep -E '^SPARES' $(LOGS)/spares_check.log | head -n 20; exit 1; }
+	grep -E '^(spares|SPARES)' $(LOGS)/spares_check.log | tee $@
+
+$(REPORTS)/spares_map.png: $(FLOW_BUILD)/6_final.def tests/own/spares/spares_map.py $(SPARES_SOURCES)
+	$(PYTHON_EXE) tests/own/spares/spares_map.py $< $@ $(SPARES_LEFS) --settings flow/settings.tcl
+
+# The check's own bad inputs, copies of the routed DEF: the group farthest
+# from its neighbours removed, one spare cell moved by a site, one spare
+# input moved from its tie net to a design net. The check must fail on each
+# with the finding named here.
+SPARES_BAD_drop_group := ^SPARES FAIL: reach: the row site at .* lies [0-9.]+ um from the nearest spare cell, above 100 um
+SPARES_BAD_move_cell := ^SPARES FAIL: placement: spare_g[0-9]+_[a-z0-9_]+ is .* in the routed block, .* after the spares stage
+SPARES_BAD_design_net := ^SPARES FAIL: ties: spare_g[0-9]+_[a-z0-9_]+/[A-Z0-9_]+ is on [^ ]+, not on a tie net of its group
+
+define spares_bad
+$(REPORTS)/spares_bad_$(1).txt: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/2_4_spares.def $(SPARES_SOURCES) tests/own/spares/bad_copy.py
+	mkdir -p build/own/spares
+	$(PYTHON_EXE) tests/own/spares/bad_copy.py $(1) $$< build/own/spares/$(1).def $(SPARES_LEFS) > $(LOGS)/spares_bad_$(1).log 2>&1
+	if $(SPARES_CHECK) build/own/spares/$(1).def $(FLOW_BUILD)/2_4_spares.def $(SPARES_LEFS) --settings flow/settings.tcl >> $(LOGS)/spares_bad_$(1).log 2>&1; then \
+	  echo "spares: the check passed the routed DEF with the fault $(1)"; exit 1; fi
+	(echo "Expected failure: $(1)"; grep -E '^bad copy' $(LOGS)/spares_bad_$(1).log; grep -E '$$(SPARES_BAD_$(1))' $(LOGS)/spares_bad_$(1).log) | tee $$@
+	grep -qE '$$(SPARES_BAD_$(1))' $$@
+	rm build/own/spares/$(1).def
+endef
+SPARES_FAULTS := drop_group move_cell design_net
+$(foreach fault,$(SPARES_FAULTS),$(eval $(call spares_bad,$(fault))))
+
+spares: $(REPORTS)/spares_check.txt $(REPORTS)/spares_map.png $(foreach fault,$(SPARES_FAULTS),$(REPORTS)/spares_bad_$(fault).txt)
+
 # Supply current density of a sign-off run against the technology LEF's DC
 # limits: the solver's currents of every grid segment and via, with the
 # widths and cuts taken from the sign-off's database
@@ -277,7 +320,7 @@ current_density_table:
 	$(PYTHON_EXE) flow/current_density_table.py $(CURRENT_DENSITY_DIR)/current_density.tsv --signoff $(POWER_SIGNOFF) \
 	  --run $(POWER_RUN) --commit $(POWER_COMMIT)
 
-own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density
+own_checks: scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths spares current_density
 
 # Power by unit and register group from a sign-off output folder, written to
 # runs/power_$(POWER_RUN).rst. POWER_COMMIT is the commit that the run was
