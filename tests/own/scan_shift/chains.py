@@ -121,7 +121,9 @@ def main():
     try:
         cells, aliases = read_netlist(options.netlist)
         loads = build_loads(cells, aliases)
-        scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.fullmatch(cell)}
+        # Spare flops hold their clock, reset and scan pins low and belong on no chain.
+        scan_flops = {name for name, (cell, _) in cells.items()
+                      if SCAN_FLOP.fullmatch(cell) and not name.startswith("spare_")}
         if not scan_flops:
             raise NetlistError("no scan flops in the netlist")
 
