@@ -65,9 +65,11 @@ def build_loads(cells, aliases):
     for instance, (cell, pins) in cells.items():
         if SCAN_FLOP.fullmatch(cell):
             loads.setdefault(pins.get("SCD"), []).append(("scan", instance))
-        elif BUFFER.fullmatch(cell):
+        # A buffer or inverter whose output is open, as the spare cells' are,
+        # drives nothing.
+        elif BUFFER.fullmatch(cell) and "X" in pins:
             loads.setdefault(pins.get("A"), []).append(("buffer", pins["X"]))
-        elif INVERTER.fullmatch(cell):
+        elif INVERTER.fullmatch(cell) and "Y" in pins:
             loads.setdefault(pins.get("A"), []).append(("inverter", pins["Y"]))
     for source, target in aliases:
         loads.setdefault(source, []).append(("buffer", target))
