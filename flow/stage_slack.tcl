@@ -204,11 +204,12 @@ if {$estimate} {
     fail "parasitics: $spef_messages"
   }
   # Outputs of the macros that the design leaves open (port B read data of the
-  # accumulator banks) drive no load, so the extraction leaves them out and
-  # they count as unannotated. Every other driver must be annotated.
+  # accumulator banks) and the open outputs of the spare cells drive no load,
+  # so the extraction leaves them out and they count as unannotated. Every
+  # other driver must be annotated.
   set open_outputs 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -235,7 +236,7 @@ if {$estimate} {
     fail "no parasitic annotation summary:\n$annotation"
   }
   if {$unannotated != $open_outputs || ![regexp {Found 0 partially} $annotation]} {
-    fail "parasitics do not cover every net ($open_outputs open macro outputs):\n$annotation"
+    fail "parasitics do not cover every net ($open_outputs open macro and spare outputs):\n$annotation"
   }
 }
 
