@@ -92,10 +92,14 @@ proc add_sample {group pin_name} {
 }
 
 # ALL REGISTERS AND SRAMS
+# The spare flops have their clock pins tied low and take no clock.
 set registers 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [string map {\\ {}} [$inst getName]]
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {[$master isBlock]} {
     foreach mterm [$master getMTerms] {
       if {[string match ?_CLK [$mterm getName]] && [$inst findITerm [$mterm getName]] ne "NULL" \
