@@ -157,20 +157,19 @@ set spare_gap 9.6               ;# free space between groups in a row
 
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
-# to keep detailed routing short.
+# to keep detailed routing short. Metal5 is cut least: the edges that stayed
+# one track over after the repairs (1.2, and the first layout with spare
+# cells) all lay beside a TopMetal1 strap, where the rail via stacks already
+# take horizontal tracks, while Metal5 carried under a third of its tracks.
 set route_layer_adjustments {
   Metal2 0.65
   Metal3 0.5
-  Metal4-Metal5 0.15
+  Metal4 0.15
+  Metal5 0.10
 }
 # The router stops removing overflow once no edge is short of real tracks,
 # while the overflow against the reduced capacities was still falling by
 # about 50 tracks a round; a given round limit keeps it going.
 set route_congestion_rounds 100
-# Overflow left after the repairs that detailed routing may start from.
-# One edge at the south-east corner of u_stokes_bank1 stays one track over
-# its reduced capacity (runs/009_global_route.rst); this is open, not a
-# target. With the spare groups in place, two edges in the solver and the
-# synthesizer areas ended one track over instead, both with free tracks
-# of the real capacity, so the gate stands at two tracks.
-set route_overflow_limit 2
+# Detailed routing starts only from global routes without overflow.
+set route_overflow_limit 0
