@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final metal_eco metal_eco_refuse views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -83,6 +83,44 @@ global_route: $(FLOW_BUILD)/5_1_global_route.def
 route: $(FLOW_BUILD)/5_route.def
 eco: $(FLOW_BUILD)/5_2_eco.def
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+
+# METAL-ONLY CHANGES
+# make metal_eco ECO=NAME joins spare cells to nets as tests/cases/NAME.eco
+# (or ECO_PATCH) says, on the routed database in ECO_BASE, and writes the
+# variant's database, DEF, netlist, SPEF and GDS to build/NAME. It reruns
+# in full on every call, in a few minutes.
+ECO ?=
+ECO_PATCH ?= tests/cases/$(ECO).eco
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_OUT = build/$(ECO)
+ECO_STAGE = ECO_BASE=$(ECO_BASE) ECO_ROUTE_ARGS="$(METAL_ECO_ROUTE_ARGS)" $(LAYOUT) flow/metal_eco.tcl
+
+metal_eco:
+	@case "$(ECO)" in ""|flow|signoff|own|eco_refuse|*/*) echo "metal_eco: give ECO=NAME, a plain name other than flow, signoff, own or eco_refuse"; exit 1;; esac
+	mkdir -p $(ECO_OUT)/logs
+	ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_OUT) $(ECO_STAGE) > $(ECO_OUT)/logs/metal_eco.log 2>&1 \
+	  || { grep -E '^(Error|metal_eco)' $(ECO_OUT)/logs/metal_eco.log; exit 1; }
+	FLOW_BUILD=$(ECO_OUT) $(PYTHON_EXE) flow/gds.py > $(ECO_OUT)/logs/gds.log 2>&1
+	cat $(ECO_OUT)/reports/metal_eco.txt
+
+# The stage must refuse every patch tests/cases/eco_refuse_*.eco, each with
+# the message that its first line names, and accept the trial patch. Only
+# the patch is checked; nothing is routed.
+ECO_REFUSE := $(sort $(wildcard tests/cases/eco_refuse_*.eco))
+ECO_TRIAL_PATCH ?= tests/cases/spare_buffers.eco
+metal_eco_refuse:
+	mkdir -p build/eco_refuse
+	for patch in $(ECO_REFUSE); do \
+	  log=build/eco_refuse/$$(basename $$patch .eco).log; \
+	  expected=$$(sed -n '1s/^# expect: //p' $$patch); \
+	  test -n "$$expected" || { echo "$$patch: first line names no expected message"; exit 1; }; \
+	  if ECO_CHECK_ONLY=1 ECO_PATCH=$$patch ECO_OUT=build/eco_refuse $(ECO_STAGE) > $$log 2>&1; then \
+	    echo "metal_eco: $$patch was accepted"; exit 1; fi; \
+	  grep -F -- "$$expected" $$log || { echo "$$patch: refused without '$$expected'"; tail -n 5 $$log; exit 1; }; \
+	done
+	ECO_CHECK_ONLY=1 ECO_PATCH=$(ECO_TRIAL_PATCH) ECO_OUT=build/eco_refuse $(ECO_STAGE) > build/eco_refuse/trial.log 2>&1 \
+	  || { tail -n 5 build/eco_refuse/trial.log; exit 1; }
+	grep '^metal_eco: patch accepted' build/eco_refuse/trial.log
 
 # HAND-OFF VIEWS
 # One session a corner for the timing models; the netlist, parasitics, GDS
