@@ -17,6 +17,10 @@ LAYOUT = $(LAYPNR) -exit
 # mode's scenes (STA-1556).
 export LAYOUT_MODE_MESSAGES := STA-3451 STA-1556
 
+# Detailed routing of a metal-only change. The router's antenna cure may
+# otherwise add repeaters; -bridge_antennas keeps it to metal bridges.
+METAL_ECO_ROUTE_ARGS = -bridge_antennas
+
 # Equivalence: the reference of the RTL and the job that proves a netlist.
 EQ_REFERENCE = $(GATESYN) ref --top rainier_mei
 EQ_PROVE = tools/eqcheck.sh
