@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final metal_eco metal_eco_refuse views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final metal_eco metal_eco_refuse eco_spares views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -102,6 +102,15 @@ metal_eco:
 	  || { grep -E '^(Error|metal_eco)' $(ECO_OUT)/logs/metal_eco.log; exit 1; }
 	FLOW_BUILD=$(ECO_OUT) $(PYTHON_EXE) flow/gds.py > $(ECO_OUT)/logs/gds.log 2>&1
 	cat $(ECO_OUT)/reports/metal_eco.txt
+
+# Pins and slack of one net and the free spare cells nearest its driver,
+# to write a patch from: make eco_spares ECO_NET=NAME
+eco_spares:
+	@test -n "$(ECO_NET)" || { echo "eco_spares: give ECO_NET=NAME"; exit 1; }
+	mkdir -p build/eco_spares
+	ECO_NET='$(ECO_NET)' ECO_OUT=build/eco_spares ECO_BASE=$(ECO_BASE) $(LAYOUT) flow/eco_spares.tcl > build/eco_spares/eco_spares.log 2>&1 \
+	  || { grep -E '^(Error|eco_spares)' build/eco_spares/eco_spares.log; exit 1; }
+	sed -n '/^net /,$$p' build/eco_spares/eco_spares.log
 
 # The stage must refuse every patch tests/cases/eco_refuse_*.eco, each with
 # the message that its first line names, and accept the trial patch. Only
