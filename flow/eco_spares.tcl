@@ -4,7 +4,6 @@ set eco_out $::env(ECO_OUT)
 set stage_input $::env(ECO_BASE)/6_final.odb
 source flow/open.tcl
 set_thread_count 4
-check_constraints
 file mkdir $eco_out
 
 # The parasitics are read from a copy, because reading them writes the

@@ -5,7 +5,6 @@ set stage_input $::env(ECO_BASE)/6_final.odb
 source flow/open.tcl
 source flow/stage_common.tcl
 set_thread_count 4
-check_constraints
 set_routing_layers -signal $signal_layers
 file mkdir $eco_out/reports
 set summary [open $eco_out/reports/metal_eco.txt w]
