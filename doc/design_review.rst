@@ -679,3 +679,96 @@ the cycle figures, which no enable touches.
        ungated clock. The plan now lists them with the ungated registers.
      - Bench ``reset_core``: ``STATUS`` shows the clear, and ``pix_ready``
        rises when it ends.
+
+Review of the base layers for tape-out
+--------------------------------------
+
+Release 1.3 adds spare-cell groups, a metal-only change stage, the capture
+mode, an abstract open over the keep-out and a check of the grid's current
+density. The changed plan (``plan.rst``, ``units/floorplan.rst``,
+``units/control.rst`` and ``interface.rst`` as of commit eea7fdd) was read
+against the requirements alone, with figures computed from the plan's
+outline and the kit's cell files and nothing else run. The cases that held
+include the tie count (31 inputs a group on four ties of 8, 8, 8 and 7
+loads), a spare flop held in reset with a known output, the chains leaving
+the spare flops out, capture with one clock a cycle (every crossing is
+launched at least one tester period before its capture), the reset bypass
+with the core synchronizer's later flops still scan-loaded, the clock
+gates' latches settling within the 50 ns after ``scan_en`` falls, the SRAM
+enables held low again by ``scan_en`` before the first shift edge, and
+capture hold within each clock being the functional check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The 100 um rule reaches into the register bands of the stack
+       channels, which the plan did not provide for: the nearest place
+       outside the west-north band lies about 198 um away, and the band's
+       pin rows hold the read registers.
+     - medium
+     - Groups stand in the last full row of each channel's register band,
+       and the three rows at the macro pins stay free. The rule is held for
+       every row site, bands included.
+     - ``make spares`` (every one of the 2,976,863 row sites, worst 99.62 um
+       on the first layout with spares).
+   * - SP-2
+     - A square-covering estimate of 225 to 268 groups puts the spare share
+       at 2.9 to 3.3% of about 146,000 logic cells.
+     - low
+     - None needed: a staggered lattice of 86 by 384 um uses the group's
+       own 55.68 um length and covers 33,000 um2 a group, so 209 groups
+       (3,762 cells) suffice. The README gives the share against both cell
+       counts.
+     - ``make spares`` (share within 1 to 3%); README targets.
+   * - SP-3
+     - A spare flop's clock is tied low, so its data, scan and reset pins
+       have no timing check, and a check of unconstrained endpoints would
+       stop the flow.
+     - medium
+     - The flow's constraint check leaves out exactly the spare flops'
+       tied clock pins and still fails on any other gap. Sign-off's
+       ``constrained`` check passed on the first layout with spares (19 of
+       19 items).
+     - Stage logs; sign-off ``constrained``.
+   * - SP-4
+     - A fix that needs a register cannot join the spare flop's clock to a
+       full clock leaf (8 sinks, the kit's fanout limit), and a flop
+       without reset needs ``RESET_B`` high while every tie is a tie-low.
+     - medium
+     - ``RESET_B`` is driven high by a spare inverter or nand2 of the group
+       whose inputs stay tied low. The clock comes from a leaf net with a
+       free sink; the integration notes give the procedure. The groups are
+       not changed.
+     - Integration notes, Metal-only changes. No trial with a spare flop
+       was run.
+   * - SP-5
+     - The metal-only stage takes a patch of connections only, so a fix that
+       changes the function has no reference for equivalence and fails
+       against the frozen RTL.
+     - high
+     - Not in 1.3: the stage's trial changes no function. A functional fix
+       also needs its RTL change as a patch in ``eco/`` that make applies to
+       a copy, and a variant whose design and synthesized netlist come from
+       it. Listed open in the README.
+     - The trial's ``frozen``, ``slack`` and ``routing`` checks.
+   * - SP-6
+     - The outline stays a full rectangle, so a chip placer takes a monitor
+       in the open corner for an overlap with the block.
+     - medium
+     - The LEF gives the block's footprint on the OVERLAP layer without the
+       corner.
+     - ``check_views.py`` fails on a LEF without that footprint.
+   * - SP-7
+     - The current-density check and ``make spares`` are checks of the
+       project's own next to sign-off.
+     - low
+     - None: sign-off writes the grid's currents without judging them, and
+       does not look at spare cells, so both are the project's to check.
+     - ``make current_density``, ``make spares``.
