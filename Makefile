@@ -75,8 +75,8 @@ $(eval $(call stage,finish,flow/finish.tcl,$(FLOW_BUILD)/5_2_eco.def $(LATE_COMM
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py > $(LOGS)/gds.log 2>&1
 
-$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def
-	PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_MARKS=$(FLOW_BUILD)/6_final_spares.draw openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
 
 cts: $(FLOW_BUILD)/4_cts.def
 global_route: $(FLOW_BUILD)/5_1_global_route.def
@@ -226,10 +226,13 @@ units:
 reset_assert:
 	mkdir -p build && tests/own/reset_assert/run.sh > build/reset_assert.log 2>&1 || { tail -n 20 build/reset_assert.log; exit 1; }
 
-# The README's picture, a reduced copy of the routed block's, and the map of
-# the spare groups
+# The README's picture, a reduced copy of the routed block's, the routed
+# block at full size with each spare group framed, and the map of the groups.
+# The frames go inline, since the converter's policy refuses a file of them.
 figure: $(FLOW_BUILD)/6_final.png $(REPORTS)/spares_map.png
 	convert $(FLOW_BUILD)/6_final.png -resize 560x -colors 32 PNG8:doc/figures/routed.png
+	convert $(FLOW_BUILD)/6_final.png -fill none -stroke '#ff00ff' -strokewidth 3 \
+	  -draw "$$(cat $(FLOW_BUILD)/6_final_spares.draw)" -colors 64 PNG8:doc/figures/routed_spares.png
 	cp $(REPORTS)/spares_map.png doc/figures/spares_map.png
 
 ci: bench reset_assert check eq early
