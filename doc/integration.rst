@@ -15,6 +15,13 @@ lanes and the clock gates of registers that hold. They stand in tables with
 their run. Releases 1.0 (commit e32db04, one lane) and 1.1 (commit c2dc4d9)
 have the same ports, outline, pins and supply straps.
 
+Release 1.3 keeps the RTL, ports, outline, pins and supply straps of 1.2. It
+adds groups of spare cells in the base layers, a stage for changes made in
+metal alone, timing of scan capture, an abstract that leaves the keep-out
+open, and a check of the grid's current density. The figures given for these
+come from trials before the release run. Each names its run or layout,
+and the release run will replace them.
+
 Outline and placement
 ---------------------
 
@@ -63,6 +70,35 @@ below it, and ``u_stokes_bank0`` ends 10.4 um west of it.
 The chip may use every layer inside the square for the monitor. Its wires
 leave the square over the die's north or east edge, or on TopMetal2 over the
 block, because Metal1 to TopMetal1 outside the square are the block's.
+
+The hand-off LEF shows the square open. Its obstructions cover Metal1 to
+TopMetal1 over the rest of the die, and on Metal1 to Metal5 and TopMetal1
+every obstruction rectangle that reached into the square is cut back to the
+part west of it and the part below it. The script that writes the LEF
+first checks that the routed layout has nothing in the square (cells, fill
+cells included, special and signal wires, vias, pins and metal fill) and
+stops if it finds anything.
+
+The LEF keeps the full rectangle as its SIZE, 3,046.56 x 2,184.84 um with
+its origin at (0, 0), so a chip placer would take a monitor in the corner for
+an overlap with the block. The LEF therefore gives the block's footprint on
+the OVERLAP layer as two rectangles that leave the corner out:
+
+==================================  =====================================
+OVERLAP rectangle                   Coordinates (um)
+==================================  =====================================
+West of the keep-out                (0, 0) to (2,866.56, 2,184.84)
+Below the keep-out                  (2,866.56, 0) to (3,046.56, 2,004.84)
+==================================  =====================================
+
+The chip's placer should check the monitor against this footprint rather than
+against the SIZE. The views check (see Hand-off views) fails on a LEF that
+obstructs the square on any layer, on a LEF without the footprint, and on a
+footprint or an obstruction that leaves part of the die outside the square
+uncovered on a layer where the layout has metal. ``make views`` runs it on the
+abstract as written before the cut, which must fail on Metal1, and the check
+also failed, as it must, on run r16's abstract with the OVERLAP rectangles
+moved to Metal1.
 
 Signal pins
 -----------
@@ -120,22 +156,66 @@ Metal1 to TopMetal1 over the whole block are the block's. Signals route on
 Metal2 to Metal5 and the grid uses Metal1, Metal5 and TopMetal1. The chip may
 route over the block on TopMetal2 only.
 
+Current density
+~~~~~~~~~~~~~~~
+
+Sign-off's static IR solution writes the current of every wire segment and
+via of ``VDD`` and ``VSS`` at the power of the sustained workload
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in its output folder).
+``make current_density`` holds each of them against the DC average
+current-density limit that the technology LEF gives for its layer. A
+segment is judged per um of width, taking the narrowest cross-section of
+the net's metal along it, and a via per cut, with the cuts of that via in
+the sign-off's database. The check fails on any ratio above 1, on a missing
+or unreadable file and on a layer without a limit, and ``make
+current_density`` also requires it to fail on the technology LEF with every
+limit divided by 1,000. Signal and clock nets are not checked here.
+
+Currents scale with power, so the worst ratio also gives the workload power
+at which the first segment or via would reach its limit. The table lists
+the layers and cut layers from Metal1 to TopMetal1 with their limits and the
+worst ratio of ``VDD`` and ``VSS`` together.
+
+===============  ===========  ==========================================
+Layer            DC limit     Worst ratio, run r16
+===============  ===========  ==========================================
+Metal1, pins     1 mA/um      0.2594 (``VDD``, in the 0.26 um wide part
+                              of a cell's supply pin)
+Metal1, rails    1 mA/um      0.168
+Via1             0.4 mA/cut
+Metal2           2 mA/um
+Via2             0.4 mA/cut
+Metal3           2 mA/um
+Via3             0.4 mA/cut
+Metal4           2 mA/um
+Via4             0.4 mA/cut
+Metal5           2 mA/um
+TopVia1          1.4 mA/cut
+TopMetal1        15 mA/um
+===============  ===========  ==========================================
+
+Run r16 gives the worst cut over all cut layers as 0.139 of its limit, and
+the rows left empty are filled from the release run. In run r16 the first
+segment would reach its limit at 189.3 mW of workload power, against
+49.104 mW at the sustained workload.
+
 Clocks
 ------
 
-=============  ========================  =================  ================================
-Clock          Functional (``func``)     Shift (``shift``)  Use
-=============  ========================  =================  ================================
-``clk_core``   8.333 ns (120 MHz)        50 ns (20 MHz)     clocks every unit and the SRAMs
-``clk_reg``    40 ns (25 MHz)            50 ns (20 MHz)     asynchronous to ``clk_core``
-=============  ========================  =================  ================================
+=============  ======================  =================  =====================  ================================
+Clock          Functional (``func``)   Shift (``shift``)  Capture (``capture``)  Use
+=============  ======================  =================  =====================  ================================
+``clk_core``   8.333 ns (120 MHz)      50 ns (20 MHz)     50 ns (20 MHz)         clocks every unit and the SRAMs
+``clk_reg``    40 ns (25 MHz)          50 ns (20 MHz)     50 ns (20 MHz)         asynchronous to ``clk_core``
+=============  ======================  =================  =====================  ================================
 
-Both modes use a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
-and derates of 5% early and late on cells and nets. The clocks meet only in
-the register front end, through two-flop synchronizers with the data held
-while it crosses, and every path between them is bounded at 8.333 ns without
-a hold check. The chip needs no phase relation between them, and in shift
-mode the tester may drive them apart.
+All three modes use a clock uncertainty of 0.25 ns for setup and 0.05 ns for
+hold, and derates of 5% early and late on cells and nets. The clocks meet
+only in the register front end, through two-flop synchronizers with the data
+held while it crosses, and every path between them is bounded at 8.333 ns
+without a hold check. The chip needs no phase relation between them. In
+shift mode the tester may drive them apart, and in capture it pulses only
+one of them in each cycle (see Scan capture).
 
 The clock trees were measured by ``make clock_report`` on the routed database
 of run r14 at each sign-off corner in functional mode, with one corner loaded
@@ -221,9 +301,10 @@ gives every case.
 Port budgets
 ------------
 
-The budgets come from ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-and the hand-off SDC carries them with the clock edge resolved. Each input
-is driven by a ``sg13g2_buf_4`` and each output drives 20 fF.
+The budgets come from ``constraints/func.sdc``, ``constraints/shift.sdc``
+and ``constraints/capture.sdc``, and the hand-off SDC carries them with the
+clock edge resolved. Each input is driven by a ``sg13g2_buf_4`` and each
+output drives 20 fF.
 
 ===========================  =========  ===============  ===============
 Ports                        Clock      Input delay      Output delay
@@ -237,8 +318,11 @@ Ports                        Clock      Input delay      Output delay
 
 The minimum delays are 0, so the chip must hold every input at least its
 own hold requirement after the clock edge at the block's registers. In
-``shift`` the scan ports take the shift clock of 50 ns and the functional
-ports keep their budgets.
+``shift`` and ``capture`` the scan ports have 10 ns in and out against the
+tester's 50 ns clock, and the functional ports keep their budgets. In both
+test modes the reset ports reach their flops directly, bounded at 20 ns,
+and have no removal or hold check because the tester changes them only
+while the clocks are stopped.
 
 Scan
 ----
@@ -249,16 +333,62 @@ location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
 buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
 clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
 reset path. Sign-off
-times ``func`` with both held at 0 and ``shift`` with both at 1, at 20 MHz.
+times ``func`` with both held at 0, ``shift`` with both at 1 and ``capture``
+with ``scan_mode`` at 1 and ``scan_en`` at 0, the two test modes at 20 MHz.
+The spare flops of release 1.3 are on no chain (see Spare cells).
 ``make scan_shift`` flushed every chain of the routed netlist of run r14
 (``runs/020_release_1_2.rst``). Every clock gate, the 180 of release 1.2
 with the others, takes ``scan_en`` on its test enable, so shift clocks every
 flop.
 
-``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own and is
-not timed. The SRAMs are not reached by scan, and their BIST pins are tied
-inactive in the wrappers, so the block offers no memory test. Test patterns
-are not part of the hand-off.
+The SRAMs are not reached by scan, and their BIST pins are tied inactive in
+the wrappers, so the block offers no memory test. Test patterns are not part
+of the hand-off.
+
+Scan capture
+~~~~~~~~~~~~
+
+Between two loads of the chains the tester runs capture cycles as follows:
+
+* ``scan_mode`` stays at 1 and ``scan_en`` is 0. The flops take their
+  functional inputs, the clock gates follow their own enables and the SRAMs
+  run.
+* Each capture cycle pulses ``clk_core`` or ``clk_reg``, never both, at the
+  50 ns of shift.
+* The reset synchronizers stay bypassed, so ``rst_core_n`` and ``rst_reg_n``
+  reach their flops directly. The tester holds both inactive while it pulses
+  a clock and drives them only in patterns of their own with the clocks
+  stopped.
+
+``constraints/capture.sdc`` follows this protocol. Both clocks run at 50 ns
+with the uncertainties and derates of the other modes, and the ports have
+the budgets given under Port budgets, the reset ports included. Paths from
+``clk_reg`` to ``clk_core`` and back keep the functional bound of 8.333 ns
+without a hold check. Because one pulse clocks one domain, such a path is
+launched by an earlier pulse (the last shift edge or an earlier capture)
+and is not launched and captured by the same one, so hold has no meaning
+there and setup stays far inside the tester's cycle. Sign-off's crossing
+check takes the two reset ports in capture as a crossing of their own,
+since the tester holds them still while a clock pulses.
+
+The layout stages time capture hold beside the functional constraints and
+repair what capture alone would miss. Sign-off times capture at the slow
+and fast corners like the other modes:
+
+=====================  ==========  ===========================================
+Check                  Run r16     Worst path
+=====================  ==========  ===========================================
+Setup, slow corner     +7.212 ns
+Hold, fast corner      +0.077 ns   port ``reg_req`` into ``u_regport.req_in``
+=====================  ==========  ===========================================
+
+The hand-off carries ``rainier_mei_capture_slow.sdc``,
+``rainier_mei_capture_typ.sdc`` and ``rainier_mei_capture_fast.sdc``, one for
+each corner and written like those of the other modes (see Hand-off views).
+
+At-speed capture is not offered. The block has no on-chip clock control to
+issue launch and capture pulses at the functional rate, so capture runs at
+the tester's 20 MHz only and tests no path at 120 MHz.
 
 Power
 -----
@@ -287,9 +417,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/flow/views`` and compares them
 with the final DEF and with each other (``tests/own/views/check_views.py``):
-outline, every signal pin with its layer and edge, the keep-out obstructions
-on Metal1 to Metal5, the supply pins on TopMetal1 only, nothing on
-TopMetal2, Liberty pins and arcs against the LEF, every delay table lower
+outline, every signal pin with its layer and edge, the keep-out open and
+the rest of the die obstructed on every layer with metal, the OVERLAP
+footprint without the keep-out, the supply pins on TopMetal1 only, nothing
+on TopMetal2, Liberty pins and arcs against the LEF, every delay table lower
 at each faster corner (typical below slow, fast below typical), netlist
 ports against the LEF, and one hand-off SDC for each mode and corner that
 names its corner and needs no sign-off script.
@@ -298,32 +429,36 @@ names its corner and needs no sign-off script.
   and SRAM layouts, with fill cells in the rows. It has no metal fill, so
   density is unchecked.
 * LEF (``rainier_mei.lef``) is an abstract with the outline, the pins and
-  obstructions on the occupied layers, bloated. It carries no internal shape.
+  obstructions on the occupied layers, bloated, with the keep-out cut out of
+  them and the OVERLAP footprint described under Keep-out. It carries no
+  internal shape.
 * Liberty (``rainier_mei_slow.lib`` at 1.08 V and 125 C with maximum RC,
   ``rainier_mei_typ.lib`` at 1.20 V and 25 C with nominal RC,
   ``rainier_mei_fast.lib`` at 1.32 V with minimum RC, cells at -40 C and
   SRAMs at -55 C) holds the port arcs from the functional constraints
   without port drivers. Each view is written in a session with only its own
   corner loaded. It has no internal path, including those between the
-  clocks, and no shift mode.
+  clocks, and no test mode.
 * The netlist (``rainier_mei.v``) is the routed netlist with scan chains,
-  clock trees and port buffers, written without supply pins.
+  clock trees, port buffers and the spare cells with their tie nets, written
+  without supply pins.
 * SPEF (``rainier_mei.spef``) is the flow's nominal extraction, with the
   kit's via resistances as sign-off takes them. The Liberty
   views and the hand-off SDC read its capacitance times 1.12 at the slow
   corner and 0.88 at the fast one, as sign-off scales its own extraction,
   and the chip must apply the same scaling.
 * SDC holds the block's constraints for each mode and corner:
-  ``rainier_mei_MODE_CORNER.sdc`` with MODE ``func`` or ``shift`` and CORNER
-  ``slow``, ``typ`` or ``fast``, written by ``flow/handoff_sdc.tcl`` from the
-  routed block. The clock edge of the port budgets is written as numbers: the
-  reference register is the one that the constraints pick at that corner,
-  its late arrival goes into every ``-max`` delay and its early arrival into
-  every ``-min`` delay. Each file is therefore exact for setup and hold at its
-  own corner and only there. The first line of each file names its mode and
-  corner. In run r14 the reference arrival of each functional file, the mean
-  of its early and late figures, lies 6.3, 5.1 and 3.6 ps before sign-off's
-  reference arrival at the slow, typical and fast corners.
+  ``rainier_mei_MODE_CORNER.sdc`` with MODE ``func``, ``shift`` or
+  ``capture`` and CORNER ``slow``, ``typ`` or ``fast``, written by
+  ``flow/handoff_sdc.tcl`` from the routed block. The clock edge of the port
+  budgets is written as numbers: the reference register is the one that the
+  constraints pick at that corner, its late arrival goes into every ``-max``
+  delay and its early arrival into every ``-min`` delay. Each file is
+  therefore exact for setup and hold at its own corner and only there. The
+  first line of each file names its mode and corner. In run r14 the reference
+  arrival of each functional file, the mean of its early and late figures,
+  lies 6.3, 5.1 and 3.6 ps before sign-off's reference arrival at the slow,
+  typical and fast corners.
 
 ``tests/own/views/check_handoff_sdc.tcl`` reads each file in a fresh session
 with only its corner loaded and without the sign-off scripts, checks that it
@@ -334,9 +469,207 @@ database and times the same paths again. Every path must be found in both
 readings and the slacks must agree within 1 ps. On run r14 all twelve
 comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
 ``func`` and 5,114 setup and 421 hold paths in ``shift``, and
-``check_views.py`` passed on the same views. ``make views`` also runs the
-same check on the fast functional file at the slow corner, which must fail,
-and it failed as it should, by 1.37 ns for setup and 1.24 ns for hold.
+``check_views.py`` passed on the same views. On the routed database of
+release 1.2 the three ``capture`` files agree with ``constraints/capture.sdc``
+within 0.1 ps over 5,114 setup and 421 hold port paths, and ``check_views.py``
+passed with all nine files and failed without the fast capture file. ``make
+views`` also runs the same check on the fast functional file at the slow
+corner, which must fail, and it failed as it should, by 1.37 ns for setup and
+1.24 ns for hold.
+
+Spare cells
+-----------
+
+The base layers carry groups of spare cells for fixes made in metal alone.
+Every group holds the same 18 cells, which abut in one row over 55.68 um.
+The spares stage placed 209 groups on the first layout with spare cells, a
+trial before the release run.
+
+==============  ====================  =========  ==========
+Kind            Master                Per group  209 groups
+==============  ====================  =========  ==========
+nand2           ``sg13g2_nand2_1``    2          418
+nor2            ``sg13g2_nor2_1``     2          418
+inverter        ``sg13g2_inv_1``      2          418
+and2            ``sg13g2_and2_1``     1          209
+or2             ``sg13g2_or2_1``      1          209
+xor2            ``sg13g2_xor2_1``     1          209
+mux2            ``sg13g2_mux2_1``     1          209
+a21oi           ``sg13g2_a21oi_1``    1          209
+o21ai           ``sg13g2_o21ai_1``    1          209
+buffer          ``sg13g2_buf_2``      1          209
+scan flop       ``sg13g2_sdfrbpq_1``  1          209
+tie-low         ``sg13g2_tielo``      4          836
+Total                                 18         3,762
+==============  ====================  =========  ==========
+
+The flop is the scan flop with reset that every register of the block
+becomes. The stage runs between the power grid and global placement. It
+first places groups on a staggered lattice with a pitch of 384 um along the
+rows and 86 um across them, each line of the lattice shifted by half a
+pitch, and moves each to the nearest free place within 43 um or drops it.
+It then adds groups in the gaps until the centre of every row site lies
+within 100 um of a spare cell. Groups stay out of the keep-out, the macro
+halos, the placement blockages and the three rows of read registers at each
+macro's pins, and groups in one row keep 9.6 um apart. In each stack
+channel a group takes the last full row of the register band.
+
+On the first layout with spare cells the farthest of the 2,976,863 row
+sites lay 99.62 um from a spare cell, and the 3,762 spare cells made up
+2.00% of the 188,403 standard cells other than fill, decap, tap and antenna
+cells.
+
+.. image:: figures/spares_map.png
+
+The map shows the groups (blue) over the rows within reach of a group
+(green), with the macros (dark grey), the placement blockages and the
+keep-out (orange). ``make figure`` draws it from the routed block, here the
+first layout with spare cells.
+
+* Names. Every instance is ``spare_gNNN_KIND_I`` with the group number NNN
+  from 000 (for example ``spare_g181_buf_0`` and ``spare_g181_flop_0``), and
+  the tie nets are ``spare_gNNN_low_I``.
+* Inputs. Every input is tied low through one of the group's own four tie
+  cells, at most eight inputs to a tie cell because the kit's fanout limit
+  of 8 binds tie outputs too. No input of a spare cell is on a design net.
+* Outputs. Every output is left open.
+* Flops. The flop's ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied
+  low, so it sits in reset with ``Q`` low. No clock tree reaches it, and
+  the scan stitching leaves it off the chains. The flow's constraint check
+  passes over these tied clock pins and over no other gap, and sign-off's
+  ``constrained`` check passed on the first layout with spare cells.
+* Fixed. The groups are placed and fixed before global placement (FIXED in
+  the DEF), and every later stage holds the cells and their tie nets
+  ``dont_touch``. Repair, resizing, buffer removal and the clock trees
+  therefore leave them as placed.
+
+``make spares`` holds the routed block to the spares stage. It fails unless
+every spare cell stands unchanged and FIXED where the stage placed it,
+every input is on a tie net of its own group, every output is open, no tie
+drives more than 8 inputs, no group lies in the keep-out, a halo or a hard
+or partial blockage, every row site lies within 100 um of a spare cell and
+the spare cells are 1 to 3% of the standard cells counted above. It must
+also fail on three bad copies of the routed DEF (a group removed, a cell
+moved by one site, an input on a design net).
+
+Metal-only changes
+------------------
+
+A metal-only change joins spare cells to design nets on the routed database
+of the release and leaves every cell where it is. It is written as a patch
+and goes through the steps below. The variant gets its own folder and its
+own sign-off, and the release database is not changed.
+
+1. ``make eco_spares ECO_NET=NAME`` lists the driver and loads of the net
+   with their masters, places and worst setup and hold slack over both
+   corners in ``func`` on the routed parasitics. It then lists the three
+   free spares of each master nearest the driver, by distance in x plus y.
+   A spare is free while every input is on a tie net and no output is
+   joined. The list is also written to ``build/eco_spares/NAME.txt``.
+2. The patch goes into ``tests/cases/NAME.eco``, or any file given as
+   ``ECO_PATCH``. It holds one edit a line, and ``#`` starts a comment. A pin
+   is written ``INSTANCE/PIN`` as the netlist names it, without escapes, and
+   bus brackets may be given either way.
+
+   =====================  ================================================
+   Line                   Edit
+   =====================  ================================================
+   ``net NAME``           a new signal net
+   ``connect PIN NET``    PIN leaves its net, if it has one, and joins NET
+   ``cut PIN``            PIN leaves its net and stays open
+   =====================  ================================================
+
+3. ``make metal_eco ECO=NAME`` applies the patch to ``build/flow/6_final.odb``
+   (``ECO_BASE`` selects another build folder). NAME must be a plain name
+   other than ``flow``, ``signoff``, ``own`` and ``eco_refuse``. The stage
+   refuses the patch before it changes anything if a line has an unknown
+   edit or the wrong number of names, names an instance, pin or net that
+   does not exist, a supply pin, a special or non-signal net, or a new net
+   that exists, edits a pin twice or onto the net it is on, takes a design
+   pin off a tie net (only spare pins may leave a tie), or leaves an input
+   open, a net with other than one driver or a net without a load. A tie
+   net may lose all its loads.
+4. The stage then takes ``dont_touch`` off the edited cells and nets for the
+   edit, joins the pins, and routes only the touched nets again, from
+   incremental global routes, on Metal2 to Metal5. The router may cure an
+   antenna only with a metal bridge. The stage fails if any cell differs
+   from the base in master, place, orientation or status (fill cells
+   included), if a touched net has no wire, on any antenna violation, since
+   a metal-only change may add no diode, and on any rule marker.
+5. It writes the variant to ``build/NAME``: the database, DEF, netlist and
+   SPEF as ``6_final.odb``, ``6_final.def``, ``6_final.v`` and
+   ``6_final.spef``, and the merged ``6_final.gds``. Under ``reports`` it
+   writes ``metal_eco.txt`` (the edits, the nets routed again, the cell
+   count, and the setup and hold slack of every input moved onto a net
+   before and after), the router's rule reports and the stage's timing
+   reports, and under ``logs`` the stage and GDS logs.
+6. The variant is signed off with a configuration of its own,
+   ``signoff/variant_NAME.toml``, which names the variant's DEF and GDS and
+   holds the base layers to the release DEF:
+
+   .. code-block:: toml
+
+      [files]
+      synth = "build/flow/1_synth.v"
+      def = "build/NAME/6_final.def"
+      gds = "build/NAME/6_final.gds"
+
+      [decks]
+      extra_rules = false
+
+      [frozen]
+      start = "build/flow/6_final.def"
+      keep = ["base_layers"]
+
+   ``signoff run signoff/rainier_mei.toml -D variant=NAME --out
+   build/signoff/NAME`` then runs every check of the release with the same
+   limits, and the ``frozen`` check fails unless every cell of the release
+   DEF, fill included, stands where it stood.
+
+``make metal_eco_refuse`` requires five bad patches
+(``tests/cases/eco_refuse_*.eco``) to be refused, each with the message named
+on its first line, and the trial patch to be accepted. It checks the patches
+only and routes nothing. The trial, ``tests/cases/spare_buffers.eco``, takes
+the net ``u_synth._038717_`` through the buffers of groups 181 and 185 and
+changes no function. On the first layout with spare cells the stage routed
+five nets again in 3 s of global and 10 s of detailed routing and took 2
+minutes with the GDS merge, and ``signoff/variant_spare_buffers.toml`` is its
+sign-off configuration. No run record holds a sign-off of that variant yet.
+
+Changes of function
+~~~~~~~~~~~~~~~~~~~
+
+The stage only moves connections. The variant's sign-off takes the
+release's synthesized netlist and checks equivalence against the frozen
+RTL, so a change of function would fail there. Such a change also needs its
+RTL edit as a patch in ``eco/`` that make applies to a copy of the RTL, and
+a variant whose design and synthesized netlist come from that copy, so that
+equivalence checking has a reference. Release 1.3 has no such patch or
+rule, and this path has not been tried (design review, Review of the base
+layers for tape-out, SP-5).
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A fix that needs a register takes a spare flop. Its ``RESET_B`` moves from
+the tie to the output of a spare inverter or nand2 of the same group whose
+inputs stay tied low, which drives it high, because the groups hold only
+tie-low cells. Its ``CLK`` joins a clock leaf net that has a free sink,
+since a leaf drives at most 8 sinks, the kit's fanout limit. ``D`` takes the
+fix's logic. ``SCD`` and ``SCE`` stay tied low, and the flop stays off the
+scan chains, so scan does not test it. For group NNN the reset part of the
+patch reads:
+
+.. code-block:: text
+
+   net fix_reset
+   connect spare_gNNN_inv_0/Y fix_reset
+   connect spare_gNNN_flop_0/RESET_B fix_reset
+
+Note that the stage joins pins only to signal nets, so it will refuse the
+clock connection if the database marks the leaf net as a clock net. No trial
+with a spare flop was run (design review, Review of the base layers for
+tape-out, SP-4).
 
 Open items
 ----------
@@ -352,10 +685,6 @@ Open items
   checked, and the GDS has no metal fill. LVS took the SRAMs as black boxes.
 * Metal5 straps over the standard cells are left out of the grid, and the
   rows take their supply straight from TopMetal1.
-* The LEF obstructs Metal1 to TopMetal1 over the whole block, the keep-out
-  included, as the block's abstract asks; the chip's monitor in that corner
-  needs the chip's own view of the corner.
-* Scan capture (``scan_mode`` at 1 with ``scan_en`` at 0) is not timed.
 * LANES = 3 misses its iteration budget (639 against 616 cycles). The block
   is built with LANES = 2, which meets it (772 against 800 cycles); release
   1.0 was built with LANES = 1 (1,322 against 1,350).
