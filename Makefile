@@ -96,7 +96,7 @@ ECO_OUT = build/$(ECO)
 ECO_STAGE = ECO_BASE=$(ECO_BASE) ECO_ROUTE_ARGS="$(METAL_ECO_ROUTE_ARGS)" $(LAYOUT) flow/metal_eco.tcl
 
 metal_eco:
-	@case "$(ECO)" in ""|flow|signoff|own|eco_refuse|*/*) echo "metal_eco: give ECO=NAME, a plain name other than flow, signoff, own or eco_refuse"; exit 1;; esac
+	@case "$(ECO)" in ""|flow|flow_*|signoff|own|eco_refuse|eco_spares|*/*) echo "metal_eco: give ECO=NAME, a plain name that no other build folder takes"; exit 1;; esac
 	mkdir -p $(ECO_OUT)/logs
 	ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_OUT) $(ECO_STAGE) > $(ECO_OUT)/logs/metal_eco.log 2>&1 \
 	  || { grep -E '^(Error|metal_eco)' $(ECO_OUT)/logs/metal_eco.log; exit 1; }
@@ -118,6 +118,7 @@ eco_spares:
 ECO_REFUSE := $(sort $(wildcard tests/cases/eco_refuse_*.eco))
 ECO_TRIAL_PATCH ?= tests/cases/spare_buffers.eco
 metal_eco_refuse:
+	@test -n "$(ECO_REFUSE)" || { echo "metal_eco_refuse: no bad patch in tests/cases"; exit 1; }
 	mkdir -p build/eco_refuse
 	for patch in $(ECO_REFUSE); do \
 	  log=build/eco_refuse/$$(basename $$patch .eco).log; \
