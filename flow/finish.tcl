@@ -6,6 +6,29 @@ set_thread_count 8
 check_constraints
 constrain_after_tree
 
+# NETS ROUTED AGAIN
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+global_route -start_incremental
+foreach name $route_again_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "finish: no routed net $name to route again"
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route \
+  -output_drc $flow_dir/reports/finish_route_drc.rpt \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer $top_signal_layer \
+  -verbose 1
+foreach name $route_again_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "finish: net $name has no wire after routing"
+  }
+}
+
 # FILL
 # Decap cells break a Metal1 spacing rule of the kit, so the rows get plain
 # fill cells only.

@@ -173,3 +173,12 @@ set route_layer_adjustments {
 set route_congestion_rounds 100
 # Detailed routing starts only from global routes without overflow.
 set route_overflow_limit 0
+
+# FINISH
+# Nets whose wires are routed again before fill. In net25193 the router
+# joined a cell pin's off-track via to two Metal2 runs 0.05 um apart with
+# patches, and sign-off's routing check marks Metal2 spacing there
+# (188.9, 1022.5 um) while the router's own check and the DRC deck pass it.
+# Routed again from an incremental global route, the net takes the pin by
+# an on-track via.
+set route_again_nets {net25193}
