@@ -232,7 +232,7 @@ reset_assert:
 # The frames go inline, since the converter's policy refuses a file of them.
 figure: $(FLOW_BUILD)/6_final.png $(REPORTS)/spares_map.png
 	convert $(FLOW_BUILD)/6_final.png -resize 560x -colors 32 PNG8:doc/figures/routed.png
-	convert $(FLOW_BUILD)/6_final.png -fill none -stroke '#ff00ff' -strokewidth 3 \
+	convert $(FLOW_BUILD)/6_final.png -fill none -stroke '#ffffff' -strokewidth 3 \
 	  -draw "$$(cat $(FLOW_BUILD)/6_final_spares.draw)" -colors 64 PNG8:doc/figures/routed_spares.png
 	cp $(REPORTS)/spares_map.png doc/figures/spares_map.png
 
