@@ -308,7 +308,10 @@ difference_w = (cells["total_w"] - cells["signoff_w"]).abs()
 largest_difference = difference_w.idxmax()
 
 # REGISTER GROUPS
-flops = cells[cells["klass"] == "flops"].copy()
+# The spare flops hold their clock pins tied low and belong to no register
+# group; their leakage stays in the class sums above.
+spare_flop = cells.index.str.match(r"spare_g[0-9]+_flop_[0-9]+$")
+flops = cells[(cells["klass"] == "flops") & ~spare_flop].copy()
 flops["group"] = [re.sub(r"(\[[0-9]+\])+$", "", re.sub(r"\$_[A-Za-z0-9_]*$", "", name)) for name in flops.index]
 
 clock_sinks = sinks[sinks["clock_pin"] == "1"]

@@ -61,8 +61,30 @@ result [expr {!$read_failed && ![regexp -nocase {warning|error} $messages]}] \
 if {$read_failed} {
   finish
 }
-tee -quiet -variable gaps {check_setup -verbose}
-result [expr {[string trim $gaps] eq ""}] "$mode $corner: check_setup is clean [string trim $gaps]"
+# The spare flops' clock pins are tied low, so they may stand under the
+# unclocked register heading. Any other heading or pin is a gap.
+tee -quiet -variable report {check_setup -verbose}
+set gaps {}
+set heading ""
+set spare_pins 0
+foreach line [split $report \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {unclocked register} $heading] && [regexp {^spare_g[0-9]+_flop_[0-9]+/CLK$} $pin]} {
+      incr spare_pins
+    } else {
+      lappend gaps "$heading $pin"
+    }
+    continue
+  }
+  set heading [string trim $line]
+  if {![regexp {unclocked register} $heading]} {
+    lappend gaps $heading
+  }
+}
+result [expr {[llength $gaps] == 0}] "$mode $corner: check_setup is clean but for $spare_pins spare flop clock pins [join $gaps {; }]"
 
 # PORT PATH SLACKS
 # {kind endpoint} -> worst slack, for paths from the data inputs and to the
