@@ -8,19 +8,18 @@ atmosphere to every pixel, and it sends the results out on its east edge. The
 chip carries four copies. What the ports do is specified in
 ``interface.rst``.
 
-Measured figures come from the routed layout of run r14 and the whole
-sign-off run on it from a clean checkout of commit c3847cb
-(``runs/020_release_1_2.rst``), release 1.2, built with two multiply-add
-lanes and the clock gates of registers that hold. They stand in tables with
-their run. Releases 1.0 (commit e32db04, one lane) and 1.1 (commit c2dc4d9)
-have the same ports, outline, pins and supply straps.
+Measured figures come from the routed layout of run r18 and the whole
+sign-off run on it from a clean checkout of commit 6c42045
+(``runs/021_release_1_3.rst``), release 1.3, built with two multiply-add
+lanes, the clock gates of registers that hold, and the spare cells. They
+stand in tables with their run; a figure of an earlier run names it.
+Releases 1.0 (commit e32db04, one lane), 1.1 (commit c2dc4d9) and 1.2
+(commit c3847cb) have the same ports, outline, pins and supply straps.
 
 Release 1.3 keeps the RTL, ports, outline, pins and supply straps of 1.2. It
 adds groups of spare cells in the base layers, a stage for changes made in
 metal alone, timing of scan capture, an abstract that leaves the keep-out
-open, and a check of the grid's current density. The figures given for these
-come from trials before the release run. Each names its run or layout,
-and the release run will replace them.
+open, and a check of the grid's current density.
 
 Outline and placement
 ---------------------
@@ -142,13 +141,13 @@ grid and the block because their drops add. Sign-off feeds each rail at all
 grid must hold every pin within the rest.
 
 ====  =====  ====================  ======================
-Rail  Limit  Block drop, run r14   Left for the chip grid
+Rail  Limit  Block drop, run r18   Left for the chip grid
 ====  =====  ====================  ======================
-VDD   3%     0.47% (5.7 mV)        2.53%
-VSS   3%     0.40% (4.8 mV)        2.60%
+VDD   3%     0.40% (4.8 mV)        2.60%
+VSS   3%     0.34% (4.1 mV)        2.66%
 ====  =====  ====================  ======================
 
-The block's drop is the sign-off figure of ``runs/020_release_1_2.rst``, taken at
+The block's drop is the sign-off figure of ``runs/021_release_1_3.rst``, taken at
 the power of the sustained workload (see Power). The current per pin is not
 recorded in the runs.
 
@@ -172,32 +171,31 @@ current_density`` also requires it to fail on the technology LEF with every
 limit divided by 1,000. Signal and clock nets are not checked here.
 
 Currents scale with power, so the worst ratio also gives the workload power
-at which the first segment or via would reach its limit. The table lists
-the layers and cut layers from Metal1 to TopMetal1 with their limits and the
-worst ratio of ``VDD`` and ``VSS`` together.
+at which the first segment or via would reach its limit. In run r18 that is
+176.8 mW, against 48.8 mW at the sustained workload. The table gives the
+worst ratio of each supply layer and cut layer, ``VDD`` and ``VSS``
+together. Metal2 and Metal3 carry no supply wire.
 
-===============  ===========  ==========================================
-Layer            DC limit     Worst ratio, run r16
-===============  ===========  ==========================================
-Metal1, pins     1 mA/um      0.2594 (``VDD``, in the 0.26 um wide part
-                              of a cell's supply pin)
-Metal1, rails    1 mA/um      0.168
-Via1             0.4 mA/cut
-Metal2           2 mA/um
-Via2             0.4 mA/cut
-Metal3           2 mA/um
-Via3             0.4 mA/cut
-Metal4           2 mA/um
-Via4             0.4 mA/cut
-Metal5           2 mA/um
-TopVia1          1.4 mA/cut
-TopMetal1        15 mA/um
-===============  ===========  ==========================================
+=========  ===========  ======  ==============================================
+Layer      DC limit     Ratio   Worst place, run r18
+=========  ===========  ======  ==============================================
+Metal1     1 mA/um      0.276   ``VDD``, 0.072 mA through the 0.26 um wide
+                                part of a cell's supply pin at (2141.3, 430.8)
+Via1       0.4 mA/cut   0.136   ``VDD``, 0.054 mA in one cut of the rail stack
+                                at (2429.1, 1958.0)
+Via2       0.4 mA/cut   0.136   the same stack
+Via3       0.4 mA/cut   0.136   the same stack
+Metal4     2 mA/um      0.001   ``VDD``, 4.42 um wide at (159.9, 51.9)
+Via4       0.4 mA/cut   0.136   the same stack
+Metal5     2 mA/um      0.002   ``VDD``, 2.0 um wide at (459.8, 1839.2)
+TopVia1    1.4 mA/cut   0.039   the same stack
+TopMetal1  15 mA/um     0.000   the straps are the block's supply pins
+=========  ===========  ======  ==============================================
 
-Run r16 gives the worst cut over all cut layers as 0.139 of its limit, and
-the rows left empty are filled from the release run. In run r16 the first
-segment would reach its limit at 189.3 mW of workload power, against
-49.104 mW at the sustained workload.
+Sign-off holds every TopMetal1 pin shape at the supply, so the straps carry
+no current in its solution. Their current, and that of the chip's TopVia2
+onto them, depends on how the chip grid feeds them and is the chip's to
+check. ``runs/current_density_r18.rst`` lists both nets.
 
 Clocks
 ------
@@ -218,46 +216,47 @@ shift mode the tester may drive them apart, and in capture it pulses only
 one of them in each cycle (see Scan capture).
 
 The clock trees were measured by ``make clock_report`` on the routed database
-of run r14 at each sign-off corner in functional mode, with one corner loaded
+of run r18 at each sign-off corner in functional mode, with one corner loaded
 in each session. Insertion delay is the late arrival at a clock pin, with the
 5% late derate, counted from the clock port, and the spread is the latest
 less the earliest pin of the group. The slow corner is 1.08 V and 125 C with
 maximum RC, the typical corner 1.20 V and 25 C with nominal RC, and the fast
 corner 1.32 V and -40 C (SRAMs -55 C) with minimum RC. The parasitics are
-the flow's extraction, which the hand-off SPEF carries.
+the flow's extraction, which the hand-off SPEF carries. The spare flops have
+their clock pins tied and are in no group.
 
 =============  ===============  ======  =======  ========  =======  ========  ==========
 Clock          Group            Pins    Corner   Min ns    Mean ns  Max ns    Spread ns
 =============  ===============  ======  =======  ========  =======  ========  ==========
-``clk_core``   port registers   326     slow     2.471     2.491    2.532     0.060
-``clk_core``   port registers   326     typical  1.599     1.610    1.638     0.039
-``clk_core``   port registers   326     fast     1.099     1.109    1.133     0.034
-``clk_core``   all registers    21,881  slow     2.411     2.498    2.679     0.268
-``clk_core``   all registers    21,881  typical  1.553     1.626    1.748     0.195
-``clk_core``   all registers    21,881  fast     1.068     1.128    1.230     0.162
-``clk_core``   SRAM clock pins  12      slow     2.318     2.376    2.484     0.166
-``clk_core``   SRAM clock pins  12      typical  1.497     1.541    1.625     0.128
-``clk_core``   SRAM clock pins  12      fast     1.033     1.070    1.140     0.107
-``clk_reg``    port registers   75      slow     0.312     0.314    0.315     0.003
-``clk_reg``    port registers   75      typical  0.203     0.204    0.206     0.003
-``clk_reg``    port registers   75      fast     0.142     0.144    0.145     0.004
+``clk_core``   port registers   326     slow     2.266     2.322    2.393     0.127
+``clk_core``   port registers   326     typical  1.478     1.500    1.532     0.055
+``clk_core``   port registers   326     fast     1.027     1.041    1.053     0.027
+``clk_core``   all registers    21,881  slow     2.223     2.359    2.498     0.275
+``clk_core``   all registers    21,881  typical  1.431     1.529    1.601     0.170
+``clk_core``   all registers    21,881  fast     0.980     1.058    1.110     0.129
+``clk_core``   SRAM clock pins  12      slow     2.141     2.226    2.252     0.111
+``clk_core``   SRAM clock pins  12      typical  1.411     1.431    1.448     0.038
+``clk_core``   SRAM clock pins  12      fast     0.964     0.986    1.000     0.036
+``clk_reg``    port registers   75      slow     0.348     0.350    0.353     0.005
+``clk_reg``    port registers   75      typical  0.225     0.228    0.233     0.008
+``clk_reg``    port registers   75      fast     0.157     0.162    0.169     0.012
 =============  ===============  ======  =======  ========  =======  ========  ==========
 
 The ``clk_reg`` tree reaches all 83 of its registers with the same figures as
 its port registers. The ``clk_core`` tree is built from buffers and
-inverters around 189 clock gates, which sit up to two levels under the root
-(``make clock_tree``). The gates of release 1.2 lengthen the tree: the
-sign-off's reference arrival at the ``clk_core`` registers is 2.385, 1.554
-and 1.078 ns at the slow, typical and fast corners, against 1.838, 1.218 and
-0.861 ns in release 1.1 (run r11), and 0.297, 0.193 and 0.136 ns at the
-``clk_reg`` registers.
+inverters around 189 clock gates, and on r18 it has 20 levels of cells from
+the port to the deepest sink (``make clock_tree``). The sign-off's reference arrival at the ``clk_core``
+registers is 2.248, 1.457 and 1.009 ns at the slow, typical and fast corners
+in run r18, against 2.385, 1.554 and 1.078 ns in release 1.2 (run r14) and
+1.838, 1.218 and 0.861 ns in release 1.1 (run r11), and 0.332, 0.216 and
+0.155 ns at the ``clk_reg`` registers.
 
 Since release 1.2 the flow's extraction takes the kit's via resistances, as
 sign-off's does; until then it read a tenth of them, and its clocks arrived
 about 0.1 ns early (``runs/019_clock_gating.rst``, Extraction). The hand-off
 SDC takes the reference register's early and late arrival with their
-derates, and the mean of the two lies 6.3, 5.1 and 3.6 ps before sign-off's
-reference arrival at the slow, typical and fast corners.
+derates, and in run r14 the mean of the two lay 6.3, 5.1 and 3.6 ps before
+sign-off's reference arrival at the slow, typical and fast corners.
 
 Port budgets count from the clock edge at the block's registers, not at its
 clock port. The constraints take the edge at the register whose arrival lies
@@ -376,10 +375,13 @@ repair what capture alone would miss. Sign-off times capture at the slow
 and fast corners like the other modes:
 
 =====================  ==========  ===========================================
-Check                  Run r16     Worst path
+Check                  Run r18     Worst path
 =====================  ==========  ===========================================
-Setup, slow corner     +7.212 ns
-Hold, fast corner      +0.077 ns   port ``reg_req`` into ``u_regport.req_in``
+Setup, slow corner     +7.191 ns   ``u_regport.rdata_hold[16]`` (``clk_core``)
+                                   to ``u_regport.reg_rdata[16]`` (``clk_reg``)
+Hold, fast corner      +0.078 ns   port ``reg_req`` into ``u_regport.req_in``
+Recovery, slow corner  +15.225 ns  port ``rst_core_n`` into
+                                   ``u_synth.fe_count[0]``
 =====================  ==========  ===========================================
 
 The hand-off carries ``rainier_mei_capture_slow.sdc``,
@@ -396,17 +398,18 @@ Power
 ========================================  =========  ============================
 Figure                                    Value      Source
 ========================================  =========  ============================
-One block at the sustained workload       49.1 mW    ``runs/020_release_1_2.rst``
-                                                     (``power_mw=49.104``), r14
-Energy of the workload run (842 us)       41.4 uJ    ``workload_energy_nj``, r14
-Four blocks at the same activity          196.4 mW   four times the figure above
+One block at the sustained workload       48.8 mW    ``runs/021_release_1_3.rst``
+                                                     (``power_mw=48.799``), r18
+Energy of the workload run (842 us)       41.1 uJ    ``workload_energy_nj``, r18
+Four blocks at the same activity          195.2 mW   four times the figure above
 ========================================  =========  ============================
 
 The activity comes from the testbench's sustained workload run. Of the
-49.1 mW, 27.5 mW are in sequential cells, 11.7 mW in the clock trees,
-8.4 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
-the sign-off command's figures of run r14 give them. Release 1.1 took
-81.1 mW (run r11) and release 1.0 87.4 mW (run r08). The configuration
+48.8 mW, 27.5 mW are in sequential cells, 11.2 mW in the clock trees,
+8.6 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r18 give them. Release 1.2 took
+49.1 mW (run r14), release 1.1 81.1 mW (run r11) and release 1.0 87.4 mW
+(run r08). The spare cells hold their inputs low and draw leakage only. The configuration
 copies, clocked in every cycle until 1.1, now sit behind gates that open
 only on writes, and the lane registers and the row buffer behind gates that
 open only when they load; ``runs/power_r11.rst`` and ``runs/power_r14.rst``
@@ -466,24 +469,23 @@ reads without a message and that ``check_setup`` is clean, and times every
 port path for setup and hold. It then reads the mode's own constraints,
 which take the clock edge from the sign-off clock arrival script, on the same
 database and times the same paths again. Every path must be found in both
-readings and the slacks must agree within 1 ps. On run r14 all twelve
+readings and the slacks must agree within 1 ps. On run r18 all eighteen
 comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
-``func`` and 5,114 setup and 421 hold paths in ``shift``, and
-``check_views.py`` passed on the same views. On the routed database of
-release 1.2 the three ``capture`` files agree with ``constraints/capture.sdc``
-within 0.1 ps over 5,114 setup and 421 hold port paths, and ``check_views.py``
-passed with all nine files and failed without the fast capture file. ``make
-views`` also runs the same check on the fast functional file at the slow
-corner, which must fail, and it failed as it should, by 1.37 ns for setup and
-1.24 ns for hold.
+``func`` and 5,114 setup and 421 hold paths in ``shift`` and in
+``capture``, with no path missing or extra. The check lets the spare flops'
+tied clock pins stand as unclocked and fails on any other gap in the
+constraints. ``check_views.py`` passed on the same views with all nine
+files, and on release 1.2's database it had failed without the fast capture
+file. ``make views`` also runs the same check on the fast functional file
+at the slow corner, which must fail, and on r18 it failed as it should, by
+1.300 ns for setup and 1.177 ns for hold.
 
 Spare cells
 -----------
 
 The base layers carry groups of spare cells for fixes made in metal alone.
 Every group holds the same 18 cells, which abut in one row over 55.68 um.
-The spares stage placed 209 groups on the first layout with spare cells, a
-trial before the release run.
+The spares stage places 209 groups.
 
 ==============  ====================  =========  ==========
 Kind            Master                Per group  209 groups
@@ -514,17 +516,18 @@ halos, the placement blockages and the three rows of read registers at each
 macro's pins, and groups in one row keep 9.6 um apart. In each stack
 channel a group takes the last full row of the register band.
 
-On the first layout with spare cells the farthest of the 2,976,863 row
-sites lay 99.62 um from a spare cell, and the 3,762 spare cells made up
-2.00% of the 188,403 standard cells other than fill, decap, tap and antenna
-cells.
+On the routed block of run r18 the farthest of the 2,976,863 row sites lies
+99.62 um from a spare cell, at (2090.6, 1695.3) um. The 3,762 spare cells
+are 2.00% of the 187,974 standard cells other than fill, decap, tap and
+antenna cells, and 2.58% of the 145,959 logic cells that sign-off counts,
+which leave out buffers, ties and the spares. They take 43,988 um2.
 
 .. image:: figures/spares_map.png
 
 The map shows the groups (blue) over the rows within reach of a group
 (green), with the macros (dark grey), the placement blockages and the
-keep-out (orange). ``make figure`` draws it from the routed block, here the
-first layout with spare cells.
+keep-out (orange). ``make figure`` draws it from the routed block of run r18, and
+``figures/routed_spares.png`` frames every group on the routed layout.
 
 * Names. Every instance is ``spare_gNNN_KIND_I`` with the group number NNN
   from 000 (for example ``spare_g181_buf_0`` and ``spare_g181_flop_0``), and
@@ -537,7 +540,7 @@ first layout with spare cells.
   low, so it sits in reset with ``Q`` low. No clock tree reaches it, and
   the scan stitching leaves it off the chains. The flow's constraint check
   passes over these tied clock pins and over no other gap, and sign-off's
-  ``constrained`` check passed on the first layout with spare cells.
+  ``constrained`` check passed on run r18 with no entry for them.
 * Fixed. The groups are placed and fixed before global placement (FIXED in
   the DEF), and every later stage holds the cells and their tie nets
   ``dont_touch``. Repair, resizing, buffer removal and the clock trees
@@ -550,7 +553,8 @@ drives more than 8 inputs, no group lies in the keep-out, a halo or a hard
 or partial blockage, every row site lies within 100 um of a spare cell and
 the spare cells are 1 to 3% of the standard cells counted above. It must
 also fail on three bad copies of the routed DEF (a group removed, a cell
-moved by one site, an input on a design net).
+moved by one site, an input on a design net). On run r18 it passed and
+failed on each of the three copies, as it must.
 
 Metal-only changes
 ------------------
@@ -631,10 +635,13 @@ own sign-off, and the release database is not changed.
 on its first line, and the trial patch to be accepted. It checks the patches
 only and routes nothing. The trial, ``tests/cases/spare_buffers.eco``, takes
 the net ``u_synth._038717_`` through the buffers of groups 181 and 185 and
-changes no function. On the first layout with spare cells the stage routed
-five nets again in 3 s of global and 10 s of detailed routing and took 2
-minutes with the GDS merge, and ``signoff/variant_spare_buffers.toml`` is its
-sign-off configuration. No run record holds a sign-off of that variant yet.
+changes no function, and ``signoff/variant_spare_buffers.toml`` is its
+sign-off configuration. On the routed database of run r18 (trial m1,
+``runs/021_release_1_3.rst``) the stage routed five nets again and took 2
+minutes with the GDS merge. Sign-off's ``frozen``
+check (base layers against r18's DEF) and ``slack`` passed on it; its
+``routing`` check was stopped unfinished, so the trial's routing rests on the
+stage's own check.
 
 Changes of function
 ~~~~~~~~~~~~~~~~~~~
