@@ -681,17 +681,22 @@ tape-out, SP-4).
 Open items
 ----------
 
-* Global routing ends with one track of overflow against the reduced
-  capacities, on one edge after the repairs, and detailed routing ends clean
-  (``runs/020_release_1_2.rst``).
 * An upset in the held address, flag or data of a register access, in the
   cycle of a write, reaches all three configuration copies
   (``doc/design_review.rst``, CG-3). The host should read a written register
   back.
-* DRC ran the kit's main rules only. The extra rules and density were not
-  checked, and the GDS has no metal fill. LVS took the SRAMs as black boxes.
+* DRC ran the kit's main rules only. The extra rules have not completed a
+  run on the release 1.3 GDS (``runs/021_release_1_3.rst``), density was
+  not checked, and the GDS has no metal fill. LVS took the SRAMs as black
+  boxes.
+* The metal-only stage has been tried with a change of no function only,
+  and sign-off's routing check on that trial was stopped unfinished. A
+  change of function and the use of a spare flop have not been tried (see
+  Metal-only changes).
 * Metal5 straps over the standard cells are left out of the grid, and the
-  rows take their supply straight from TopMetal1.
+  rows take their supply straight from TopMetal1. The grid's current density
+  is at most 0.276 of the limits at the sustained workload (see Current
+  density); signal and clock nets are not checked for it.
 * LANES = 3 misses its iteration budget (639 against 616 cycles). The block
   is built with LANES = 2, which meets it (772 against 800 cycles); release
   1.0 was built with LANES = 1 (1,322 against 1,350).
