@@ -73,3 +73,10 @@ r14,c3847cb,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1
 r15,c3847cb,release bars (same checkout as r14),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"release 1.2: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26; 29 other checks passed, record 22 of 22; machine otherwise idle"
 r16,6bed5ce,sign-off run (clean checkout),155921,3047 x 2185,0.628,0.000,0.077,1,0,2880249,"the last commit of release 1.2 built again after r14's database was lost: SIGNOFF PASS without --record, 30 checks, record 22 of 22 against r14; every figure equal to r14's; own checks passed"
 mp1,6bed5ce,mutant probe (scratch copy),,,,,,,,,"patience = 4 in the sign-off configuration, not committed: the proofs keep their 20 s and 34 s CPU limits and survivors 6, 7, 23 and 34 stay undecided; 25 of 30 by the design bench as in r15"
+gr1,before cde4397,global route (first layout with spare cells),,3047 x 2185,0.526,,0.080,0,0,,"Metal5 capacity cut by 0.10 instead of 0.15: no overflow on the first or repaired routes, where the first spare layout had ended two tracks over beside TopMetal1 straps; detailed routing clean"
+r17,3bb5e2e,sign-off run (clean checkout),155921,3047 x 2185,0.546,0.000,0.078,0,0,2951045,"first build of release 1.3: SIGNOFF FAIL in routing alone, one Metal2 spacing marker inside net25193 at (188.9, 1022.5) um that the router's check and the DRC deck pass; 48.8 mW; own checks and release bars not run"
+ft1,3bb5e2e,routing check (scratch copy of r17),,3047 x 2185,,,,,0,,"net25193 routed again alone from an incremental global route: routing check 6 of 6 items; became the finish stage's route_again_nets in 6c42045"
+r18,6c42045,sign-off run (clean checkout),155921,3047 x 2185,0.546,0.000,0.078,0,0,2951045,"release 1.3: SIGNOFF PASS with --record, 29 checks in func, shift and capture; capture setup +7.191 ns, hold +0.078 ns; 48.8 mW (41,105 nJ), IR 0.40%; 209 spare groups (3,762 cells, 2.58% of logic cells); current density worst 0.276 (Metal1); global route 0 overflow; own checks passed"
+m1,6c42045,metal-only trial (copy of r18),,3047 x 2185,,,,,0,,"tests/cases/spare_buffers.eco: u_synth._038717_ through the buffers of spare groups 181 and 185, five nets routed again in 2 minutes with no antenna violation or marker; sign-off frozen (base_layers against r18) and slack PASS, routing stopped unfinished for time; not released"
+x1,6c42045,extra DRC rules (r18's GDS),,3047 x 2185,,,,,,,"not completed: four attempts stopped, for memory beside the record run and for time; the four decks that ran had not finished after 21 minutes"
+r19,6c42045,release bars (same checkout as r18),155921,3047 x 2185,0.546,0.000,0.078,0,0,2951045,"release 1.3: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26, the draw and survivors of r15; 29 other checks passed, record 22 of 22 against r18; machine otherwise idle; 61 minutes"

@@ -9,9 +9,52 @@ Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 
 ![Routed block](doc/figures/routed.png)
 
-The picture is the routed block of run r14 (commit c3847cb), drawn by
+The picture is the routed block of run r18 (commit 6c42045), drawn by
 `make figure`: accumulator banks at the west corners, Stokes banks and the
 Voigt table at the east corners, the keep-out at the north-east corner.
+`doc/figures/routed_spares.png` is the same block at full size with each of
+the 209 spare-cell groups framed.
+
+## Release 1.3
+
+Release 1.3 prepares the base layers for tape-out, with the RTL, the bench,
+the outline and 120 MHz of release 1.2. It adds groups of spare cells, a
+scripted stage for changes in metal alone, scan capture timed as a third
+mode, an abstract that leaves the keep-out corner open to the chip, an own
+check of the grid's current density, and global routing without overflow.
+The sign-off runs were made on one clean checkout of commit 6c42045, in an
+empty folder with an empty build folder:
+
+| Run | Command | Verdict |
+|---|---|---|
+| r18 (`runs/021_release_1_3.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks in three modes (`func`, `shift`, `capture`), nothing pending; the own checks passed, and `make views` passed on the same database with the views check of 372db2d |
+| r19 (`runs/021_release_1_3.rst`) | `signoff run signoff/rainier_mei.toml --release`, in a run of its own on the same checkout, with the machine otherwise idle | **SIGNOFF FAIL** in the mutant bar alone: 25 of 30 by the design bench against 26, the draw and survivors of 1.2; the other 29 checks passed, the record check with 22 of 22 figures |
+| x1 (`runs/021_release_1_3.rst`) | `signoff run signoff/rainier_mei.toml -D variant=extra_rules --only drc --out build/signoff/extra_rules`, the kit's extra DRC rules on r18's GDS | **not completed**: stopped four times, for memory beside the record run and then so that the release run fitted the session; open |
+| m1 (`runs/021_release_1_3.rst`) | `make metal_eco ECO=spare_buffers`, then `signoff run signoff/rainier_mei.toml -D variant=spare_buffers --only frozen,slack,routing`, on a copy of r18's database | the stage routed five nets again in 2 minutes with no marker; `frozen` (base layers against r18) and `slack` **PASS**; the `routing` check was stopped unfinished, so that the release run fitted the session |
+
+The first build of the same flow, run r17 of commit 3bb5e2e, failed one
+item of the routing check: a Metal2 spacing marker inside one net, where
+the router had joined a pin's off-track via to two runs 0.05 um apart. The
+router's own check and the DRC deck passed it. The finish stage now routes
+that net again before fill (`route_again_nets` in `flow/settings.tcl`), and
+r18's routing check passed.
+
+The block has 209 groups of 18 spare cells (3,762 cells, `spare_g000_*` to
+`spare_g208_*`): two nand2, two nor2, two inverters, and2, or2, xor2, mux2,
+a21oi, o21ai, a `buf_2`, a scan flop with reset (`sdfrbpq_1`, as every
+register) and four tie-low cells. They are 2.58% of the sign-off's 145,959
+logic cells and 2.00% of all standard cells other than fill, decap,
+tap and antenna cells, and every row site lies within 99.62 um of a
+group (`make spares`). A change in metal alone is made by
+`make metal_eco ECO=NAME` from a patch file (`doc/integration.rst`,
+Metal-only changes).
+
+To build release 1.3, check out 6c42045 or a later commit of this release
+and run `make final`, then `make signoff`. The commits after 6c42045 change
+only records, documents, the figure target and two own scripts that had
+stopped on the spare flops (the views SDC check and the power table, commit
+372db2d), so `make final` on them rebuilds r18's database unchanged. Use
+372db2d or later for `make views`.
 
 ## Release 1.2
 
@@ -76,86 +119,94 @@ hand-off views at three corners, so `make final` on any of them up to
 
 ## Targets
 
-Release 1.2 figures come from the sign-off run r14 of commit c3847cb
-(`runs/020_release_1_2.rst`), release 1.1 figures from run r11 of commit
+Release 1.3 figures come from the sign-off run r18 of commit 6c42045
+(`runs/021_release_1_3.rst`), release 1.2 figures from run r14 of commit
+c3847cb (`runs/020_release_1_2.rst`), release 1.1 figures from run r11 of commit
 c2dc4d9 (`runs/018_release_1_1.rst`), release 1.0 figures from run r08 of
 commit e32db04 (`runs/014_signoff.rst`), unless the row names another run.
 
-| Target | Requirement | 1.0 (LANES = 1, r08) | 1.1 (LANES = 2, r11) | 1.2 (gated, r14) | State at 1.2 |
-|---|---|---|---|---|---|
-| Core clock, setup at the slow corner, maximum RC | 8.333 ns | +0.655 ns | +0.561 ns | +0.628 ns (shift +7.212 ns) | met |
-| Hold at the fast corner, minimum RC | no violation | +0.059 ns | +0.078 ns | +0.077 ns in both modes | met |
-| Power at the sustained workload | at most 65 mW for 1.2 (20% below 1.1) | 87.4 mW | 81.1 mW | 49.1 mW | met |
-| Its parts: sequential, clock tree, combinational, SRAM, leakage | measured | | 51.1, 19.7, 8.8, 1.5 and 0.04 mW | 27.5, 11.7, 8.4, 1.5 and 0.04 mW | measured |
-| Energy of the workload run (842 us) | measured | | 68,343 nJ | 41,362 nJ | measured |
-| Clock gates | measured | 8 | 9 | 189: 15 for the configuration copies, 160 for lane registers, 5 for buffer positions, 9 unit gates | measured |
-| Worst path into a gate's enable, slow corner | positive | | | +1.013 ns in `func` (the start group's disagree test into copy c's gate), +42.680 ns in `shift` | met |
-| First Jacobian row at the lanes | at most 60 cycles | 60 | 60 | 60, in every pass of the bench on RTL and both netlists | met |
-| Iteration cycles | 1,100/LANES + 250: 1,350 at one lane, 800 at two | 1,322 | 772 | 772 | met |
-| Iteration at the other lane counts (model) | 1,350, 800 and 616 at one, two and three lanes | 772 and 639 at two and three | 1,322 and 639 at one and three | as 1.1 | met at one, missed at three |
-| Accumulation | one word per cycle | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | met |
-| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | met |
-| Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 59.2% utilized after the repairs | the same outline, 59.7% | the same outline, 59.1% | met |
-| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.50% (6.0 mV) at 87.4 mW | 0.41% (4.9 mV) at 81.1 mW | 0.47% (5.7 mV) at 49.1 mW | met |
-| Clock insertion at the `clk_core` registers, sign-off extraction | measured at every corner | | reference 1.838, 1.218 and 0.861 ns | reference 2.385, 1.554 and 1.078 ns; flow extraction, late arrival: mean 2.498, 1.626 and 1.128 ns, spread 0.268, 0.195 and 0.162 ns | measured |
-| Hand-off views against sign-off | clock arrival within 20 ps at each corner | | about 0.1 ns early | reference arrival of the hand-off SDC within 6.3, 5.1 and 3.6 ps of sign-off's at slow, typical and fast | met |
-| DRC, LVS | no marker; clean | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | met |
-| Global routing before detailed routing | no overflow | 0 tracks first, 1 after the repairs | 2 tracks first, 1 after the repairs | 0 tracks first, 1 after the repairs | open |
-| Per-stage worst slack, routed | table | +0.670 ns | +0.595 ns | +0.549 ns over 77 groups, `doc/stage_slack.rst` (generated from run r14) | made |
-| Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | 10 of 10 | 10 of 10 | met |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | 99.3% and 98.3% | 99.3% and 98.2% | met |
-| Mutants | 26 of 30 caught, 14 of 20 in control; at a release by the design bench alone | 27 of 30 (26 by the design bench), 20 of 20 | 27 of 30 (26 by the design bench), 20 of 20 (19); release bars 26 and 19 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r15), by the design bench alone, 25 of 30 | missed by one at the release bars |
+| Target | Requirement | 1.0 (LANES = 1, r08) | 1.1 (LANES = 2, r11) | 1.2 (gated, r14) | 1.3 (spares, r18) | State at 1.3 |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup at the slow corner, maximum RC | 8.333 ns | +0.655 ns | +0.561 ns | +0.628 ns (shift +7.212 ns) | +0.546 ns (shift and capture +7.191 ns) | met |
+| Hold at the fast corner, minimum RC | no violation | +0.059 ns | +0.078 ns | +0.077 ns in both modes | +0.078 ns in all three modes | met |
+| Power at the sustained workload | at most 65 mW for 1.2 (20% below 1.1) | 87.4 mW | 81.1 mW | 49.1 mW | 48.8 mW | met |
+| Its parts: sequential, clock tree, combinational, SRAM, leakage | measured |  | 51.1, 19.7, 8.8, 1.5 and 0.04 mW | 27.5, 11.7, 8.4, 1.5 and 0.04 mW | 27.5, 11.2, 8.6, 1.5 and 0.04 mW | measured |
+| Energy of the workload run (842 us) | measured |  | 68,343 nJ | 41,362 nJ | 41,105 nJ | measured |
+| Clock gates | measured | 8 | 9 | 189: 15 for the configuration copies, 160 for lane registers, 5 for buffer positions, 9 unit gates | 189, as 1.2 | measured |
+| Worst path into a gate's enable, slow corner | positive |  |  | +1.013 ns in `func` (the start group's disagree test into copy c's gate), +42.680 ns in `shift` | +1.132 ns in `func`, +42.799 ns in `shift` and `capture` | met |
+| First Jacobian row at the lanes | at most 60 cycles | 60 | 60 | 60, in every pass of the bench on RTL and both netlists | 60, in every pass of the bench on RTL and both netlists | met |
+| Iteration cycles | 1,100/LANES + 250: 1,350 at one lane, 800 at two | 1,322 | 772 | 772 | 772 | met |
+| Iteration at the other lane counts (model) | 1,350, 800 and 616 at one, two and three lanes | 772 and 639 at two and three | 1,322 and 639 at one and three | as 1.1 | as 1.1 | met at one, missed at three |
+| Accumulation | one word per cycle | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | met |
+| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | 145,959 without buffers, ties and spares (155,921 synthesized, 188,000 placed) | met |
+| Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 59.2% utilized after the repairs | the same outline, 59.7% | the same outline, 59.1% | the same outline, 60.2% | met |
+| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.50% (6.0 mV) at 87.4 mW | 0.41% (4.9 mV) at 81.1 mW | 0.47% (5.7 mV) at 49.1 mW | 0.40% (4.8 mV) at 48.8 mW | met |
+| Clock insertion at the `clk_core` registers, sign-off extraction | measured at every corner |  | reference 1.838, 1.218 and 0.861 ns | reference 2.385, 1.554 and 1.078 ns; flow extraction, late arrival: mean 2.498, 1.626 and 1.128 ns, spread 0.268, 0.195 and 0.162 ns | reference 2.248, 1.457 and 1.009 ns; flow extraction, late arrival: mean 2.359, 1.529 and 1.058 ns, spread 0.275, 0.170 and 0.129 ns | measured |
+| Hand-off views against sign-off | clock arrival within 20 ps at each corner |  | about 0.1 ns early | reference arrival of the hand-off SDC within 6.3, 5.1 and 3.6 ps of sign-off's at slow, typical and fast | the SDC of each of three modes at each of three corners within 0.1 ps of the sign-off constraints, over every port path | met |
+| DRC, LVS | no marker; clean | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11; extra rules not completed | main rules met; extra rules open |
+| Global routing before detailed routing | no overflow | 0 tracks first, 1 after the repairs | 2 tracks first, 1 after the repairs | 0 tracks first, 1 after the repairs | 0 tracks first, 0 after the repairs | met |
+| Per-stage worst slack, routed | table | +0.670 ns | +0.595 ns | +0.549 ns over 77 groups, `doc/stage_slack.rst` (generated from run r14) | +0.588 ns over 77 groups, `doc/stage_slack.rst` (generated from run r18) | made |
+| Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | 10 of 10 | 10 of 10 | 10 of 10 | met |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | 99.3% and 98.3% | 99.3% and 98.2% | 99.3% and 98.2% | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control; at a release by the design bench alone | 27 of 30 (26 by the design bench), 20 of 20 | 27 of 30 (26 by the design bench), 20 of 20 (19); release bars 26 and 19 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r15), by the design bench alone, 25 of 30 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r19), by the design bench alone, 25 of 30, the same draw and survivors as r15 | missed by one at the release bars |
+| Spare cells | 1 to 3% of the logic cells, every site within 100 um of a group | | | | 209 groups, 3,762 cells: 2.58% of 145,959 logic cells (2.00% of all standard cells), farthest site 99.62 um | met |
+| Scan capture (`scan_mode` 1, `scan_en` 0), 50 ns | setup at slow, hold at fast | | | | setup +7.191 ns, hold +0.078 ns, reset recovery +15.225 ns | met |
+| Grid current density, supply layers and cuts | at most the technology LEF's DC limit | | | | worst 0.276 of the limit (Metal1, `VDD`, a cell pin), cuts 0.136; the first limit at 176.8 mW | met |
+| Metal-only change (trial m1) | frozen base layers, slack and routing pass | | | | stage: 5 nets routed again, no marker; sign-off `frozen` and `slack` pass, `routing` stopped unfinished | partly met |
 
 ## What is closed and what is open
 
-Release 1.2 passes every check of the sign-off with `--record`. The power of
-the sustained workload fell from 81.1 to 49.1 mW, 39% below release 1.1 and
-16 mW under the target of 65 mW, on the same workload, corner, activity window
-and power settings; the workload's energy fell from 68,343 to 41,362 nJ. The
-configuration copies went from 18.6 mW to 0.26 mW, and the clock tree from
-19.7 to 11.7 mW (`runs/power_r11.rst`, `runs/power_r14.rst`). Setup, hold,
-the cycle figures, the outline, the IR drop and the cell count all hold; the
-block is 5,662 synthesized cells smaller than release 1.1, since the gated
-lane registers and buffer positions need no hold multiplexers. The gates
-deepen the tree: the registers see the clock 0.55 ns later at the slow
-corner than in release 1.1.
+Release 1.3 passes every check of the sign-off with `--record` in three
+modes (r18), with the spare cells in the netlist and the layout and no entry
+for them in the sign-off configuration. Global routing ends without
+overflow on the first and the repaired routes, which closes the last open
+routing item of releases 1.0 to 1.2. Scan capture is timed at the slow and
+fast corners, with +7.191 ns of setup and +0.078 ns of hold. The grid's
+current density is checked against the technology LEF (worst 0.276 of the limit, on a cell's Metal1 pin; the first segment would reach its limit at 176.8 mW of workload power, 3.6 times the sustained workload's). The
+hand-off LEF leaves the keep-out corner open on Metal1 to Metal5 and
+TopMetal1, with an OVERLAP footprint that leaves the corner out, and the
+views check fails on a LEF that obstructs it. The metal-only stage was tried on a copy of r18's database with a patch that takes one net through two spare buffers: sign-off's `frozen` check found the base layers unchanged and `slack` passed, while its `routing` check was stopped unfinished (trial m1).
+Setup, hold, power (48.8 mW), the cycle figures, the outline and the IR drop
+hold against release 1.2; the figures that moved by more than the record's
+2% are explained in `runs/021_release_1_3.rst`.
 
-The release bars of run r15 are not met in one item: by the design bench
-alone it catches 25 of the 30 drawn mutants, and the bar is 26. The gated RTL
-moved the draw. The prover showed three mutants to change no output and set
-two aside, among them the write term of one copy's group, which the vote
-masks, and a row gate's test enable. One of their replacements is the
-solver's conversion count without reset, which no port shows, since every
-solve start clears it and only an active solve reads it. Release 1.1 met the
-same bar with no margin. Each proof runs under a fixed CPU limit, which a
-probe with a larger `patience` in the sign-off configuration left unchanged,
-with the same four survivors (mp1). Until a case or a proof settles one of
-the survivors, release 1.2 is signed off with `--record` but not at the
-release bars.
+The release bars of run r19 are missed in the mutant bar alone, as in
+release 1.2: by the design bench alone 25 of the 30 drawn mutants are
+caught, and the bar is 26. Release 1.3 is therefore signed off with
+`--record` (r18) but not at the release bars, and the kit's extra DRC rules
+have not completed a run on it.
 
 Open or left out, and written down:
 
-- The release bar for mutants by the design bench alone: 25 of 30 against 26
-  (above). The survivors are the builder's valid flag without reset, the
+- The release bar for mutants by the design bench alone: 25 of 30 against 26 (r19), with the draw,
+  the survivors and the verdicts of release 1.2's r15, since the RTL and the
+  bench are release 1.2's.
+  The survivors are the builder's valid flag without reset, the
   synthesizer's step counter on its hold arm, lane 5's Doppler-width
   exponent and the solver's conversion count without reset; each has an
   argument that no output can show it, not a proof
-  (`runs/020_release_1_2.rst`, Mutant survivors and the prover's time). A fifth, a read enable of a
-  Stokes bank held on, shows only at the macro pins, where the extra bench
-  catches it. No case reaches them, and neither the design nor the draw was
-  changed for them.
-- Global routing ends with one track of overflow on one edge after the
-  repairs, none on the first routes, within the flow's limit of one, as in
-  releases 1.0 and 1.1; detailed routing ends clean. A trial with the
-  platform's via values still in the database (t3c) had none after the
-  repairs as well. The requirement of no overflow is not met.
+  (`runs/020_release_1_2.rst`, Mutant survivors and the prover's time). A
+  fifth, a read enable of a Stokes bank held on, shows only at the macro
+  pins, where the extra bench catches it. No case reaches them, and neither
+  the design nor the draw was changed for them.
+- A metal-only change of function is not supported yet. The stage takes a
+  patch of connections only; a functional fix also needs its RTL change as
+  a patch in `eco/`, a resynthesized reference and its own equivalence
+  (`doc/design_review.rst`, SP-5). No trial has used a spare flop, whose
+  clock and reset need the procedure of SP-4.
+- The kit's extra DRC rules have not completed a run on release 1.3. Their
+  six decks run one core each, four at a time, and do not fit the memory
+  beside a whole sign-off run; four attempts on r17's and r18's GDS were
+  stopped (`runs/021_release_1_3.rst`, The kit's extra DRC rules). They
+  must run on r18's GDS on an otherwise idle machine.
+- Metal5 straps over the standard cells are left out of the grid, and the
+  rows take their supply from TopMetal1 (`doc/units/floorplan.rst`); the
+  current-density check finds the worst segment at 0.276 of its limit.
+  TopMetal1 and TopVia2 currents above the block's pins are the chip's.
+- Signal and clock nets' current density is not checked.
+- Density is not checked and the GDS has no metal fill.
 - At LANES = 3 the synthesizer's wavelength program sets the pass, so that
   configuration misses its iteration budget (639 against 616 cycles).
-- DRC runs the kit's main rules; the extra rules are left out, as a release
-  run leaves them out above 10,000 cells, and density is not checked.
-- Metal5 straps over the standard cells are left out of the grid, and the
-  rows take their supply from TopMetal1 (`doc/units/floorplan.rst`).
-- Scan capture (`scan_mode` at 1 with `scan_en` at 0) is not timed.
 - The address, flag and data of a register access are held once for the
   three configuration copies, so an upset in them in the cycle of a write
   reaches all three (`doc/design_review.rst`, CG-3); the host reads back.
@@ -164,16 +215,17 @@ Open or left out, and written down:
   FP32 systems sit in flops (`runs/001_size.rst`, `doc/plan.rst`, Size).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
-integration notes (`doc/integration.rst`), the review tables
-(`doc/design_review.rst`, with the reviews of two lanes and of the clock
-gates), the bit-exact model (`model/`), the RTL (`rtl/`), the testbench
-(`tb/`), unit benches and own checks (`tests/`), constraints for both modes
-(`constraints/`), the flow from synthesis to the merged GDS (`flow/`), and the
-hand-off views (`make views`) with Liberty and SDC at the slow, typical and
-fast corners, checked against the layout and, for each SDC, against the
-sign-off constraints at its corner. Since 1.2 the flow takes the kit's via
-resistance into its extraction, so the hand-off views give sign-off's clock
-arrival within 7 ps at every corner.
+integration notes (`doc/integration.rst`, with the spare map, the
+metal-only procedure, the capture protocol, current density and the
+abstract), the review tables (`doc/design_review.rst`, with the reviews of
+two lanes, the clock gates and the base layers), the bit-exact model
+(`model/`), the RTL (`rtl/`), the testbench (`tb/`), unit benches and own
+checks (`tests/`), constraints for the three modes (`constraints/`), the
+flow from synthesis to the merged GDS with the spare cells (`flow/`), the
+metal-only stage (`make metal_eco`), and the hand-off views (`make views`)
+with Liberty and SDC at the slow, typical and fast corners, checked against
+the layout and, for each SDC, against the sign-off constraints at its
+corner.
 
 ## Use
 
@@ -190,9 +242,20 @@ the early sign-off on the placed DEF. Other targets: `make synth`,
 SPEF, GDS, SDC of each mode at each corner, and their checks),
 `make signoff` (the whole sign-off, then the own checks: scan flush,
 four-state reset, upset check on the netlists, per-stage slack, clock report
-at the three corners, clock tree report, enable paths), `make clock_tree`
+at the three corners, clock tree report, enable paths, spare cells, current
+density), `make clock_tree`
 (levels, cells, clock gates and longest branches of the tree),
 `make enable_paths` (worst path into the clock gates' enables in each mode, and the check on its bad input, which must fail),
+`make spares` (the spare groups of the routed block against the spares
+stage, with three bad copies that must fail, and the map),
+`make current_density` (the grid's supply currents of `build/signoff/full`
+against the technology LEF's limits, and the limits divided by 1,000, which
+must fail), `make current_density_table POWER_RUN=NAME POWER_COMMIT=COMMIT`,
+`make eco_spares ECO_NET=NAME` (a net's pins and slack and the free spare
+cells nearest its driver), `make metal_eco ECO=NAME` (a change in metal
+alone from `tests/cases/NAME.eco` on the routed database, into
+`build/NAME`), `make metal_eco_refuse` (the bad patches that the stage must
+refuse),
 `make power_table POWER_SIGNOFF=build/signoff/full POWER_RUN=NAME
 POWER_COMMIT=COMMIT` (power by unit and register group), `make picture`,
 `make figure`,
