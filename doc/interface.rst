@@ -411,6 +411,8 @@ Requests that meet
      - acknowledged, no change, ``REFUSED`` set until ``CLEAR_FLAGS``
    * - ``RUN`` while ``INV_BUSY`` or ``DEMOD_BUSY``
      - refused; the running inversion or demodulation goes on
+   * - ``RUN`` in the cycle that a demodulation would start
+     - the inversion runs and the demodulation waits until it ends
    * - ``SHIFT`` write in the cycle that the ``pix_sof`` word is taken
      - the frame starting there keeps the previous pending or current shift;
        the new shift is pending for the next frame
@@ -418,8 +420,12 @@ Requests that meet
      - the later one is pending
    * - ``TABLE_HI`` without a new ``TABLE_LO``
      - the held low half is used again
-   * - Table or inverter-register write while ``INV_BUSY``
+   * - Table or inverter-register write while ``INV_BUSY``, or in the cycle
+       that ``AUTO_RUN`` starts an inversion
      - refused, the table and the results of the run are unchanged
+   * - ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` written in the cycle that a
+       tile's first ``pix_sof`` word is taken
+     - refused, and the whole tile keeps the previous values
    * - Register request during a core reset
      - carried out after the reset's release, against the reset values
    * - Core reset during an access

@@ -183,7 +183,7 @@ banks. ``mei_demod`` owns the three Stokes banks and lets the synthesizer read
 them through ``st_rd_en``, ``st_rd_wave[2:0]`` and ``st_rd_pix[7:0]``; the
 64-bit word appears on ``st_rd_data`` two cycles after the request. The
 synthesizer reads only while the inverter is busy, and the demodulator writes
-only while it is idle, so the two never meet. Both units are specified in
+only while it is idle and not starting, so the two never meet. Both units are specified in
 ``units/accum_demod.rst``.
 
 Toward the rest of the block the pair has these signals:
@@ -209,9 +209,15 @@ Toward the rest of the block the pair has these signals:
    * - ``acc_busy``, ``demod_busy``, ``clearing``
      - out
      - status bits of the same names
+   * - ``sof_take``
+     - out
+     - a ``pix_sof`` word is taken in this cycle; ``mei_cfg`` refuses the
+       accumulator group in it, since ``acc_busy`` rises only in the next
    * - ``inv_busy``
      - in
-     - the inverter is running; demodulation waits while it is high
+     - the inverter runs or starts (``RUN`` accepted, ``AUTO_RUN``), or the
+       Stokes banks hold a tile not yet inverted; demodulation waits while it
+       is high
    * - ``tile_done``
      - out
      - pulse when the demodulation of wavelength 5 has finished

@@ -18,6 +18,7 @@ module mei_accum (
   input  logic clear_frames,
   output logic [31:0] frames_taken,
   output logic acc_busy,
+  output logic sof_take,                  // a pix_sof word is taken in this cycle
   output logic clearing,
   input  logic tile_done,
   output logic wave_ready,
@@ -189,6 +190,7 @@ module mei_accum (
 
   assign shift_rdata = {pending_dy, pending_dx, current_dy, current_dx};
   assign acc_busy = tile_active | clearing;
+  assign sof_take = consume & head.sof;
 
   // DATAPATH CLOCK
   assign gate_enable = pix_valid | (in_count != 2'd0) | (|read_valid) | (|wait_valid) | (|sum_valid) | (|write_valid);

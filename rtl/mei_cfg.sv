@@ -30,6 +30,8 @@ module mei_cfg #(
   input  logic tile_ready,
   input  logic acc_busy,
   input  logic demod_busy,
+  input  logic auto_start,                // AUTO_RUN starts an inversion in this cycle
+  input  logic sof_take,                  // a pix_sof word is taken in this cycle
   input  logic clearing,
   input  logic singular,
   input  logic [15:0] jrow_latency,
@@ -101,8 +103,14 @@ module mei_cfg #(
   // The bank clear after a core reset reads no configuration, so it refuses nothing.
   // A TABLE_HI write that waited out a core reset would land on entry 0, so
   // table entries are refused until the pointer has been written again.
-  assign refuse_reg = (inv_group & inv_busy) | (acc_group & acc_busy & ~clearing) | ((access_addr == A_TABLE_HI) & ~table_armed);
+  // The busy flags are registers that rise one cycle after the start that
+  // sets them, so a write in the cycle that the inverter starts by itself
+  // (AUTO_RUN) or that a tile's first pix_sof word is taken is refused too;
+  // otherwise the new value would meet a start made with the old one.
+  assign refuse_reg = (inv_group & (inv_busy | auto_start)) | (acc_group & (acc_busy | sof_take) & ~clearing)
+                    | ((access_addr == A_TABLE_HI) & ~table_armed);
   // A run must not read the Stokes banks while a demodulation writes them.
+  // In the cycle that RUN is accepted the demodulator does not start.
   assign refuse_run = (access_addr == A_CMD) & access_wdata[0] & (inv_busy | demod_busy);
   assign refused = access_we & (refuse_reg | refuse_run);
 

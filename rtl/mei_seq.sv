@@ -10,6 +10,7 @@ module mei_seq (
   output logic inv_busy,
   output logic tile_ready,
   output logic stokes_hold,               // the Stokes banks hold a tile not yet inverted
+  output logic auto_start,                // AUTO_RUN starts an inversion in this cycle
   output logic singular,                  // sticky SINGULAR status bit
   output logic [15:0] jrow_latency,
   output logic [15:0] iter_cycles,
@@ -67,6 +68,7 @@ module mei_seq (
   end
 
   assign begin_run = run | (cfg.auto_run & tile_done);
+  assign auto_start = (state == IDLE) & cfg.auto_run & tile_done;
   assign at_limit = iterations >= limit;
   assign last_pixel = pixel >= cfg.pix_last;
   assign inv_busy = state != IDLE;

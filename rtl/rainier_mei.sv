@@ -66,6 +66,10 @@ module rainier_mei #(
   logic inv_busy;
   logic tile_ready;
   logic stokes_hold;
+  logic auto_start;                       // AUTO_RUN starts an inversion in this cycle
+  logic inv_start;                        // an inversion starts in this cycle
+  logic demod_hold;                       // the demodulator may not start
+  logic sof_take;                         // a pix_sof word is taken in this cycle
   logic singular;
   logic [15:0] jrow_latency;
   logic [15:0] iter_cycles;
@@ -222,6 +226,8 @@ module rainier_mei #(
     .tile_ready(tile_ready),
     .acc_busy(acc_busy),
     .demod_busy(demod_busy),
+    .auto_start(auto_start),
+    .sof_take(sof_take),
     .clearing(clearing),
     .singular(singular),
     .jrow_latency(jrow_latency),
@@ -249,6 +255,7 @@ module rainier_mei #(
     .clear_frames(clear_frames),
     .frames_taken(frames_taken),
     .acc_busy(acc_busy),
+    .sof_take(sof_take),
     .clearing(clearing),
     .tile_done(tile_done),
     .wave_ready(wave_ready),
@@ -314,6 +321,13 @@ module rainier_mei #(
   );
 
   // DEMODULATOR AND STOKES BANKS
+  // The demodulator writes the Stokes banks only while the inverter neither
+  // runs nor starts: in the cycle that RUN is accepted it waits, and the
+  // inversion runs first. AUTO_RUN starts an inversion only in the cycle of
+  // tile_done, while the demodulator is still busy.
+  assign inv_start = run | auto_start;
+  assign demod_hold = stokes_hold | inv_start;
+
   mei_demod u_demod (
     .clk(clk_core),
     .rst_n(rst_n),
@@ -329,7 +343,7 @@ module rainier_mei #(
     .dm_clr_en(dm_clr_en),
     .dm_clr_bank(dm_clr_bank),
     .dm_clr_addr(dm_clr_addr),
-    .inv_busy(stokes_hold),
+    .inv_busy(demod_hold),
     .demod_busy(demod_busy),
     .tile_done(tile_done),
     .st_rd_en(st_rd_en),
@@ -475,6 +489,7 @@ module rainier_mei #(
     .inv_busy(inv_busy),
     .tile_ready(tile_ready),
     .stokes_hold(stokes_hold),
+    .auto_start(auto_start),
     .singular(singular),
     .jrow_latency(jrow_latency),
     .iter_cycles(iter_cycles),

@@ -70,7 +70,10 @@ remains readable after it has been used.
      - ``pix_sof`` words taken since reset or ``clear_frames``; a
        ``pix_sof`` word taken in the cycle of ``clear_frames`` leaves it at 1
    * - ``acc_busy``
-     - from the first ``pix_sof`` word taken to ``tile_done``, or the bank clear
+     - from the cycle after the first ``pix_sof`` word is taken to
+       ``tile_done``, or the bank clear
+   * - ``sof_take``
+     - a ``pix_sof`` word is taken in this cycle
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -105,7 +108,9 @@ Demodulator
 ~~~~~~~~~~~
 
 The demodulator starts in a cycle where ``wave_ready`` is high, ``inv_busy`` is
-low and it is idle. It then issues one read a cycle: for each tile pixel in
+low and it is idle. ``inv_busy`` is high while the inverter runs, while the
+Stokes banks hold a tile still to be inverted, and in the cycle that an
+inversion starts (``RUN`` accepted or ``auto_start``). It then issues one read a cycle: for each tile pixel in
 order (pixel = y*16 + x) it reads states 0 to 3, then states 0 to 3 again. Each
 entry is cleared by a zero write in the cycle after its second read. Two
 multiply-accumulate units each take one 32x16 product a cycle: unit 0 forms

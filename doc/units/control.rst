@@ -155,9 +155,14 @@ With one upset in the write path the configuration stays as it is:
 
 Writes are refused as the register table in the interface document gives. The
 inverter group is ``WAVE_X`` to ``P_MAX`` (0x10 to 0x38, which includes the
-table registers) while ``INV_BUSY``, and the accumulator group is ``WINDOW`` to
-``DEMOD_M`` (0x06 to 0x0F) while ``ACC_BUSY``. ``RUN`` is refused while
-``INV_BUSY`` and ``CLEAR_FLAGS`` and ``CLEAR_FRAMES`` in the same write still act.
+table registers) while ``INV_BUSY`` and in the cycle that ``AUTO_RUN`` starts an
+inversion (``auto_start``). The accumulator group is ``WINDOW`` to
+``DEMOD_M`` (0x06 to 0x0F) while ``ACC_BUSY`` and in the cycle that a
+``pix_sof`` word is taken (``sof_take``). Both busy flags are registers that
+rise in the cycle after the start, and a write in the start cycle would
+otherwise meet a start made with the old values. ``RUN`` is refused while
+``INV_BUSY``, and ``CLEAR_FLAGS`` and ``CLEAR_FRAMES`` in the
+same write still act.
 When one write both clears the flags and is refused, ``REFUSED`` ends up set.
 
 ``ITER_LIMIT`` reads back the five bits as written. The sequencer reads 0 as 1
@@ -185,7 +190,7 @@ Sequencer
 ~~~~~~~~~
 
 The sequencer starts an inversion on ``RUN``, or on the ``tile_done`` pulse while
-``AUTO_RUN`` is set, and covers ``PIX_FIRST`` to ``PIX_LAST``. ``INV_BUSY`` is
+``AUTO_RUN`` is set (``auto_start`` marks that cycle), and covers ``PIX_FIRST`` to ``PIX_LAST``. ``INV_BUSY`` is
 high from the cycle after the start until the last result has been loaded into
 the result register. Each request pulse is a register output, set in the cycle
 after the done pulse that it follows:
