@@ -198,8 +198,9 @@ budgets, number ranges, update rules, reset rules and pixel-stream rules.
      - high
      - The area was cut in the synthesizer, solver, builder and
        demodulator (``runs/``), but the count stayed above the first
-       sign-off bound of 96,000. The locked ceiling is now 280,000, and the
-       146,807 logic cells meet it.
+       sign-off bound of 96,000. The planned size is now 140,000 cells and
+       the sign-off bound 1.5 times it, 210,000, which the 146,807 logic
+       cells meet.
      - First synthesis and each synthesis since in ``runs/``.
    * - CR-5
      - A zero step repeats the accepted chi-square, which was rejected for

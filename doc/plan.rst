@@ -597,9 +597,9 @@ they cannot be shared, and the two FP32 systems of the solve sit in flops
 because the eight macros of the plan are all in use. One lane instead of two
 saved only about 3,400 cells (4,573 in the synthesis of release 1.1). The
 planned size was therefore corrected to 140,000 cells from the synthesis of
-the whole function at ``LANES`` = 1, and
-the locked ceiling to twice that, 280,000. The sign-off command counts the
-synthesized cells without buffers and ties against 1.5 times the ceiling.
+the whole function at ``LANES`` = 1. The sign-off command counts the
+synthesized cells without buffers and ties against 1.5 times the planned
+size, 210,000.
 The 32,000 stays in the documents as the first estimate, and
 ``runs/001_size.rst`` records where the cells go.
 

@@ -138,7 +138,7 @@ commit e32db04 (`runs/014_signoff.rst`), unless the row names another run.
 | Iteration cycles | 1,100/LANES + 250: 1,350 at one lane, 800 at two | 1,322 | 772 | 772 | 772 | met |
 | Iteration at the other lane counts (model) | 1,350, 800 and 616 at one, two and three lanes | 772 and 639 at two and three | 1,322 and 639 at one and three | as 1.1 | as 1.1 | met at one, missed at three |
 | Accumulation | one word per cycle | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | met |
-| Cells | planned 140,000 (first estimate 32,000), locked ceiling 280,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | 145,959 without buffers, ties and spares (155,921 synthesized, 188,000 placed) | met |
+| Cells | planned 140,000 (first estimate 32,000); sign-off bound 1.5 times the planned size, 210,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | 145,959 without buffers, ties and spares (155,921 synthesized, 188,000 placed) | met |
 | Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 59.2% utilized after the repairs | the same outline, 59.7% | the same outline, 59.1% | the same outline, 60.2% | met |
 | Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.50% (6.0 mV) at 87.4 mW | 0.41% (4.9 mV) at 81.1 mW | 0.47% (5.7 mV) at 49.1 mW | 0.40% (4.8 mV) at 48.8 mW | met |
 | Clock insertion at the `clk_core` registers, sign-off extraction | measured at every corner |  | reference 1.838, 1.218 and 0.861 ns | reference 2.385, 1.554 and 1.078 ns; flow extraction, late arrival: mean 2.498, 1.626 and 1.128 ns, spread 0.268, 0.195 and 0.162 ns | reference 2.248, 1.457 and 1.009 ns; flow extraction, late arrival: mean 2.359, 1.529 and 1.058 ns, spread 0.275, 0.170 and 0.129 ns | measured |
