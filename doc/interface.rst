@@ -177,17 +177,20 @@ row by row, four pixels per word, and marks the first word of each frame with
 dropped when either coordinate lies outside 0 to 15. Words beyond the window's
 word count before the next ``pix_sof`` are taken and dropped. After
 ``FRAMES_PER_WAVE`` frames the wavelength of the last frame is complete and is
-demodulated, with ``pix_ready`` low, and every frame of a wavelength adds to the
-previous ones.
+demodulated, and every frame of a wavelength adds to the previous ones. The
+wavelengths of a tile may come in any order, but wavelength 5 comes last,
+because its demodulation ends the tile.
 
 A word is transferred in every cycle where ``pix_valid`` and ``pix_ready`` are
 high, so the stream runs at one word per cycle while ``pix_ready`` stays high.
 Words enter a two-word input buffer, and the accumulator takes the word at the
 head of the buffer one cycle after its transfer while the stream flows. The
-accumulator holds the head word, and ``pix_ready`` falls, while ``STREAM_EN`` is
-clear, during the bank clear after a core reset, while a complete wavelength
-waits for or undergoes its demodulation, and, with ``SHIFT_WAIT`` set, at a
-``pix_sof`` word until a shift is pending. Because ``pix_ready`` is registered, the held word and at most one more
+accumulator holds the head word while ``STREAM_EN`` is clear, during the bank
+clear after a core reset, while a complete wavelength waits for or undergoes
+its demodulation, and, with ``SHIFT_WAIT`` set, at a ``pix_sof`` word until a
+shift is pending. ``pix_ready`` is low while ``STREAM_EN`` is clear and during
+the bank clear. In the other holds it falls once the input buffer holds two
+words. Because ``pix_ready`` is registered, the held word and at most one more
 are transferred before ``pix_ready`` is low, and none is lost.
 
 A complete wavelength is demodulated once the inverter is idle and the Stokes
@@ -222,8 +225,9 @@ The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req`
 and holds them until ``reg_ack`` is high for one ``clk_reg`` cycle. ``reg_rdata``
 is valid in that cycle, and is zero for a write. The host may then lower
 ``reg_req``, or keep it high with the next access. The front end takes a new
-request only when it has seen the previous acknowledge fall, so one access takes
-about 10 ``clk_reg`` cycles. The crossing into the core uses two-flop
+request only when it has seen the previous acknowledge fall. At the rated
+clocks an access is acknowledged within 8 ``clk_reg`` cycles of the request,
+outside resets, and accesses issued back to back take 7 or 8 cycles each. The crossing into the core uses two-flop
 synchronizers for the request and acknowledge levels; address, write flag, data
 and read data are held stable while they cross.
 
@@ -240,7 +244,8 @@ writes to them are acknowledged and have no effect. Fields not listed read as
 zero. *Refused* means that a write is acknowledged, changes nothing and sets the
 sticky ``REFUSED`` status bit. ``ACC_BUSY`` refuses only while a tile is in
 progress, not during the bank clear. Configuration registers (marked *cfg*) are
-triplicated, voted and cleared by a core reset.
+triplicated and voted. A core reset clears every register but ``ID``. During
+the bank clear that follows, ``STATUS`` shows ``ACC_BUSY`` and ``CLEARING``.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +399,8 @@ triplicated, voted and cleared by a core reset.
    * - 0x42
      - ``PIX_DONE``
      - RO
-     - results loaded since the last ``RUN``
+     - results loaded since the latest inversion started (``RUN`` or
+       ``AUTO_RUN``)
      - 
 
 Reads of 24-bit fields return zero in bits 31:24.

@@ -21,8 +21,10 @@ Pixel input and frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Words enter a two-word input buffer. ``pix_ready`` is a register that is high
-when the buffer will hold at most one word in the next cycle, and low for the
-whole bank clear after a core reset. The accumulator takes the word at the
+when the buffer will hold at most one word in the next cycle, while
+``STREAM_EN`` is set and no bank clear runs. So ``pix_ready`` is low while
+``STREAM_EN`` is clear and during the bank clear. In the other holds it falls
+once the input buffer holds two words. The accumulator takes the word at the
 head of the buffer in every cycle where it is not held, so an uninterrupted
 stream is taken at one word per cycle. In the text below, a word is *taken*
 when the accumulator takes it from the input buffer, which is one cycle after
@@ -32,14 +34,15 @@ A word with ``pix_sof`` starts a frame at window row 0, word 0. The following
 words advance through ``WIN_WIDTH / 4`` words a row and ``WIN_HEIGHT`` rows. A
 frame that ends at its last window word counts as complete. Words after it, and
 words before the first ``pix_sof``, are taken and dropped. A ``pix_sof`` word
-that arrives early starts a new frame, and the cut frame does not count.
+that arrives early starts a new frame. The words of the cut frame stay in the
+sums, and that frame does not count towards ``FRAMES_PER_WAVE``.
 
 Pixel i of word j in window row r has tile coordinates (4j + i + dx, r + dy)
 and is dropped outside 0 to 15.
 
-The accumulator holds the head word, and the input buffer fills until
-``pix_ready`` falls, in these cases:
+The accumulator holds the head word in these cases:
 
+* ``STREAM_EN`` is clear;
 * ``SHIFT_WAIT`` is set, the head word has ``pix_sof`` and no shift is pending;
 * a wavelength is complete and ``wave_taken`` has not yet come;
 * the bank clear after a core reset runs.

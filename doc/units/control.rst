@@ -161,7 +161,7 @@ inversion (``auto_start``). The accumulator group is ``WINDOW`` to
 ``pix_sof`` word is taken (``sof_take``). Both busy flags are registers that
 rise in the cycle after the start, and a write in the start cycle would
 otherwise meet a start made with the old values. ``RUN`` is refused while
-``INV_BUSY``, and ``CLEAR_FLAGS`` and ``CLEAR_FRAMES`` in the
+``INV_BUSY`` or ``DEMOD_BUSY``, and ``CLEAR_FLAGS`` and ``CLEAR_FRAMES`` in the
 same write still act.
 When one write both clears the flags and is refused, ``REFUSED`` ends up set.
 
