@@ -99,12 +99,16 @@ set padded_units {
 # working entries, and their area was the tightest of global routing (112%
 # of what detailed routing can fill) with the unit padding alone. The
 # configuration copies' reload multiplexers (3,290 a22oi_1 cells for 3,558
-# bits) filled the same edge of the solver's parameter logic.
+# bits) filled the same edge of the solver's parameter logic, and so did
+# the copies' nand4 and and4 cells, which left three Metal3 and Metal5
+# edges beside the TopMetal1 strap at x = 1663.2 one track over.
 set padded_masters {
   u_solver sg13g2_a22oi_1 3 3
   u_solver sg13g2_nand4_1 2 2
   u_solver sg13g2_and4_1 2 2
   u_cfg sg13g2_a22oi_1 2 2
+  u_cfg sg13g2_nand4_1 2 2
+  u_cfg sg13g2_and4_1 2 2
 }
 set read_register_levels 2      ;# cells between a macro output and its read register
 set setup_margin 0.05
