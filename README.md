@@ -15,6 +15,17 @@ Voigt table at the east corners, the keep-out at the north-east corner.
 `doc/figures/routed_spares.png` is the same block at full size with each of
 the 209 spare-cell groups framed.
 
+## Work after release 1.3 (not released)
+
+Commit 03ad0f8 changes the RTL: a RUN accepted in the cycle that a
+demodulation would start now runs first while the demodulation waits, and
+writes to the accumulator group in the cycle that a tile's first `pix_sof`
+word is taken, or to the inverter group in the cycle that `AUTO_RUN` starts
+an inversion, are refused (`doc/interface.rst`, Requests that meet). The
+placement padding of f28b5cb gives that netlist a global route without
+overflow. This RTL has not been laid out to GDS or signed off; release 1.3
+below stays the signed-off block, built from its own commit.
+
 ## Release 1.3
 
 Release 1.3 prepares the base layers for tape-out, with the RTL, the bench,
@@ -50,7 +61,7 @@ group (`make spares`). A change in metal alone is made by
 Metal-only changes).
 
 To build release 1.3, check out 6c42045 or a later commit of this release
-and run `make final`, then `make signoff`. The commits after 6c42045 change
+and run `make final`, then `make signoff`. The commits after 6c42045 up to 77abef7 change
 only records, documents, the figure target and two own scripts that had
 stopped on the spare flops (the views SDC check and the power table, commit
 372db2d), so `make final` on them rebuilds r18's database unchanged. Use
