@@ -20,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 LAYOUT_COMMON := flow/open.tcl flow/wire_rc.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts global_route route eco final metal_eco metal_eco_refuse eco_spares views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert check eq early picture figure bench units ci clean versions FORCE
+.PHONY: all synth floorplan place cts global_route route eco final metal_eco metal_eco_refuse eco_spares views signoff own_checks spares scan_shift x_reset upset_netlist stage_slack clock_report clock_tree enable_paths current_density current_density_check current_density_bad_input current_density_table power_table reset_assert races check eq early picture figure bench units ci clean versions FORCE
 all: place
 
 $(STAMPS) $(LOGS) $(REPORTS):
@@ -221,11 +221,17 @@ bench:
 units:
 	for unit in synth solver nmb accum control; do bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -n 20 build/unit_$$unit.log; exit 1; }; done
 	bash tests/own/run.sh > build/own.log 2>&1 || { tail -n 20 build/own.log; exit 1; }
-	$(MAKE) reset_assert
+	$(MAKE) reset_assert races
 
 # The macro pins against a core reset at many phases, on the RTL
 reset_assert:
 	mkdir -p build && tests/own/reset_assert/run.sh > build/reset_assert.log 2>&1 || { tail -n 20 build/reset_assert.log; exit 1; }
+
+# Register writes swept across the block's own starts, then the same sweeps
+# on a copy of the RTL without the mend, which must fail at the ports
+races:
+	mkdir -p build && tests/own/races/run.sh > build/races.log 2>&1 || { tail -n 20 build/races.log; exit 1; }
+	tests/own/races/run.sh --unmended > build/races_unmended.log 2>&1 || { tail -n 20 build/races_unmended.log; exit 1; }
 
 # The README's picture, a reduced copy of the routed block's, the routed
 # block at full size with each spare group framed, and the map of the groups.
@@ -236,7 +242,7 @@ figure: $(FLOW_BUILD)/6_final.png $(REPORTS)/spares_map.png
 	  -draw "$$(cat $(FLOW_BUILD)/6_final_spares.draw)" -colors 64 PNG8:doc/figures/routed_spares.png
 	cp $(REPORTS)/spares_map.png doc/figures/spares_map.png
 
-ci: bench reset_assert check eq early
+ci: bench reset_assert races check eq early
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not judge: a flush through every scan chain,

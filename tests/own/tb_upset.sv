@@ -118,6 +118,8 @@ module tb_upset;
     .tile_ready(1'b0),
     .acc_busy(1'b0),
     .demod_busy(1'b0),
+    .auto_start(1'b0),
+    .sof_take(1'b0),
     .clearing(1'b0),
     .singular(1'b0),
     .jrow_latency(16'd0),

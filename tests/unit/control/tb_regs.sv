@@ -65,6 +65,8 @@ module tb_regs;
   logic tile_ready = 1'b0;
   logic acc_busy = 1'b0;
   logic demod_busy = 1'b0;
+  logic auto_start = 1'b0;
+  logic sof_take = 1'b0;
   logic clearing = 1'b0;
   logic singular = 1'b0;
   logic shift_pending = 1'b0;
@@ -155,6 +157,8 @@ module tb_regs;
     .tile_ready(tile_ready),
     .acc_busy(acc_busy),
     .demod_busy(demod_busy),
+    .auto_start(auto_start),
+    .sof_take(sof_take),
     .clearing(clearing),
     .singular(singular),
     .jrow_latency(jrow_latency),
@@ -274,6 +278,7 @@ module tb_regs;
   logic [8:0] table_ptr_expected = '0;
   logic [31:0] table_lo_expected = '0;
   bit refused_expected = 1'b0;
+  bit table_armed_expected = 1'b0;
 
   function automatic logic [31:0] write_mask(input logic [7:0] addr);
     if (addr == A_CTRL) return 32'h7;
@@ -368,12 +373,17 @@ module tb_regs;
     table_ptr_expected = '0;
     table_lo_expected = '0;
     refused_expected = 1'b0;
+    table_armed_expected = 1'b0;
   endtask
 
-  // Expected effect of a write that the core carries out.
+  // Expected effect of a write that the core carries out, with the levels
+  // of the busy inputs held over the access.
   task automatic apply_write(input logic [7:0] addr, input logic [31:0] data);
     bit refused;
-    refused = (inv_guarded(addr) && inv_busy) || (acc_guarded(addr) && acc_busy) || (addr == A_CMD && data[0] && inv_busy);
+    refused = (inv_guarded(addr) && (inv_busy || auto_start))
+              || (acc_guarded(addr) && (acc_busy || sof_take) && !clearing)
+              || (addr == A_CMD && data[0] && (inv_busy || demod_busy))
+              || (addr == A_TABLE_HI && !table_armed_expected);
     if (addr == A_CMD && data[1]) begin
       refused_expected = 1'b0;
     end
@@ -381,6 +391,7 @@ module tb_regs;
       refused_expected = 1'b1;
     end else if (addr == A_TABLE_PTR) begin
       table_ptr_expected = data[8:0];
+      table_armed_expected = 1'b1;
     end else if (addr == A_TABLE_LO) begin
       table_lo_expected = data;
     end else if (addr == A_TABLE_HI) begin
@@ -601,6 +612,10 @@ module tb_regs;
       @(posedge clk_core);
       inv_busy <= ($urandom_range(0, 3) == 0);
       acc_busy <= ($urandom_range(0, 3) == 0);
+      demod_busy <= ($urandom_range(0, 3) == 0);
+      auto_start <= ($urandom_range(0, 5) == 0);
+      sof_take <= ($urandom_range(0, 5) == 0);
+      clearing <= ($urandom_range(0, 5) == 0);
       clear_gate_edges();
       reg_write(addr, value);
       reg_read_check(addr);
@@ -612,6 +627,10 @@ module tb_regs;
     end
     inv_busy <= 1'b0;
     acc_busy <= 1'b0;
+    demod_busy <= 1'b0;
+    auto_start <= 1'b0;
+    sof_take <= 1'b0;
+    clearing <= 1'b0;
     reg_read_check(A_STATUS);
 
     // REFUSALS AND COMMANDS
@@ -646,6 +665,48 @@ module tb_regs;
     count_before = clear_flags_count;
     reg_write(A_CMD, 32'h2);
     check(clear_flags_count == count_before + 1, "CLEAR_FLAGS pulses once");
+    reg_read_check(A_STATUS);
+
+    // START IN THE ACCESS CYCLE
+    // A start that the block makes on its own refuses the group it reads,
+    // although its busy flag rises only in the next cycle.
+    auto_start <= 1'b1;
+    value = shadow[A_PIX_RANGE];
+    reg_write(A_PIX_RANGE, 32'h0000_0402);
+    reg_read_check(A_PIX_RANGE);
+    check(cfg.pix_first == value[7:0] && cfg.pix_last == value[15:8], "PIX_RANGE refused while AUTO_RUN starts");
+    reg_read_check(A_STATUS);
+    reg_write(A_WINDOW, 32'h00010108);
+    reg_read_check(A_WINDOW);
+    count_before = run_count;
+    reg_write(A_CMD, 32'h1);
+    check(run_count == count_before + 1, "RUN passes while AUTO_RUN starts");
+    auto_start <= 1'b0;
+    reg_write(A_CMD, 32'h2);
+    sof_take <= 1'b1;
+    value = shadow[A_WINDOW];
+    reg_write(A_WINDOW, 32'h00010104);
+    reg_read_check(A_WINDOW);
+    check(cfg.win_width == value[5:0], "WINDOW refused as a pix_sof word is taken");
+    reg_write(A_DEMOD_M + 8'd3, 32'h4000_0000);
+    reg_read_check(A_DEMOD_M + 8'd3);
+    reg_write(A_WAVE_X, 32'h0000_1234);
+    reg_read_check(A_WAVE_X);
+    reg_read_check(A_STATUS);
+    clearing <= 1'b1;
+    reg_write(A_DEMOD_SHIFT, 32'd14);
+    reg_read_check(A_DEMOD_SHIFT);
+    check(cfg.demod_shift == 6'd14, "DEMOD_SHIFT written during the bank clear");
+    sof_take <= 1'b0;
+    clearing <= 1'b0;
+    reg_write(A_CMD, 32'h2);
+    demod_busy <= 1'b1;
+    count_before = run_count;
+    reg_write(A_CMD, 32'h1);
+    check(run_count == count_before, "RUN refused while DEMOD_BUSY");
+    reg_read_check(A_STATUS);
+    demod_busy <= 1'b0;
+    reg_write(A_CMD, 32'h2);
     reg_read_check(A_STATUS);
 
     // TABLE ENTRIES

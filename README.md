@@ -245,7 +245,10 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the bench (lock, design, bench, coverage, mutants), the
-macro-pin check against core resets, the flow from synthesis to the placed
+macro-pin check against core resets, the register-write races (writes swept
+cycle by cycle across the block's own starts at both lane counts, then on a
+copy of the RTL without their mend, where every sweep must fail), the flow
+from synthesis to the placed
 design, the floorplan check, equivalence of the netlists with the RTL, and
 the early sign-off on the placed DEF. Other targets: `make synth`,
 `make place`, `make global_route`, `make final` (routed block and GDS),
@@ -270,7 +273,7 @@ refuse),
 `make power_table POWER_SIGNOFF=build/signoff/full POWER_RUN=NAME
 POWER_COMMIT=COMMIT` (power by unit and register group), `make picture`,
 `make figure`,
-`make units` (unit benches), `python3 -m model.make_cases` (regenerates
+`make units` (unit benches and the own RTL benches), `make races`, `python3 -m model.make_cases` (regenerates
 `tests/cases/`), `python3 -m model.synth_steps` (writes the synthesizer's
 step table), `tb/run.sh` (the bench outside sign-off).
 
