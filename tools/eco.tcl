@@ -84,16 +84,8 @@ proc slow_clock_drivers {} {
   return [lsort -unique $drivers]
 }
 
-# The larger cells move their neighbours, so the nets of every moved or
-# resized cell lose their wires and are routed again from incremental
-# global routes.
 proc upsize_clock_drivers {names} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  }
-  global_route -start_incremental
+  set changes [dict create]
   foreach name $names {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {^(sg13g2_(?:buf|inv))_[0-9]+$} $master -> kind] || $master ni $::clock_tree_cells} {
@@ -103,7 +95,52 @@ proc upsize_clock_drivers {names} {
       error "eco: clock driver $name is already a ${kind}_16"
     }
     puts "eco: clock driver $name from $master to ${kind}_16"
-    replace_cell $name ${kind}_16
+    dict set changes $name ${kind}_16
+  }
+  resize_and_route $changes
+}
+
+# CAPACITANCE AT THE CORNERS
+# A buffer or inverter over its capacitance limit with the corner parasitics
+# takes the next drive strength. In the first build of the start-race mend a
+# slew buffer (buf_1) drove 1.4 mm of wire, 0.31 pF against its 0.30 at the
+# slow corner, and the repair with the lowered limit undid its own round.
+proc capacitance_drivers {violators} {
+  set changes [dict create]
+  foreach violator $violators {
+    lassign $violator kind pin limit
+    if {$kind ne "capacitance"} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $pin]]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> kind size]} {
+      continue
+    }
+    set next [expr {$size * 2}]
+    if {$next ni {2 4 8 16}} {
+      continue
+    }
+    puts "eco: $pin over its capacitance limit of $limit, $name from $master to ${kind}_$next"
+    dict set changes $name ${kind}_$next
+  }
+  return $changes
+}
+
+# The larger cells move their neighbours, so the nets of every moved or
+# resized cell lose their wires and are routed again from incremental
+# global routes.
+proc resize_and_route {changes} {
+  set block [ord::get_db_block]
+  set names [dict keys $changes]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  dict for {name master} $changes {
+    replace_cell $name $master
   }
   detailed_placement
   set nets [dict create]
@@ -149,6 +186,12 @@ set violators [corner_limit_violators]
 set clock_drivers [slow_clock_drivers]
 if {[llength $clock_drivers] > 0} {
   upsize_clock_drivers $clock_drivers
+  set violators [corner_limit_violators]
+  set clock_drivers [slow_clock_drivers]
+}
+set drivers [capacitance_drivers $violators]
+if {[dict size $drivers] > 0} {
+  resize_and_route $drivers
   set violators [corner_limit_violators]
   set clock_drivers [slow_clock_drivers]
 }
