@@ -227,11 +227,20 @@ units:
 reset_assert:
 	mkdir -p build && tests/own/reset_assert/run.sh > build/reset_assert.log 2>&1 || { tail -n 20 build/reset_assert.log; exit 1; }
 
-# Register writes swept across the block's own starts, then the same sweeps
-# on a copy of the RTL without the mend, which must fail at the ports
+# Register writes swept across the block's own starts, and the same sweeps on
+# three bad copies of the RTL, where they must fail at the ports. The four
+# runs share the machine, about four cores each.
+RACES_MODES := mended unmended hold-release tile-ready
 races:
-	mkdir -p build && tests/own/races/run.sh > build/races.log 2>&1 || { tail -n 20 build/races.log; exit 1; }
-	tests/own/races/run.sh --unmended > build/races_unmended.log 2>&1 || { tail -n 20 build/races_unmended.log; exit 1; }
+	mkdir -p build
+	for mode in $(RACES_MODES); do \
+	  flag=$$( [ $$mode = mended ] || echo --$$mode ); \
+	  tests/own/races/run.sh $$flag > build/races_$$mode.log 2>&1 & \
+	done; \
+	failed=; \
+	for mode in $(RACES_MODES); do wait -n || failed=1; done; \
+	for mode in $(RACES_MODES); do tail -n 1 build/races_$$mode.log; done; \
+	[ -z "$$failed" ] || { for mode in $(RACES_MODES); do tail -n 20 build/races_$$mode.log; done; exit 1; }
 
 # The README's picture, a reduced copy of the routed block's, the routed
 # block at full size with each spare group framed, and the map of the groups.

@@ -1,13 +1,23 @@
 #!/bin/bash
-# Register writes swept across the block's own starts, LANES 2 and 1: run.sh [--unmended] [RTL_DIR]
+# Register writes swept across the block's own starts, LANES 2 and 1: run.sh [--unmended | --hold-release | --tile-ready] [RTL_DIR]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-unmended=0
-if [ "${1:-}" = --unmended ]; then
-  unmended=1
-  shift
-fi
+mode=mended
+case "${1:-}" in
+  --unmended)
+    mode=unmended
+    shift
+    ;;
+  --hold-release)
+    mode=hold_release
+    shift
+    ;;
+  --tile-ready)
+    mode=tile_ready
+    shift
+    ;;
+esac
 rtl=${1:-rtl}
 build=${BUILD_DIR:-build}/own/races
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -20,15 +30,36 @@ fail() {
   exit 1
 }
 
-# UNMENDED COPY
-if [ $unmended -eq 1 ]; then
-  verdict="UNMENDED CHECK"
-  copy=$build/rtl_unmended
+# PATCHED COPY
+# Without the hold release the accumulator takes a word in the cycle of
+# wave_taken, and a tile whose first pix_sof word is taken in the cycle of
+# tile_done does not set ACC_BUSY. The check needs race 4 alone.
+# With tile_done ahead of the start's clear, an AUTO_RUN start leaves
+# TILE_READY set, and the next tile is never demodulated. Race 5 alone.
+races=
+case $mode in
+  unmended)
+    verdict="UNMENDED CHECK"
+    patch_file=tests/cases/races_unmended.patch
+    ;;
+  hold_release)
+    verdict="HOLD RELEASE CHECK"
+    patch_file=tests/cases/races_hold_release.patch
+    races=+races=4
+    ;;
+  tile_ready)
+    verdict="TILE READY CHECK"
+    patch_file=tests/cases/races_tile_ready.patch
+    races=+races=5
+    ;;
+esac
+if [ $mode != mended ]; then
+  copy=$build/rtl_$mode
   rm -rf "$copy"
   cp -r "$rtl" "$copy" || fail "cannot copy $rtl"
-  patch -s -p1 -d "$copy" < tests/cases/races_unmended.patch || fail "patch does not apply to $rtl"
+  patch -s -p1 -d "$copy" < "$patch_file" || fail "$patch_file does not apply to $rtl"
   rtl=$copy
-  build=$build/unmended
+  build=$build/$mode
   mkdir -p "$build"
 fi
 [ -f "$rtl/rainier_mei.sv" ] || fail "no RTL in $rtl"
@@ -76,7 +107,7 @@ logs=()
 for lanes in 2 1; do
   log=$build/run_l$lanes.log
   logs+=("$log")
-  timeout 600 "$build/verilator_l$lanes/tb_races" > "$log" 2>&1 &
+  timeout 600 "$build/verilator_l$lanes/tb_races" $races > "$log" 2>&1 &
   pids+=($!)
 done
 status=0
@@ -97,7 +128,7 @@ for log in "${logs[@]}"; do
   echo "$line"
 done
 
-if [ $unmended -eq 0 ]; then
+if [ $mode = mended ]; then
   if [ $status -eq 0 ] && ! printf '%s\n' "${verdicts[@]}" | grep -qv "RACES PASS$"; then
     echo "RACES PASS"
     exit 0
@@ -105,22 +136,36 @@ if [ $unmended -eq 0 ]; then
   fail "$(printf '%s\n' "${verdicts[@]}" | grep -v "RACES PASS$" | tr '\n' ' ')"
 fi
 
-# Without the mend every sweep must fail at the ports, at both lane counts.
+# On the patched copy every listed sweep must fail at the ports, at both lane counts.
+# Race 5 passes without the mend and is not listed: the demodulator is still
+# busy in the cycle of tile_done, and B's first wavelength is not yet complete.
+if [ $mode = unmended ]; then
+  names=(race1a race1b "race2 4to8" "race2 8to4" race3 race4)
+elif [ $mode = hold_release ]; then
+  names=(race4)
+else
+  names=(race5)
+fi
 missing=()
 for lanes in 2 1; do
-  for name in race1a race1b "race2 4to8" "race2 8to4" race3; do
+  for name in "${names[@]}"; do
     line=$(grep -h "^SUMMARY $name lanes=$lanes " "${logs[@]}" | tail -n 1)
     port=$(echo "$line" | sed -n 's/.* port=\([0-9]*\) .*/\1/p')
     bench=$(echo "$line" | sed -n 's/.* bench=\([0-9]*\) .*/\1/p')
     if [ -z "$line" ] || [ "${port:-0}" -eq 0 ] || [ "${bench:-1}" -ne 0 ]; then
       missing+=("$name at LANES $lanes")
     else
-      echo "unmended: $name at LANES $lanes fails at the ports in $port tries"
+      echo "${mode/_/ }: $name at LANES $lanes fails at the ports in $port tries"
     fi
   done
 done
-if [ ${#missing[@]} -eq 0 ]; then
-  echo "UNMENDED CHECK PASS: every sweep fails at the ports without the mend"
-  exit 0
+if [ ${#missing[@]} -gt 0 ]; then
+  fail "the patched RTL passes or cannot run: $(printf '%s, ' "${missing[@]}")"
 fi
-fail "the unmended RTL passes or cannot run: $(printf '%s, ' "${missing[@]}")"
+if [ $mode = unmended ]; then
+  echo "UNMENDED CHECK PASS: races 1 to 4 fail at the ports without the mend"
+elif [ $mode = hold_release ]; then
+  echo "HOLD RELEASE CHECK PASS: race4 fails at the ports without the hold release"
+else
+  echo "TILE READY CHECK PASS: race5 fails at the ports when tile_done outranks the start in TILE_READY"
+fi

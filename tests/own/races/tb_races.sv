@@ -749,6 +749,13 @@ module tb_races #(
   logic [31:0] pixel_info [256];
   bit pixel_seen [256];
 
+  function automatic logic [63:0] range_tile_word(input int wave);
+    if (wave == NWAVE - 1) begin
+      return pack_pixels(8500, 8900, 9300, 9700);
+    end
+    return pack_pixels(3000 + 1100 * wave, 3400 + 1100 * wave, 3800 + 1100 * wave, 4200 + 1100 * wave);
+  endfunction
+
   task automatic race_range(input int offset);
     longint word_edge;
     longint anchor;
@@ -765,8 +772,7 @@ module tb_races #(
     reset_block();
     configure(32'h5, WINDOW_4, RANGE_OLD);
     for (int wave = 0; wave < NWAVE - 1; wave++) begin
-      queue_word(1'b1, wave, pack_pixels(3000 + 1100 * wave, 3400 + 1100 * wave, 3800 + 1100 * wave, 4200 + 1100 * wave),
-                 0);
+      queue_word(1'b1, wave, range_tile_word(wave), 0);
     end
     polls = 0;
     do begin
@@ -780,7 +786,7 @@ module tb_races #(
 
     // wavelength 5 into the idle accumulator, then the write aimed at its tile_done
     word_edge = core_cycle + 20;
-    queue_word(1'b1, 5, pack_pixels(8500, 8900, 9300, 9700), word_edge);
+    queue_word(1'b1, 5, range_tile_word(5), word_edge);
     anchor = word_edge + DONE_AFTER_WORD - ACCESS_DELAY + offset;
     aligned_write(A_PIX_RANGE, {16'd0, RANGE_NEW}, anchor, EARLY_PHASE);
     check_taken(5, word_edge, "wavelength 5");
@@ -823,7 +829,320 @@ module tb_races #(
                                signed_text(first_after(access_cycles, anchor, tile_dones.size() > 0 ? tile_dones[0] : 0))));
   endtask
 
+  // RACE 4: WINDOW WRITE BETWEEN BACK-TO-BACK TILES
+  // Tile A has one-word frames and tile B the two-word frames of race 2, so
+  // both give the race 2 results with the 4-wide window. pix_valid stays high
+  // from tile A's wavelength 5 on, and B's first pix_sof word waits at the
+  // head of the input buffer while that wavelength is demodulated.
+  bit window_references_done = 1'b0;
+  longint tiles_done_after = -1;          // wavelength 5's transfer to tile A's tile_done
+  longint tiles_take_after = -1;          // tile A's tile_done to the take of B's first word
+  bit tiles_reached_done;
+  bit tiles_reached_take;
+
+  task automatic stream_tile_pair(output longint word_edge);
+    logic [31:0] data;
+    logic [31:0] status;
+    int polls;
+    for (int wave = 0; wave < NWAVE - 1; wave++) begin
+      queue_word(1'b1, wave, window_word(wave, 0), 0);
+    end
+    polls = 0;
+    do begin
+      reg_read(A_FRAMES, data);
+      polls++;
+    end while (data != 32'd5 && polls < POLL_LIMIT);
+    if (data != 32'd5) begin
+      fail("port", $sformatf("FRAMES reads %0d", data));
+    end
+    wait_status(32'h00F, 32'h004, "wavelength 4 of tile A demodulated", status);
+
+    word_edge = core_cycle + 20;
+    queue_word(1'b1, NWAVE - 1, window_word(NWAVE - 1, 0), word_edge);
+    for (int wave = 0; wave < NWAVE; wave++) begin
+      queue_word(1'b1, wave, window_word(wave, 0), 0);
+      queue_word(1'b0, wave, window_word(wave, 1), 0);
+    end
+  endtask
+
+  // Results of pixels 3 and 4 against the race 2 reference of one width.
+  function automatic bit matches_reference(input bit wide);
+    for (int k = 0; k < 2; k++) begin
+      if (result_info[k] !== reference_info[wide][k] || result_params[k] !== reference_params[wide][k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // measure: the reference try, without the write, that gives the cycles
+  // at which the sweep aims.
+  task automatic race_tiles(input bit measure, input int offset);
+    longint word_edge;
+    longint anchor;
+    longint done_cycle;
+    longint take_after;
+    longint access;
+    logic [31:0] polled;
+    logic [31:0] status;
+    logic [31:0] window;
+    logic [31:0] frames;
+    bit refused;
+    bit complete;
+    bit [5:0] width8;
+    bit [5:0] neither;
+    string widths;
+    string parse;
+    string outcome;
+    begin_try(measure ? "reference cycles" : {"access at tile_done ", signed_text(offset)});
+    reset_block();
+    configure(32'h4, WINDOW_4, 16'h0403);
+    stream_tile_pair(word_edge);
+    anchor = word_edge + tiles_done_after - ACCESS_DELAY + offset;
+    if (!measure) begin
+      aligned_write(A_WINDOW, WINDOW_8, anchor, EARLY_PHASE);
+    end
+    check_taken(5, word_edge, "wavelength 5 of tile A");
+
+    // cycles of tile_done and of B's first take
+    while (core_cycle < word_edge + 3000 && (tile_dones.size() == 0 || sof_takes[$] < tile_dones[0])) begin
+      @(negedge clk_core);
+    end
+    done_cycle = tile_dones.size() > 0 ? tile_dones[0] : -1;
+    take_after = first_after(sof_takes, done_cycle, done_cycle);
+    if (done_cycle < 0 || take_after < 0) begin
+      fail("bench", "no tile_done, or no pix_sof word taken after it");
+    end else if (measure) begin
+      tiles_done_after = done_cycle - word_edge;
+      tiles_take_after = take_after;
+    end else if (done_cycle - word_edge != tiles_done_after || take_after != tiles_take_after) begin
+      fail("probe", $sformatf("tile_done +%0d after wavelength 5 and B's first word taken %s after it, reference +%0d and %s",
+                              done_cycle - word_edge, signed_text(take_after), tiles_done_after,
+                              signed_text(tiles_take_after)));
+    end
+    access = measure ? 0 : first_after(access_cycles, anchor, done_cycle);
+    if (!measure) begin
+      if (access != offset) begin
+        fail("bench", $sformatf("access at tile_done %s, aimed at %s", signed_text(access), signed_text(offset)));
+      end
+      tiles_reached_done |= access == 0;
+      tiles_reached_take |= access == tiles_take_after;
+    end
+
+    // B's wavelength 0 waits for the RUN of tile A, so B is still in its first frame
+    reg_read(A_STATUS, polled);
+    reg_read(A_WINDOW, window);
+    reg_read(A_FRAMES, frames);
+    refused = polled[ST_REFUSED];
+    outcome = measure ? "measured" : (refused ? "refused" : "accepted");
+    if (!measure && !refused) begin
+      fail("port", $sformatf("WINDOW write accepted, STATUS 0x%03h", polled));
+    end
+    if (window !== WINDOW_4) begin
+      fail("port", $sformatf("WINDOW reads 0x%08h, expected 0x%08h", window, WINDOW_4));
+    end
+    if (polled[ST_ACC_BUSY] !== 1'b1) begin
+      fail("port", $sformatf("ACC_BUSY reads 0 in tile B's first frame, STATUS 0x%03h", polled));
+    end
+    if (frames !== 32'd7) begin
+      fail("port", $sformatf("FRAMES reads %0d in tile B's first frame, expected 7", frames));
+    end
+
+    // tile A
+    reg_write(A_CMD, 32'h1);
+    wait_results(2, 8000, "tile A");
+    wait_status(32'h001, 32'h000, "tile A inversion end", status);
+    if (result_edges.size() != 2) begin
+      fail("port", $sformatf("%0d results for pixels 3 and 4 of tile A", result_edges.size()));
+    end else if (!matches_reference(1'b0)) begin
+      fail("port", $sformatf("tile A gives %s and %s, the 4-wide window chi 0x%04h and 0x%04h", result_text(0),
+                             result_text(1), reference_info[0][0][31:16], reference_info[0][1][31:16]));
+    end
+
+    // tile B, parsed with one window or two
+    result_edges.delete();
+    result_info.delete();
+    result_params.delete();
+    invert_window_tile(complete);
+    parse = "no results";
+    if (complete) begin
+      parse = matches_reference(1'b0) ? "4 wide" : (matches_reference(1'b1) ? "8 wide" : "neither width alone");
+      if (!matches_reference(1'b0)) begin
+        fail("port", $sformatf("tile B is parsed %s: %s, %s, the 4-wide window chi 0x%04h and 0x%04h", parse,
+                               result_text(0), result_text(1), reference_info[0][0][31:16],
+                               reference_info[0][1][31:16]));
+      end
+    end
+    widths = stokes_widths(width8, neither);
+    if (neither != '0 || width8 != 6'b000000) begin
+      fail("probe", $sformatf("Stokes banks of tile B hold widths %s by wavelength, expected all 4", widths));
+    end
+    check_overlap();
+    end_try(outcome, $sformatf("STATUS 0x%03h, WINDOW 0x%08h, FRAMES %0d, tile B %s, Stokes widths %s, %s%s",
+                               polled, window, frames, parse, widths,
+                               measure ? $sformatf("tile_done +%0d after wavelength 5, ", tiles_done_after) :
+                                         $sformatf("access at tile_done %s, ", signed_text(access)),
+                               $sformatf("B's first word taken %s", signed_text(take_after))));
+  endtask
+
+  // RACE 5: AUTO_RUN SET ACROSS A TILE'S END
+  // Tile A has the race 3 words and tile B the race 1 words, so the two give
+  // different results. B follows A's wavelength 5 in the stream, and its
+  // wavelength 0 waits at the head of the input buffer while A is inverted
+  // or waits for RUN.
+  localparam logic [15:0] RANGE_AUTO = 16'h0101;
+
+  bit auto_seen = 1'b0;
+  logic [31:0] auto_info [2];             // first try's results of tiles A and B
+  longint auto_boundary = 99999;          // first access that leaves TILE_READY set
+
+  task automatic race_auto(input int offset);
+    longint word_edge;
+    longint anchor;
+    longint done_cycle;
+    longint access;
+    logic [31:0] status;
+    logic [31:0] later;
+    logic [31:0] data;
+    logic [31:0] ctrl;
+    bit inverted;
+    int polls;
+    string outcome;
+    begin_try({"access at tile_done ", signed_text(offset)});
+    reset_block();
+    configure(32'h4, WINDOW_4, RANGE_AUTO);
+    for (int wave = 0; wave < NWAVE - 1; wave++) begin
+      queue_word(1'b1, wave, range_tile_word(wave), 0);
+    end
+    polls = 0;
+    do begin
+      reg_read(A_FRAMES, data);
+      polls++;
+    end while (data != 32'd5 && polls < POLL_LIMIT);
+    if (data != 32'd5) begin
+      fail("port", $sformatf("FRAMES reads %0d", data));
+    end
+    wait_status(32'h00F, 32'h004, "wavelength 4 demodulated", status);
+
+    // tile A's wavelength 5, tile B behind it, the write aimed at A's tile_done
+    word_edge = core_cycle + 20;
+    queue_word(1'b1, NWAVE - 1, range_tile_word(NWAVE - 1), word_edge);
+    for (int wave = 0; wave < NWAVE; wave++) begin
+      queue_word(1'b1, wave, run_tile_word(wave), 0);
+    end
+    anchor = word_edge + DONE_AFTER_WORD - ACCESS_DELAY + offset;
+    aligned_write(A_CTRL, 32'h5, anchor, EARLY_PHASE);
+    check_taken(5, word_edge, "wavelength 5 of tile A");
+    while (tile_dones.size() == 0 && core_cycle < word_edge + 3000) begin
+      @(negedge clk_core);
+    end
+    done_cycle = tile_dones.size() > 0 ? tile_dones[0] : -1;
+    access = first_after(access_cycles, anchor, done_cycle);
+    if (done_cycle < 0) begin
+      fail("bench", "no tile_done for tile A");
+    end else if (access != offset) begin
+      fail("bench", $sformatf("access at tile_done %s, aimed at %s", signed_text(access), signed_text(offset)));
+    end
+
+    // tile A: inverted by AUTO_RUN, or held with TILE_READY set
+    reg_read(A_STATUS, status);
+    reg_read(A_CTRL, ctrl);
+    if (ctrl !== 32'h5) begin
+      fail("port", $sformatf("CTRL reads 0x%08h, expected 0x00000005", ctrl));
+    end
+    inverted = status[ST_INV_BUSY];
+    if (status[1:0] == 2'b01) begin
+      outcome = "inverted";
+    end else if (status[1:0] == 2'b10) begin
+      outcome = "waiting";
+    end else begin
+      outcome = "not allowed";
+      fail("port", $sformatf("STATUS 0x%03h after tile A's end, expected INV_BUSY or TILE_READY alone", status));
+    end
+    if (inverted != (access < 0)) begin
+      fail("port", $sformatf("tile A %s with the access at tile_done %s", inverted ? "inverted" : "not inverted",
+                             signed_text(access)));
+    end
+    if (!inverted) begin
+      if (status[1:0] == 2'b10 && access < auto_boundary) begin
+        auto_boundary = access;
+      end
+      repeat (200) @(negedge clk_core);
+      reg_read(A_STATUS, later);
+      if (later[1:0] != 2'b10 || result_edges.size() != 0) begin
+        fail("port", $sformatf("tile A does not wait for RUN: STATUS 0x%03h, %0d results", later,
+                               result_edges.size()));
+      end
+      reg_write(A_CMD, 32'h1);
+    end
+    wait_results(1, 8000, "tile A");
+    wait_status(32'h001, 32'h000, "tile A inversion end", later);
+    if (later[ST_TILE_READY] !== 1'b0) begin
+      fail("port", $sformatf("TILE_READY set after tile A's inversion, STATUS 0x%03h", later));
+    end
+    if (!inverted && (inv_starts.size() == 0 || inv_starts[0] <= done_cycle)) begin
+      fail("probe", "tile A's inversion started before RUN");
+    end else if (inverted && (inv_starts.size() == 0 || inv_starts[0] != done_cycle)) begin
+      fail("probe", "AUTO_RUN did not start tile A's inversion at its tile_done");
+    end
+
+    // tile B, inverted by AUTO_RUN without RUN
+    wait_results(2, 20000, "tile B");
+    wait_status(32'h001, 32'h000, "tile B inversion end", later);
+    if (later[3:0] !== 4'b0000) begin
+      fail("port", $sformatf("STATUS 0x%03h after tile B's inversion, expected idle with TILE_READY clear", later));
+    end
+    if (tile_dones.size() != 2 || inv_starts.size() != 2 || inv_starts[1] != tile_dones[1]) begin
+      fail("probe", $sformatf("%0d tile_done and %0d inversion starts, tile B's not at its tile_done",
+                              tile_dones.size(), inv_starts.size()));
+    end
+    if (result_edges.size() != 2) begin
+      fail("port", $sformatf("%0d results for tiles A and B, expected one each", result_edges.size()));
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (result_info[k][7:0] != RANGE_AUTO[7:0]) begin
+          fail("port", $sformatf("tile %s gives %s, expected pixel %0d", k == 0 ? "A" : "B", result_text(k),
+                                 RANGE_AUTO[7:0]));
+        end
+      end
+      if (!auto_seen) begin
+        auto_info = '{result_info[0], result_info[1]};
+        auto_seen = 1'b1;
+        if (result_info[0] === result_info[1]) begin
+          fail("bench", "tiles A and B give the same result");
+        end
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          if (result_info[k] !== auto_info[k]) begin
+            fail("port", $sformatf("tile %s gives %s, an earlier try gave info 0x%08h", k == 0 ? "A" : "B",
+                                   result_text(k), auto_info[k]));
+          end
+        end
+      end
+    end
+    check_overlap();
+    end_try(outcome, $sformatf("STATUS 0x%03h after tile A's end, chi 0x%04h 0x%04h, access at tile_done %s", status,
+                               result_info.size() > 0 ? result_info[0][31:16] : 16'd0,
+                               result_info.size() > 1 ? result_info[1][31:16] : 16'd0, signed_text(access)));
+  endtask
+
   // SWEEPS
+  function automatic bit is_setup(input string name);
+    return name.len() > 6 && name.substr(name.len() - 6, name.len() - 1) == " setup";
+  endfunction
+
+  // Sweep of a "sweep outcome" or "sweep kind" key: the longest name that
+  // starts it, because race4 starts race4 setup.
+  function automatic bit owns_key(input string name, input string key);
+    foreach (sweeps[k]) begin
+      if (sweeps[k].len() > name.len() && key.len() > sweeps[k].len()
+          && key.substr(0, sweeps[k].len()) == {sweeps[k], " "}) begin
+        return 1'b0;
+      end
+    end
+    return key.len() > name.len() && key.substr(0, name.len()) == {name, " "};
+  endfunction
+
   function automatic bit selected(input string list, input string name);
     for (int k = 0; k + name.len() <= list.len(); k++) begin
       if (list.substr(k, k + name.len() - 1) == name) begin
@@ -839,7 +1158,7 @@ module tb_races #(
     string reasons;
     string key;
     if (!$value$plusargs("races=%s", races)) begin
-      races = "1a,1b,2,3";
+      races = "1a,1b,2,3,4,5";
     end
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -884,6 +1203,7 @@ module tb_races #(
       if (reference_info[0][1] === reference_info[1][1]) begin
         fail("bench", "pixel 4 gives one result for both widths");
       end
+      window_references_done = 1'b1;
       sweep = "race2 4to8";
       for (int offset = 5; offset <= 40; offset++) begin
         race_window(1'b1, offset);
@@ -901,6 +1221,41 @@ module tb_races #(
       end
     end
 
+    if (selected(races, "4")) begin
+      sweep = "race4 setup";
+      if (!window_references_done) begin
+        window_reference(1'b0);
+        window_reference(1'b1);
+        window_references_done = 1'b1;
+      end
+      if (reference_info[0][1] === reference_info[1][1]) begin
+        begin_try("reference widths");
+        fail("bench", "pixel 4 gives one result for both widths");
+        end_try("measured", "");
+      end
+      race_tiles(1'b1, 0);
+      tiles_reached_done = 1'b0;
+      tiles_reached_take = 1'b0;
+      sweep = "race4";
+      if (tiles_done_after < 0 || tiles_take_after < 0 || tiles_take_after > 40) begin
+        begin_try("reference cycles");
+        fail("bench", $sformatf("reference: tile_done +%0d, B's first word taken +%0d", tiles_done_after,
+                                tiles_take_after));
+        end_try("not run", "");
+      end else begin
+        for (int offset = -10; offset <= tiles_take_after + 10; offset++) begin
+          race_tiles(1'b0, offset);
+        end
+      end
+    end
+
+    if (selected(races, "5")) begin
+      sweep = "race5";
+      for (int offset = -8; offset <= 8; offset++) begin
+        race_auto(offset);
+      end
+    end
+
     // SUMMARY
     bad = 0;
     reasons = "";
@@ -914,16 +1269,22 @@ module tb_races #(
       port = failures_of(name, "port");
       probe = failures_of(name, "probe");
       bench = failures_of(name, "bench");
-      crossed = outcome_seen(name, "refused") && outcome_seen(name, "accepted");
+      crossed = (outcome_seen(name, "refused") && outcome_seen(name, "accepted"))
+             || (outcome_seen(name, "inverted") && outcome_seen(name, "waiting"));
       $display("SUMMARY %s lanes=%0d tries=%0d port=%0d probe=%0d bench=%0d crossed=%0d", name, LANES,
                sweep_tries[name], port, probe, bench, crossed);
+      if (name == "race5") begin
+        $display("  boundary: %s", auto_boundary == 99999 ? "no access left TILE_READY set" :
+                 $sformatf("access at tile_done %s is the first that leaves TILE_READY set",
+                           signed_text(auto_boundary)));
+      end
       foreach (sweep_outcomes[outcome]) begin
-        if (outcome.len() > name.len() && outcome.substr(0, name.len()) == {name, " "}) begin
+        if (owns_key(name, outcome)) begin
           $display("  %s:%s", outcome.substr(name.len() + 1, outcome.len() - 1), sweep_outcomes[outcome]);
         end
       end
       foreach (sweep_failed[failed_key]) begin
-        if (failed_key.len() > name.len() && failed_key.substr(0, name.len()) == {name, " "}) begin
+        if (owns_key(name, failed_key)) begin
           $display("  failed, %s:%s", failed_key.substr(name.len() + 1, failed_key.len() - 1),
                    sweep_failed[failed_key]);
         end
@@ -932,8 +1293,15 @@ module tb_races #(
         bad++;
         reasons = {reasons, $sformatf(" %s (%0d port, %0d probe, %0d bench)", name, port, probe, bench)};
       end
-      // A sweep that failed at the ports has reached the race.
-      if (name != "race2 setup" && !crossed && port == 0) begin
+      // A sweep that failed at the ports has reached the race. Every write
+      // of race 4 is to be refused, so there its accesses must have met
+      // tile_done and the take of B's first word.
+      if (name == "race4") begin
+        if (!(tiles_reached_done && tiles_reached_take) && port == 0) begin
+          bad++;
+          reasons = {reasons, $sformatf(" %s: sweep did not reach the race", name)};
+        end
+      end else if (!is_setup(name) && !crossed && port == 0) begin
         bad++;
         reasons = {reasons, $sformatf(" %s: sweep did not reach the race", name)};
       end

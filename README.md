@@ -246,8 +246,9 @@ The test command, which CI runs:
 
 It runs `signoff` on the bench (lock, design, bench, coverage, mutants), the
 macro-pin check against core resets, the register-write races (writes swept
-cycle by cycle across the block's own starts at both lane counts, then on a
-copy of the RTL without their mend, where every sweep must fail), the flow
+cycle by cycle across the block's own starts and between tiles at both lane
+counts, then on three bad copies of the RTL, where the sweeps that each copy
+breaks must fail), the flow
 from synthesis to the placed
 design, the floorplan check, equivalence of the netlists with the RTL, and
 the early sign-off on the placed DEF. Other targets: `make synth`,
