@@ -773,3 +773,123 @@ capture hold within each clock being the functional check.
      - None: sign-off writes the grid's currents without judging them, and
        does not look at spare cells, so both are the project's to check.
      - ``make current_density``, ``make spares``.
+
+Review of the start races
+-------------------------
+
+The RTL change of commit 03ad0f8 adds the accepted ``RUN`` and the
+``AUTO_RUN`` start to the demodulator's hold, refuses the accumulator group
+in the cycle that a ``pix_sof`` word is taken and the inverter group in the
+cycle that ``AUTO_RUN`` starts an inversion. The changed plan
+(``plan.rst``, ``interface.rst``, ``units/control.rst`` and
+``units/accum_demod.rst`` as of commit c0ef52b) was read against the
+requirements alone, with nothing run, and concrete cases were worked cycle
+by cycle. The cases that held include ``RUN`` one cycle before, in and after
+a demodulation start and around the end of an inversion with a demodulation
+waiting, inverter-group writes and ``RUN`` in the three cycles round an
+``AUTO_RUN`` start, accumulator-group writes round a tile's first
+``pix_sof`` take, with ``STREAM_EN`` clear and at an early ``pix_sof``, a
+core reset meeting any of these, the absence of a cyclic wait between the
+inverter and the demodulator, and the cycle figures (first row 60,
+iteration 772 and 1,322, one word a cycle), which no new hold touches. Each
+finding was then read against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - With ``AUTO_RUN`` set, ``tile_done`` sets ``TILE_READY`` and the
+       automatic start clears it in the same cycle, and the plan gave no
+       priority. If the set won, the next tile would wait for a ``RUN``
+       that an ``AUTO_RUN`` host never sends.
+     - high
+     - None in the design: the start's clear comes first in
+       ``mei_seq``. The status table in ``units/control.rst`` now says so.
+     - Bench ``backpressure`` (two tiles under ``AUTO_RUN``); race bench,
+       sweep 5, which fails on a copy with the set first
+       (``tests/cases/races_tile_ready.patch``).
+   * - RR-2
+     - Between tiles streamed back to back, the next tile's first
+       ``pix_sof`` word could be taken in the cycle of ``tile_done``, so
+       that ``ACC_BUSY`` stayed low into the new tile and its window could
+       be written mid-tile.
+     - medium
+     - None in the design: the accumulator holds its input through the
+       cycle of ``wave_taken``, so that word is taken one cycle after
+       ``tile_done`` at the earliest, and ``sof_take`` refuses that cycle.
+       The unit document and the interface now state it.
+     - Race bench, sweep 4 (``WINDOW`` from ``tile_done`` -10 to the next
+       tile's first take +10, every write refused), which fails on a copy
+       that takes words in the ``wave_taken`` cycle
+       (``tests/cases/races_hold_release.patch``), and at one offset on the
+       RTL without the start-race mend.
+   * - RR-3
+     - The same take in the ``wave_taken`` cycle would meet the
+       demodulator's use of the accumulator banks, and the pixel's sum would
+       be formed from stale read data.
+     - medium
+     - None in the design: the demodulator's last clear write comes at
+       *q* + 2,049 and the first take after a wavelength at *q* + 2,058.
+       ``units/accum_demod.rst`` now gives both.
+     - The bench's runs with words waiting at every wavelength hold,
+       bit-exact against the model; race bench, sweep 4.
+   * - RR-4
+     - A ``CTRL`` write that changes ``AUTO_RUN`` at or after the end of a
+       tile's demodulation had no stated outcome.
+     - low
+     - Interface row: the value held before the access decides for that
+       tile, and a tile left with ``TILE_READY`` set waits for ``RUN``.
+     - Race bench, sweep 5 (``AUTO_RUN`` set from ``tile_done`` -8 to +8).
+   * - RR-5
+     - The accumulator group's refusal was worded differently in the
+       register table, the requests table and the control unit, and the
+       register table's column left out the start cycles.
+     - low
+     - The register table's text now says that its column covers the start
+       cycles given under Requests that meet, and ``units/control.rst``
+       names the signals (``acc_busy`` or ``sof_take``, not during
+       ``clearing``).
+     - Unit ``control`` (refusals with ``sof_take``, ``auto_start`` and
+       ``clearing`` driven at random).
+   * - RR-6
+     - ``plan.rst`` described ``inv_busy`` with the ``AUTO_RUN`` bit, which
+       read literally would block every demodulation, and defined it twice.
+     - low
+     - Defined once, in ``units/accum_demod.rst``, with ``auto_start`` and
+       ``TILE_READY``; the plan's sentence on the synthesizer and the
+       demodulator rewritten.
+     - Race bench, sweeps 1 and 5.
+   * - RR-7
+     - ``CLEAR_FRAMES`` in a ``pix_sof`` take and the cut frame's words in
+       the sums were stated only in the unit document.
+     - low
+     - An interface row for ``CLEAR_FRAMES``, which the unit document no
+       longer repeats; the Pixel stream section points to the cut-frame rule
+       in ``units/accum_demod.rst``, where it is stated once.
+     - Not tested: no bench cuts a frame by an early ``pix_sof`` or meets a
+       ``pix_sof`` take with ``CLEAR_FRAMES``. Listed open.
+   * - RR-8
+     - A singular solve in the cycle of ``CLEAR_FLAGS`` had no stated
+       outcome.
+     - low
+     - None in the design: the set comes first in ``mei_seq``, so no
+       singular solve goes unreported. The status table in
+       ``units/control.rst`` says so.
+     - Not tested: no bench forces a singular solve into the cycle of a
+       ``CLEAR_FLAGS``. Listed open.
+   * - RR-9
+     - ``pix_ready`` is registered, so "low while ``STREAM_EN`` is clear"
+       is one cycle short, and after a core reset ``pix_ready`` rises only
+       once ``STREAM_EN`` is set.
+     - low
+     - Texts corrected: ``pix_ready`` falls within two cycles of the access,
+       and rises after the bank clear once ``STREAM_EN`` is set.
+     - Bench: ``pix_ready`` rises within 300 cycles of the write that sets
+       ``STREAM_EN`` after a reset. That it stays low before that write, and
+       the two-cycle fall, were read from the RTL and are not tested.

@@ -188,9 +188,11 @@ head of the buffer one cycle after its transfer while the stream flows. The
 accumulator holds the head word while ``STREAM_EN`` is clear, during the bank
 clear after a core reset, while a complete wavelength waits for or undergoes
 its demodulation, and, with ``SHIFT_WAIT`` set, at a ``pix_sof`` word until a
-shift is pending. ``pix_ready`` is low while ``STREAM_EN`` is clear and during
-the bank clear. In the other holds it falls once the input buffer holds two
-words. Because ``pix_ready`` is registered, the held word and at most one more
+shift is pending. ``pix_ready`` falls within two ``clk_core`` cycles of the
+access that clears ``STREAM_EN`` and is low while it is clear and during the
+bank clear. In the other holds it falls once the input buffer holds two
+words. A frame cut by an early ``pix_sof`` keeps its words in the sums, as
+``units/accum_demod.rst`` gives. Because ``pix_ready`` is registered, the held word and at most one more
 are transferred before ``pix_ready`` is low, and none is lost.
 
 A complete wavelength is demodulated once the inverter is idle and the Stokes
@@ -243,7 +245,9 @@ Addresses are word addresses. Reads of unlisted addresses return zero, and
 writes to them are acknowledged and have no effect. Fields not listed read as
 zero. *Refused* means that a write is acknowledged, changes nothing and sets the
 sticky ``REFUSED`` status bit. ``ACC_BUSY`` refuses only while a tile is in
-progress, not during the bank clear. Configuration registers (marked *cfg*) are
+progress, not during the bank clear. The column also covers the cycle in which
+the block starts a tile or an inversion by itself, before the busy bit is set
+(Requests that meet). Configuration registers (marked *cfg*) are
 triplicated and voted. A core reset clears every register but ``ID``. During
 the bank clear that follows, ``STATUS`` shows ``ACC_BUSY`` and ``CLEARING``.
 
@@ -432,6 +436,15 @@ Requests that meet
    * - ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` written in the cycle that a
        tile's first ``pix_sof`` word is taken
      - refused, and the whole tile keeps the previous values
+   * - ``AUTO_RUN`` set or cleared by a ``CTRL`` access in the cycle that a
+       tile's demodulation ends
+     - the value held before the access decides for that tile; a tile left
+       with ``TILE_READY`` set waits for ``RUN``
+   * - Tiles streamed back to back
+     - the next tile's first word is taken at the earliest in the cycle after
+       the last demodulation of the previous tile ends, so a tile is in
+       progress, and the accumulator group refused, in every cycle between
+       them
    * - Register request during a core reset
      - carried out after the reset's release, against the reset values
    * - Core reset during an access
@@ -466,6 +479,8 @@ Requests that meet
    * - ``STREAM_EN`` cleared during the stream
      - ``pix_ready`` falls and the accumulator holds the head word until
        ``STREAM_EN`` is set again
+   * - ``CLEAR_FRAMES`` in the cycle that a ``pix_sof`` word is taken
+     - ``FRAMES`` reads 1
    * - ``RUN`` without a complete tile
      - the inversion runs on whatever the Stokes banks hold
    * - Write to ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` during the bank clear

@@ -182,8 +182,9 @@ counter and the four accumulator banks, and gives the demodulator access to the
 banks. ``mei_demod`` owns the three Stokes banks and lets the synthesizer read
 them through ``st_rd_en``, ``st_rd_wave[2:0]`` and ``st_rd_pix[7:0]``; the
 64-bit word appears on ``st_rd_data`` two cycles after the request. The
-synthesizer reads only while the inverter is busy, and the demodulator writes
-only while it is idle and not starting, so the two never meet. Both units are specified in
+synthesizer reads only while the inverter is busy. A demodulation starts only
+while the inverter is idle and not starting, and an inversion starts only once
+the last Stokes word of a demodulation is written, so the two never meet. Both units are specified in
 ``units/accum_demod.rst``.
 
 Toward the rest of the block the pair has these signals:
@@ -215,9 +216,8 @@ Toward the rest of the block the pair has these signals:
        accumulator group in it, since ``acc_busy`` rises only in the next
    * - ``inv_busy``
      - in
-     - the inverter runs or starts (``RUN`` accepted, ``AUTO_RUN``), or the
-       Stokes banks hold a tile not yet inverted; demodulation waits while it
-       is high
+     - demodulation waits while it is high; defined in
+       ``units/accum_demod.rst`` (Demodulator)
    * - ``tile_done``
      - out
      - pulse when the demodulation of wavelength 5 has finished

@@ -44,7 +44,7 @@ The accumulator holds the head word in these cases:
 
 * ``STREAM_EN`` is clear;
 * ``SHIFT_WAIT`` is set, the head word has ``pix_sof`` and no shift is pending;
-* a wavelength is complete and ``wave_taken`` has not yet come;
+* a wavelength is complete, up to and including the cycle of ``wave_taken``;
 * the bank clear after a core reset runs.
 
 Because ``pix_ready`` is registered, the word that the accumulator holds and
@@ -70,8 +70,7 @@ remains readable after it has been used.
    * - ``shift_rdata[15:8]``, ``[7:0]``
      - current dy, current dx
    * - ``frames_taken``
-     - ``pix_sof`` words taken since reset or ``clear_frames``; a
-       ``pix_sof`` word taken in the cycle of ``clear_frames`` leaves it at 1
+     - ``pix_sof`` words taken since reset or ``clear_frames``
    * - ``acc_busy``
      - from the cycle after the first ``pix_sof`` word is taken to
        ``tile_done``, or the bank clear
@@ -95,25 +94,30 @@ Wavelength completion
 
 When the last window word of frame ``FRAMES_PER_WAVE`` of a wavelength is
 taken, the wavelength is complete. ``wave_index`` is ``pix_wave`` of that word
-and ``wave_ready`` rises once the last sums are written. The accumulator holds
-its input until ``wave_taken``. ``FRAMES_PER_WAVE`` of 0 acts as 1.
+and ``wave_ready`` rises once the last sums are written. The accumulator takes
+words again from the cycle after ``wave_taken``, so the next tile's first
+``pix_sof`` word is taken after ``tile_done`` and ``acc_busy`` has no gap
+between tiles streamed back to back. ``FRAMES_PER_WAVE`` of 0 acts as 1.
 
 After a core reset the accumulator writes zero into all 256 entries of every
-bank, one entry a cycle, with ``clearing`` high. ``pix_ready`` rises in the
-cycle after the clear.
+bank, one entry a cycle, with ``clearing`` high. ``pix_ready`` rises at the
+end of the clear once ``STREAM_EN`` is set, which a core reset clears.
 
 While the demodulator runs, the accumulator passes its reads (``dm_rd_*``) to
 the read port of the bank that it names and its clear writes (``dm_clr_*``) to
 the write port, and returns the read data on ``dm_rd_data`` two cycles after the
-request.
+request. The last clear write comes at *q* + 2,049 (Demodulation timing), and
+the accumulator takes no word before *q* + 2,058, so the two never use a bank
+port in the same cycle.
 
 Demodulator
 ~~~~~~~~~~~
 
 The demodulator starts in a cycle where ``wave_ready`` is high, ``inv_busy`` is
-low and it is idle. ``inv_busy`` is high while the inverter runs, while the
-Stokes banks hold a tile still to be inverted, and in the cycle that an
-inversion starts (``RUN`` accepted or ``auto_start``). It then issues one read a cycle: for each tile pixel in
+low and it is idle. ``inv_busy`` is high while the inverter runs
+(``INV_BUSY``), while the Stokes banks hold a tile still to be inverted
+(``TILE_READY``), and in the cycle that an inversion starts (``RUN`` accepted
+or ``auto_start``). It then issues one read a cycle: for each tile pixel in
 order (pixel = y*16 + x) it reads states 0 to 3, then states 0 to 3 again. Each
 entry is cleared by a zero write in the cycle after its second read. Two
 multiply-accumulate units each take one 32x16 product a cycle: unit 0 forms

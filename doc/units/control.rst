@@ -157,8 +157,8 @@ Writes are refused as the register table in the interface document gives. The
 inverter group is ``WAVE_X`` to ``P_MAX`` (0x10 to 0x38, which includes the
 table registers) while ``INV_BUSY`` and in the cycle that ``AUTO_RUN`` starts an
 inversion (``auto_start``). The accumulator group is ``WINDOW`` to
-``DEMOD_M`` (0x06 to 0x0F) while ``ACC_BUSY`` and in the cycle that a
-``pix_sof`` word is taken (``sof_take``). Both busy flags are registers that
+``DEMOD_M`` (0x06 to 0x0F) while ``acc_busy`` or ``sof_take`` is high and
+``clearing`` is low. Both busy flags are registers that
 rise in the cycle after the start, and a write in the start cycle would
 otherwise meet a start made with the old values. ``RUN`` is refused while
 ``INV_BUSY`` or ``DEMOD_BUSY``, and ``CLEAR_FLAGS`` and ``CLEAR_FRAMES`` in the
@@ -177,10 +177,11 @@ Status bits that the interface table leaves open are defined here:
      - Set
      - Cleared
    * - ``TILE_READY``
-     - when the demodulation of wavelength 5 ends
+     - when the demodulation of wavelength 5 ends, unless ``AUTO_RUN``
+       starts an inversion in that cycle
      - when an inversion starts, or by a core reset
    * - ``SINGULAR``
-     - by a singular solve
+     - by a singular solve, also in the cycle of a ``CLEAR_FLAGS``
      - by ``CLEAR_FLAGS`` or a core reset
    * - ``PIX_DONE``
      - counts results loaded into the result register
