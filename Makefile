@@ -184,6 +184,7 @@ $(REPORTS)/views_sdc_wrong_corner.txt: $(VIEWS)/rainier_mei_func_fast.sdc tests/
 # The views check must fail on the abstract as written before the cut, whose
 # obstructions cover the keep-out.
 $(VIEWS)/rainier_mei.v: $(FLOW_BUILD)/6_final.def
+	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/6_final.v $@
 
 $(REPORTS)/views_lef_uncut.txt: $(VIEWS)/rainier_mei.lef tests/own/views/check_views.py $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS)/rainier_mei.v
