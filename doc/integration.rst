@@ -8,16 +8,26 @@ atmosphere to every pixel, and it sends the results out on its east edge. The
 chip carries four copies. What the ports do is specified in
 ``interface.rst``.
 
-Measured figures come from the routed layout of run r18 and the whole
-sign-off run on it from a clean checkout of commit 6c42045
-(``runs/021_release_1_3.rst``), release 1.3, built with two multiply-add
+Measured figures come from the routed layout of run r21 and the whole
+sign-off run on it from a clean checkout of commit bec84d7
+(``runs/022_release_1_4.rst``), release 1.4, built with two multiply-add
 lanes, the clock gates of registers that hold, and the spare cells. They
 stand in tables with their run; a figure of an earlier run names it.
-Releases 1.0 (commit e32db04, one lane), 1.1 (commit c2dc4d9) and 1.2
-(commit c3847cb) have the same ports, outline, pins and supply straps.
+Releases 1.0 (commit e32db04, one lane), 1.1 (commit c2dc4d9), 1.2
+(commit c3847cb) and 1.3 (commit 6c42045) have the same ports, outline, pins
+and supply straps.
 
-Release 1.3 keeps the RTL, ports, outline, pins and supply straps of 1.2. It
-adds groups of spare cells in the base layers, a stage for changes made in
+Release 1.4 changes the register unit and the sequencer where a register
+write meets a start that the block makes by itself. A ``RUN`` accepted in
+the cycle that a demodulation would start runs first, and the demodulation
+waits. Writes to ``WINDOW``, ``DEMOD_SHIFT`` or ``DEMOD_M`` in the cycle that
+a tile's first ``pix_sof`` word is taken are refused, and so are writes to
+the table or the inverter registers in the cycle that ``AUTO_RUN`` starts an
+inversion (``interface.rst``, Requests that meet). The layout was built again
+in the same outline, with the pins, macros, grid and spare groups of 1.3.
+
+Release 1.3 kept the RTL, ports, outline, pins and supply straps of 1.2. It
+added groups of spare cells in the base layers, a stage for changes made in
 metal alone, timing of scan capture, an abstract that leaves the keep-out
 open, and a check of the grid's current density.
 
@@ -141,15 +151,15 @@ grid and the block because their drops add. Sign-off feeds each rail at all
 grid must hold every pin within the rest.
 
 ====  =====  ====================  ======================
-Rail  Limit  Block drop, run r18   Left for the chip grid
+Rail  Limit  Block drop, run r21   Left for the chip grid
 ====  =====  ====================  ======================
-VDD   3%     0.40% (4.8 mV)        2.60%
-VSS   3%     0.34% (4.1 mV)        2.66%
+VDD   3%     0.49% (5.8 mV)        2.51%
+VSS   3%     0.40% (4.8 mV)        2.60%
 ====  =====  ====================  ======================
 
-The block's drop is the sign-off figure of ``runs/021_release_1_3.rst``, taken at
-the power of the sustained workload (see Power). The current per pin is not
-recorded in the runs.
+The block's drop is the sign-off figure of ``runs/022_release_1_4.rst``, taken at
+the power of the sustained workload (see Power), against 0.40% and 0.34% in
+release 1.3 (run r18). The current per pin is not recorded in the runs.
 
 Metal1 to TopMetal1 over the whole block are the block's. Signals route on
 Metal2 to Metal5 and the grid uses Metal1, Metal5 and TopMetal1. The chip may
@@ -171,31 +181,32 @@ current_density`` also requires it to fail on the technology LEF with every
 limit divided by 1,000. Signal and clock nets are not checked here.
 
 Currents scale with power, so the worst ratio also gives the workload power
-at which the first segment or via would reach its limit. In run r18 that is
-176.8 mW, against 48.8 mW at the sustained workload. The table gives the
+at which the first segment or via would reach its limit. In run r21 that is
+144.1 mW, against 49.7 mW at the sustained workload (176.8 mW in release
+1.3, run r18). The table gives the
 worst ratio of each supply layer and cut layer, ``VDD`` and ``VSS``
 together. Metal2 and Metal3 carry no supply wire.
 
 =========  ===========  ======  ==============================================
-Layer      DC limit     Ratio   Worst place, run r18
+Layer      DC limit     Ratio   Worst place, run r21
 =========  ===========  ======  ==============================================
-Metal1     1 mA/um      0.276   ``VDD``, 0.072 mA through the 0.26 um wide
-                                part of a cell's supply pin at (2141.3, 430.8)
-Via1       0.4 mA/cut   0.136   ``VDD``, 0.054 mA in one cut of the rail stack
-                                at (2429.1, 1958.0)
-Via2       0.4 mA/cut   0.136   the same stack
-Via3       0.4 mA/cut   0.136   the same stack
+Metal1     1 mA/um      0.345   ``VDD``, 0.090 mA through the 0.26 um wide
+                                part of a cell's supply pin at (2441.3, 227.0)
+Via1       0.4 mA/cut   0.165   ``VDD``, 0.066 mA in one cut of the rail stack
+                                at (160.6, 2018.5)
+Via2       0.4 mA/cut   0.165   the same stack
+Via3       0.4 mA/cut   0.165   the same stack
 Metal4     2 mA/um      0.001   ``VDD``, 4.42 um wide at (159.9, 51.9)
-Via4       0.4 mA/cut   0.136   the same stack
+Via4       0.4 mA/cut   0.165   the same stack
 Metal5     2 mA/um      0.002   ``VDD``, 2.0 um wide at (459.8, 1839.2)
-TopVia1    1.4 mA/cut   0.039   the same stack
+TopVia1    1.4 mA/cut   0.047   the same stack
 TopMetal1  15 mA/um     0.000   the straps are the block's supply pins
 =========  ===========  ======  ==============================================
 
 Sign-off holds every TopMetal1 pin shape at the supply, so the straps carry
 no current in its solution. Their current, and that of the chip's TopVia2
 onto them, depends on how the chip grid feeds them and is the chip's to
-check. ``runs/current_density_r18.rst`` lists both nets.
+check. ``runs/current_density_r21.rst`` lists both nets.
 
 Clocks
 ------
@@ -216,7 +227,7 @@ shift mode the tester may drive them apart, and in capture it pulses only
 one of them in each cycle (see Scan capture).
 
 The clock trees were measured by ``make clock_report`` on the routed database
-of run r18 at each sign-off corner in functional mode, with one corner loaded
+of run r21 at each sign-off corner in functional mode, with one corner loaded
 in each session. Insertion delay is the late arrival at a clock pin, with the
 5% late derate, counted from the clock port, and the spread is the latest
 less the earliest pin of the group. The slow corner is 1.08 V and 125 C with
@@ -228,28 +239,28 @@ their clock pins tied and are in no group.
 =============  ===============  ======  =======  ========  =======  ========  ==========
 Clock          Group            Pins    Corner   Min ns    Mean ns  Max ns    Spread ns
 =============  ===============  ======  =======  ========  =======  ========  ==========
-``clk_core``   port registers   326     slow     2.266     2.322    2.393     0.127
-``clk_core``   port registers   326     typical  1.478     1.500    1.532     0.055
-``clk_core``   port registers   326     fast     1.027     1.041    1.053     0.027
-``clk_core``   all registers    21,881  slow     2.223     2.359    2.498     0.275
-``clk_core``   all registers    21,881  typical  1.431     1.529    1.601     0.170
-``clk_core``   all registers    21,881  fast     0.980     1.058    1.110     0.129
-``clk_core``   SRAM clock pins  12      slow     2.141     2.226    2.252     0.111
-``clk_core``   SRAM clock pins  12      typical  1.411     1.431    1.448     0.038
-``clk_core``   SRAM clock pins  12      fast     0.964     0.986    1.000     0.036
-``clk_reg``    port registers   75      slow     0.348     0.350    0.353     0.005
-``clk_reg``    port registers   75      typical  0.225     0.228    0.233     0.008
-``clk_reg``    port registers   75      fast     0.157     0.162    0.169     0.012
+``clk_core``   port registers   326     slow     2.594     2.635    2.699     0.105
+``clk_core``   port registers   326     typical  1.655     1.692    1.726     0.071
+``clk_core``   port registers   326     fast     1.136     1.170    1.193     0.057
+``clk_core``   all registers    21,881  slow     2.550     2.638    2.875     0.324
+``clk_core``   all registers    21,881  typical  1.633     1.702    1.814     0.181
+``clk_core``   all registers    21,881  fast     1.120     1.177    1.234     0.115
+``clk_core``   SRAM clock pins  12      slow     2.430     2.523    2.642     0.212
+``clk_core``   SRAM clock pins  12      typical  1.566     1.614    1.683     0.117
+``clk_core``   SRAM clock pins  12      fast     1.083     1.115    1.159     0.077
+``clk_reg``    port registers   75      slow     0.337     0.340    0.344     0.006
+``clk_reg``    port registers   75      typical  0.216     0.221    0.225     0.009
+``clk_reg``    port registers   75      fast     0.148     0.155    0.159     0.011
 =============  ===============  ======  =======  ========  =======  ========  ==========
 
 The ``clk_reg`` tree reaches all 83 of its registers with the same figures as
 its port registers. The ``clk_core`` tree is built from buffers and
-inverters around 189 clock gates, and on r18 it has 20 levels of cells from
-the port to the deepest sink (``make clock_tree``). The sign-off's reference arrival at the ``clk_core``
-registers is 2.248, 1.457 and 1.009 ns at the slow, typical and fast corners
-in run r18, against 2.385, 1.554 and 1.078 ns in release 1.2 (run r14) and
-1.838, 1.218 and 0.861 ns in release 1.1 (run r11), and 0.332, 0.216 and
-0.155 ns at the ``clk_reg`` registers.
+inverters around 189 clock gates, and on r21 it has 23 levels of cells from
+the port to the deepest sink (``make clock_tree``), three more than on r18.
+The sign-off's reference arrival at the ``clk_core`` registers is 2.517,
+1.624 and 1.123 ns at the slow, typical and fast corners in run r21, against
+2.248, 1.457 and 1.009 ns in release 1.3 (run r18), and 0.322, 0.209 and
+0.147 ns at the ``clk_reg`` registers.
 
 Since release 1.2 the flow's extraction takes the kit's via resistances, as
 sign-off's does; until then it read a tenth of them, and its clocks arrived
@@ -286,8 +297,8 @@ gives every case.
   controller must restart at the first frame of a tile. At power-up both
   outputs are undefined until three edges have sampled the reset. Inside
   the block the synchronizer's last flop drives the 4,650 reset pins
-  through a buffer tree of five levels, and in run r14 the release reaches
-  every pin with at least 5.12 ns of recovery slack at the slow corner.
+  through a buffer tree of five levels, and in run r21 the release reaches
+  every pin with at least 5.33 ns of recovery slack at the slow corner.
 * ``rst_reg_n`` resets the register front end on ``clk_reg``. It asserts at
   once and is released through a two-flop synchronizer. A request during it
   is not taken, and the front end waits three cycles after the release
@@ -326,7 +337,7 @@ while the clocks are stopped.
 Scan
 ----
 
-Every flop is a scan flop, 21,964 in run r14, on eight chains stitched by
+Every flop is a scan flop, 21,964 in run r21, on eight chains stitched by
 location: chain 0 holds the 83 ``clk_reg`` flops, chains 1 to 7 the
 ``clk_core`` flops, about 3,100 each. ``scan_in[i]`` feeds chain *i* and a
 buffer drives ``scan_out[i]``. ``scan_en`` selects shift and holds every
@@ -334,9 +345,9 @@ clock gate open, and ``scan_mode`` takes the reset synchronizers out of the
 reset path. Sign-off
 times ``func`` with both held at 0, ``shift`` with both at 1 and ``capture``
 with ``scan_mode`` at 1 and ``scan_en`` at 0, the two test modes at 20 MHz.
-The spare flops of release 1.3 are on no chain (see Spare cells).
-``make scan_shift`` flushed every chain of the routed netlist of run r14
-(``runs/020_release_1_2.rst``). Every clock gate, the 180 of release 1.2
+The spare flops are on no chain (see Spare cells).
+``make scan_shift`` flushed every chain of the routed netlist of run r21
+(``runs/022_release_1_4.rst``). Every clock gate, the 180 of release 1.2
 with the others, takes ``scan_en`` on its test enable, so shift clocks every
 flop.
 
@@ -375,13 +386,13 @@ repair what capture alone would miss. Sign-off times capture at the slow
 and fast corners like the other modes:
 
 =====================  ==========  ===========================================
-Check                  Run r18     Worst path
+Check                  Run r21     Worst path
 =====================  ==========  ===========================================
-Setup, slow corner     +7.191 ns   ``u_regport.rdata_hold[16]`` (``clk_core``)
-                                   to ``u_regport.reg_rdata[16]`` (``clk_reg``)
-Hold, fast corner      +0.078 ns   port ``reg_req`` into ``u_regport.req_in``
-Recovery, slow corner  +15.225 ns  port ``rst_core_n`` into
-                                   ``u_synth.fe_count[0]``
+Setup, slow corner     +7.210 ns   ``u_regport.rdata_hold[31]`` (``clk_core``)
+                                   to ``u_regport.reg_rdata[31]`` (``clk_reg``)
+Hold, fast corner      +0.080 ns   port ``reg_req`` into ``u_regport.req_in``
+Recovery, slow corner  +14.730 ns  port ``rst_core_n`` into
+                                   ``u_synth.obs_d[2]``
 =====================  ==========  ===========================================
 
 The hand-off carries ``rainier_mei_capture_slow.sdc``,
@@ -398,18 +409,19 @@ Power
 ========================================  =========  ============================
 Figure                                    Value      Source
 ========================================  =========  ============================
-One block at the sustained workload       48.8 mW    ``runs/021_release_1_3.rst``
-                                                     (``power_mw=48.799``), r18
-Energy of the workload run (842 us)       41.1 uJ    ``workload_energy_nj``, r18
-Four blocks at the same activity          195.2 mW   four times the figure above
+One block at the sustained workload       49.7 mW    ``runs/022_release_1_4.rst``
+                                                     (``power_mw=49.662``), r21
+Energy of the workload run (842 us)       41.8 uJ    ``workload_energy_nj``, r21
+Four blocks at the same activity          198.6 mW   four times the figure above
 ========================================  =========  ============================
 
 The activity comes from the testbench's sustained workload run. Of the
-48.8 mW, 27.5 mW are in sequential cells, 11.2 mW in the clock trees,
-8.6 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
-the sign-off command's figures of run r18 give them. Release 1.2 took
-49.1 mW (run r14), release 1.1 81.1 mW (run r11) and release 1.0 87.4 mW
-(run r08). The spare cells hold their inputs low and draw leakage only. The configuration
+49.7 mW, 27.5 mW are in sequential cells, 12.3 mW in the clock trees,
+8.4 mW in combinational cells, 1.5 mW in the SRAMs and 0.04 mW leakage, as
+the sign-off command's figures of run r21 give them. Release 1.3 took
+48.8 mW (run r18), and 1.4's clock tree, built over a new placement, takes
+1.2 mW more (``runs/power_r18.rst`` and ``runs/power_r21.rst``). The spare cells
+hold their inputs low and draw leakage only. The configuration
 copies, clocked in every cycle until 1.1, now sit behind gates that open
 only on writes, and the lane registers and the row buffer behind gates that
 open only when they load; ``runs/power_r11.rst`` and ``runs/power_r14.rst``
@@ -469,7 +481,7 @@ reads without a message and that ``check_setup`` is clean, and times every
 port path for setup and hold. It then reads the mode's own constraints,
 which take the clock edge from the sign-off clock arrival script, on the same
 database and times the same paths again. Every path must be found in both
-readings and the slacks must agree within 1 ps. On run r18 all eighteen
+readings and the slacks must agree within 1 ps. On run r21 all eighteen
 comparisons agree within 0.1 ps, over 426 setup and 421 hold paths in
 ``func`` and 5,114 setup and 421 hold paths in ``shift`` and in
 ``capture``, with no path missing or extra. The check lets the spare flops'
@@ -477,8 +489,8 @@ tied clock pins stand as unclocked and fails on any other gap in the
 constraints. ``check_views.py`` passed on the same views with all nine
 files, and on release 1.2's database it had failed without the fast capture
 file. ``make views`` also runs the same check on the fast functional file
-at the slow corner, which must fail, and on r18 it failed as it should, by
-1.300 ns for setup and 1.177 ns for hold.
+at the slow corner, which must fail, and on r21 it failed as it should, by
+1.461 ns for setup and 1.322 ns for hold.
 
 Spare cells
 -----------
@@ -516,17 +528,17 @@ halos, the placement blockages and the three rows of read registers at each
 macro's pins, and groups in one row keep 9.6 um apart. In each stack
 channel a group takes the last full row of the register band.
 
-On the routed block of run r18 the farthest of the 2,976,863 row sites lies
+On the routed block of run r21 the farthest of the 2,976,863 row sites lies
 99.62 um from a spare cell, at (2090.6, 1695.3) um. The 3,762 spare cells
-are 2.00% of the 187,974 standard cells other than fill, decap, tap and
-antenna cells, and 2.58% of the 145,959 logic cells that sign-off counts,
+are 2.02% of the 185,833 standard cells other than fill, decap, tap and
+antenna cells, and 2.59% of the 145,112 logic cells that sign-off counts,
 which leave out buffers, ties and the spares. They take 43,988 um2.
 
 .. image:: figures/spares_map.png
 
 The map shows the groups (blue) over the rows within reach of a group
 (green), with the macros (dark grey), the placement blockages and the
-keep-out (orange). ``make figure`` draws it from the routed block of run r18, and
+keep-out (orange). ``make figure`` draws it from the routed block of run r21, and
 ``figures/routed_spares.png`` frames every group on the routed layout.
 
 * Names. Every instance is ``spare_gNNN_KIND_I`` with the group number NNN
@@ -540,7 +552,7 @@ keep-out (orange). ``make figure`` draws it from the routed block of run r18, an
   low, so it sits in reset with ``Q`` low. No clock tree reaches it, and
   the scan stitching leaves it off the chains. The flow's constraint check
   passes over these tied clock pins and over no other gap, and sign-off's
-  ``constrained`` check passed on run r18 with no entry for them.
+  ``constrained`` check passed on run r21 with no entry for them.
 * Fixed. The groups are placed and fixed before global placement (FIXED in
   the DEF), and every later stage holds the cells and their tie nets
   ``dont_touch``. Repair, resizing, buffer removal and the clock trees
@@ -553,7 +565,7 @@ drives more than 8 inputs, no group lies in the keep-out, a halo or a hard
 or partial blockage, every row site lies within 100 um of a spare cell and
 the spare cells are 1 to 3% of the standard cells counted above. It must
 also fail on three bad copies of the routed DEF (a group removed, a cell
-moved by one site, an input on a design net). On run r18 it passed and
+moved by one site, an input on a design net). On run r21 it passed and
 failed on each of the three copies, as it must.
 
 Metal-only changes
@@ -636,12 +648,16 @@ on its first line, and the trial patch to be accepted. It checks the patches
 only and routes nothing. The trial, ``tests/cases/spare_buffers.eco``, takes
 the net ``u_synth._038717_`` through the buffers of groups 181 and 185 and
 changes no function, and ``signoff/variant_spare_buffers.toml`` is its
-sign-off configuration. On the routed database of run r18 (trial m1,
-``runs/021_release_1_3.rst``) the stage routed five nets again and took 2
-minutes with the GDS merge. Sign-off's ``frozen``
+sign-off configuration. The trial ran on release 1.3's routed database, run
+r18 (trial m1, ``runs/021_release_1_3.rst``), where the stage routed five
+nets again and took 2 minutes with the GDS merge. Sign-off's ``frozen``
 check (base layers against r18's DEF) and ``slack`` passed on it; its
 ``routing`` check was stopped unfinished, so the trial's routing rests on the
-stage's own check.
+stage's own check. The patch names nets of release 1.3's netlist and fits
+that netlist only. In release 1.4's netlist (run r21) the net
+``u_synth._038717_`` has another driver and other loads, so the trial and
+``make metal_eco_refuse`` must be given a build of commit 6c42045 as
+``ECO_BASE``. No metal-only change has been tried on release 1.4.
 
 Changes of function
 ~~~~~~~~~~~~~~~~~~~
@@ -651,7 +667,7 @@ release's synthesized netlist and checks equivalence against the frozen
 RTL, so a change of function would fail there. Such a change also needs its
 RTL edit as a patch in ``eco/`` that make applies to a copy of the RTL, and
 a variant whose design and synthesized netlist come from that copy, so that
-equivalence checking has a reference. Release 1.3 has no such patch or
+equivalence checking has a reference. Release 1.4 has no such patch or
 rule, and this path has not been tried (design review, Review of the base
 layers for tape-out, SP-5).
 
@@ -686,16 +702,16 @@ Open items
   (``doc/design_review.rst``, CG-3). The host should read a written register
   back.
 * DRC ran the kit's main rules only. The extra rules have not completed a
-  run on the release 1.3 GDS (``runs/021_release_1_3.rst``), density was
-  not checked, and the GDS has no metal fill. LVS took the SRAMs as black
-  boxes.
+  run on the GDS of release 1.3 (``runs/021_release_1_3.rst``) or of
+  release 1.4, density was not checked, and the GDS has no metal fill. LVS
+  took the SRAMs as black boxes.
 * The metal-only stage has been tried with a change of no function only,
-  and sign-off's routing check on that trial was stopped unfinished. A
-  change of function and the use of a spare flop have not been tried (see
-  Metal-only changes).
+  on release 1.3's database, and sign-off's routing check on that trial was
+  stopped unfinished. A change of function and the use of a spare flop have
+  not been tried (see Metal-only changes).
 * Metal5 straps over the standard cells are left out of the grid, and the
   rows take their supply straight from TopMetal1. The grid's current density
-  is at most 0.276 of the limits at the sustained workload (see Current
+  is at most 0.345 of the limits at the sustained workload (see Current
   density); signal and clock nets are not checked for it.
 * LANES = 3 misses its iteration budget (639 against 616 cycles). The block
   is built with LANES = 2, which meets it (772 against 800 cycles); release
