@@ -80,3 +80,7 @@ r18,6c42045,sign-off run (clean checkout),155921,3047 x 2185,0.546,0.000,0.078,0
 m1,6c42045,metal-only trial (copy of r18),,3047 x 2185,,,,,0,,"tests/cases/spare_buffers.eco: u_synth._038717_ through the buffers of spare groups 181 and 185, five nets routed again in 2 minutes with no antenna violation or marker; sign-off frozen (base_layers against r18) and slack PASS, routing stopped unfinished for time; not released"
 x1,6c42045,extra DRC rules (r18's GDS),,3047 x 2185,,,,,,,"not completed: four attempts stopped, for memory beside the record run and for time; the four decks that ran had not finished after 21 minutes"
 r19,6c42045,release bars (same checkout as r18),155921,3047 x 2185,0.546,0.000,0.078,0,0,2951045,"release 1.3: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26, the draw and survivors of r15; 29 other checks passed, record 22 of 22 against r18; machine otherwise idle; 61 minutes"
+r20,c0ef52b,make final (clean checkout),154792,3047 x 2185,0.768,0.000,0.082,0,0,,"start-race mend: global route 1 track first, 0 after repair; detailed routing clean; routed repair stopped on load_slew4582/X (buf_1, 0.31 pF against 0.30 at the slow corner) after the lowered-limit repair undid its round; with the resize of bec84d7 on the same database: setup +0.631 ns, hold +0.081 ns, no limit miss"
+r21,bec84d7,sign-off run (clean checkout),154792,3047 x 2185,0.665,0.000,0.080,0,0,2935904,"release 1.4: SIGNOFF PASS with --record, 29 checks in func, shift and capture; size 145,112 cells against 210,000; 49.7 mW (41,832 nJ), IR 0.49%; capture setup +7.211 ns, hold +0.080 ns; current density worst 0.345 (Metal1); global route 1 track first, 0 after repair; own checks and views passed"
+l1,e519e1f,bench at LANES = 1 (scratch copy),,,,,,,,,"tb/run.sh verilator with LANES = 1 in the RTL and the cases regenerated: 10 of 10 pass, iteration 1,322 cycles, first row 60; RTL only"
+r22,bec84d7,release bars (same checkout as r21),154792,3047 x 2185,0.665,0.000,0.080,0,0,2935904,"release 1.4: SIGNOFF FAIL in mutants alone, 25 of 30 by the design bench alone against 26, survivors 6, 7, 17, 23 and 34 (the faults of r15 and r19); 29 other checks passed, record 22 of 22 against r21; machine otherwise idle; 53 minutes"

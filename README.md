@@ -9,22 +9,54 @@ Levenberg-Marquardt iterations. It is one flat IHP SG13G2 block,
 
 ![Routed block](doc/figures/routed.png)
 
-The picture is the routed block of run r18 (commit 6c42045), drawn by
+The picture is the routed block of run r21 (commit bec84d7), drawn by
 `make figure`: accumulator banks at the west corners, Stokes banks and the
 Voigt table at the east corners, the keep-out at the north-east corner.
 `doc/figures/routed_spares.png` is the same block at full size with each of
 the 209 spare-cell groups framed.
 
-## Work after release 1.3 (not released)
+## Release 1.4
 
-Commit 03ad0f8 changes the RTL: a RUN accepted in the cycle that a
+Release 1.4 mends three one-cycle races between a register write and a
+start that the block makes by itself, with the bench, outline, grid, spare
+groups and 120 MHz of release 1.3. A `RUN` accepted in the cycle that a
 demodulation would start now runs first while the demodulation waits, and
-writes to the accumulator group in the cycle that a tile's first `pix_sof`
+a write to the accumulator group in the cycle that a tile's first `pix_sof`
 word is taken, or to the inverter group in the cycle that `AUTO_RUN` starts
-an inversion, are refused (`doc/interface.rst`, Requests that meet). The
-placement padding of f28b5cb gives that netlist a global route without
-overflow. This RTL has not been laid out to GDS or signed off; release 1.3
-below stays the signed-off block, built from its own commit.
+an inversion, is refused (`doc/interface.rst`, Requests that meet). The
+size check reads the planned size of 140,000 cells from the locked limits
+and holds the synthesized netlist to 1.5 times it, 210,000. The sign-off
+runs were made on one clean checkout of commit bec84d7, in an empty folder
+with an empty build folder:
+
+| Run | Command | Verdict |
+|---|---|---|
+| r21 (`runs/022_release_1_4.rst`) | `make final`, then `make signoff` with `--record` | **SIGNOFF PASS**, 29 checks in three modes (`func`, `shift`, `capture`), size 145,112 cells against 210,000, nothing pending; the own checks passed, and `make views` passed on the same database with the Makefile of bc6792b |
+| r22 (`runs/022_release_1_4.rst`) | `signoff run signoff/rainier_mei.toml --release`, in a run of its own on the same checkout, with the machine otherwise idle | **SIGNOFF FAIL** in the mutant bar alone: 25 of 30 by the design bench against 26, the survivors of 1.2 and 1.3; the other 29 checks passed, the record check with 22 of 22 figures |
+| l1 (`runs/022_release_1_4.rst`) | `tb/run.sh verilator` on a scratch copy with `LANES` = 1 and the cases regenerated | 10 of 10 runs pass on the RTL, 1,322 iteration cycles, first row 60 |
+
+The first build, run r20 of commit c0ef52b, stopped in the routed repair:
+a slew buffer (`buf_1`) drove 0.31 pF at the slow corner against its
+limit of 0.30, and the repair with the lowered limit took its round back.
+The stage now gives such a buffer the next drive strength first
+(`tools/eco.tcl`), and r21 ended the stage with no limit miss.
+
+The own race bench (`make races`, in `make ci`) sweeps each race cycle by
+cycle at LANES 2 and 1, with two more sweeps from the review of the
+changed plan (tiles streamed back to back, and `AUTO_RUN` set at a tile's
+end). It passes on the RTL and fails at the ports on three bad copies: the
+RTL without the mend, a copy that takes words in the cycle of
+`wave_taken`, and a copy where `tile_done` outranks the start in
+`TILE_READY`.
+
+To build release 1.4, check out bec84d7 or a later commit of this release
+and run `make final`, then `make signoff`. The commits after bec84d7 change
+only tests, records, documents and the views rule of bc6792b, so `make
+final` on them rebuilds r21's database unchanged. Use bc6792b or later for
+`make -j views`. The metal-only trial patch `tests/cases/spare_buffers.eco`
+names nets of release 1.3's netlist: `make metal_eco ECO=spare_buffers` and
+`make metal_eco_refuse` run on the database of commit 6c42045 (release
+1.3), and the new layout does not need them.
 
 ## Release 1.3
 
@@ -130,68 +162,70 @@ hand-off views at three corners, so `make final` on any of them up to
 
 ## Targets
 
-Release 1.3 figures come from the sign-off run r18 of commit 6c42045
-(`runs/021_release_1_3.rst`), release 1.2 figures from run r14 of commit
+Release 1.4 figures come from the sign-off run r21 of commit bec84d7
+(`runs/022_release_1_4.rst`), release 1.3 figures from run r18 of commit
+6c42045 (`runs/021_release_1_3.rst`), release 1.2 figures from run r14 of commit
 c3847cb (`runs/020_release_1_2.rst`), release 1.1 figures from run r11 of commit
 c2dc4d9 (`runs/018_release_1_1.rst`), release 1.0 figures from run r08 of
 commit e32db04 (`runs/014_signoff.rst`), unless the row names another run.
 
-| Target | Requirement | 1.0 (LANES = 1, r08) | 1.1 (LANES = 2, r11) | 1.2 (gated, r14) | 1.3 (spares, r18) | State at 1.3 |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner, maximum RC | 8.333 ns | +0.655 ns | +0.561 ns | +0.628 ns (shift +7.212 ns) | +0.546 ns (shift and capture +7.191 ns) | met |
-| Hold at the fast corner, minimum RC | no violation | +0.059 ns | +0.078 ns | +0.077 ns in both modes | +0.078 ns in all three modes | met |
-| Power at the sustained workload | at most 65 mW for 1.2 (20% below 1.1) | 87.4 mW | 81.1 mW | 49.1 mW | 48.8 mW | met |
-| Its parts: sequential, clock tree, combinational, SRAM, leakage | measured |  | 51.1, 19.7, 8.8, 1.5 and 0.04 mW | 27.5, 11.7, 8.4, 1.5 and 0.04 mW | 27.5, 11.2, 8.6, 1.5 and 0.04 mW | measured |
-| Energy of the workload run (842 us) | measured |  | 68,343 nJ | 41,362 nJ | 41,105 nJ | measured |
-| Clock gates | measured | 8 | 9 | 189: 15 for the configuration copies, 160 for lane registers, 5 for buffer positions, 9 unit gates | 189, as 1.2 | measured |
-| Worst path into a gate's enable, slow corner | positive |  |  | +1.013 ns in `func` (the start group's disagree test into copy c's gate), +42.680 ns in `shift` | +1.132 ns in `func`, +42.799 ns in `shift` and `capture` | met |
-| First Jacobian row at the lanes | at most 60 cycles | 60 | 60 | 60, in every pass of the bench on RTL and both netlists | 60, in every pass of the bench on RTL and both netlists | met |
-| Iteration cycles | 1,100/LANES + 250: 1,350 at one lane, 800 at two | 1,322 | 772 | 772 | 772 | met |
-| Iteration at the other lane counts (model) | 1,350, 800 and 616 at one, two and three lanes | 772 and 639 at two and three | 1,322 and 639 at one and three | as 1.1 | as 1.1 | met at one, missed at three |
-| Accumulation | one word per cycle | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | met |
-| Cells | planned 140,000 (first estimate 32,000); sign-off bound 1.5 times the planned size, 210,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | 145,959 without buffers, ties and spares (155,921 synthesized, 188,000 placed) | met |
-| Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 59.2% utilized after the repairs | the same outline, 59.7% | the same outline, 59.1% | the same outline, 60.2% | met |
-| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.50% (6.0 mV) at 87.4 mW | 0.41% (4.9 mV) at 81.1 mW | 0.47% (5.7 mV) at 49.1 mW | 0.40% (4.8 mV) at 48.8 mW | met |
-| Clock insertion at the `clk_core` registers, sign-off extraction | measured at every corner |  | reference 1.838, 1.218 and 0.861 ns | reference 2.385, 1.554 and 1.078 ns; flow extraction, late arrival: mean 2.498, 1.626 and 1.128 ns, spread 0.268, 0.195 and 0.162 ns | reference 2.248, 1.457 and 1.009 ns; flow extraction, late arrival: mean 2.359, 1.529 and 1.058 ns, spread 0.275, 0.170 and 0.129 ns | measured |
-| Hand-off views against sign-off | clock arrival within 20 ps at each corner |  | about 0.1 ns early | reference arrival of the hand-off SDC within 6.3, 5.1 and 3.6 ps of sign-off's at slow, typical and fast | the SDC of each of three modes at each of three corners within 0.1 ps of the sign-off constraints, over every port path | met |
-| DRC, LVS | no marker; clean | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11; extra rules not completed | main rules met; extra rules open |
-| Global routing before detailed routing | no overflow | 0 tracks first, 1 after the repairs | 2 tracks first, 1 after the repairs | 0 tracks first, 1 after the repairs | 0 tracks first, 0 after the repairs | met |
-| Per-stage worst slack, routed | table | +0.670 ns | +0.595 ns | +0.549 ns over 77 groups, `doc/stage_slack.rst` (generated from run r14) | +0.588 ns over 77 groups, `doc/stage_slack.rst` (generated from run r18) | made |
-| Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | 10 of 10 | 10 of 10 | 10 of 10 | met |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | 99.3% and 98.3% | 99.3% and 98.2% | 99.3% and 98.2% | met |
-| Mutants | 26 of 30 caught, 14 of 20 in control; at a release by the design bench alone | 27 of 30 (26 by the design bench), 20 of 20 | 27 of 30 (26 by the design bench), 20 of 20 (19); release bars 26 and 19 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r15), by the design bench alone, 25 of 30 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r19), by the design bench alone, 25 of 30, the same draw and survivors as r15 | missed by one at the release bars |
-| Spare cells | 1 to 3% of the logic cells, every site within 100 um of a group | | | | 209 groups, 3,762 cells: 2.58% of 145,959 logic cells (2.00% of all standard cells), farthest site 99.62 um | met |
-| Scan capture (`scan_mode` 1, `scan_en` 0), 50 ns | setup at slow, hold at fast | | | | setup +7.191 ns, hold +0.078 ns, reset recovery +15.225 ns | met |
-| Grid current density, supply layers and cuts | at most the technology LEF's DC limit | | | | worst 0.276 of the limit (Metal1, `VDD`, a cell pin), cuts 0.136; the first limit at 176.8 mW | met |
-| Metal-only change (trial m1) | frozen base layers, slack and routing pass | | | | stage: 5 nets routed again, no marker; sign-off `frozen` and `slack` pass, `routing` stopped unfinished | partly met |
+| Target | Requirement | 1.0 (LANES = 1, r08) | 1.1 (LANES = 2, r11) | 1.2 (gated, r14) | 1.3 (spares, r18) | 1.4 (start races, r21) | State at 1.4 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup at the slow corner, maximum RC | 8.333 ns | +0.655 ns | +0.561 ns | +0.628 ns (shift +7.212 ns) | +0.546 ns (shift and capture +7.191 ns) | +0.665 ns (shift +7.210 ns, capture +7.210 ns) | met |
+| Hold at the fast corner, minimum RC | no violation | +0.059 ns | +0.078 ns | +0.077 ns in both modes | +0.078 ns in all three modes | +0.080 ns in all three modes | met |
+| Power at the sustained workload | at most 65 mW for 1.2 (20% below 1.1) | 87.4 mW | 81.1 mW | 49.1 mW | 48.8 mW | 49.7 mW | met |
+| Its parts: sequential, clock tree, combinational, SRAM, leakage | measured |  | 51.1, 19.7, 8.8, 1.5 and 0.04 mW | 27.5, 11.7, 8.4, 1.5 and 0.04 mW | 27.5, 11.2, 8.6, 1.5 and 0.04 mW | 27.5, 12.3, 8.4, 1.5 and 0.04 mW | measured |
+| Energy of the workload run (842 us) | measured |  | 68,343 nJ | 41,362 nJ | 41,105 nJ | 41,832 nJ | measured |
+| Clock gates | measured | 8 | 9 | 189: 15 for the configuration copies, 160 for lane registers, 5 for buffer positions, 9 unit gates | 189, as 1.2 | 189, as 1.2 | measured |
+| Worst path into a gate's enable, slow corner | positive |  |  | +1.013 ns in `func` (the start group's disagree test into copy c's gate), +42.680 ns in `shift` | +1.132 ns in `func`, +42.799 ns in `shift` and `capture` | +1.229 ns in `func`, +42.896 ns in `shift` and `capture` | met |
+| First Jacobian row at the lanes | at most 60 cycles | 60 | 60 | 60, in every pass of the bench on RTL and both netlists | 60, in every pass of the bench on RTL and both netlists | 60, in every pass of the bench on RTL and both netlists | met |
+| Iteration cycles | 1,100/LANES + 250: 1,350 at one lane, 800 at two | 1,322 | 772 | 772 | 772 | 772 | met |
+| Iteration at the other lane counts (model) | 1,350, 800 and 616 at one, two and three lanes | 772 and 639 at two and three | 1,322 and 639 at one and three | as 1.1 | as 1.1 | 1,322 at one lane on the RTL with the bench (run l1); 639 at three (model) | met at one, missed at three |
+| Accumulation | one word per cycle | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | 1.0 cycles per word | met |
+| Register writes against the block's own starts | each outcome stated; a write refused or ordered, never applied in part | | | | | `make races`: five sweeps cycle by cycle at LANES 2 and 1 pass; the three bad copies of the RTL fail them | met |
+| Cells | planned 140,000 (first estimate 32,000); sign-off bound 1.5 times the planned size, 210,000 | 146,807 without buffers and ties (157,010 synthesized, 184,502 placed) | 151,255 without buffers and ties (161,583 synthesized, 187,440 placed) | 145,959 without buffers and ties (155,921 synthesized, 183,083 placed) | 145,959 without buffers, ties and spares (155,921 synthesized, 188,000 placed) | 145,112 without buffers, ties and spares (154,792 synthesized, 185,836 placed); sign-off bound 210,000 | met |
+| Outline | fixed at RTL freeze | 3,046.56 x 2,184.84 um, 59.2% utilized after the repairs | the same outline, 59.7% | the same outline, 59.1% | the same outline, 60.2% | the same outline, 59.9% | met |
+| Static IR drop, fed at the block's TopMetal1 pins | at most 3% | 0.50% (6.0 mV) at 87.4 mW | 0.41% (4.9 mV) at 81.1 mW | 0.47% (5.7 mV) at 49.1 mW | 0.40% (4.8 mV) at 48.8 mW | 0.49% (5.8 mV) at 49.7 mW | met |
+| Clock insertion at the `clk_core` registers, sign-off extraction | measured at every corner |  | reference 1.838, 1.218 and 0.861 ns | reference 2.385, 1.554 and 1.078 ns; flow extraction, late arrival: mean 2.498, 1.626 and 1.128 ns, spread 0.268, 0.195 and 0.162 ns | reference 2.248, 1.457 and 1.009 ns; flow extraction, late arrival: mean 2.359, 1.529 and 1.058 ns, spread 0.275, 0.170 and 0.129 ns | reference 2.517, 1.624 and 1.123 ns; flow extraction, late arrival: mean 2.638, 1.702 and 1.177 ns, spread 0.324, 0.181 and 0.115 ns | measured |
+| Hand-off views against sign-off | clock arrival within 20 ps at each corner |  | about 0.1 ns early | reference arrival of the hand-off SDC within 6.3, 5.1 and 3.6 ps of sign-off's at slow, typical and fast | the SDC of each of three modes at each of three corners within 0.1 ps of the sign-off constraints, over every port path | the SDC of each of three modes at each of three corners within 0.1 ps of the sign-off constraints, over every port path | met |
+| DRC, LVS | no marker; clean | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11 | main rules pass; LVS 11 of 11; extra rules not completed | main rules pass; LVS 11 of 11; extra rules not run | main rules met; extra rules open |
+| Global routing before detailed routing | no overflow | 0 tracks first, 1 after the repairs | 2 tracks first, 1 after the repairs | 0 tracks first, 1 after the repairs | 0 tracks first, 0 after the repairs | 1 track first, 0 after the repairs | met |
+| Per-stage worst slack, routed | table | +0.670 ns | +0.595 ns | +0.549 ns over 77 groups, `doc/stage_slack.rst` (generated from run r14) | +0.588 ns over 77 groups, `doc/stage_slack.rst` (generated from run r18) | +0.631 ns over 77 groups, `doc/stage_slack.rst` (generated from run r21) | made |
+| Bench against the model | bit-exact | 10 of 10 runs on RTL and both netlists | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | met |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | 99.3% and 98.3% | 99.3% and 98.2% | 99.3% and 98.2% | 99.3% and 98.2% | met |
+| Mutants | 26 of 30 caught, 14 of 20 in control; at a release by the design bench alone | 27 of 30 (26 by the design bench), 20 of 20 | 27 of 30 (26 by the design bench), 20 of 20 (19); release bars 26 and 19 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r15), by the design bench alone, 25 of 30 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r19), by the design bench alone, 25 of 30, the same draw and survivors as r15 | 26 of 30 (25 by the design bench), 20 of 20 (19); at the release bars (r22), by the design bench alone, 25 of 30, the survivors of r15 and r19 | missed by one at the release bars |
+| Spare cells | 1 to 3% of the logic cells, every site within 100 um of a group |  |  |  | 209 groups, 3,762 cells: 2.58% of 145,959 logic cells (2.00% of all standard cells), farthest site 99.62 um | 209 groups, 3,762 cells: 2.59% of 145,112 logic cells (2.02% of all standard cells), farthest site 99.62 um | met |
+| Scan capture (`scan_mode` 1, `scan_en` 0), 50 ns | setup at slow, hold at fast |  |  |  | setup +7.191 ns, hold +0.078 ns, reset recovery +15.225 ns | setup +7.210 ns, hold +0.080 ns, reset recovery +14.730 ns | met |
+| Grid current density, supply layers and cuts | at most the technology LEF's DC limit |  |  |  | worst 0.276 of the limit (Metal1, `VDD`, a cell pin), cuts 0.136; the first limit at 176.8 mW | worst 0.345 of the limit (Metal1, `VDD`, a cell pin), cuts 0.165; the first limit at 144.1 mW | met |
+| Metal-only change (trial m1) | frozen base layers, slack and routing pass |  |  |  | stage: 5 nets routed again, no marker; sign-off `frozen` and `slack` pass, `routing` stopped unfinished | not tried; the trial patch fits the netlist of 1.3 | partly met on 1.3 |
 
 ## What is closed and what is open
 
-Release 1.3 passes every check of the sign-off with `--record` in three
-modes (r18), with the spare cells in the netlist and the layout and no entry
-for them in the sign-off configuration. Global routing ends without
-overflow on the first and the repaired routes, which closes the last open
-routing item of releases 1.0 to 1.2. Scan capture is timed at the slow and
-fast corners, with +7.191 ns of setup and +0.078 ns of hold. The grid's
-current density is checked against the technology LEF (worst 0.276 of the limit, on a cell's Metal1 pin; the first segment would reach its limit at 176.8 mW of workload power, 3.6 times the sustained workload's). The
-hand-off LEF leaves the keep-out corner open on Metal1 to Metal5 and
-TopMetal1, with an OVERLAP footprint that leaves the corner out, and the
-views check fails on a LEF that obstructs it. The metal-only stage was tried on a copy of r18's database with a patch that takes one net through two spare buffers: sign-off's `frozen` check found the base layers unchanged and `slack` passed, while its `routing` check was stopped unfinished (trial m1).
-Setup, hold, power (48.8 mW), the cycle figures, the outline and the IR drop
-hold against release 1.2; the figures that moved by more than the record's
-2% are explained in `runs/021_release_1_3.rst`.
+Release 1.4 passes every check of the sign-off with `--record` in three
+modes (r21), with the start-race mend in the RTL, the spare cells in the
+netlist and the layout, and the size check at the planned 140,000 cells
+(145,112 logic cells against the bound of 210,000). Every race of a
+register write against the block's own starts has one stated outcome, and
+the own race bench shows it at the ports, cycle by cycle, at both lane
+counts. Setup (+0.665 ns), hold (+0.080 ns), power (49.7 mW), IR drop
+(0.49%), the iteration of 772 cycles (1,322 at one lane), the first row at
+60 cycles, one word per cycle and the outline hold against release 1.3;
+the figures that moved by more than the record's 2% are explained in
+`runs/022_release_1_4.rst`. Global routing ends without overflow after the
+repairs, from which detailed routing starts. The hand-off views and the
+integration notes (`doc/integration.rst`) come from r21's database.
 
-The release bars of run r19 are missed in the mutant bar alone, as in
-release 1.2: by the design bench alone 25 of the 30 drawn mutants are
-caught, and the bar is 26. Release 1.3 is therefore signed off with
-`--record` (r18) but not at the release bars, and the kit's extra DRC rules
+The release bars of run r22 are missed in the mutant bar alone, as in
+releases 1.2 and 1.3: by the design bench alone 25 of the 30 drawn mutants
+are caught, and the bar is 26. Release 1.4 is therefore signed off with
+`--record` (r21) but not at the release bars, and the kit's extra DRC rules
 have not completed a run on it.
 
 Open or left out, and written down:
 
-- The release bar for mutants by the design bench alone: 25 of 30 against 26 (r19), with the draw,
-  the survivors and the verdicts of release 1.2's r15, since the RTL and the
-  bench are release 1.2's.
+- The release bar for mutants by the design bench alone: 25 of 30 against
+  26 (r22), with the survivors of release 1.2's r15 and 1.3's r19 (the
+  Stokes bank's read enable is now mutant 17).
   The survivors are the builder's valid flag without reset, the
   synthesizer's step counter on its hold arm, lane 5's Doppler-width
   exponent and the solver's conversion count without reset; each has an
@@ -205,23 +239,31 @@ Open or left out, and written down:
   a patch in `eco/`, a resynthesized reference and its own equivalence
   (`doc/design_review.rst`, SP-5). No trial has used a spare flop, whose
   clock and reset need the procedure of SP-4.
-- The kit's extra DRC rules have not completed a run on release 1.3. Their
-  six decks run one core each, four at a time, and do not fit the memory
-  beside a whole sign-off run; four attempts on r17's and r18's GDS were
-  stopped (`runs/021_release_1_3.rst`, The kit's extra DRC rules). They
-  must run on r18's GDS on an otherwise idle machine.
+- The kit's extra DRC rules have not completed a run on release 1.3 or
+  1.4. Their six decks run one core each, four at a time, and do not fit
+  the memory beside a whole sign-off run; four attempts on r17's and r18's
+  GDS were stopped (`runs/021_release_1_3.rst`, The kit's extra DRC rules),
+  and none was started on r21's GDS. They must run on r21's GDS on an
+  otherwise idle machine.
 - Metal5 straps over the standard cells are left out of the grid, and the
   rows take their supply from TopMetal1 (`doc/units/floorplan.rst`); the
-  current-density check finds the worst segment at 0.276 of its limit.
+  current-density check finds the worst segment at 0.345 of its limit
+  (r21).
   TopMetal1 and TopVia2 currents above the block's pins are the chip's.
 - Signal and clock nets' current density is not checked.
+- Three outcomes of the review of the start races rest on a reading of the
+  RTL and have no test (`doc/design_review.rst`, RR-7 to RR-9): a frame
+  cut by an early `pix_sof` and `CLEAR_FRAMES` in a `pix_sof` take,
+  `SINGULAR` set in the cycle of a `CLEAR_FLAGS`, and `pix_ready` low
+  before `STREAM_EN` is set after a reset and within two cycles of the
+  access that clears it.
 - Density is not checked and the GDS has no metal fill.
 - At LANES = 3 the synthesizer's wavelength program sets the pass, so that
   configuration misses its iteration budget (639 against 616 cycles).
 - The address, flag and data of a register access are held once for the
   three configuration copies, so an upset in them in the cycle of a write
   reaches all three (`doc/design_review.rst`, CG-3); the host reads back.
-- The cell count (145,959 logic cells) is about 4.6 times the first estimate
+- The cell count (145,112 logic cells) is about 4.5 times the first estimate
   of 32,000: forward differences keep six multipliers busy, and the solver's
   FP32 systems sit in flops (`runs/001_size.rst`, `doc/plan.rst`, Size).
 
@@ -229,7 +271,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
 integration notes (`doc/integration.rst`, with the spare map, the
 metal-only procedure, the capture protocol, current density and the
 abstract), the review tables (`doc/design_review.rst`, with the reviews of
-two lanes, the clock gates and the base layers), the bit-exact model
+two lanes, the clock gates, the base layers and the start races), the bit-exact model
 (`model/`), the RTL (`rtl/`), the testbench (`tb/`), unit benches and own
 checks (`tests/`), constraints for the three modes (`constraints/`), the
 flow from synthesis to the merged GDS with the spare cells (`flow/`), the
